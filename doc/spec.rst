@@ -1,0 +1,476 @@
+Massicot-RRS specification
+==========================
+
+Massicot-RRS cancels cross-sector interference in a four-sector hub. For each
+sector it rebuilds the part of the receive stream that leaked in from another
+sector's transmitter and subtracts it. The rebuild reads that transmitter's
+digital reference from a ring memory, moves it by a whole-sample delay and an
+8-bit fractional delay, derotates it and scales it. Two second-order tracking
+loops follow the timing and carrier drift between the sector clocks, and a
+first-order loop tracks the coupling gain.
+
+The block is built in ASAP7 with a core clock of 1.0625 GHz (941.18 ps). Every
+sector sustains one complex sample per core cycle. Ports and registers are in
+``interface.rst``, which is the verification reference for everything seen
+from outside. This document covers the units, arithmetic, pipeline, clocks,
+floorplan and power plan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``massicot_rrs``
+     - 1
+     - crossbar, rings, AHB-Lite register file, commit and capture engines,
+       regional clock gates, reset synchronizers
+   * - partition
+     - ``rrs_sector``
+     - ``u_sector0`` to ``u_sector3``
+     - link ingress, resampler slots, tracking loops, canceller, power meter,
+       slot configuration and status
+
+``SLOTS_PER_SECTOR`` in ``rrs_pkg`` sets the slots per sector (1 or 2). The
+partition is instantiated without a parameter override. There are
+``4 * SLOTS_PER_SECTOR`` rings, and ring ``4*s + n`` serves slot ``s`` of
+sector ``n``.
+
+Sample format
+-------------
+
+A complex sample is 32 bits, ``{Q[15:0], I[15:0]}``, both two's complement.
+A link word is 64 bits and carries two samples, the earlier one in bits
+``[31:0]``. All arithmetic below is two's complement. ``>>>`` is an
+arithmetic right shift (rounding toward minus infinity), ``satN(x)`` clips
+``x`` to the N-bit signed range and ``usatN(x)`` to ``[0, 2^N - 1]``.
+Differences of 32-bit times are taken modulo ``2^32`` and read as signed
+32-bit numbers.
+
+Link ingress
+------------
+
+Each partition has two ingress streams, receive (``lnk_rx_*``) and transmit
+(``lnk_tx_*``), built alike.
+
+Link time
+  A 32-bit counter on ``lnk_clk`` that is 0 in the first link cycle after
+  the partition's link reset is released internally and counts every link
+  cycle from then on, wrapping at ``2^32``. It is cleared by the link reset
+  only. One link cycle is two sample periods, so the sample time of the
+  first sample of a word is twice the word's link time.
+
+Stream activity
+  A stream is inactive out of reset. It becomes active with a link cycle in
+  which ``valid`` is high. That word is the start word, and its link time is
+  stored as the stream's start stamp. While the stream is active every link
+  cycle is carried: a valid word as it is, and a cycle with ``valid`` low as
+  a word of two zero samples marked as fill. After 128 consecutive fill words
+  the stream becomes inactive (the 128th is still carried). 128 link cycles
+  are 256 samples, the ring depth.
+
+Clock-domain crossing
+  Each stream enters an 8-word flop FIFO (64 data bits, fill and start
+  flags) with Gray pointers, written on ``lnk_clk`` and read on
+  ``core_clk``. The start stamp is held in a link-side register written with
+  the start word and read on the core side when that word leaves the FIFO.
+  A new start needs 128 idle cycles first, so the register is stable while
+  it is read. The core side splits each word into its two samples on
+  consecutive core cycles. A word that finds the FIFO full is dropped and
+  sets the stream's sticky overflow flag. This happens only when the
+  partition clock was held off while the link kept writing (see clock
+  gating).
+
+FIFO reset
+  The FIFO is reset as a unit. The link side is held in reset while the link
+  reset or the core reset is asserted (the latter through a link-domain
+  reset synchronizer), and the core side while the core reset or the link
+  reset is asserted (the latter through a core-domain reset synchronizer).
+  Both pointers and their synchronizer stages clear. While its side is held,
+  the link side drops every word and the stream state returns to inactive.
+
+Core-side streams
+  The receive samples go to the slots and the canceller, fill included, with
+  a fill flag and a start flag on the first sample of a start word. The
+  transmit samples, fill included, leave on ``txr_data`` and ``txr_valid``,
+  with ``txr_start`` on the first sample of a start word and ``txr_stamp``
+  holding the start stamp.
+
+Activity outputs
+  ``lnk_active`` is high while either stream is active or while the link
+  side is in reset. ``cg_busy`` is high while either FIFO holds a word, a
+  core-side stream is active, a slot pipeline holds a sample, a slot resync
+  is running, or the core side is held in reset by the link reset.
+
+Rings and crossbar (top)
+------------------------
+
+The crossbar has one registered output per ring. Ring ``k`` takes the
+transmit stream of sector ``map[k]`` (the ``RING_MAP`` register, loaded at
+commit). Each ring keeps a transmit time ``t``:
+
+- on a sample with ``txr_start``, ``t`` is ``2 * txr_stamp``;
+- every sample of the selected stream (fill included) is written to the ring
+  memory at word ``t[7:1]``, half ``t[0]``, by write mask, and ``t`` then
+  steps by one;
+- ``wtime`` is the time of the newest written sample and ``stime`` the time
+  of the last start sample, both updated at the edge that writes the memory.
+
+The ring memory is a ``fakeregfile_128x64`` macro (1R1W, 128 words of 64
+bits) behind ``rrs_ring_ram``, so the ring holds the last 256 sample periods
+of its transmitter. The read port belongs to the slot that the ring serves:
+``ring_raddr`` and ``ring_ren`` from the partition go straight to the
+macro's read address and enable. Read data is registered at the top and
+returned as ``ring_rdata`` with ``ring_rvalid``. A read and a write of the
+same word at the same edge return the word as it was before the write. The
+slot never uses such a half, because it reads only samples that ``wtime``
+already covered.
+
+``ring_epoch`` is a toggle per ring. The top flips it when a commit changes
+the ring's map entry and when the mapped sector's link reset ends (seen
+through a core-domain reset synchronizer). The slot re-arms on every change.
+
+Resampler slot
+--------------
+
+Position
+  The slot keeps a position ``P`` in the transmit time base: a 32-bit
+  integer sample time ``n`` and a 24-bit fraction ``f``. On every carried
+  receive sample, fill included, the sample uses the current position and
+  the position then steps::
+
+      {n, f} <= {n, f} + 2^24 + rate + corr
+
+  ``rate`` is the timing loop's integrator (signed 24 bits, in units of
+  ``2^-24`` sample per sample). ``corr`` is the timing loop's proportional
+  term or a resync correction, added in the cycle it becomes available
+  whether or not a sample steps the position. The wrap of the fraction and
+  the step of ``n`` happen in the same cycle.
+
+Window
+  The interpolator uses the transmit samples ``x0..x3`` at times ``n-1``,
+  ``n``, ``n+1`` and ``n+2`` and ``mu = f[23:16]``. The window is valid when
+  ``n-1 - stime >= 0``, ``wtime - (n+2) >= 0`` and ``wtime - (n-1) <= 247``,
+  with the ring's times as the slot sees them when the position is used.
+  The margin of 8 samples below the ring depth covers writes during the read.
+  An invalid window forces the slot's estimate to zero and holds all three
+  loops. A window that fails on ``wtime`` while the slot is armed sets the
+  sticky ``SLIP`` status flag.
+
+Fetch and stream buffer
+  The slot reads the ring words that hold the window (two words when
+  ``n-1`` is even, three when it is odd) into a stream buffer of 8 words
+  (16 samples). Words already held are not read again. The window stage is
+  a fixed number of cycles after the position stage, long enough for three
+  reads through the memory, so the estimate's latency does not depend on
+  whether the buffer held the words.
+
+Farrow interpolator (parabolic, alpha = 1/2)
+  ::
+
+      s2 = x0 - x1 - x2 + x3                    (18 bits)
+      s1 = -x0 - x1 + 3*x2 - x3                 (19 bits)
+      t2 = (s2 * mu) >>> 8
+      t1 = s1 + t2
+      t3 = (t1 * mu) >>> 9
+      y  = sat18(x1 + t3)
+
+  computed separately on I and Q, with ``mu`` unsigned. This is
+  ``y = x1 + mu*(c1 + c2*mu)`` with ``c2 = s2/2`` and ``c1 = s1/2``, which
+  gives ``x1`` at ``mu = 0`` and tends to ``x2`` as ``mu`` tends to 1.
+
+NCO and derotator
+  A 32-bit phase ``theta`` steps on every carried receive sample::
+
+      theta <= theta + freq + ifreq + pcorr
+
+  ``freq`` is the NCO initial frequency register, ``ifreq`` the carrier
+  loop's integrator (signed 32 bits) and ``pcorr`` its proportional term,
+  added whether or not a sample steps. The table index is
+  ``k = theta[31:22]``, and::
+
+      C = round(32767 * cos(2*pi*k/1024))
+      S = round(32767 * sin(2*pi*k/1024))
+      zi = sat18((yi*C + yq*S) >>> 15)
+      zq = sat18((yq*C - yi*S) >>> 15)
+
+  so ``z = y * exp(-j*theta)``. The table is generated by
+  ``rtl/gen_nco_table.py`` into ``rrs_nco_table_pkg.sv``.
+
+Gain
+  ``gain`` is unsigned 16 bits with 14 fraction bits (1.0 is 16384)::
+
+      ei = sat18((zi * gain) >>> 14)
+      eq = sat18((zq * gain) >>> 14)
+
+  The estimate ``e`` is zero when the window is invalid, the slot is
+  disabled, a re-arm is pending or a resync is running.
+
+Canceller and power meter
+-------------------------
+
+The receive sample is delayed to meet the estimates of its own position.
+The residual is::
+
+    ri = sat16(xi - sum of the slots' ei)
+    rq = sat16(xq - sum of the slots' eq)
+
+and leaves as ``res_data = {rq, ri}`` with ``res_valid``. A fill sample
+gives no residual. Residuals leave in receive order, exactly one for each
+non-fill receive sample.
+
+The power meter sums ``ri^2 + rq^2`` (unsigned) over windows of exactly
+``2^N`` residuals, ``N`` from the ``METER`` register (0 to 15). At the end of
+each window ``POWER`` takes ``floor(sum / 2^N)``, ``POWER_SEQ`` steps by one
+and the sum restarts. A commit that changes ``N`` restarts the window.
+
+Tracking loops
+--------------
+
+Errors are formed from the residual ``r`` and the slot's own estimate ``e``
+of the same receive sample, and from ``d = e - e_prev``, where ``e_prev`` is
+the slot's estimate for the previous carried receive sample::
+
+    et = ri*di + rq*dq        timing:  Re(r * conj(d))
+    ep = ri*eq - rq*ei        carrier: Im(conj(r) * e)
+    eg = ri*ei + rq*eq        gain:    Re(r * conj(e))
+
+A loop updates once for each non-fill residual of a sample whose own and
+previous windows were valid, while the slot is armed and the loop's freeze
+bit is clear. Shifts ``kti``, ``ktp``, ``kci``, ``kcp`` and ``kg`` come from
+the slot registers::
+
+    rate  <= sat24(rate + (et >>> kti))        corr  = sat24(et >>> ktp)
+    ifreq <= sat32(ifreq + (ep >>> kci))       pcorr = sat32(ep >>> kcp)
+    gain  <= usat16(gain + (eg >>> kg))
+
+``corr`` and ``pcorr`` apply once, in the update's cycle. With every loop
+frozen the slot is exactly predictable: ``rate``, ``ifreq`` and the
+corrections are 0 and ``gain`` keeps its initial value.
+
+Each loop has a lock flag. Its average ``a`` (16 bits, unsigned) starts at
+``0xFFFF`` at re-arm and, at each update of the loop,
+``a <= a + ((min(|e| >>> 16, 0xFFFF) - a) >>> 4)``. The flag is
+``a < LOCK_THR``. A frozen loop keeps its flag low.
+
+Loop latency is not part of the predictable behaviour: an update reaches
+the position a number of core cycles after its residual, and core cycles
+and samples do not stay aligned because 6% of core cycles carry no sample.
+Tracking runs are judged on lock and on residual power.
+
+Re-arm and resync
+-----------------
+
+A re-arm is requested when:
+
+- the slot's enable rises at an apply, or its delay changes at an apply
+  while it is enabled;
+- the ring's ``ring_epoch`` toggles (ring map changed at commit, or the
+  mapped sector's link reset ended);
+- the partition's own link reset ends;
+- the receive stream restarts after a stop longer than the extrapolation
+  limit (see below), which also sets ``CALIB_REQ``.
+
+While a re-arm is pending the estimate is zero and the loops hold. It
+completes at the first carried receive sample for which the ring's
+``wtime`` differs from its value when the request was made, that is, once
+the mapped transmitter has written a sample since the request. That sample
+then takes the position::
+
+    n = wtime - DELAY      f = FRAC      theta = 0
+    rate = 0   ifreq = 0   gain = GAIN   lock averages = 0xFFFF
+
+and its position and receive time are kept as ``REARM_POS`` and
+``REARM_RXTIME``. A re-arm requested while the transmitter is silent
+therefore waits for it to restart. ``SLIP`` clears at re-arm.
+
+Receive time is ``2 * stamp`` on the first sample of a receive start word
+and steps by one on every carried receive sample. When a receive start
+arrives at an armed slot, the stop length is
+``g = rxtime(start) - (rxtime(last) + 1)`` as an unsigned 32-bit number.
+
+- If ``g < 2^16`` (the extrapolation limit, 65.5 us), the slot resyncs. It
+  adds ``g * 2^24 + g * rate`` to the position and
+  ``g * (freq + ifreq)`` to the phase, both modulo their widths, a few
+  cycles later. The estimate is zero and the loops hold from the start
+  sample until the correction is added.
+- Otherwise a re-arm is requested and ``CALIB_REQ`` is set.
+
+The limit keeps the extrapolation error from the rate's resolution
+(half an LSB is 0.03 ppm) under 0.002 samples, and it is far inside the
+link counter's wrap (8.6 s). Beyond it the error from clock wander can
+exceed what the timing detector pulls in, so the slot starts again from the
+transmit time and software recalibrates the delay.
+
+Re-arm accuracy
+  After a re-arm, ``n`` differs from the ideal alignment by the difference
+  in crossing latency of the two streams. The receive path runs from the
+  link port through the FIFO to the slot, and the transmit path from the
+  link port through the FIFO, the crossbar and the ring's write to
+  ``wtime``. The figure stated in ``interface.rst`` is measured by the
+  testbench. Software calibrates ``DELAY`` with the power meter after each
+  re-arm.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Correction path through the ring (core cycles)
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - loop filter output to position
+     - 1
+   * - position to fetch address register at the partition edge
+     - 1
+   * - arm crossing into the memory's address latch
+     - 1
+   * - memory read into the top return register
+     - 1
+   * - arm crossing into the partition input register
+     - 1
+   * - two more words for a window that spans three
+     - 2
+   * - stream buffer write and window select
+     - 2
+   * - Farrow
+     - 4
+   * - derotator
+     - 4
+   * - gain
+     - 2
+   * - subtract, saturate and residual register
+     - 1
+   * - total
+     - 20
+
+The budget is 22 cycles, and two stay in reserve. The window stage sits at
+the fixed depth that the worst case needs, so a one-sample step served from
+the stream buffer takes the same path. The phase path (NCO phase to table,
+derotator, gain and subtract) is shorter. The measured figures are in
+``interface.rst``.
+
+An arm crossing is a single-cycle path with no top register. For the far
+partition it carries about 210 ps of wire and buffers, and the 941 ps cycle
+also holds 55 ps of memory setup, 100 ps of skew and 28 ps of uncertainty.
+Every partition therefore sees the same round trip, and ``ring_rvalid``
+returns with the data so that the buffer does not depend on a fixed count.
+
+Register file and commit
+------------------------
+
+The AHB-Lite slave keeps its storage on ``hclk``. A write to ``COMMIT`` flips
+a request toggle that is synchronized into ``core_clk``. The commit engine
+there then:
+
+1. raises its gate term, which opens every partition and ring-pair gate,
+   and waits 4 cycles for the gates;
+2. streams each partition's configuration words over its ``cfg`` port into
+   staging registers, all four partitions together;
+3. waits 8 cycles, enough for a reset of ``hclk`` to reach it through its
+   synchronizer;
+4. unless ``hresetn`` was seen asserted since step 1, writes the apply word,
+   which loads the staging registers into the slots at one edge, and loads
+   the top shadows (ring map, ring-pair masks, gate force bits, epochs);
+5. flips the acknowledge toggle back to ``hclk`` and drops its gate term.
+
+While a commit is pending, configuration writes wait (``ahb_hreadyout``
+low) so that a commit never copies half of a later write. The configuration
+storage is stable for the whole copy, which qualifies the crossing.
+
+A write to ``CAPTURE`` works alike: the capture engine opens the gates,
+reads every status word of every partition over its ``sts`` port (data one
+cycle after the address), keeps them in a core-side bank and acknowledges.
+AHB reads the bank, which stays stable until the next capture. A 32-bit
+status value is read as two 16-bit words. Reading the low word latches the
+high word in the partition, so each value is consistent, while different
+values may come from different cycles of the capture.
+
+The request toggles are not reset. Each side's last-seen flop loads the
+synchronized toggle at the release of its own reset, so a reset of one side
+alone never makes an event.
+
+- ``hresetn`` alone clears the register storage and the pending flags. The
+  running configuration stays in the partitions and the top shadows, and a
+  commit in progress skips its apply.
+- ``core_rst_n`` alone returns the partitions and shadows to reset values
+  (slots disabled, map 0, no force). A core reset synchronizer on ``hclk``
+  shows it to the slave, which cancels a pending commit or capture, releases
+  a waiting transfer and sets ``CONFIG_LOST``. While the core is in reset,
+  ``COMMIT`` and ``CAPTURE`` are refused with ERROR. ``CONFIG_LOST`` clears
+  when a commit completes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - clocks
+   * - ``core_clk``
+     - 941.18 ps
+     - hub PLL, corner square west edge
+     - crossbar, rings, slots, loops, canceller, shadows, engines
+   * - ``lnk_clk0`` to ``lnk_clk3``
+     - 2.0 ns, within 50 ppm
+     - sector converter, arm outer edge
+     - write side of the ingress FIFOs, link time
+   * - ``hclk``
+     - 4.0 ns
+     - fabric, corner square west edge
+     - AHB-Lite slave and register storage
+
+The three kinds are asynchronous to each other, and the link clocks to each
+other. The constraints use the fast end of the link tolerance (1999.9 ps).
+
+``core_rst_n`` and the link resets assert asynchronously and are released
+by two-flop reset synchronizers in each level and each domain that they
+clear. ``hresetn`` is synchronous to ``hclk`` and has no synchronizer, so the
+slave answers from the first cycle after its release. Every other flop has
+a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. Reset lengths and what each reset does are in ``interface.rst``.
+
+Modes
+  ``func`` (``scan_en`` = 0, ``test_mode`` = 0) runs every clock at its rate.
+  In ``shift`` (``scan_en`` = 1, ``test_mode`` = 1) every clock is 10 ns,
+  every clock gate is open through its test enable, and the reset
+  synchronizers are bypassed by the reset ports. Chains stay within one
+  clock domain and none ends on a synchronizer's first stage.
+
+Clock gating
+------------
+
+``core_clk`` runs on a planned trunk to a root near the corner square's
+centre. Regional gates (``rrs_clock_gate`` around the ASAP7 ICG) sit at the
+root: one per partition, driving its ``core_clk`` pin, and one per ring
+pair. Pair A holds the rings of sectors 0 and 1 (north arm), pair B those of
+sectors 2 and 3 (east arm), and with two slots each slot adds a pair of its
+own. A further branch, never gated, clocks the shadows, engines, gate
+control and the synchronizers of ``lnk_active``.
+
+A partition's enable is::
+
+    test_mode | reset | force | busy_q | link_q | engine_q
+
+``busy_q`` is ``cg_busy`` captured in a flop beside the gate. ``link_q`` is
+the synchronized ``lnk_active``, masked once it has stayed high for 256
+cycles while ``busy_q`` stayed low (a link whose clock stopped). The mask
+clears when ``lnk_active`` falls, and for 256 cycles in every 4096 so that a
+restarted link is found. ``engine_q`` is high while the commit or capture
+engine runs. A ring pair's enable is ``test_mode | reset | force`` or the OR
+of the partition enables selected by the pair's mask: the sectors that read
+the pair's rings and the sectors that the map writes into them. Gates are
+open while the core reset is asserted.
+
+The enable is captured one cycle ahead in flops on the ungated branch
+beside the gate, balanced to partition insertion, so the arm crossing is a
+full-cycle path and a single AND-OR level feeds each ICG. Gate latency is
+one cycle more, which the 8-word FIFOs cover (17 core cycles of link words).
