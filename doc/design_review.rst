@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it. They worked concrete cases through it and recomputed its budgets, and a
+second reading of the plan added the last five rows. Each row gives the
+failing case, the fix that the specification now carries and the testbench
+run or flow run that covers it. Run names are those of the top testbench
+(``massicot_rrs_tb``) unless the partition testbench (``rrs_sector_tb``) is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A valid-low link cycle counted as no time: with ring 0 at delay 60 and
+       sector 2 idle for 2,000 samples the slot came back 208 samples off;
+       the same after a gated receive stop, a link reset and at start-up.
+     - serious
+     - Streams carry every link cycle while active (fill), end after 128
+       idle cycles and stamp each start; rings are written at transmit time
+       modulo 256; the slot resyncs by the stamps and re-arms on enable,
+       delay, map and link reset; estimate and loops hold on unwritten
+       samples.
+     - ``test=gaps``, ``test=reset_link``; ``rrs_sector_tb`` runs
+       ``test=gaps``, ``test=resync``
+   * - 2
+     - A register added on one arm crossing only shifts that partition's
+       words by a cycle, two samples off.
+     - serious
+     - No top register on any crossing; ``ring_rvalid`` travels with the
+       data.
+     - placed timing of the crossings; every sector checked alike in
+       ``test=frozen``
+   * - 3
+     - The gate-enable path from partition flops to the ICG kept about
+       12 ps at 590 ps insertion.
+     - serious
+     - ``cg_busy`` and link flags are captured in top flops beside the gates
+       on the ungated branch; masks are shadows, so one AND-OR level feeds
+       each ICG.
+     - gate-enable paths read first in the placement run record
+   * - 4
+     - The 22-cycle correction chain left out the extra reads of a window
+       spanning three words (24 cycles with the reserve).
+     - serious
+     - Reads counted (20 cycles), crossing reserve dropped, two cycles kept
+       for the multipliers.
+     - ``rrs_sector_tb`` ``test=latency`` (odd-start jump)
+   * - 5
+     - About 540 top-facing nets against 578 tracks in the north arm's west
+       channel, 930 with two slots.
+     - serious
+     - ``u_sector1``'s bus runs on M7 over ``u_sector0``; narrow ``cfg`` and
+       ``sts`` ports.
+     - top global route overflow and channel use in the run record
+   * - 6
+     - A link reset alone left the core side with 11 words in an 8-word
+       FIFO.
+     - serious
+     - Either side's reset clears both pointers through the other side's
+       synchronizer, the link side drops words while either is in reset,
+       and the reset lengths are stated.
+     - ``test=reset_link``, ``test=reset_min``; ``rrs_sector_tb``
+       ``test=resets``
+   * - 7
+     - ``hresetn`` alone after an odd number of commits made a toggle that
+       copied reset storage into the slots.
+     - serious
+     - Toggles are not reset and each side's last-seen flop loads at its own
+       reset release; both one-domain outcomes are stated.
+     - ``test=reset_ahb``, ``test=reset_core`` (odd and even counts)
+   * - 8
+     - A write in the first cycles after ``hresetn`` was answered OKAY and
+       lost.
+     - serious
+     - ``hresetn`` is synchronous to ``hclk`` with no synchronizer; the link
+       resets' dropped cycles are stated.
+     - ``test=reset_ahb``, ``test=reset_link``
+   * - 9
+     - A zero-wait write 4 ns after ``COMMIT`` could be half copied.
+     - minor
+     - Configuration writes wait while a commit is pending.
+     - ``test=ahb``
+   * - 10
+     - Two slots per sector were not drawn.
+     - minor
+     - Rings, pairs, gates and macros follow ``SLOTS_PER_SECTOR``.
+     - trial synthesis record
+   * - 11
+     - ``lnk_active`` stuck high after a converter stopped its clock kept
+       the gate open.
+     - minor
+     - The top masks a link flag that stays high with the partition idle
+       for 256 cycles, and probes 256 cycles in every 4096.
+     - ``test=gating``
+   * - 12
+     - The whole-sample delay had no legal range.
+     - minor
+     - 8 to 224; other values get ERROR.
+     - ``test=ahb``
+   * - 13
+     - Gated flops were untimed in shift mode and chains hopped clocks.
+     - minor
+     - The flow's shift constraints leave ``test_mode`` free; chains stay in
+       one domain and none ends on a synchronizer's first stage.
+     - shift-mode timing; scan shift simulation
+   * - 14
+     - Sector 2 and 3 ports overfilled a 12 um channel mouth.
+     - minor
+     - Spread along the south edge under their partitions on M5 and M7.
+     - floorplan check
+   * - 15
+     - The partition's M5 straps between top landings were in neither IR
+       share.
+     - minor
+     - Landings at 20 um or less, the partition's run fed at them.
+     - IR runs at both levels
+   * - 16
+     - A partition with its receive link idle but its transmit link active
+       was gated, starving other sectors' rings.
+     - serious
+     - ``lnk_active`` covers both streams.
+     - ``test=gaps`` (receive idle, transmit active)
+   * - 17
+     - A commit to a partition whose gate is closed (links idle after
+       bring-up) sent ``cfg`` words to a stopped clock and was acknowledged;
+       status captures returned stale data.
+     - serious
+     - The commit and capture engines add a term to every gate enable, wait
+       4 cycles before the first access and hold it to the end.
+     - ``test=gating``
+   * - 18
+     - A re-arm while the mapped transmitter was silent loaded a position
+       from its stale newest time, and the slot never realigned.
+     - serious
+     - The re-arm stays pending, estimate zero and loops held, until the
+       transmitter has written a sample since the request.
+     - ``test=rearm``; ``rrs_sector_tb`` ``test=rearm``
+   * - 19
+     - A core reset during a commit left the commit pending on ``hclk``,
+       and the next configuration write held ``ahb_hreadyout`` low forever.
+     - serious
+     - Core reset is synchronized into ``hclk``; it cancels a pending commit
+       or capture, releases the waiting transfer and sets ``CONFIG_LOST``;
+       ``COMMIT`` gets ERROR while the core is in reset.
+     - ``test=reset_core``
+   * - 20
+     - After a long receive stop the extrapolated position was tens of
+       samples off (rate resolution, wander, link counter wrap) and the
+       slot never relocked.
+     - serious
+     - Stops of ``2^16`` samples or more re-arm from the current transmit
+       time and set ``CALIB_REQ``.
+     - ``rrs_sector_tb`` ``test=resync``
+   * - 21
+     - An ``hresetn`` during a commit cleared the storage while the engine
+       copied it, and the apply loaded a mixture.
+     - serious
+     - ``hresetn`` is synchronized into ``core_clk`` as an abort; the engine
+       waits 8 cycles after the last word and skips apply and shadow load
+       if it was seen.
+     - ``test=reset_ahb``
