@@ -232,6 +232,11 @@ shift fields are kti 20, ktp 14, kci 28, kcp 22 and kg 24.
 Response rules
   Every transfer is OKAY with no wait state except:
 
+  - a write to ``SLOT_DELAY`` takes one wait state, because its range check
+    reads the write data, which arrives 2.0 ns into a 4.0 ns cycle and
+    leaves no time for the response in the same cycle; an out-of-range
+    value then gets the two-cycle ERROR after that wait;
+
   - ERROR (two cycles, as AHB-Lite requires) for an address that no
     register decodes, a size other than a word, an unaligned address, a
     write to an RO register, a ``SLOT_DELAY`` write outside 8 to 224 (the
@@ -405,22 +410,25 @@ Figures
    * - legal whole-sample delay
      - 8 to 224 samples
    * - correction through the ring, odd-start jump
-     - 20 cycles by design, budget 22, measured by the testbench
+     - 19 cycles from the position register (budget 22); 21 from the apply
    * - one-sample step within the stream buffer
-     - 20 cycles (same fixed path), measured by the testbench
+     - 19 cycles (the same fixed path); 21 from the apply
    * - phase path (NCO phase to residual)
-     - 10 cycles, measured by the testbench
+     - 12 cycles at most from the phase register; 14 from the apply
    * - re-arm accuracy
-     - the loaded position lies 2 to 8 samples behind ideal alignment,
-       measured by the testbench
+     - with both streams running, the loaded position lies 2 to 8 samples
+       behind ideal alignment; a re-arm on the first samples of a receive
+       stream whose partition gate was closed can land up to 2 samples
+       ahead, because the gate's wake-up adds to the receive path
    * - sustained residual rate
      - 1.0 GS/s per sector with all four links at full rate
 
 The three latencies are measured at the partition's ports with continuous
 receive and transmit traffic. Each counts core cycles from the edge that
 takes the apply word on ``cfg`` to the first residual that reflects the new
-setting, less the fixed cycles from the apply to the position or phase
-register, which are stated in the testbench.
+setting. Two of those cycles are fixed (the apply into the running
+registers, and the running registers into the position or phase
+register), and the figures above give the rest.
 
 Scan
 ----

@@ -131,6 +131,15 @@ same word at the same edge return the word as it was before the write. The
 slot never uses such a half, because it reads only samples that ``wtime``
 already covered.
 
+A ring takes its time base from the start words of its stream. After a
+``RING_MAP`` change it therefore follows the newly mapped transmitter only
+from that transmitter's next start word, and after a core reset every ring
+maps sector 0 until the next commit. Software changes a map while the newly
+mapped transmitter is idle, or resets that transmitter's link after the
+commit. If the rule is broken, the ring writes the new stream's samples
+at the old stream's times until the next start word, and the slot's
+alignment is wrong until then.
+
 ``ring_epoch`` is a toggle per ring. The top flips it when a commit changes
 the ring's map entry and when the mapped sector's link reset ends (seen
 through a core-domain reset synchronizer). The slot re-arms on every change.

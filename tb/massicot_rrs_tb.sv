@@ -1,0 +1,1201 @@
+// Top-level testbench of massicot_rrs, checked against the bit-accurate model.
+module massicot_rrs_tb;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import rrs_pkg::*;
+  import rrs_model_pkg::*;
+  import massicot_rrs_tb_pkg::*;
+  import massicot_rrs_scoreboard_pkg::*;
+
+  localparam int S = SLOTS_PER_SECTOR;
+
+  // Loop bounds set at run time, so that loops around bus tasks stay loops
+  int sector_count;
+  int slot_count;
+
+  // CLOCKS AND RESETS
+  real                core_period_ns;
+  logic               core_clk;
+  logic               hclk;
+  logic               core_rst_n;
+  logic [SECTORS-1:0] lnk_rst_n;
+  logic [SECTORS-1:0] lnk_clk;
+  bit                 monitor_on;
+
+  initial begin
+    core_clk = 1'b0;
+    hclk = 1'b0;
+    core_rst_n = 1'b0;
+    lnk_rst_n = '0;
+    monitor_on = 0;
+  end
+
+  initial begin
+    core_period_ns = 0.9412;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.9412;
+    end
+    #0.3;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever begin
+      #2.0;
+      hclk = ~hclk;
+    end
+  end
+
+  // Latest rising edge of every clock, to place reset releases away from them
+  realtime link_edge [SECTORS];
+  realtime core_edge;
+
+  always @(posedge core_clk) begin
+    core_edge = $realtime;
+  end
+
+  for (genvar n = 0; n < SECTORS; n++) begin : g_edge
+    always @(posedge lnk_clk[n]) begin
+      link_edge[n] = $realtime;
+    end
+  end
+
+  // LINKS
+  logic [63:0] rx_data [SECTORS];
+  logic        rx_valid [SECTORS];
+  logic [63:0] tx_data [SECTORS];
+  logic        tx_valid [SECTORS];
+  logic [31:0] res_data [SECTORS];
+  logic        res_valid [SECTORS];
+
+  for (genvar n = 0; n < SECTORS; n++) begin : g_link
+    massicot_rrs_link_driver u_driver (
+      .sector     (n),
+      .core_rst_n (core_rst_n),
+      .lnk_rst_n  (lnk_rst_n[n]),
+      .lnk_clk    (lnk_clk[n]),
+      .rx_data    (rx_data[n]),
+      .rx_valid   (rx_valid[n]),
+      .tx_data    (tx_data[n]),
+      .tx_valid   (tx_valid[n])
+    );
+
+    massicot_rrs_residual_monitor u_monitor (
+      .sector     (n),
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .res_data   (res_data[n]),
+      .res_valid  (res_valid[n]),
+      .enable     (monitor_on)
+    );
+  end
+
+  // AHB
+  logic        hresetn;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+
+  massicot_rrs_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // DESIGN
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  massicot_rrs dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lnk_clk0      (lnk_clk[0]),
+    .lnk_rst_n0    (lnk_rst_n[0]),
+    .lnk0_rx_data  (rx_data[0]),
+    .lnk0_rx_valid (rx_valid[0]),
+    .lnk0_tx_data  (tx_data[0]),
+    .lnk0_tx_valid (tx_valid[0]),
+    .lnk_clk1      (lnk_clk[1]),
+    .lnk_rst_n1    (lnk_rst_n[1]),
+    .lnk1_rx_data  (rx_data[1]),
+    .lnk1_rx_valid (rx_valid[1]),
+    .lnk1_tx_data  (tx_data[1]),
+    .lnk1_tx_valid (tx_valid[1]),
+    .lnk_clk2      (lnk_clk[2]),
+    .lnk_rst_n2    (lnk_rst_n[2]),
+    .lnk2_rx_data  (rx_data[2]),
+    .lnk2_rx_valid (rx_valid[2]),
+    .lnk2_tx_data  (tx_data[2]),
+    .lnk2_tx_valid (tx_valid[2]),
+    .lnk_clk3      (lnk_clk[3]),
+    .lnk_rst_n3    (lnk_rst_n[3]),
+    .lnk3_rx_data  (rx_data[3]),
+    .lnk3_rx_valid (rx_valid[3]),
+    .lnk3_tx_data  (tx_data[3]),
+    .lnk3_tx_valid (tx_valid[3]),
+    .res0_data     (res_data[0]),
+    .res0_valid    (res_valid[0]),
+    .res1_data     (res_data[1]),
+    .res1_valid    (res_valid[1]),
+    .res2_data     (res_data[2]),
+    .res2_valid    (res_valid[2]),
+    .res3_data     (res_data[3]),
+    .res3_valid    (res_valid[3]),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // Scan outputs are driven low until the flow inserts the chains.
+  always @(negedge core_clk) begin
+    if (monitor_on && scan_out !== '0) begin
+      fail("scan_out not low in functional mode");
+    end
+  end
+
+  // LINK AND RESET CONTROL
+  task automatic link_cycles(int n, int cycles);
+    repeat (cycles) begin
+      @(posedge lnk_clk[n]);
+    end
+  endtask
+
+  // Waits for a point at least `margin` away from every running clock's rising edge.
+  task automatic wait_quiet(real margin = 0.2);
+    realtime now;
+    bit quiet;
+    for (int step = 0; step < 2000; step++) begin
+      now = $realtime;
+      quiet = (now - core_edge > 0.1) && (core_edge + core_period_ns - now > 0.1);
+      for (int n = 0; n < sector_count; n++) begin
+        if (link_ctl[n].clock_on
+            && (now - link_edge[n] < margin || link_edge[n] + link_ctl[n].period_ns - now < margin)) begin
+          quiet = 0;
+        end
+      end
+      if (quiet) begin
+        return;
+      end
+      #0.013;
+    end
+  endtask
+
+  task automatic core_reset(real length_ns);
+    core_rst_n = 1'b0;
+    scoreboard::running_reset();
+    #(length_ns);
+    wait_quiet();
+    core_rst_n = 1'b1;
+  endtask
+
+  // Link reset of sector n: re-arms its own slots and the slots whose ring maps it.
+  task automatic link_reset(int n, real length_ns);
+    realtime assert_at;
+    assert_at = $realtime;
+    lnk_rst_n[n] = 1'b0;
+    for (int m = 0; m < sector_count; m++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        if (running[m][s].ctrl[0] && (m == n || scoreboard::ring_source(running_map, m, s) == n)) begin
+          scoreboard::end_arming(m, s, assert_at - 30.0, 1.0e11);
+        end
+      end
+    end
+    #(length_ns);
+    wait_quiet();
+    lnk_rst_n[n] = 1'b1;
+    for (int m = 0; m < sector_count; m++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        if (running[m][s].ctrl[0] && (m == n || scoreboard::ring_source(running_map, m, s) == n)) begin
+          if (armings[4 * s + m].size() > 0 && armings[4 * s + m][$].end_at > 1.0e10) begin
+            armings[4 * s + m][$].end_at = $realtime + 60.0;
+          end
+          expect_rearm[m][s] = 1;
+        end
+      end
+    end
+  endtask
+
+  // START-UP
+  task automatic power_on();
+    scoreboard::log_reset();
+    scoreboard::checker_reset();
+    scoreboard::store_reset();
+    scoreboard::running_reset();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::link_defaults(n);
+      link_ctl[n].clock_on = 0;
+    end
+    // Stagger the link clocks so that reset releases find quiet points.
+    #0.1;
+    for (int n = 0; n < sector_count; n++) begin
+      link_ctl[n].clock_on = 1;
+      #0.47;
+    end
+    #20.0;
+    monitor_on = 1;
+    #20.0;
+    for (int n = 0; n < sector_count; n++) begin
+      wait_quiet();
+      lnk_rst_n[n] = 1'b1;
+    end
+    #10.0;
+    wait_quiet();
+    core_rst_n = 1'b1;
+    #10.0;
+    scoreboard::bus_reset(2);
+    #20.0;
+  endtask
+
+  // TESTS
+  // Exact checks of every sector with the loops frozen and rings mapped across sectors
+  task automatic test_frozen();
+    int step_delay;
+    scoreboard::choose_frozen(seed != 1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 0);
+    end
+
+    scoreboard::all_traffic(VALID_GAPS, 8);
+    scoreboard::settle_armings(800.0);
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    #1200.0;
+
+    // A new initial gain alone does not re-arm; a delay step does.
+    scoreboard::reg_write(slot_reg(0, 0, SLOT_GAIN), {11'd0, 5'd24, 16'h2345});
+    step_delay = cfg_delay[1][0] == 224 ? 223 : cfg_delay[1][0] + 1;
+    scoreboard::reg_write(slot_reg(1, 0, SLOT_DELAY), 32'(step_delay));
+    scoreboard::commit();
+    scoreboard::settle_armings(500.0);
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    #800.0;
+    scoreboard::check_all($realtime - 200.0);
+
+    scoreboard::drain_and_check();
+    scoreboard::capture();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_meter(n);
+    end
+  endtask
+
+  // Receive and transmit gaps, stops longer than the ring and a receive-idle sector
+  task automatic test_gaps();
+    scoreboard::choose_frozen(seed != 1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::all_traffic(VALID_GAPS, 5);
+    scoreboard::settle_armings(800.0);
+    #300.0;
+
+    fork
+      // short receive gap of sector 2 and short transmit gap of its source
+      begin
+        link_cycles(2, 20);
+        link_ctl[2].valid_mode[0] = VALID_NONE;
+        link_cycles(2, 6);
+        link_ctl[2].valid_mode[0] = VALID_GAPS;
+        link_cycles(3, 60);
+        link_ctl[3].valid_mode[1] = VALID_NONE;
+        link_cycles(3, 5);
+        link_ctl[3].valid_mode[1] = VALID_GAPS;
+      end
+      // receive stop of sector 0 beyond the ring depth, its transmitter kept running
+      begin
+        link_cycles(0, 40);
+        link_ctl[0].valid_mode[0] = VALID_NONE;
+        link_cycles(0, 200);
+        link_ctl[0].valid_mode[0] = VALID_GAPS;
+      end
+      // transmit stop of sector 2, the source of sector 1
+      begin
+        link_cycles(2, 100);
+        link_ctl[2].valid_mode[1] = VALID_NONE;
+        link_cycles(2, 300);
+        link_ctl[2].valid_mode[1] = VALID_GAPS;
+      end
+    join
+    #600.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    scoreboard::check_frozen_status(1, 1, 1);
+    scoreboard::check_frozen_status(2, 1, 0);
+    scoreboard::check_frozen_status(3, 1, 0);
+
+    // receive idle, transmit active: sector 3 keeps cancelling on sector 0's ring
+    link_ctl[0].valid_mode[0] = VALID_NONE;
+    link_cycles(0, 900);
+    scoreboard::check_all($realtime - 200.0);
+    scoreboard::capture();
+    scoreboard::take_armings();
+    scoreboard::check_frozen_status(3, 1, 0);
+    if (sts[0][STS_SECTOR_FLAGS][1:0] != 2'b10) begin
+      fail($sformatf("sector 0: stream activity %02b with receive idle and transmit active",
+                     sts[0][STS_SECTOR_FLAGS][1:0]));
+    end
+    link_ctl[0].valid_mode[0] = VALID_GAPS;
+    #600.0;
+    scoreboard::drain_and_check();
+    if (matched_nonzero[3] < 1000 || matched_nonzero[2] < 1000) begin
+      fail("too few residuals with a slot estimate to judge the gaps");
+    end
+  endtask
+
+  // Enable while the transmitter is silent, then its restart and its link reset
+  task automatic test_rearm();
+    scoreboard::choose_frozen(seed != 1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::all_traffic(VALID_GAPS, 5);
+    link_ctl[1].valid_mode[1] = VALID_NONE;
+    #3000.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, n != 0 && n != 1);
+    end
+    if (!sts[0][STS_FLAGS][FLAG_PENDING] || !sts[0][STS_FLAGS][FLAG_ENABLED]) begin
+      fail("sector 0 slot 0: not pending while its transmitter is silent");
+    end
+
+    link_ctl[1].valid_mode[1] = VALID_GAPS;
+    scoreboard::settle_armings(500.0);
+    if (expect_rearm[0][0]) begin
+      fail("sector 0 slot 0: still pending after its transmitter restarted");
+    end
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    #800.0;
+
+    link_reset(1, 30.0);
+    scoreboard::settle_armings(600.0);
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    #600.0;
+    scoreboard::drain_and_check();
+    if (matched_nonzero[0] < 1000) begin
+      fail("sector 0: too few residuals with a slot estimate after the re-arm");
+    end
+  endtask
+
+  // Every link at full rate, every sector cancelling with its loops running
+  task automatic test_workload();
+    realtime loops_at;
+    realtime gain_at;
+    realtime window_from;
+    realtime window_to;
+    real lowest;
+    real rate;
+    real rx_power;
+    real after;
+    int count [SECTORS];
+    int index;
+    scoreboard::signal_setup(0.7, 24.0);
+    scoreboard::all_traffic(VALID_ALL);
+    scoreboard::start_loops(4'hF, 16'h2000, 0.3, loops_at, gain_at);
+    #2000.0;
+    window_from = $realtime;
+    #(2000 * 1.9999);
+    window_to = $realtime;
+    #100.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      rx_power = scoreboard::receive_power(n, window_from, window_to);
+      after = scoreboard::residual_power(n, window_from, window_to);
+      $display("sector %0d: receive power %0.1f, residual power %0.1f, rate %0d, ifreq %0d, gain %0d, leak phase %0.2f", n,
+               rx_power, after, $signed(scoreboard::sts_value(n, STS_RATE)), $signed(scoreboard::sts_value(n, STS_IFREQ)),
+               sts[n][STS_GAIN], link_ctl[n].leak_phase);
+      if (after > rx_power / 200.0) begin
+        fail($sformatf("sector %0d: residual power %0.1f not 23 dB below the receive power %0.1f", n, after, rx_power));
+      end
+      if (sts[n][STS_FLAGS][4:2] != 3'b111) begin
+        fail($sformatf("sector %0d: lock flags %03b with the loops converged", n, sts[n][STS_FLAGS][4:2]));
+      end
+    end
+    scoreboard::drain_and_check(0);
+
+    // Residuals of the receive samples that entered the window
+    lowest = 1.0e9;
+    for (int n = 0; n < sector_count; n++) begin
+      count[n] = 0;
+      index = 0;
+      foreach (rx_log[n][entry]) begin
+        if (!rx_log[n][entry].fill) begin
+          if (rx_log[n][entry].at >= window_from && rx_log[n][entry].at < window_to && index < res_log[n].size()) begin
+            count[n]++;
+          end
+          index++;
+        end
+      end
+      rate = real'(count[n]) / (window_to - window_from) * 1000.0;
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE residual_msps %0.2f", lowest);
+    if (lowest < 1000.0) begin
+      fail($sformatf("sustained residual rate %0.2f MS/s below 1000", lowest));
+    end
+  endtask
+
+  // 100 ppm between receiver and aggressor, a carrier offset and a gain error, loops running
+  task automatic test_tracking();
+    realtime loops_at;
+    realtime gain_at;
+    realtime window_from;
+    realtime window_to;
+    real measured;
+    real model;
+    real rx_power;
+    int locks;
+    scoreboard::signal_setup(0.8, 16.0);
+    link_ctl[1].period_ns = 1.9999 * (1.0 + 100.0e-6);
+    link_ctl[3].period_ns = 1.9999 * (1.0 - 100.0e-6);
+    link_ctl[0].leak_carrier_ghz = 0.00021;
+    link_ctl[2].leak_carrier_ghz = -0.00033;
+    scoreboard::traffic(0, VALID_ALL, VALID_NONE);
+    scoreboard::traffic(1, VALID_NONE, VALID_ALL);
+    scoreboard::traffic(2, VALID_ALL, VALID_NONE);
+    scoreboard::traffic(3, VALID_NONE, VALID_ALL);
+    scoreboard::start_loops(4'b0101, 16'h2000, 0.4, loops_at, gain_at);
+    #5000.0;
+    window_from = $realtime;
+    #2048.0;
+    window_to = $realtime;
+    #100.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < SECTORS; n += 2) begin
+      rx_power = scoreboard::receive_power(n, window_from, window_to);
+      measured = scoreboard::residual_power(n, window_from, window_to);
+      model = scoreboard::model_power(n, loops_at, gain_at, window_from, window_to, locks);
+      $display("sector %0d: receive power %0.1f, residual %0.1f, model %0.1f, rate %0d, ifreq %0d, gain %0d", n,
+               rx_power, measured, model, $signed(scoreboard::sts_value(n, STS_RATE)), $signed(scoreboard::sts_value(n, STS_IFREQ)),
+               sts[n][STS_GAIN]);
+      $display("FIGURE tracking_residual_power_s%0d %0.1f", n, measured);
+      if (locks != 3) begin
+        fail($sformatf("sector %0d: the model itself does not lock (%0d loops)", n, locks));
+      end
+      if (measured > 2.0 * model || measured > rx_power / 100.0) begin
+        fail($sformatf("sector %0d: residual power %0.1f above twice the model's %0.1f", n, measured, model));
+      end
+      if (sts[n][STS_FLAGS][4:2] != 3'b111) begin
+        fail($sformatf("sector %0d: lock flags %03b after tracking", n, sts[n][STS_FLAGS][4:2]));
+      end
+      if (sts[n][STS_FLAGS][FLAG_SLIP]) begin
+        fail($sformatf("sector %0d: SLIP while tracking", n));
+      end
+    end
+    scoreboard::drain_and_check(0);
+  endtask
+
+  task automatic test_ahb();
+    logic [11:0] unmapped [$];
+    logic [11:0] readonly [4] = '{REG_ID, REG_INFO, REG_STATUS, REG_STS + 12'h084};
+    logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    logic [31:0] data;
+    ahb_op_t op;
+    ahb_result_t result;
+    int ids [$];
+    scoreboard::choose_frozen(0);
+
+    // Reset values
+    scoreboard::reg_read_check(REG_ID, ID_VALUE);
+    scoreboard::reg_read_check(REG_INFO, info_value());
+    scoreboard::reg_read_check(REG_STATUS, 32'd0);
+    scoreboard::check_store();
+    scoreboard::reg_read_check(REG_COMMIT, 32'd0);
+    scoreboard::reg_read_check(REG_CAPTURE, 32'd0);
+
+    // Every writable bit, reserved bits read as zero
+    foreach (store[addr]) begin
+      if ((addr & 12'h01F) == 12'(SLOT_DELAY) && addr >= REG_SLOT) begin
+        continue;
+      end
+      for (int p = 0; p < 3; p++) begin
+        scoreboard::reg_write(addr, patterns[p]);
+        scoreboard::reg_read_check(addr, store[addr]);
+      end
+    end
+    scoreboard::check_store();
+
+    // Delay limits: 8 and 224 are taken, 7 and 225 are refused and the value is kept.
+    for (int n = 0; n < sector_count; n++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        scoreboard::reg_write(slot_reg(n, s, SLOT_DELAY), 32'd8);
+        scoreboard::reg_read_check(slot_reg(n, s, SLOT_DELAY), 32'd8);
+        scoreboard::reg_write(slot_reg(n, s, SLOT_DELAY), 32'd224);
+        scoreboard::reg_read_check(slot_reg(n, s, SLOT_DELAY), 32'd224);
+        scoreboard::ahb_expect(1, slot_reg(n, s, SLOT_DELAY), 32'd7, 1);
+        scoreboard::reg_read_check(slot_reg(n, s, SLOT_DELAY), 32'd224);
+        scoreboard::ahb_expect(1, slot_reg(n, s, SLOT_DELAY), 32'd225, 1);
+        scoreboard::ahb_expect(1, slot_reg(n, s, SLOT_DELAY), 32'd0, 1);
+        scoreboard::ahb_expect(1, slot_reg(n, s, SLOT_DELAY), 32'd255, 1);
+        scoreboard::reg_read_check(slot_reg(n, s, SLOT_DELAY), 32'd224);
+        scoreboard::reg_write(slot_reg(n, s, SLOT_DELAY), 32'h0000_0140);
+        scoreboard::reg_read_check(slot_reg(n, s, SLOT_DELAY), 32'h40);
+        scoreboard::reg_write(slot_reg(n, s, SLOT_DELAY), 32'(64 + n));
+      end
+    end
+
+    // Read-only registers refuse writes and keep their value
+    foreach (readonly[index]) begin
+      scoreboard::ahb_expect(1, readonly[index], 32'hFFFF_FFFF, 1);
+    end
+    scoreboard::reg_read_check(REG_ID, ID_VALUE);
+    scoreboard::reg_read_check(REG_INFO, info_value());
+    scoreboard::reg_read_check(REG_STATUS, 32'd0);
+
+    // Unmapped, unaligned and narrow transfers
+    unmapped = '{12'h01C, 12'h030, 12'h0FC, 12'h11C, 12'h1FC, 12'h200, 12'h7FC, 12'hA00, 12'hFFC};
+    if (S == 1) begin
+      unmapped.push_back(12'h120);
+      unmapped.push_back(12'h1F8);
+    end
+    foreach (unmapped[index]) begin
+      scoreboard::ahb_expect(0, unmapped[index], 0, 1);
+      scoreboard::ahb_expect(1, unmapped[index], 32'hFFFF_FFFF, 1);
+    end
+    scoreboard::ahb_expect(0, 12'h002, 0, 1);
+    scoreboard::ahb_expect(1, REG_RING_MAP + 12'h1, 32'hFFFF_FFFF, 1);
+    scoreboard::ahb_expect(1, REG_GATE_FORCE + 12'h2, 32'hFFFF_FFFF, 1);
+    scoreboard::ahb_expect(0, REG_STS + 12'h005, 0, 1);
+    scoreboard::ahb_expect(1, REG_RING_MAP, 32'hFFFF_FFFF, 1, 3'd0);
+    scoreboard::ahb_expect(1, meter_reg(1), 32'hFFFF_FFFF, 1, 3'd1);
+    scoreboard::ahb_expect(0, REG_ID, 0, 1, 3'd1);
+    scoreboard::ahb_expect(1, slot_reg(0, 0, SLOT_FREQ), 32'h1234_5678, 1, 3'd3);
+    scoreboard::ahb_expect(1, REG_COMMIT, 0, 1, 3'd0);
+    scoreboard::check_store();
+
+    // IDLE and BUSY carry no transfer, nor does a transfer to another slave
+    scoreboard::ahb_expect(1, REG_RING_MAP, 32'h0000_00E4, 0, 3'd2, HTRANS_IDLE);
+    scoreboard::ahb_expect(1, REG_RING_MAP, 32'h0000_00E4, 0, 3'd2, HTRANS_BUSY);
+    scoreboard::ahb_expect(1, REG_COMMIT, 0, 0, 3'd2, HTRANS_IDLE);
+    op = ahb_op(1, REG_RING_MAP, 32'h0000_001B);
+    op.sel = 0;
+    op.other_waits = 3;
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(0, REG_RING_MAP);
+    op.check_data = 1;
+    op.rdata = store[REG_RING_MAP];
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(1, meter_reg(2), 32'h0000_0009);
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(0, meter_reg(2));
+    op.trans = HTRANS_NONSEQ;
+    op.check_data = 1;
+    op.rdata = 32'h9;
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(0, meter_reg(3));
+    op.trans = HTRANS_SEQ;
+    op.check_data = 1;
+    op.rdata = store[meter_reg(3)];
+    ids.push_back(scoreboard::ahb_push(op));
+    foreach (ids[index]) begin
+      scoreboard::ahb_wait(ids[index], result);
+    end
+    store[meter_reg(2)] = 32'h9;
+    scoreboard::check_store();
+
+    // Commit: STATUS shows it pending, a configuration write right behind it waits.
+    scoreboard::configure_frozen();
+    ids.delete();
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)));
+    op = ahb_op(0, REG_STATUS);
+    op.check_data = 1;
+    op.rdata = STATUS_COMMIT;
+    op.rmask = STATUS_COMMIT;
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(1, slot_reg(0, 0, SLOT_CTRL), 32'h0);
+    op.min_waits = 1;
+    op.max_waits = -1;
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(0, slot_reg(0, 0, SLOT_CTRL));
+    op.check_data = 1;
+    op.rdata = 32'h0;
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(0, REG_STATUS);
+    op.check_data = 1;
+    op.rdata = 32'h0;
+    ids.push_back(scoreboard::ahb_push(op));
+    foreach (ids[index]) begin
+      scoreboard::ahb_wait(ids[index], result);
+    end
+    scoreboard::bench_apply($realtime, $realtime);
+    store[slot_reg(0, 0, SLOT_CTRL)] = 32'h0;
+
+    // The apply landed although every link is idle; the waiting write is only in storage.
+    scoreboard::capture(1);
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      if (sts[n][STS_FLAGS][1:0] != 2'b11) begin
+        fail($sformatf("sector %0d: slot flags %04h after the commit, expected enabled and pending", n, sts[n][STS_FLAGS]));
+      end
+      scoreboard::check_frozen_status(n, 0);
+    end
+
+    // A commit behind a commit waits and then runs; a capture behind a commit does not wait.
+    ids.delete();
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)));
+    op = ahb_op(1, REG_COMMIT);
+    op.min_waits = 1;
+    op.max_waits = -1;
+    ids.push_back(scoreboard::ahb_push(op));
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_CAPTURE)));
+    op = ahb_op(0, REG_STATUS);
+    op.check_data = 1;
+    op.rdata = STATUS_COMMIT | STATUS_CAPTURE;
+    op.rmask = STATUS_COMMIT | STATUS_CAPTURE;
+    ids.push_back(scoreboard::ahb_push(op));
+    foreach (ids[index]) begin
+      scoreboard::ahb_wait(ids[index], result);
+    end
+    scoreboard::wait_status_clear(STATUS_COMMIT | STATUS_CAPTURE);
+    scoreboard::bench_apply($realtime, $realtime);
+    scoreboard::capture();
+    scoreboard::take_armings();
+    if (sts[0][STS_FLAGS][FLAG_ENABLED]) begin
+      fail("sector 0 slot 0: still enabled after the commit that followed the waiting write");
+    end
+
+    // Capture: a read of STS and a second capture wait behind it.
+    ids.delete();
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_CAPTURE)));
+    op = ahb_op(0, sts_reg(1, 0));
+    op.min_waits = 1;
+    op.max_waits = -1;
+    op.check_data = 1;
+    op.rdata = 32'h3;
+    op.rmask = 32'h3;
+    ids.push_back(scoreboard::ahb_push(op));
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_CAPTURE)));
+    op = ahb_op(1, REG_CAPTURE);
+    op.min_waits = 1;
+    op.max_waits = -1;
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(0, REG_STATUS);
+    op.check_data = 1;
+    op.rdata = STATUS_CAPTURE;
+    op.rmask = STATUS_CAPTURE | STATUS_COMMIT;
+    ids.push_back(scoreboard::ahb_push(op));
+    foreach (ids[index]) begin
+      scoreboard::ahb_wait(ids[index], result);
+    end
+    scoreboard::wait_status_clear(STATUS_CAPTURE);
+
+    // Errors while a commit is pending change nothing, and C registers still wait.
+    ids.delete();
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)));
+    op = ahb_op(1, slot_reg(2, 0, SLOT_DELAY), 32'd5);
+    op.error = 1;
+    op.max_waits = -1;
+    ids.push_back(scoreboard::ahb_push(op));
+    op = ahb_op(0, slot_reg(2, 0, SLOT_DELAY));
+    op.check_data = 1;
+    op.rdata = store[slot_reg(2, 0, SLOT_DELAY)];
+    ids.push_back(scoreboard::ahb_push(op));
+    foreach (ids[index]) begin
+      scoreboard::ahb_wait(ids[index], result);
+    end
+    scoreboard::wait_status_clear(STATUS_COMMIT);
+    scoreboard::bench_apply($realtime, $realtime);
+    scoreboard::check_store();
+    scoreboard::reg_read_check(REG_STATUS, 32'd0);
+  endtask
+
+  // RESETS
+  // Core reset alone in mid-traffic, after odd and even commit counts, and during a commit
+  task automatic core_reset_midtraffic(real length_ns);
+    fork
+      core_reset(length_ns);
+      // A minimum-length reset leaves room for two transfers only.
+      begin
+        #2.0;
+        scoreboard::reg_read_check(REG_STATUS, STATUS_CORE_RESET | STATUS_CONFIG_LOST, 32'hF);
+        scoreboard::ahb_expect(1, REG_COMMIT, 0, 1);
+        if (length_ns >= 60.0) begin
+          scoreboard::ahb_expect(1, REG_CAPTURE, 0, 1);
+          scoreboard::reg_read_check(REG_ID, ID_VALUE);
+          scoreboard::reg_write(meter_reg(3), store[meter_reg(3)] ^ 32'h1);
+          scoreboard::reg_write(meter_reg(3), store[meter_reg(3)] ^ 32'h1);
+        end
+      end
+    join
+    // COMMIT is refused until STATUS[3] clears, two hclk cycles after the release.
+    scoreboard::wait_status_clear(STATUS_CORE_RESET, 4);
+    scoreboard::reg_read_check(REG_STATUS, STATUS_CONFIG_LOST);
+  endtask
+
+  task automatic test_reset_core();
+    ahb_op_t op;
+    ahb_result_t write_result;
+    int commit_id;
+    int write_id;
+    realtime release_at;
+    scoreboard::choose_frozen(seed != 1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::all_traffic(VALID_GAPS, 5);
+    scoreboard::settle_armings(700.0);
+    #300.0;
+
+    // After one commit
+    core_reset_midtraffic(80.0);
+    #800.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    scoreboard::idle_commit();
+    scoreboard::reg_read_check(REG_STATUS, 32'd0);
+    scoreboard::settle_armings(600.0);
+    #300.0;
+
+    // After two commits
+    core_reset_midtraffic(16.0);
+    #800.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+
+    // During a commit: the waiting write is released and COMMIT is refused in reset.
+    scoreboard::reg_write(slot_reg(2, 0, SLOT_FRAC), 32'h0012_3456);
+    commit_id = scoreboard::ahb_push(ahb_op(1, REG_COMMIT));
+    op = ahb_op(1, slot_reg(3, 0, SLOT_FRAC), 32'h0065_4321);
+    op.max_waits = -1;
+    write_id = scoreboard::ahb_push(op);
+    fork
+      begin
+        #14.0;
+        core_rst_n = 1'b0;
+        scoreboard::running_reset();
+        #120.0;
+        wait_quiet();
+        release_at = $realtime;
+        core_rst_n = 1'b1;
+      end
+      begin
+        scoreboard::ahb_wait(commit_id, write_result);
+        scoreboard::ahb_wait(write_id, write_result);
+        if (write_result.done_at > release_at && release_at > 0.0) begin
+          fail("configuration write held until the core reset ended");
+        end
+        store[slot_reg(3, 0, SLOT_FRAC)] = 32'h0065_4321;
+        scoreboard::reg_read_check(REG_STATUS, STATUS_CORE_RESET | STATUS_CONFIG_LOST, 32'hF);
+        scoreboard::ahb_expect(1, REG_COMMIT, 0, 1);
+        scoreboard::reg_read_check(slot_reg(3, 0, SLOT_FRAC), 32'h0065_4321);
+      end
+    join
+    scoreboard::wait_status_clear(STATUS_CORE_RESET, 4);
+    scoreboard::reg_read_check(REG_STATUS, STATUS_CONFIG_LOST);
+    #400.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    scoreboard::idle_commit();
+    scoreboard::settle_armings(600.0);
+    #400.0;
+    scoreboard::drain_and_check();
+  endtask
+
+  // Link reset of each sector alone in mid-traffic, words carried from the third cycle
+  task automatic test_reset_link();
+    scoreboard::choose_frozen(seed != 1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::all_traffic(VALID_ALL);
+    scoreboard::settle_armings(700.0);
+    #300.0;
+    for (int n = 0; n < sector_count; n++) begin
+      link_reset(n, n == 2 ? 16.0 : 40.0);
+      scoreboard::settle_armings(500.0);
+      for (int m = 0; m < sector_count; m++) begin
+        scoreboard::check_frozen_status(m, 1);
+      end
+      if (scoreboard::sts_value(n, STS_RX_STAMP) != 0 || scoreboard::sts_value(n, STS_TX_STAMP) != 0) begin
+        fail($sformatf("sector %0d: start stamps %0d and %0d after the link reset, expected 0", n,
+                       scoreboard::sts_value(n, STS_RX_STAMP), scoreboard::sts_value(n, STS_TX_STAMP)));
+      end
+      #300.0;
+      scoreboard::check_all($realtime - 200.0);
+    end
+    scoreboard::drain_and_check();
+  endtask
+
+  // AHB reset alone: storage clears, the running configuration keeps cancelling
+  task automatic ahb_reset_midtraffic(bit during_commit, real offset_ns);
+    ahb_op_t op;
+    int ids [$];
+    ahb_result_t result;
+    if (during_commit) begin
+      scoreboard::ahb_wait(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)), result);
+      #(offset_ns);
+    end
+    fork
+      scoreboard::bus_reset(2);
+      begin
+        // A write and a read taken in the first cycle after the release
+        op = ahb_op(1, meter_reg(1), 32'h0000_0006);
+        ids.push_back(scoreboard::ahb_push(op));
+        op = ahb_op(0, meter_reg(1));
+        op.check_data = 1;
+        op.rdata = 32'h6;
+        ids.push_back(scoreboard::ahb_push(op));
+        op = ahb_op(0, REG_STATUS);
+        op.check_data = 1;
+        op.rdata = 32'h0;
+        op.rmask = STATUS_COMMIT | STATUS_CAPTURE | STATUS_CORE_RESET;
+        ids.push_back(scoreboard::ahb_push(op));
+      end
+    join
+    foreach (ids[index]) begin
+      scoreboard::ahb_wait(ids[index], result);
+      if (result.aborted) begin
+        fail("transfer queued across hresetn was not taken after the release");
+      end
+    end
+    scoreboard::store_reset();
+    store[meter_reg(1)] = 32'h6;
+    scoreboard::check_store();
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] changed_delay [SECTORS];
+    bit applied;
+    bit any_applied;
+    real offsets [3] = '{0.0, 20.0, 40.0};
+    scoreboard::choose_frozen(seed != 1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::all_traffic(VALID_GAPS, 5);
+    scoreboard::settle_armings(700.0);
+    #300.0;
+
+    // After one commit, then after two
+    ahb_reset_midtraffic(0, 0.0);
+    #500.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    #300.0;
+    ahb_reset_midtraffic(0, 0.0);
+    #500.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+
+    // During a commit that changes every slot: all of it or none of it
+    foreach (offsets[index]) begin
+      scoreboard::configure_frozen();
+      for (int n = 0; n < sector_count; n++) begin
+        changed_delay[n] = cfg_delay[n][0] == 224 ? 200 : cfg_delay[n][0] + 3;
+        scoreboard::reg_write(slot_reg(n, 0, SLOT_DELAY), changed_delay[n]);
+        scoreboard::reg_write(slot_reg(n, 0, SLOT_FRAC), {8'd0, cfg_frac[n][0] ^ 24'h5A_5A5A});
+        scoreboard::reg_write(slot_reg(n, 0, SLOT_GAIN), {11'd0, 5'd24, cfg_gain[n][0] ^ 16'h1234});
+        scoreboard::reg_write(slot_reg(n, 0, SLOT_FREQ), cfg_freq[n][0] ^ 32'h0101_0000);
+      end
+      for (int n = 0; n < sector_count; n++) begin
+        for (int s = 0; s < slot_count; s++) begin
+          scoreboard::end_arming(n, s, $realtime, 1.0e11);
+        end
+      end
+      ahb_reset_midtraffic(1, offsets[index]);
+      #600.0;
+      scoreboard::capture();
+      any_applied = 0;
+      for (int n = 0; n < sector_count; n++) begin
+        applied = scoreboard::sts_value(n, STS_REARM_POS) != armings[n][$].pos
+                  || scoreboard::sts_value(n, STS_REARM_RXTIME) != armings[n][$].rxtime;
+        any_applied |= applied;
+        if (applied != (scoreboard::sts_value(0, STS_REARM_POS) != armings[0][$].pos)) begin
+          fail("hresetn during a commit applied it to some sectors only");
+        end
+      end
+      if (any_applied && index == 0) begin
+        fail("hresetn right after COMMIT did not stop its apply");
+      end
+      $display("hresetn %0.0f ns after COMMIT: commit %s", offsets[index], any_applied ? "applied" : "skipped");
+      for (int n = 0; n < sector_count; n++) begin
+        if (any_applied) begin
+          running[n][0].delay = changed_delay[n][7:0];
+          running[n][0].frac = cfg_frac[n][0] ^ 24'h5A_5A5A;
+          running[n][0].gain = {11'd0, 5'd24, cfg_gain[n][0] ^ 16'h1234};
+          running[n][0].freq = cfg_freq[n][0] ^ 32'h0101_0000;
+          expect_rearm[n][0] = 1;
+          armings[n][$].end_at = $realtime - 500.0;
+        end else begin
+          armings[n][$].doubt_from = 1.0e12;
+          armings[n][$].end_at = 1.0e12;
+        end
+      end
+      scoreboard::take_armings();
+      for (int n = 0; n < sector_count; n++) begin
+        scoreboard::check_frozen_status(n, 1);
+      end
+      if (any_applied) begin
+        for (int n = 0; n < sector_count; n++) begin
+          cfg_delay[n][0] = changed_delay[n];
+          cfg_frac[n][0] = cfg_frac[n][0] ^ 24'h5A_5A5A;
+          cfg_gain[n][0] = cfg_gain[n][0] ^ 16'h1234;
+          cfg_freq[n][0] = cfg_freq[n][0] ^ 32'h0101_0000;
+        end
+      end
+    end
+    #300.0;
+    scoreboard::drain_and_check();
+  endtask
+
+  // CLOCK GATING
+  task automatic test_gating();
+    scoreboard::choose_frozen(seed != 1);
+    // Every gate closes with the links idle; commit and capture must still land.
+    #1500.0;
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 0);
+      if (sts[n][STS_FLAGS][1:0] != 2'b11) begin
+        fail($sformatf("sector %0d: commit to a closed partition did not land (flags %04h)", n, sts[n][STS_FLAGS]));
+      end
+    end
+    scoreboard::all_traffic(VALID_GAPS, 5);
+    scoreboard::settle_armings(700.0);
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    #300.0;
+
+    // Receive idle, transmit active: sector 2 keeps cancelling on sector 3's ring.
+    link_ctl[3].valid_mode[0] = VALID_NONE;
+    #1200.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    scoreboard::check_frozen_status(2, 1);
+    link_ctl[3].valid_mode[0] = VALID_GAPS;
+    #300.0;
+
+    // Sector 2's link clock stops mid-stream; the others go on and capture still works.
+    link_ctl[2].clock_on = 0;
+    #2000.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+    scoreboard::check_frozen_status(0, 1);
+    scoreboard::check_frozen_status(3, 1);
+    scoreboard::check_all($realtime - 200.0);
+
+    // The converter comes back under a link reset.
+    scoreboard::traffic(2, VALID_NONE, VALID_NONE);
+    fork
+      link_reset(2, 60.0);
+      begin
+        #20.0;
+        link_ctl[2].clock_on = 1;
+      end
+    join
+    #400.0;
+    scoreboard::traffic(2, VALID_GAPS, VALID_GAPS, 5);
+    scoreboard::reg_write(slot_reg(1, 0, SLOT_DELAY), 32'(cfg_delay[1][0] == 224 ? 223 : cfg_delay[1][0] + 1));
+    scoreboard::commit();
+    scoreboard::settle_armings(600.0);
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    #500.0;
+    scoreboard::drain_and_check();
+    if (matched_nonzero[2] < 500 || matched_nonzero[1] < 500) begin
+      fail("sectors 1 and 2 did not cancel after the link came back");
+    end
+  endtask
+
+  // Minimum-length resets from a random state, with their edges swept across transfers
+  task automatic recover();
+    #200.0;
+    scoreboard::capture();
+    scoreboard::take_armings(1);
+    scoreboard::configure_frozen();
+    scoreboard::idle_commit();
+    scoreboard::all_traffic(VALID_GAPS, 6);
+    scoreboard::settle_armings(600.0);
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    #200.0;
+    scoreboard::check_all($realtime - 200.0);
+  endtask
+
+  task automatic test_reset_min();
+    int sector;
+    real offset;
+    ahb_result_t result;
+    scoreboard::choose_frozen(1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::all_traffic(VALID_GAPS, $urandom_range(0, 20));
+    scoreboard::settle_armings(600.0);
+    #($urandom_range(50, 300));
+
+    for (int round = 0; round < 3; round++) begin
+      // Core reset, its edge swept across a link word
+      sector = $urandom_range(0, SECTORS - 1);
+      @(posedge lnk_clk[sector]);
+      #(0.03 + 0.25 * (2 * round + 1));
+      core_reset(16.0);
+      scoreboard::wait_status_clear(STATUS_CORE_RESET, 4);
+      recover();
+
+      // Link reset, swept across a word of its own link
+      sector = $urandom_range(0, SECTORS - 1);
+      @(posedge lnk_clk[sector]);
+      #(0.03 + 0.3 * round);
+      link_reset(sector, 16.0);
+      scoreboard::settle_armings(500.0);
+      scoreboard::check_all($realtime - 200.0);
+
+      // hresetn of two cycles, swept across the commit toggle
+      scoreboard::configure_frozen();
+      scoreboard::ahb_wait(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)), result);
+      repeat (round) begin
+        @(posedge hclk);
+      end
+      scoreboard::bus_reset(2);
+      scoreboard::store_reset();
+      #300.0;
+      scoreboard::capture();
+      scoreboard::take_armings();
+      for (int n = 0; n < sector_count; n++) begin
+        scoreboard::check_frozen_status(n, 1);
+      end
+    end
+
+    // All resets together at their minimum lengths
+    offset = 0.1 * $urandom_range(0, 19);
+    #(offset);
+    fork
+      core_reset(16.0);
+      link_reset(0, 16.0);
+      link_reset(1, 16.0);
+      link_reset(2, 16.0);
+      link_reset(3, 16.0);
+      scoreboard::bus_reset(2);
+    join
+    scoreboard::store_reset();
+    scoreboard::wait_status_clear(STATUS_CORE_RESET, 8);
+    recover();
+    scoreboard::drain_and_check();
+  endtask
+
+  // RUN CONTROL
+  string   test;
+  int      seed;
+  realtime limit_ns;
+
+  initial begin
+    sector_count = SECTORS;
+    slot_count = S;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "frozen";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    behind_min = 1.0e9;
+    behind_max = -1.0e9;
+    errors = 0;
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "frozen": test_frozen();
+      "tracking": test_tracking();
+      "gaps": test_gaps();
+      "ahb": test_ahb();
+      "reset_core": test_reset_core();
+      "reset_link": test_reset_link();
+      "reset_ahb": test_reset_ahb();
+      "reset_min": test_reset_min();
+      "gating": test_gating();
+      "rearm": test_rearm();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (behind_max >= behind_min) begin
+      $display("FIGURE rearm_behind_min_samples %0.2f", behind_min);
+      $display("FIGURE rearm_behind_max_samples %0.2f", behind_max);
+    end
+    for (int n = 0; n < sector_count; n++) begin
+      $display("sector %0d: %0d residuals checked, %0d with a slot estimate", n, checked[n], matched_nonzero[n]);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    limit_ns = 60000.0;
+    void'($value$plusargs("limit_ns=%f", limit_ns));
+    #(limit_ns);
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test, limit_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
