@@ -12,6 +12,8 @@
     "rtl/rrs_core_stream.sv",
     "rtl/rrs_ingress.sv",
     "rtl/rrs_sector_regs.sv",
+    "rtl/rrs_slot_sum.sv",
+    "rtl/rrs_slot_saturate.sv",
     "rtl/rrs_slot_multiplier.sv",
     "rtl/rrs_slot_position.sv",
     "rtl/rrs_slot_fetch.sv",
@@ -102,6 +104,7 @@
     "files": [
       "model/rrs_model_pkg.sv",
       "tb/massicot_rrs_tb_pkg.sv",
+      "tb/massicot_rrs_scoreboard_pkg.sv",
       "tb/massicot_rrs_ahb_master.sv",
       "tb/massicot_rrs_link_driver.sv",
       "tb/massicot_rrs_residual_monitor.sv",
@@ -114,16 +117,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=tracking",
       "+test=frozen",
+      "+test=tracking",
       "+test=gaps",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_ahb",
-      "+test=reset_min",
+      "+test=reset_min +seed=1",
       "+test=gating",
-      "+test=rearm"
+      "+test=rearm",
+      "+test=frozen +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

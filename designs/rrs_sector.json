@@ -10,6 +10,8 @@
     "rtl/rrs_core_stream.sv",
     "rtl/rrs_ingress.sv",
     "rtl/rrs_sector_regs.sv",
+    "rtl/rrs_slot_sum.sv",
+    "rtl/rrs_slot_saturate.sv",
     "rtl/rrs_slot_multiplier.sv",
     "rtl/rrs_slot_position.sv",
     "rtl/rrs_slot_fetch.sv",

@@ -32,5 +32,6 @@ package rrs_pkg;
   // SLOT TIMING
   localparam int EXTRAPOLATION_LIMIT_LOG2 = 16;
   localparam int WINDOW_AGE_MAX = 247;
+  localparam int SLOT_LATENCY = 19;  // receive sample to its estimate, core cycles
 
 endpackage

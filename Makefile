@@ -1,0 +1,182 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BUILD ?= build
+RTL_DIR ?= rtl
+FLOW_DIR := flow
+NUM_THREADS ?= 4
+
+# Flavours by their library letter, the main one first. It gives the flops,
+# ties, clock gates and clock buffers. ABC maps to SYNTH_VT at the slow corner
+# and takes SLVT only where the period needs it. Placement repair may swap
+# into any flavour of VT_LIST.
+SYNTH_VT ?= L SL
+VT_LIST ?= L SL
+CORNERS := SS TT FF
+MAIN_VT := $(firstword $(SYNTH_VT))
+
+lib_stems = $(foreach vt,$(2), \
+  asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120 \
+  asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122 \
+  asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120 \
+  asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120)
+cell_libs = $(patsubst %,$(BUILD)/lib/%.lib,$(call lib_stems,$(1),$(2))) \
+  $(foreach vt,$(2),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SYNTH_LIBS := $(call cell_libs,SS,$(SYNTH_VT))
+LIBS_SS := $(call cell_libs,SS,$(VT_LIST))
+LIBS_TT := $(call cell_libs,TT,$(VT_LIST))
+LIBS_FF := $(call cell_libs,FF,$(VT_LIST))
+
+RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+RAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# SYNTHESIS SETTINGS
+CLOCK_PERIOD_PS := 941.18
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# Placement may resize scan flops, so SDF* is free there.
+PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+ICG_CELL = ICGx1_ASAP7_75t_$(MAIN_VT)
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# CONSTRAINTS
+SDC_DIR ?= $(FLOW_DIR)/constraints
+func_sdc = $(SDC_DIR)/$(1).func.sdc
+
+# LEVELS
+# The partition has no macros. The top takes the ring macro and the
+# partition's views.
+SECTOR_DIR := $(BUILD)/rrs_sector
+SECTOR_VIEWS := $(SECTOR_DIR)/rrs_sector.lef $(foreach c,$(CORNERS),$(SECTOR_DIR)/rrs_sector_$(c).lib)
+massicot_rrs_BLACKBOXES := rrs_sector
+massicot_rrs_MACRO_LEFS := $(RAM_LEF) $(SECTOR_DIR)/rrs_sector.lef
+massicot_rrs_MACRO_LIBS_SS := $(RAM_LIB) $(SECTOR_DIR)/rrs_sector_SS.lib
+massicot_rrs_MACRO_LIBS_TT := $(RAM_LIB) $(SECTOR_DIR)/rrs_sector_TT.lib
+massicot_rrs_MACRO_LIBS_FF := $(RAM_LIB) $(SECTOR_DIR)/rrs_sector_FF.lib
+massicot_rrs_VIEWS := $(SECTOR_VIEWS)
+
+BLOCKS := rrs_sector massicot_rrs
+
+export FLOW_HOME PLATFORM_DIR FLOW_DIR NUM_THREADS TECH_LEF SC_LEFS LIBS_SS LIBS_TT LIBS_FF
+export MAIN_VT PLACE_DONT_USE CLOCK_PERIOD_PS
+
+# Environment of one level's tool runs.
+level_env = BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) FUNC_SDC=$(call func_sdc,$(1)) SDC_PURPOSE=$(2) \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SS="$($(1)_MACRO_LIBS_SS)" \
+  MACRO_LIBS_TT="$($(1)_MACRO_LIBS_TT)" MACRO_LIBS_FF="$($(1)_MACRO_LIBS_FF)"
+
+# A stage runs under /usr/bin/time, with its log beside its outputs.
+run = /usr/bin/time -f '%e' -o $(@D)/$(2).time $(1) > $(@D)/$(2).log 2>&1 \
+  || { tail -40 $(@D)/$(2).log; false; }
+
+# The stamp of a stage holds the checksums of its inputs and the settings in
+# $(1). It is rewritten only when they change, so a stage reruns on a change
+# of content and not of date.
+stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: all clean FORCE $(foreach b,$(BLOCKS),synth-$(b) scan-$(b) floorplan-$(b) gplace-$(b) place-$(b)) \
+  views-rrs_sector ci-place-rrs_sector pictures times
+all: place-massicot_rrs
+FORCE:
+
+# UNPACKED LIBERTY
+$(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+define level_rules
+# SYNTHESIS
+$(BUILD)/$(1)/synth.stamp: $(RTL_FILES) $(FLOW_DIR)/synth/synth.tcl $(FLOW_DIR)/synth/clock_gate_map.v $(SYNTH_LIBS) FORCE
+	$$(call stamp,$(SYNTH_VT) $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS) $(ICG_CELL) $($(1)_BLACKBOXES))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  SYNTH_LIBERTY="$(SYNTH_LIBS)" MACRO_LIBERTY="$(RAM_LIB)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  BLACKBOX_MODULES="$($(1)_BLACKBOXES)" RTL_FILES="$(RTL_FILES)" ICG_CELL=$(ICG_CELL) \
+	  ABC_DRIVER_CELL=BUFx2_ASAP7_75t_$(MAIN_VT) ABC_LOAD_FF=3.898 \
+	  TIEHI_CELL="TIEHIx1_ASAP7_75t_$(MAIN_VT) H" TIELO_CELL="TIELOx1_ASAP7_75t_$(MAIN_VT) L" \
+	  FEEDTHROUGH_BUFFER="BUFx2_ASAP7_75t_$(MAIN_VT) A Y" \
+	  $$(call run,yosys -c $(FLOW_DIR)/synth/synth.tcl,synth)
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+# SCAN FLOP SWAP
+$(BUILD)/$(1)/scan.stamp: $(BUILD)/$(1)/synth.v $(FLOW_DIR)/stages/scan.tcl $(FLOW_DIR)/lib/common.tcl $(LIBS_SS) $($(1)_VIEWS) FORCE
+	$$(call stamp,$(VT_LIST))
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/scan.tcl,scan)
+scan-$(1): $(BUILD)/$(1)/scan.odb
+
+# FLOORPLAN, PINS AND POWER GRID
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/scan.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/$(1)/floorplan.tcl,floorplan)
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+
+# GLOBAL PLACEMENT
+$(BUILD)/$(1)/gplace.stamp: $(BUILD)/$(1)/floorplan.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/gplace.tcl \
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/gplace.odb: $(BUILD)/$(1)/gplace.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/gplace.tcl,gplace)
+gplace-$(1): $(BUILD)/$(1)/gplace.odb
+
+# REPAIR, DETAILED PLACEMENT AND TIMING
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/gplace.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/place.tcl \
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/place.tcl,place)
+place-$(1): $(BUILD)/$(1)/place.odb
+endef
+$(foreach b,$(BLOCKS),$(eval $(call level_rules,$(b))))
+
+# PARTITION VIEWS
+# Each corner is written in a session of its own: with several corners
+# loaded, every view gets the slow corner's clock-to-output.
+$(SECTOR_DIR)/views.stamp: $(SECTOR_DIR)/place.odb $(FLOW_DIR)/stages/views.tcl $(FLOW_DIR)/lib/common.tcl \
+    $(call func_sdc,rrs_sector) $(LIBS_TT) $(LIBS_FF) FORCE
+	$(call stamp)
+$(SECTOR_DIR)/rrs_sector_%.lib: $(SECTOR_DIR)/views.stamp
+	$(call level_env,rrs_sector,abstract) VIEW_CORNER=$* $(call run,$(OPENROAD) $(FLOW_DIR)/stages/views.tcl,views_$*)
+$(SECTOR_DIR)/rrs_sector.lef: $(SECTOR_DIR)/rrs_sector_SS.lib
+views-rrs_sector: $(SECTOR_VIEWS)
+
+# CI
+# Synthesis through global placement of the partition. The stages stop on
+# an unconstrained endpoint, an SDC name that matches nothing, an illegal
+# macro and an open supply pin.
+ci-place-rrs_sector: $(SECTOR_DIR)/gplace.odb
+	@$(MAKE) --no-print-directory times
+
+# REPORTS
+times:
+	@for f in $(foreach b,$(BLOCKS),$(wildcard $(BUILD)/$(b)/*.time)); do printf '%-40s %8s s\n' $$f "$$(tail -1 $$f)"; done
+
+# PICTURES
+# The database goes out as DEF, and KLayout draws it over the LEF views.
+define picture_rule
+$(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/$(2).odb $(FLOW_DIR)/stages/pictures.tcl $(FLOW_DIR)/stages/pictures.py
+	BLOCK_DIR=$(BUILD)/$(1) PICTURE_STAGE=$(2) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/pictures.tcl,$(2)_def)
+	PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_PNG=$$@ PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)" \
+	  $$(call run,klayout -zz -r $(FLOW_DIR)/stages/pictures.py,$(2)_picture)
+endef
+$(foreach b,$(BLOCKS),$(foreach s,floorplan place,$(eval $(call picture_rule,$(b),$(s)))))
+pictures: $(foreach b,$(BLOCKS),$(BUILD)/$(b)/floorplan.png $(BUILD)/$(b)/place.png)
+
+clean:
+	rm -rf $(foreach b,$(BLOCKS),$(BUILD)/$(b)) $(BUILD)/lib
+
+include $(FLOW_DIR)/ci.mk

@@ -1,0 +1,73 @@
+namespace eval sector {
+  source $::env(FLOW_DIR)/rrs_sector/setup.tcl
+}
+
+# OUTLINE
+# The die is an L around a northeast notch. The corner square in the
+# southwest has the side of a partition. The north arm holds sectors 0 and 1
+# above it, the east arm sectors 2 and 3 to its right, near one first.
+set partition_cell rrs_sector
+set north_arm {u_sector0 u_sector1}
+set east_arm {u_sector2 u_sector3}
+set core_margin 1.08
+set side_step $sector::side_step
+
+# CHANNELS
+# The west channel carries the near partition's top-facing nets on M3 and
+# M5 (the far one's run on M7 over it). Half of those tracks are taken as
+# usable, and 12 um is the ceiling.
+set channel_route_share 0.5
+set channel_max 12.0
+
+# RING MACROS
+# A pair is a column of two macros, the upper one mirrored, with its pins
+# facing a strip of logic to its west. Pair A hangs from the corner square's
+# top toward the north arm, pair B stands on the core's south edge toward
+# the east arm. Rows left beside a macro are at least 14 um long.
+set ram_cell fakeregfile_128x64
+set ram_halo 2.0
+set row_min 14.0
+set strip_width [expr {$side_step * ceil(($row_min + 2 * $ram_halo) / $side_step)}]
+
+# ROUTING
+# Signals route up to M7, and M8 and M9 carry power.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PINS
+set corner_pins {core_clk hclk core_rst_n hresetn ahb_* scan_* test_mode}
+set west_layer M4
+set south_layers {M5 M7}
+set pin_length 0.192
+
+# POWER GRID
+# M1 and M2 rails and M5 straps as in the partition, and a mesh on M8 and
+# M9. M8 crosses the partitions' M5 straps every landing pitch.
+set rail_width 0.018
+set strap_width $sector::strap_width
+set strap_spacing $sector::strap_spacing
+set landing_pitch $sector::landing_pitch
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch $landing_pitch
+
+# PLACEMENT
+set place_density 0.60
+# Repair buffers on nets across a partition land over it, up to half a
+# partition away from the nearest row.
+set detail_place_args {-max_displacement {2400 480}}
+
+# TIMING REPORTS
+# The clock-gate enables and the arm crossings are read first.
+set first_reports {
+  gate_enables {-to [get_pins -hierarchical */ENA]}
+  arm_read_address {-through [get_pins {u_sector*/ring_raddr* u_sector*/ring_ren*}]}
+  arm_read_data {-to [get_pins {u_sector*/ring_rdata* u_sector*/ring_rvalid*}]}
+  arm_ring_times {-to [get_pins {u_sector*/ring_wtime* u_sector*/ring_stime* u_sector*/ring_epoch*}]}
+  arm_transmit {-through [get_pins {u_sector*/txr_*}]}
+}
+
+# CONSTRAINT CHECKS
+# The partitions' chains are stitched later. Until then their scan_out pins
+# have no timing arc, so these ports have no arrival.
+set unconstrained_exempt [list {scan_out\[[2-9]\]} {scan_out\[1[0-7]\]}]
