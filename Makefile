@@ -119,7 +119,7 @@ scan-$(1): $(BUILD)/$(1)/scan.odb
 
 # FLOORPLAN, PINS AND POWER GRID
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/scan.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
-    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) FORCE
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) $($(1)_VIEWS) FORCE
 	$$(call stamp)
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/$(1)/floorplan.tcl,floorplan)
@@ -127,7 +127,7 @@ floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 
 # GLOBAL PLACEMENT
 $(BUILD)/$(1)/gplace.stamp: $(BUILD)/$(1)/floorplan.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/gplace.tcl \
-    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) FORCE
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) $($(1)_VIEWS) FORCE
 	$$(call stamp)
 $(BUILD)/$(1)/gplace.odb: $(BUILD)/$(1)/gplace.stamp
 	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/gplace.tcl,gplace)
@@ -135,7 +135,7 @@ gplace-$(1): $(BUILD)/$(1)/gplace.odb
 
 # REPAIR, DETAILED PLACEMENT AND TIMING
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/gplace.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/place.tcl \
-    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) FORCE
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) $($(1)_VIEWS) FORCE
 	$$(call stamp)
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/place.tcl,place)
