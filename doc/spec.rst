@@ -483,3 +483,73 @@ The enable is captured one cycle ahead in flops on the ungated branch
 beside the gate, balanced to partition insertion, so the arm crossing is a
 full-cycle path and a single AND-OR level feeds each ICG. Gate latency is
 one cycle more, which the 8-word FIFOs cover (17 core cycles of link words).
+
+Floorplan
+---------
+
+The outline is an L around the hub's transmit front-end, which takes the
+northeast quarter. The corner square in the southwest holds the top's logic
+and the four ring macros. The north arm holds ``u_sector0`` (near) and
+``u_sector1`` (far) above it, and the east arm holds ``u_sector2`` (near)
+and ``u_sector3`` (far) to its right. Every partition is placed R0, because
+ASAP7 rows cannot be turned.
+
+Sizes are derived from the trial synthesis (see the run records):
+
+- Partition side. 7,729 um2 of cells after the scan-flop swap at 58%
+  utilization needs 13,326 um2 of core, a square of 115.4 um. On the 2.16 um
+  step of the row and site grid with a 1.08 um margin this gives a core of
+  116.64 um and a side ``s`` of 118.8 um. The plan's 80 um assumed 28,000
+  cells.
+- Channel. About 253 top-facing nets of a partition cross a channel on M3
+  and M5. At half of their tracks for these nets the channel needs
+  10.41 um, so ``c`` is 10.8 um, inside the 12 um limit.
+- Outline. ``3s + 2c`` is 378 um square, and the L covers 78,499 um2. The
+  die is drawn as a true L, and the notch also carries a placement blockage
+  and obstructions on every routing layer.
+
+Every partition pin is on its west edge, on M4, in three groups from south
+to north: top-facing pins (ring, transmit reference, ``cfg``, ``sts``,
+clock gating, ``core_clk``, ``core_rst_n``), scan, and link and residual
+pins with ``lnk_clk`` and ``lnk_rst_n``. Top pins follow the plan: clocks,
+resets, AHB and test on the corner square's west edge, sectors 0 and 1 on
+the north arm's west edge beside their partitions, and sectors 2 and 3 along
+the south edge under theirs.
+
+The ring macros stand in two columns of two (R0 below, MX above) in the
+corner square, pair A toward the north arm and pair B toward the east arm,
+with their pins facing a logic strip to the west that holds the crossbar,
+the return registers and the gate-enable flops. They sit on the row grid and
+leave no row shorter than 14 um beside them.
+
+Partitions route M1 to M5. The top routes signals up to M7, over the
+partitions on M6 and M7, and M8 and M9 carry power.
+
+Port drivers and loads
+  Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF at
+  both levels, so the partition's ports see what the top's buffers present.
+  Partition budgets are derived from the top's in the constraints notes.
+
+Enable-path budget
+  A gate's enable is captured one cycle ahead in a flop beside it on the
+  ungated branch, so the path is a flop, one AND-OR level and the ICG's
+  setup. After placement the worst such path had 754 ps of slack. The arm
+  crossings (read address, read data, epochs, transmit reference) had 158
+  to 573 ps.
+
+Power plan
+----------
+
+Inside a partition the rails are on M1 and M2 and the straps on M5, which
+are also its supply pins. The strap pitch of 6.48 um keeps the strap drop
+between landings within half a percent at an assumed 1.6 W/mm2. The top has
+a mesh on M8 and M9 at a 19.44 um pitch, stacked down to the partitions'
+M5 straps and to the corner square's own grid, so the partitions are landed
+every 19.44 um, within the 20 um the plan allows.
+
+The 3% static drop is shared as 2% for the top and 1% inside a partition,
+with 2 mW for each ring macro. The supply enters at bump sites, not along
+every strap. The bump pitch is not fixed yet: the first IR run will use one
+feed point per bump on a 50 um grid on M9 as its assumption, and the
+partition's own run is fed at the top's landing points. No IR analysis has
+been run.

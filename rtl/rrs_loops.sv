@@ -23,9 +23,11 @@ module rrs_loops (
   input  logic [15:0]        initial_gain,
   input  logic [15:0]        lock_thr,
   output logic signed [23:0] rate,
-  output logic signed [23:0] corr,              // in the cycle of a timing update, else zero
+  output logic signed [23:0] corr,              // proportional timing term
+  output logic               corr_valid,        // a timing update is in this cycle
   output logic signed [31:0] ifreq,
-  output logic signed [31:0] pcorr,             // in the cycle of a carrier update, else zero
+  output logic signed [31:0] pcorr,             // proportional carrier term
+  output logic               pcorr_valid,       // a carrier update is in this cycle
   output logic [15:0]        gain,
   output logic               lock_timing,
   output logic               lock_carrier,
@@ -306,8 +308,10 @@ module rrs_loops (
 
   // The proportional terms leave in the update's cycle, and the position and
   // phase step registers take them at the same edge as the integrators.
-  assign corr = update_timing ? corr_term : 24'sd0;
-  assign pcorr = update_carrier ? pcorr_term : 32'sd0;
+  assign corr = corr_term;
+  assign corr_valid = update_timing;
+  assign pcorr = pcorr_term;
+  assign pcorr_valid = update_carrier;
 
   logic signed [23:0] rate_next;
   logic signed [31:0] ifreq_next;

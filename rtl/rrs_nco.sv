@@ -6,7 +6,8 @@ module rrs_nco (
   input  logic               sample_first,    // it is the re-arm sample, which takes phase 0
   input  logic [31:0]        freq,
   input  logic [31:0]        ifreq,
-  input  logic [31:0]        pcorr,           // zero outside the cycle of a carrier update
+  input  logic [31:0]        pcorr,
+  input  logic               pcorr_valid,     // pcorr goes into this cycle's step
   input  logic               resync_start,    // gap and frequency are taken for the correction
   input  logic               resync_apply,    // the correction goes into this cycle's step
   input  logic [15:0]        resync_gap,
@@ -45,14 +46,18 @@ module rrs_nco (
 
   // STEP PRECOMPUTE
   logic [31:0] extra;
+  logic [31:0] extra_sum;
+  logic        extra_valid;
   logic [31:0] step_sample;
   logic [31:0] step_idle;
 
   assign extra = resync_apply ? resync_amount : pcorr;
+  assign extra_sum = frequency + extra;
+  assign extra_valid = resync_apply || pcorr_valid;
 
   always_ff @(posedge clk) begin
-    step_sample <= frequency + extra;
-    step_idle <= extra;
+    step_sample <= extra_valid ? extra_sum : frequency;
+    step_idle <= extra_valid ? extra : 32'd0;
   end
 
   // ACCUMULATOR

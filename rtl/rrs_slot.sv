@@ -121,7 +121,7 @@ module rrs_slot (
   logic [31:0] rxtime_next;
   logic [31:0] start_time;
   logic        stop;
-  logic [31:0] gap;
+  logic [15:0] gap;
   logic [31:0] gap_next;
   logic        gap_long;
   logic [4:0]  resync_count;
@@ -143,7 +143,7 @@ module rrs_slot (
       stop <= rx_valid && rx_start && armed && !kill && resync_idle;
     end
     if (rx_valid && rx_start) begin
-      gap <= gap_next;
+      gap <= gap_next[15:0];
       gap_long <= gap_next[31:EXTRAPOLATION_LIMIT_LOG2] != '0;
     end
   end
@@ -203,6 +203,7 @@ module rrs_slot (
   logic        first [1:PHASE_STAGE];
   logic signed [23:0] rate;
   logic signed [23:0] corr;
+  logic               corr_valid;
   logic [31:0] pos_n;
   logic [23:0] pos_f;
 
@@ -215,9 +216,10 @@ module rrs_slot (
     .load_f        (cfg_frac),
     .rate          (rate),
     .corr          (corr),
+    .corr_valid    (corr_valid),
     .resync_start  (resync_start),
     .resync_apply  (resync_position_apply),
-    .resync_gap    (gap[15:0]),
+    .resync_gap    (gap),
     .pos_n         (pos_n),
     .pos_f         (pos_f)
   );
@@ -359,6 +361,7 @@ module rrs_slot (
   // NCO AND DEROTATOR
   logic signed [31:0] ifreq;
   logic signed [31:0] pcorr;
+  logic               pcorr_valid;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
   logic signed [17:0] z_i;
@@ -372,9 +375,10 @@ module rrs_slot (
     .freq          (cfg_freq),
     .ifreq         (ifreq),
     .pcorr         (pcorr),
+    .pcorr_valid   (pcorr_valid),
     .resync_start  (resync_start),
     .resync_apply  (resync_phase_apply),
-    .resync_gap    (gap[15:0]),
+    .resync_gap    (gap),
     .cosine        (cosine),
     .sine          (sine)
   );
@@ -439,8 +443,10 @@ module rrs_slot (
     .lock_thr       (cfg_lock_thr),
     .rate           (rate),
     .corr           (corr),
+    .corr_valid     (corr_valid),
     .ifreq          (ifreq),
     .pcorr          (pcorr),
+    .pcorr_valid    (pcorr_valid),
     .gain           (gain),
     .lock_timing    (lock_timing),
     .lock_carrier   (lock_carrier),

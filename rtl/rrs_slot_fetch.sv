@@ -204,41 +204,34 @@ module rrs_slot_fetch (
   end
 
   // WINDOW SELECT
-  // The start travels with the sample and turns into a one-hot word select
-  // a cycle before the window stage, which keeps the word multiplexers short.
-  logic [3:0] select [2:WINDOW_DEPTH];
-  logic [7:0] window_word;
-  logic       window_odd;
+  // The start travels with the sample and turns into a one-hot select for
+  // each of the four samples a cycle before the window stage, so that each
+  // window sample is a single AND-OR over the 16 buffered samples.
+  logic [3:0]  select [2:WINDOW_DEPTH];
+  logic [15:0] sample_select [4];
+  logic [31:0] window_sample [4];
 
   always_ff @(posedge clk) begin
     select[2] <= start[3:0];
     for (int s = 3; s <= WINDOW_DEPTH; s++) begin
       select[s] <= select[s - 1];
     end
-    window_word <= 8'd1 << select[WINDOW_DEPTH][3:1];
-    window_odd <= select[WINDOW_DEPTH][0];
+    for (int j = 0; j < 4; j++) begin
+      sample_select[j] <= 16'd1 << (select[WINDOW_DEPTH] + 4'(j));
+    end
   end
-
-  // The three words of the window are picked first and the odd start then
-  // shifts the samples by one.
-  logic [63:0] window_words [3];
-  logic [31:0] span [6];
 
   always_comb begin
-    for (int w = 0; w < 3; w++) begin
-      window_words[w] = '0;
-      for (int e = 0; e < 8; e++) begin
-        window_words[w] = window_words[w] | ({64{window_word[(e + 8 - w) % 8]}} & buffer[e]);
-      end
-      span[2 * w] = window_words[w][31:0];
-      span[2 * w + 1] = window_words[w][63:32];
-    end
     for (int j = 0; j < 4; j++) begin
-      window_i[j] = window_odd ? span[j + 1][15:0] : span[j][15:0];
-      window_q[j] = window_odd ? span[j + 1][31:16] : span[j][31:16];
+      window_sample[j] = '0;
+      for (int k = 0; k < 16; k++) begin
+        window_sample[j] = window_sample[j] | ({32{sample_select[j][k]}} & buffer[k / 2][32 * (k % 2) +: 32]);
+      end
+      window_i[j] = window_sample[j][15:0];
+      window_q[j] = window_sample[j][31:16];
     end
   end
 
-  assign busy = queue_count != 3'd0 || return_write != return_read || return_valid;
+  assign busy = queue_count != 2'd0 || return_write != return_read || return_valid;
 
 endmodule

@@ -7,7 +7,8 @@ module rrs_slot_position (
   input  logic [31:0] load_n,
   input  logic [23:0] load_f,
   input  logic [23:0] rate,
-  input  logic [23:0] corr,            // zero outside the cycle of a timing update
+  input  logic [23:0] corr,
+  input  logic        corr_valid,      // corr goes into this cycle's step
   input  logic        resync_start,    // gap and rate are taken for the correction
   input  logic        resync_apply,    // the correction goes into this cycle's step
   input  logic [15:0] resync_gap,
@@ -41,20 +42,25 @@ module rrs_slot_position (
 
   // STEP PRECOMPUTE
   // The step with and without a sample is ready a cycle ahead, so the
-  // accumulator below is a single add behind a select.
+  // accumulator below is a single add behind a select. The strobes that add
+  // a correction come late, so they pick between finished sums.
   logic [55:0] extra;
+  logic [55:0] extra_sum;
+  logic        extra_valid;
   logic [55:0] step_sample;
   logic [55:0] step_idle;
 
   assign extra = resync_apply ? 56'(resync_amount) : {{32{corr[23]}}, corr};
+  assign extra_sum = 56'(sample_step) + extra;
+  assign extra_valid = resync_apply || corr_valid;
 
   always_ff @(posedge clk) begin
     if (rst || load) begin
       step_sample <= 56'd1 << 24;
       step_idle <= '0;
     end else begin
-      step_sample <= 56'(sample_step) + extra;
-      step_idle <= extra;
+      step_sample <= extra_valid ? extra_sum : 56'(sample_step);
+      step_idle <= extra_valid ? extra : 56'd0;
     end
   end
 

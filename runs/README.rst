@@ -59,6 +59,16 @@ routing, which no run has reached yet. Area is standard-cell area.
      - not run
      - 55,843
      - 7,737
+   * - ``rrs_sector-place-3``
+     - ``rrs_sector``
+     - detailed placement
+     - -9.3
+     - -126.6
+     - not run
+     - not run
+     - not run
+     - 55,512
+     - 7,726
 
    * - ``massicot_rrs-place-1``
      - ``massicot_rrs``
@@ -73,5 +83,5 @@ routing, which no run has reached yet. Area is standard-cell area.
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``massicot_rrs-place.rst``. The pictures ``rrs_sector_place.png`` and
-``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-2``
+``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-3``
 and ``massicot_rrs-place-1``.

@@ -63,8 +63,45 @@ enters the core domain through its reset synchronizer, whose output is used
 in logic without a register, so timing follows the asynchronous clear
 through it. Outputs meet their budgets (``res_data`` at +28 ps).
 
-The fix for the next run is in the RTL: register ``ring_epoch``,
-``ring_wtime`` and ``ring_stime`` on entry to the slot, and register the
-core-domain link-reset level before it reaches the slot. This costs one cycle
-of re-arm latency, which the specification's re-arm accuracy allows. It has
-not been run yet, so the placed partition still misses the -47 ps target.
+The fix was in the RTL: the slot's re-arm decision no longer compares
+``ring_epoch`` with its last-seen copy in the same cycle that selects the
+step terms (``rrs_slot.sv``), so the input now ends at a register.
+
+Run 3
+-----
+
+The RTL with that change, the same floorplan and settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 2
+     - run 3
+   * - WNS (ps)
+     - -408.4
+     - -9.3
+   * - TNS (ps)
+     - -19,103
+     - -126.6
+   * - failing endpoints
+     - 375
+     - 41
+   * - cells
+     - 55,843
+     - 55,512
+   * - SLVT share
+     - 7.1%
+     - 5.7%
+
+The target after placement is -47 ps (5% of the period), so this run meets
+it. The remaining misses are register-to-register carry chains::
+
+    -9.3   u_derotator.k1_carry_q[16]_reg/QN   u_derotator.sum_i[35]_reg/D
+    -8.6   u_fetch.window_odd_reg/QN           u_farrow_q.s1_window[18]_reg/D
+    -7.2   u_gain.i_sum_q[7]_reg/QN            est_i[11]_reg/D
+
+They are left for the clock tree's useful skew and post-route repair. The
+link-reset level still reaches the slot unregistered (through the reset
+synchronizer's asynchronous clear), under the 731 ps bound on the reset
+input, and passes in this run. Not run: clock tree, hold, routing.

@@ -23,8 +23,10 @@ module massicot_rrs_tb;
   logic [SECTORS-1:0] lnk_rst_n;
   logic [SECTORS-1:0] lnk_clk;
   bit                 monitor_on;
+  bit                 core_stopped;  // holds core_clk low
 
   initial begin
+    core_stopped = 0;
     core_clk = 1'b0;
     hclk = 1'b0;
     core_rst_n = 1'b0;
@@ -40,7 +42,9 @@ module massicot_rrs_tb;
     #0.3;
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (!core_stopped || core_clk) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -414,6 +418,31 @@ module massicot_rrs_tb;
       scoreboard::check_frozen_status(n, 1);
     end
     #600.0;
+
+    // A new source for every ring and back, committed with the links idle: every slot waits re-armed
+    // after each of the two changes.
+    for (int change = 0; change < 2; change++) begin
+      scoreboard::all_traffic(VALID_NONE);
+      #400.0;
+      scoreboard::check_all($realtime);
+      scoreboard::reg_write(REG_RING_MAP, scoreboard::cross_map() ^ (change == 0 ? 32'hAAAA_AAAA : 32'd0));
+      scoreboard::commit();
+      scoreboard::capture();
+      scoreboard::take_armings();
+      for (int n = 0; n < sector_count; n++) begin
+        if (!expect_rearm[n][0] || !sts[n][STS_FLAGS][FLAG_PENDING]) begin
+          fail($sformatf("sector %0d slot 0: no re-arm pending after its ring map changed (flags %04h)", n,
+                         sts[n][STS_FLAGS]));
+        end
+        scoreboard::check_frozen_status(n, 0);
+      end
+      scoreboard::all_traffic(VALID_GAPS, 5);
+      scoreboard::settle_armings(600.0);
+      for (int n = 0; n < sector_count; n++) begin
+        scoreboard::check_frozen_status(n, 1);
+      end
+      #400.0;
+    end
     scoreboard::drain_and_check();
     if (matched_nonzero[0] < 1000) begin
       fail("sector 0: too few residuals with a slot estimate after the re-arm");
@@ -491,6 +520,7 @@ module massicot_rrs_tb;
     real model;
     real rx_power;
     int locks;
+    int rate_before;
     scoreboard::signal_setup(0.8, 16.0);
     link_ctl[1].period_ns = 1.9999 * (1.0 + 100.0e-6);
     link_ctl[3].period_ns = 1.9999 * (1.0 - 100.0e-6);
@@ -529,7 +559,26 @@ module massicot_rrs_tb;
         fail($sformatf("sector %0d: SLIP while tracking", n));
       end
     end
-    scoreboard::drain_and_check(0);
+
+    // Re-arm into frozen loops while the rate is off zero: the load clears the step, so the fraction
+    // keeps its initial value. It sits one LSB from a step of mu on the side the old rate would push it.
+    for (int n = 0; n < SECTORS; n += 2) begin
+      rate_before = $signed(scoreboard::sts_value(n, STS_RATE));
+      if (rate_before == 0) begin
+        fail($sformatf("sector %0d: rate still zero after tracking", n));
+      end
+      scoreboard::reg_write(slot_reg(n, 0, SLOT_CTRL), 32'hF);
+      scoreboard::reg_write(slot_reg(n, 0, SLOT_DELAY), 32'(running[n][0].delay + 8'd1));
+      scoreboard::reg_write(slot_reg(n, 0, SLOT_FRAC), rate_before > 0 ? 32'h003A_FFFF : 32'h003B_0000);
+    end
+    scoreboard::commit();
+    scoreboard::settle_armings(400.0);
+    scoreboard::check_all(last_commit_done, 0);
+    #400.0;
+    scoreboard::drain_and_check();
+    if (matched_nonzero[0] < 300 || matched_nonzero[2] < 300) begin
+      fail("too few residuals with a slot estimate after the frozen re-arm");
+    end
   endtask
 
   task automatic test_ahb();
@@ -1060,6 +1109,31 @@ module massicot_rrs_tb;
     scoreboard::drain_and_check();
     if (matched_nonzero[2] < 500 || matched_nonzero[1] < 500) begin
       fail("sectors 1 and 2 did not cancel after the link came back");
+    end
+
+    // Core clock held off while every link keeps writing: both FIFOs of every sector overflow.
+    // Residuals are not checked from here on, because the bench does not know which words were dropped.
+    scoreboard::all_traffic(VALID_ALL);
+    #200.0;
+    @(negedge core_clk);
+    core_stopped = 1;
+    #60.0;
+    core_stopped = 0;
+    #300.0;
+    scoreboard::capture();
+    for (int n = 0; n < sector_count; n++) begin
+      if (sts[n][STS_SECTOR_FLAGS][3:0] != 4'b1111) begin
+        fail($sformatf("sector %0d: stream flags %04b after the FIFOs overflowed, expected 1111", n,
+                       sts[n][STS_SECTOR_FLAGS][3:0]));
+      end
+    end
+    scoreboard::commit();
+    scoreboard::capture();
+    for (int n = 0; n < sector_count; n++) begin
+      if (sts[n][STS_SECTOR_FLAGS][3:2] != 2'b00) begin
+        fail($sformatf("sector %0d: overflow flags %02b after the apply, expected 00", n,
+                       sts[n][STS_SECTOR_FLAGS][3:2]));
+      end
     end
   endtask
 

@@ -138,14 +138,6 @@ module massicot_rrs_xcheck;
   int residual_count = 0;
   bit checking = 1'b0;
 
-  // The request toggles have no reset by design. They get a power-up value
-  // here, and either value serves, because each engine's acknowledge copies
-  // its toggle while the core is in reset.
-  initial begin
-    dut.u_ahb_slave.commit_request = 1'b0;
-    dut.u_ahb_slave.capture_request = 1'b1;
-  end
-
   initial begin
     for (int n = 0; n < 4; n++) begin
       lnk_data[n] = '0;

@@ -14,9 +14,12 @@ AHB-Lite register file and the regional clock gates.
 ![rrs_sector after placement](runs/rrs_sector_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed on their
-floorplans; nothing has a clock tree or routing yet, and the partition's
-placed timing misses its target. The figures below come from
-the runs named beside them, on commit `FIGURES_COMMIT`.
+floorplans within 5% of the period at SS; nothing has a clock tree, scan
+chains or routing yet. The bench figures below come from
+a clean-clone CI run of commit `b206c10` and the mutant counts from a run on
+the working tree of the final commit of the day. The placement figures come
+from runs on the working tree between `b206c10` and that commit, whose slot
+RTL differed from the latter in the fetch, loop and NCO step registers.
 
 ## Targets and results
 
@@ -27,12 +30,12 @@ the runs named beside them, on commit `FIGURES_COMMIT`.
 | step within the stream buffer | stated | 19 cycles | partition bench `test=latency` |
 | phase path | stated | 11 to 12 cycles | partition bench `test=latency` |
 | re-arm accuracy | 2 to 8 samples behind | 3.4 to 6.5 | top bench, all runs |
-| core_clk setup at SS after placement, partition | WNS >= -47 ps | -408.4 ps (missed) | `rrs_sector-place-2` |
+| core_clk setup at SS after placement, partition | WNS >= -47 ps | -9.3 ps | `rrs_sector-place-3` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +119.5 ps | `massicot_rrs-place-1` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 55,473 | `trial-synthesis` |
 | cells at the top (plan 12,000; limits 24,000) | <= 36,000 synthesized | 18,907 | `trial-synthesis` |
-| SLVT share after placement | < 32% per level | 7.1% partition, 12.9% top | both placement runs |
-| partition utilization | 58% start | 56.8% (118.8 um side) | `rrs_sector-place-2` |
+| SLVT share after placement | < 32% per level | 5.7% partition, 12.9% top | `rrs_sector-place-3`, `massicot_rrs-place-1` |
+| partition utilization | 58% start | 57.2% of rows (118.8 um side) | `rrs_sector-place-3` |
 | insertion delay, skew, IR drop, idle power | see the specification | not measured | no clock tree or routing yet |
 
 ## What is closed and what is open
@@ -51,11 +54,13 @@ Open (each has a row in `signoff/pending` with its figure):
   specification forbids; eight runs of the partition bench fail on that
   check alone (residuals stay bit-exact), so the partition's mutants can't
   run yet.
-- The top bench catches 25 of 30 general mutants (26 needed) and 19 of 20 in
-  control logic.
-- Placed timing of the partition misses the 5% target: the ring inputs and
-  the link-reset level reach the slot's step logic unregistered (see
-  `runs/rrs_sector-place.rst`).
+- Three of the top's drawn mutants still survive (27 of 30 caught, 26
+  needed): a busy term of the partition's clock-gate request, one loop
+  shift bit of sector 3 whose change the loops absorb, and an epoch toggle.
+- At the top, the flow's own constraint mode shows false misses on
+  `scan_en` into the partitions and on `core_rst_n` into `ahb_hrdata`
+  (`runs/massicot_rrs-place.rst`); they are for the next constraint
+  revision.
 - Clock trees, scan stitching, routing, GDS, hand-off views and every
   layout, decks and timing check of `signoff`.
 - Known weaknesses: the gain loop can be pulled to zero when the carrier
