@@ -17,7 +17,7 @@ AHB-Lite register file and the regional clock gates.
 floorplans within 5% of the period at SS; nothing has a clock tree, scan
 chains or routing yet. The bench figures below come from
 a clean-clone CI run of commit `b206c10` and the mutant counts from a run on
-the working tree of the final commit of the day. The placement figures come
+the working tree of commit `e37b7c1`. The placement figures come
 from runs on the working tree between `b206c10` and that commit, whose slot
 RTL differed from the latter in the fetch, loop and NCO step registers.
 
@@ -32,7 +32,7 @@ RTL differed from the latter in the fetch, loop and NCO step registers.
 | re-arm accuracy | 2 to 8 samples behind | 3.4 to 6.5 | top bench, all runs |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -9.3 ps | `rrs_sector-place-3` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +119.5 ps | `massicot_rrs-place-1` |
-| cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 55,473 | `trial-synthesis` |
+| cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 56,016 | synthesis of `rrs_sector-place-3` |
 | cells at the top (plan 12,000; limits 24,000) | <= 36,000 synthesized | 18,907 | `trial-synthesis` |
 | SLVT share after placement | < 32% per level | 5.7% partition, 12.9% top | `rrs_sector-place-3`, `massicot_rrs-place-1` |
 | partition utilization | 58% start | 57.2% of rows (118.8 um side) | `rrs_sector-place-3` |
@@ -48,7 +48,8 @@ Closed:
 - Constraints for `func` and `shift` at both levels, sign-off configurations,
   CI (`make ci`).
 
-Open (each has a row in `signoff/pending` with its figure):
+Open (the first item has rows in `signoff/pending`, and so does every
+sign-off check that needs a layout):
 
 - The slot's fetch reads each window word twice, a cycle apart, which the
   specification forbids; eight runs of the partition bench fail on that
