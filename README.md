@@ -64,6 +64,10 @@ sign-off check that needs a layout):
   revision.
 - Clock trees, scan stitching, routing, GDS, hand-off views and every
   layout, decks and timing check of `signoff`.
+- Found by reasoning, not yet tested: the power meter keeps about four
+  cycles of pipeline after the last residual, and `cg_busy` does not cover
+  it, so a partition gate that closes in that window can hold one power
+  window open until traffic resumes.
 - Known weaknesses: the gain loop can be pulled to zero when the carrier
   phase starts near 180 degrees, so software starts it after the other two
   loops; a ring map change takes effect at the new transmitter's next start
