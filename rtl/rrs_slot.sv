@@ -312,8 +312,29 @@ module rrs_slot (
 
   assign window_start = pos_n[7:0] - 8'd1;
 
+  // Words 0 to 2 of the window are written in full when their upper sample,
+  // (n - 1) | 1 plus two per word, is at or below the write time, that is
+  // when written_margin (write time less n + 1) reaches 2k - 3, one more
+  // when n - 1 is even. A written word that the writer has not yet come
+  // round to again keeps its contents, whether or not it lies after the
+  // stream's start.
+  logic [2:0] word_written;
+  logic [2:0] word_written_last;
+  logic [2:0] lower_written;
+  logic [2:0] lower_written_last;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      word_written[k] = oldest_ok
+                     && $signed(written_margin) >= $signed(32'(2 * k - 3) + 32'(!window_start[0]));
+      lower_written[k] = $signed(written_margin) >= $signed(32'(2 * k - 4) + 32'(!window_start[0]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     window_ok_last <= window_ok;
+    word_written_last <= word_written;
+    lower_written_last <= lower_written;
   end
 
   rrs_slot_fetch u_fetch (
@@ -322,6 +343,9 @@ module rrs_slot (
     .speculate     (valid[1] && context_ok),
     .start         (window_start),
     .confirm       (window_ok_last),
+    .written       (word_written_last),
+    .lower_written (lower_written_last),
+    .wtime_low     (wtime_less_one[7:0]),
     .flush         (complete || resync_start),
     .ring_raddr    (ring_raddr),
     .ring_ren      (ring_ren),

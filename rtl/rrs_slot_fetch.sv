@@ -5,6 +5,9 @@ module rrs_slot_fetch (
   input  logic               speculate,       // a carried sample of an armed slot is at the position stage
   input  logic [7:0]         start,           // (n - 1)[7:0] of that sample
   input  logic               confirm,         // last cycle's sample had a valid window
+  input  logic [2:0]         written,         // last cycle's window words 0 to 2 were written in full
+  input  logic [2:0]         lower_written,   // the lower samples of those words were written
+  input  logic [7:0]         wtime_low,       // write time less one, low bits, as the window check sees it
   input  logic               flush,           // the position jumped: nothing held may be reused
   output logic [6:0]         ring_raddr,
   output logic               ring_ren,
@@ -43,41 +46,103 @@ module rrs_slot_fetch (
   //
   // The window check settles too late to gate the reads of its own cycle, so
   // a sample of an armed slot queues its reads at once and the check decides
-  // a cycle later: a valid window commits its entries, an invalid one takes
-  // back the reads still queued and gives up the entries it would have used.
-  // A window that moves on therefore clears every entry it passes, and no
-  // ring address can come round again while an entry still holds it.
+  // a cycle later. A valid window commits all its entries. An invalid one
+  // still commits the entries of words that were written in full, since
+  // their contents can no longer change, and takes back the queued reads of
+  // the others and gives up their entries. Written words are a prefix of the
+  // window and queued reads a suffix of its reads, so the reads taken back
+  // are exactly the queued ones of unwritten words. A word is therefore read
+  // once, unless it was not yet written when it was first read.
+  //
+  // The entry of a word read before it was written in full is kept as stale.
+  // It is not trusted, but while the word's lower sample is still unwritten
+  // no window that uses the word can be valid, so the word is not read
+  // again. Once the writer reaches it, the entry stops counting and the next
+  // window that needs the word reads it. A stale entry is never further
+  // ahead of the writer than half the ring, so the low eight bits of the
+  // write time tell which side of it the word lies.
+  //
+  // While the writer stands still, the words from the first one whose lower
+  // sample last cycle's window found unwritten are still unwritten, however
+  // far ahead of the writer the window has run, and are not read either.
+  //
+  // A flush stays pending until a sample that saw it has been decided, so
+  // that no entry read before the flush is used after it. A window that
+  // moves on clears every entry it passes, and no ring address can come
+  // round again while an entry still holds it.
   logic [7:0] held;
   logic [3:0] tag [8];
   logic       flush_pending;
   logic       claimed;            // last cycle's sample queued reads
-  logic [7:0] claimed_slots;
+  logic [2:0] claimed_read;       // which of its window words it read
+  logic [2:0] claimed_slot [3];
   logic       claimed_flush;
   logic [1:0] claimed_queued;     // its reads still in the queue
-  logic       commit;
-  logic       cancel;
+  logic [2:0] kept_word;
+  logic [7:0] kept_slots;
+  logic [1:0] dropped;            // its reads of words not written in full
+  logic [1:0] taken_back;
   logic [7:0] held_now;
+  logic [7:0] stale;
+  logic [7:0] stale_slots;
+  logic [7:0] stale_now;
+  logic [7:0] lower_unwritten;
+  logic [7:0] writer_distance [8];
   logic       flush_now;
+  logic [6:0] last_word;          // word 0 of last cycle's window
+  logic [7:0] last_wtime_low;
+  logic       writer_still;
+  logic       frontier_known;
+  logic [6:0] frontier;           // first word whose lower sample is unwritten
+  logic [6:0] frontier_distance [3];
+  logic       beyond_frontier [3];
   logic       hit [3];
+  logic       stale_hit [3];
   logic       need_read [3];
   logic [7:0] read_slots;
 
-  assign commit = claimed && confirm;
-  assign cancel = claimed && !confirm;
-  assign flush_now = flush_pending && !commit;
+  assign kept_word = claimed_read & (confirm ? 3'b111 : written);
+  assign flush_now = flush_pending && !(claimed && claimed_flush);
 
   always_comb begin
-    held_now = held;
-    if (commit) begin
-      held_now = (claimed_flush ? 8'd0 : held) | claimed_slots;
+    kept_slots = '0;
+    stale_slots = '0;
+    dropped = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (kept_word[i]) begin
+        kept_slots[claimed_slot[i]] = 1'b1;
+      end
+      if (claimed_read[i] && !kept_word[i]) begin
+        stale_slots[claimed_slot[i]] = 1'b1;
+      end
+      dropped = dropped + 2'(claimed_read[i] && !kept_word[i]);
+    end
+    taken_back = !claimed ? 2'd0 : dropped < claimed_queued ? dropped : claimed_queued;
+    // The lower sample of the entry's word is 2w, unwritten while
+    // 2w - write time lies in 1 to 127, that is 2w - wtime_low in 2 to 128.
+    for (int e = 0; e < 8; e++) begin
+      writer_distance[e] = {tag[e], 3'(e), 1'b0} - wtime_low;
+      lower_unwritten[e] = writer_distance[e] >= 8'd2 && writer_distance[e] <= 8'd128;
+    end
+    held_now = '0;
+    stale_now = '0;
+    if (!flush_now) begin
+      held_now = (claimed && claimed_flush ? 8'd0 : held) | (claimed ? kept_slots : 8'd0);
+      stale_now = ((claimed && claimed_flush ? 8'd0 : stale) | (claimed ? stale_slots : 8'd0)) & lower_unwritten;
     end
   end
 
   always_comb begin
+    writer_still = wtime_low == last_wtime_low;
+    frontier_known = writer_still && lower_written != 3'b111;
+    frontier = last_word + (!lower_written[0] ? 7'd0 : !lower_written[1] ? 7'd1 : 7'd2);
     read_slots = '0;
     for (int i = 0; i < 3; i++) begin
-      hit[i] = !flush_now && held_now[slot[i]] && tag[slot[i]] == word[i][6:3];
-      need_read[i] = need[i] && !hit[i];
+      frontier_distance[i] = word[i] - frontier;
+      beyond_frontier[i] = frontier_known && !frontier_distance[i][6];
+      hit[i] = held_now[slot[i]] && tag[slot[i]] == word[i][6:3];
+      stale_hit[i] = stale_now[slot[i]] && tag[slot[i]] == word[i][6:3];
+      need_read[i] = need[i] && !hit[i] && !stale_hit[i] && !beyond_frontier[i];
       if (speculate && need_read[i]) begin
         read_slots[slot[i]] = 1'b1;
       end
@@ -87,16 +152,25 @@ module rrs_slot_fetch (
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
+      stale <= '0;
       flush_pending <= 1'b1;
       claimed <= 1'b0;
-      claimed_slots <= '0;
+      claimed_read <= '0;
     end else begin
       held <= held_now & ~read_slots;
+      stale <= stale_now & ~read_slots;
       flush_pending <= flush || flush_now;
       claimed <= speculate;
-      claimed_slots <= read_slots;
+      for (int i = 0; i < 3; i++) begin
+        claimed_read[i] <= speculate && need_read[i];
+      end
     end
     claimed_flush <= flush_now;
+    last_word <= word[0];
+    last_wtime_low <= wtime_low;
+    for (int i = 0; i < 3; i++) begin
+      claimed_slot[i] <= slot[i];
+    end
     for (int i = 0; i < 3; i++) begin
       if (read_slots[slot[i]]) begin
         tag[slot[i]] <= word[i][6:3];
@@ -116,7 +190,7 @@ module rrs_slot_fetch (
   logic [2:0] order_count;
   logic [6:0] order [3];
 
-  assign queue_kept = cancel ? queue_count - claimed_queued : queue_count;
+  assign queue_kept = queue_count - taken_back;
 
   always_comb begin
     missing[0] = word[2];
