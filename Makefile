@@ -36,6 +36,7 @@ LIBS_SS := $(call cell_libs,SS,$(VT_LIST))
 LIBS_TT := $(call cell_libs,TT,$(VT_LIST))
 LIBS_FF := $(call cell_libs,FF,$(VT_LIST))
 
+SC_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 RAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 
@@ -63,6 +64,7 @@ massicot_rrs_MACRO_LIBS_SS := $(RAM_LIB) $(SECTOR_DIR)/rrs_sector_SS.lib
 massicot_rrs_MACRO_LIBS_TT := $(RAM_LIB) $(SECTOR_DIR)/rrs_sector_TT.lib
 massicot_rrs_MACRO_LIBS_FF := $(RAM_LIB) $(SECTOR_DIR)/rrs_sector_FF.lib
 massicot_rrs_VIEWS := $(SECTOR_VIEWS)
+massicot_rrs_GDS := $(SECTOR_DIR)/final.gds
 
 BLOCKS := rrs_sector massicot_rrs
 
@@ -86,9 +88,10 @@ stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))
 
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all clean FORCE $(foreach b,$(BLOCKS),synth-$(b) scan-$(b) floorplan-$(b) gplace-$(b) place-$(b)) \
-  views-rrs_sector ci-place-rrs_sector pictures times
-all: place-massicot_rrs
+.PHONY: all clean FORCE $(foreach b,$(BLOCKS),synth-$(b) scan-$(b) floorplan-$(b) gplace-$(b) place-$(b) \
+  stitch-$(b) cts-$(b) groute-$(b) route-$(b) finish-$(b)) \
+  views-rrs_sector ci-place-rrs_sector pictures times signoff handoff
+all: finish-massicot_rrs
 FORCE:
 
 # UNPACKED LIBERTY
@@ -140,19 +143,89 @@ $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/gplace.odb $(FLOW_DIR)/$(1)/setup.tcl $
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/place.tcl,place)
 place-$(1): $(BUILD)/$(1)/place.odb
+
+# SCAN CHAINS
+$(BUILD)/$(1)/stitch.stamp: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/stitch.tcl \
+    $(FLOW_DIR)/lib/common.tcl FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/stitch.odb: $(BUILD)/$(1)/stitch.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/stitch.tcl,stitch)
+stitch-$(1): $(BUILD)/$(1)/stitch.odb
+
+# CLOCK TREE AND HOLD REPAIR
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/stitch.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/cts.tcl \
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) $($(1)_VIEWS) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/cts.tcl,cts)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+
+# GLOBAL ROUTING, REPAIR AND FILL
+$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/groute.tcl \
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) $($(1)_VIEWS) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/groute.tcl,groute)
+groute-$(1): $(BUILD)/$(1)/groute.odb
+
+# DETAILED ROUTING
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/route.tcl \
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,$(1)) $($(1)_VIEWS) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/route.tcl,route)
+route-$(1): $(BUILD)/$(1)/route.odb
+
+# FINAL DATABASE, NETLIST AND GDS
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/finish.tcl \
+    $(FLOW_DIR)/stages/stream.py $(FLOW_DIR)/lib/common.tcl $($(1)_GDS) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/finish.tcl,finish)
+	STREAM_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)" \
+	  STREAM_DEF=$(BUILD)/$(1)/final.def STREAM_DESIGN=$(1) STREAM_GDS="$(SC_GDS) $($(1)_GDS)" \
+	  STREAM_ALLOW_EMPTY='^fakeregfile_.*' STREAM_GDS_OUT=$(BUILD)/$(1)/final.gds \
+	  $$(call run,klayout -zz -r $(FLOW_DIR)/stages/stream.py,stream)
+$(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+finish-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach b,$(BLOCKS),$(eval $(call level_rules,$(b))))
 
 # PARTITION VIEWS
 # Each corner is written in a session of its own: with several corners
 # loaded, every view gets the slow corner's clock-to-output.
-$(SECTOR_DIR)/views.stamp: $(SECTOR_DIR)/place.odb $(FLOW_DIR)/stages/views.tcl $(FLOW_DIR)/lib/common.tcl \
+$(SECTOR_DIR)/views.stamp: $(SECTOR_DIR)/final.odb $(FLOW_DIR)/stages/views.tcl $(FLOW_DIR)/lib/common.tcl \
     $(call func_sdc,rrs_sector) $(LIBS_TT) $(LIBS_FF) FORCE
 	$(call stamp)
 $(SECTOR_DIR)/rrs_sector_%.lib: $(SECTOR_DIR)/views.stamp
 	$(call level_env,rrs_sector,abstract) VIEW_CORNER=$* $(call run,$(OPENROAD) $(FLOW_DIR)/stages/views.tcl,views_$*)
 $(SECTOR_DIR)/rrs_sector.lef: $(SECTOR_DIR)/rrs_sector_SS.lib
 views-rrs_sector: $(SECTOR_VIEWS)
+
+# SIGN-OFF
+# Both levels to GDS, then the command on each, the partition first since
+# the top's levels check reads its run. A level's verdict does not stop the
+# other, and the target fails if either fails.
+SIGNOFF_THREADS ?= 8
+signoff: finish-rrs_sector views-rrs_sector finish-massicot_rrs
+	@status=0; \
+	for level in rrs_sector massicot_rrs; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty per corner, netlist, parasitics per corner and the
+# constraints of both modes for the partition, and GDS, netlist and
+# constraints for the top.
+HANDOFF := $(BUILD)/handoff
+handoff: views-rrs_sector finish-massicot_rrs
+	@mkdir -p $(HANDOFF)/rrs_sector $(HANDOFF)/massicot_rrs
+	cp $(SECTOR_DIR)/final.gds $(SECTOR_DIR)/final.v $(SECTOR_DIR)/rrs_sector.lef \
+	  $(foreach c,$(CORNERS),$(SECTOR_DIR)/rrs_sector_$(c).lib $(SECTOR_DIR)/rrs_sector_$(c).spef) \
+	  $(SDC_DIR)/rrs_sector.func.sdc $(SDC_DIR)/rrs_sector.shift.sdc $(HANDOFF)/rrs_sector/
+	cp $(BUILD)/massicot_rrs/final.gds $(BUILD)/massicot_rrs/final.v \
+	  $(SDC_DIR)/massicot_rrs.func.sdc $(SDC_DIR)/massicot_rrs.shift.sdc $(HANDOFF)/massicot_rrs/
 
 # CI
 # Synthesis through global placement of the partition. The stages stop on
@@ -173,10 +246,12 @@ $(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/$(2).odb $(FLOW_DIR)/stages/pictures.tcl $
 	PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_PNG=$$@ PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)" \
 	  $$(call run,klayout -zz -r $(FLOW_DIR)/stages/pictures.py,$(2)_picture)
 endef
-$(foreach b,$(BLOCKS),$(foreach s,floorplan place,$(eval $(call picture_rule,$(b),$(s)))))
+$(foreach b,$(BLOCKS),$(foreach s,floorplan place final,$(eval $(call picture_rule,$(b),$(s)))))
 pictures: $(foreach b,$(BLOCKS),$(BUILD)/$(b)/floorplan.png $(BUILD)/$(b)/place.png)
 
 clean:
 	rm -rf $(foreach b,$(BLOCKS),$(BUILD)/$(b)) $(BUILD)/lib
 
 include $(FLOW_DIR)/ci.mk
+include $(FLOW_DIR)/check/scan.mk
+include $(FLOW_DIR)/check/figures.mk

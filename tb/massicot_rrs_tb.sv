@@ -464,6 +464,13 @@ module massicot_rrs_tb;
     scoreboard::signal_setup(0.7, 24.0);
     scoreboard::all_traffic(VALID_ALL);
     scoreboard::start_loops(4'hF, 16'h2000, 0.3, loops_at, gain_at);
+    // With +idle_links the links stay idle once configured, for power runs, and nothing is checked.
+    if ($test$plusargs("idle_links")) begin
+      scoreboard::all_traffic(VALID_NONE);
+      $display("links idle from %0.3f ns", $realtime);
+      #(2000.0 + 2000 * 1.9999);
+      return;
+    end
     #2000.0;
     window_from = $realtime;
     #(2000 * 1.9999);

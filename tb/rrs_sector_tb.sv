@@ -2169,7 +2169,9 @@ module rrs_sector_tb;
 
   task automatic test_rearm();
     rrs_slot_cfg_t cfg;
+    rrs_slot_cfg_t running_loops;
     logic [15:0] word;
+    logic [31:0] value;
     int a;
     bring_up();
     gap_permille[RX] = 10;
@@ -2225,6 +2227,51 @@ module rrs_sector_tb;
     apply(1);
     note_rearm();
     wait_cycles(500);
+
+    // re-arm with the loops running
+    // Samples in flight at a re-arm must not update the loops. DELAY 255 puts the window beyond the ring's age
+    // limit, so no sample updates the loops after that re-arm and the loaded values must stay.
+    gap_permille[RX] = 0;
+    running_loops = rrs_slot_cfg_reset();
+    running_loops.enable = 1;
+    running_loops.frac = cfg.frac;
+    running_loops.freq = cfg.freq;
+    running_loops.gain = 16'd20000;
+    running_loops.lock_thr = 16'hFFFF;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      running_loops.delay = 8'(100 + 10 * attempt);
+      stage_slot(0, running_loops);
+      apply();
+      note_rearm();
+      wait_cycles(rand_range(200, 400));
+      read_word0(0, word);
+      if (word[4:2] !== 3'b111) begin
+        fail($sformatf("lock flags read %b at LOCK_THR FFFF after updates on valid windows, expected 111", word[4:2]));
+      end
+
+      running_loops.delay = 8'd255;
+      stage_slot(0, running_loops);
+      apply();
+      note_rearm();
+      wait_cycles(rand_range(20, 100));
+      read_word0(0, word);
+      if (word[7] !== 1'b0 || word[5] !== 1'b1 || word[4:0] !== 5'b00001) begin
+        fail($sformatf("slot status %h after a re-arm onto an invalid window: expected SLIP, no lock, enabled", word));
+      end
+      sts_read32(STS_RATE, value);
+      if (value !== 32'd0) begin
+        fail($sformatf("rate reads %h after a re-arm onto an invalid window, expected 0", value));
+      end
+      sts_read32(STS_IFREQ, value);
+      if (value !== 32'd0) begin
+        fail($sformatf("ifreq reads %h after a re-arm onto an invalid window, expected 0", value));
+      end
+      sts_read(STS_GAIN, word);
+      if (word !== running_loops.gain) begin
+        fail($sformatf("gain reads %h after a re-arm onto an invalid window, expected GAIN %h", word, running_loops.gain));
+      end
+    end
+    gap_permille[RX] = 10;
 
     // disable and enable again
     cfg.enable = 0;

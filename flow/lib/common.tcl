@@ -17,9 +17,16 @@ proc read_libraries {corner} {
 }
 
 proc open_stage {odb corner} {
+  open_stage_corners $odb [list $corner]
+}
+
+# Stages from the clock tree on repair hold at the fast corner too.
+proc open_stage_corners {odb corners} {
   set_thread_count $::env(NUM_THREADS)
-  define_corners $corner
-  read_libraries $corner
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_libraries $corner
+  }
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
@@ -308,4 +315,26 @@ proc report_worst_paths {file count args} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   close $out
+}
+
+proc report_hold_summary {file} {
+  set out [open $file w]
+  puts $out [format "%-12s %10s %12s %10s" clock "WHS (ps)" "THS (ps)" failing]
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_name $clock]
+  }
+  foreach clock [lsort $clocks] {
+    set paths [find_timing_paths -path_delay min -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set ths 0.0
+    foreach path $paths {
+      set ths [expr {$ths + [get_property $path slack]}]
+    }
+    set worst [find_timing_paths -path_delay min -path_group $clock -sort_by_slack -group_path_count 1]
+    set whs [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+    puts $out [format "%-12s %10s %12.1f %10d" $clock $whs $ths [llength $paths]]
+  }
+  puts $out [format "%-12s %10.1f %12.1f" "all groups" [worst_slack -min] [total_negative_slack -min]]
+  close $out
+  puts [exec cat $file]
 }

@@ -71,3 +71,36 @@ set first_reports {
 # The partitions' chains are stitched later. Until then their scan_out pins
 # have no timing arc, so these ports have no arrival.
 set unconstrained_exempt [list {scan_out\[[2-9]\]} {scan_out\[1[0-7]\]}]
+
+# SCAN
+# The top's own flops form one core chain and one hclk chain. The
+# partitions' chains pass through the top on their own ports.
+set scan_chains {
+  {scan_in[0] scan_out[0] core_clk}
+  {scan_in[1] scan_out[1] hclk}
+}
+set scan_band 10.8
+set scan_group_by_branch 1
+set sync_first_stages {*.stage1_reg *.stage1\[*\]_reg}
+
+# CLOCK TREE AND REPAIR
+set clock_estimate_layer M5
+set clock_leaf_buffers {}
+# The tree builder would otherwise pad the register tree with delay buffers
+# to match what it takes as the gated branches' insertion. The partitions'
+# own insertion is balanced by the enable flops' placement instead.
+set cts_args {-no_insertion_delay}
+# Hold is repaired 15 ps past zero: routing and flat timing across the
+# levels take some of it.
+set hold_margin 15
+
+# ROUTING AND FILL
+set route_adjustments {M2-M3 0.3 M4-M7 0.2}
+# Each flavour has its own fillers, so that the implant of a gap matches its
+# neighbours.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

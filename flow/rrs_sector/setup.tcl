@@ -51,3 +51,34 @@ set first_reports {
 
 # CONSTRAINT CHECKS
 set unconstrained_exempt {}
+
+# SCAN
+# Three core chains and one link chain, each a port pair, ordered by
+# location within their clock domain.
+set scan_chains {
+  {scan_in[0] scan_out[0] core_clk}
+  {scan_in[1] scan_out[1] core_clk}
+  {scan_in[2] scan_out[2] core_clk}
+  {scan_in[3] scan_out[3] lnk_clk}
+}
+set scan_band 5.4
+set sync_first_stages {*.stage1_reg *.stage1\[*\]_reg}
+
+# CLOCK TREE AND REPAIR
+set clock_estimate_layer M5
+set clock_leaf_buffers {}
+set cts_args {}
+# Hold is repaired 15 ps past zero: routing and flat timing across the
+# levels take some of it.
+set hold_margin 15
+
+# ROUTING AND FILL
+set route_adjustments {M2-M3 0.3 M4-M5 0.2}
+# Each flavour has its own fillers, so that the implant of a gap matches its
+# neighbours.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -2,13 +2,21 @@ source $::env(FLOW_DIR)/lib/common.tcl
 
 set block_dir $::env(BLOCK_DIR)
 set corner $::env(VIEW_CORNER)
-open_stage $block_dir/place.odb $corner
+open_stage $block_dir/final.odb $corner
+set ::clock_tree_built 1
+
+# PARASITICS
+# The platform's single extraction rule set serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $block_dir/$::env(BLOCK)_$corner.spef
+read_spef $block_dir/$::env(BLOCK)_$corner.spef
 
 # The model is written without the SDC's driving cells, which
-# write_timing_model would otherwise add to every arc from an input.
+# write_timing_model would otherwise add to every arc from an input. The SDC
+# is read with the clock tree built, so its clocks are propagated.
 proc set_driving_cell {args} {}
 read_constraints $::env(FUNC_SDC)
-estimate_parasitics -placement
 
 # TIMING MODEL
 # Source latency belongs to the top, so the model carries only the block's own.
