@@ -255,3 +255,4 @@ clean:
 include $(FLOW_DIR)/ci.mk
 include $(FLOW_DIR)/check/scan.mk
 include $(FLOW_DIR)/check/figures.mk
+include $(FLOW_DIR)/check/flat.mk

@@ -124,10 +124,11 @@ set_false_path -hold -from $reset_ports
 # still hold the resets, and sign-off reads none of this.
 if {$purpose ne "signoff"} {
   set_input_delay {*}$core 0 [get_ports {scan_en test_mode core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
-  # test_mode is static in both modes, and sign-off sets its value by case
-  # analysis. Left free here, it would be timed as data into the clock gates
-  # and the partitions' link registers.
-  set_false_path -from [get_ports test_mode]
+  # test_mode and scan_en are static in both modes, and sign-off sets their
+  # values by case analysis. Left free here so that shift paths are
+  # repaired, they would also be timed as data themselves, into the clock
+  # gates and every scan flop.
+  set_false_path -from [get_ports {test_mode scan_en}]
   # With test_mode free, the reset synchronizers' test bypass joins the
   # resets to the status read data. Sign-off's func mode holds the bypass
   # off, and the shift mode holds the resets steady.

@@ -69,8 +69,10 @@ set first_reports {
 
 # CONSTRAINT CHECKS
 # The partitions' chains are stitched later. Until then their scan_out pins
-# have no timing arc, so these ports have no arrival.
-set unconstrained_exempt [list {scan_out\[[2-9]\]} {scan_out\[1[0-7]\]}]
+# have no timing arc, so these ports have no arrival. scan_en and test_mode
+# are static and false from their ports in the flow, so the scan flops'
+# enables and the partitions' test pins have no timed path.
+set unconstrained_exempt [list {scan_out\[[2-9]\]} {scan_out\[1[0-7]\]} */SE {u_sector[0-3]/scan_en} {u_sector[0-3]/test_mode}]
 
 # SCAN
 # The top's own flops form one core chain and one hclk chain. The
@@ -86,10 +88,9 @@ set sync_first_stages {*.stage1_reg *.stage1\[*\]_reg}
 # CLOCK TREE AND REPAIR
 set clock_estimate_layer M5
 set clock_leaf_buffers {}
-# The tree builder would otherwise pad the register tree with delay buffers
-# to match what it takes as the gated branches' insertion. The partitions'
-# own insertion is balanced by the enable flops' placement instead.
-set cts_args {-no_insertion_delay}
+set cts_args {}
+# A partition's gate stands this far west of its core_clk pin.
+set gate_pin_distance 4.0
 # Hold is repaired 15 ps past zero: routing and flat timing across the
 # levels take some of it.
 set hold_margin 15
