@@ -458,9 +458,12 @@ Clock gating
 ------------
 
 ``core_clk`` runs on a planned trunk to a root near the corner square's
-centre. Regional gates (``rrs_clock_gate`` around the ASAP7 ICG) sit at the
-root: one per partition, driving its ``core_clk`` pin, and one per ring
-pair. Pair A holds the rings of sectors 0 and 1 (north arm), pair B those of
+centre. Regional gates (``rrs_clock_gate`` around the ASAP7 ICG) drive the
+regions: one per partition, driving its ``core_clk`` pin, and one per ring
+pair. The ring pairs' gates sit at the root. A partition's gate sits 4 um
+west of its partition's ``core_clk`` pin, with its enable flop, because
+from the root each gated branch would be a single wire of up to 300 um with
+one sink, which the tree builder leaves unbuffered. Pair A holds the rings of sectors 0 and 1 (north arm), pair B those of
 sectors 2 and 3 (east arm), and with two slots each slot adds a pair of its
 own. A further branch, never gated, clocks the shadows, engines, gate
 control and the synchronizers of ``lnk_active``.

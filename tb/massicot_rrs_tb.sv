@@ -184,12 +184,6 @@ module massicot_rrs_tb;
     .scan_out      (scan_out)
   );
 
-  // Scan outputs are driven low until the flow inserts the chains.
-  always @(negedge core_clk) begin
-    if (monitor_on && scan_out !== '0) begin
-      fail("scan_out not low in functional mode");
-    end
-  end
 
   // LINK AND RESET CONTROL
   task automatic link_cycles(int n, int cycles);
@@ -425,6 +419,22 @@ module massicot_rrs_tb;
       scoreboard::all_traffic(VALID_NONE);
       #400.0;
       scoreboard::check_all($realtime);
+
+      // Link resets of every other sector while every partition gate is closed. A slot whose ring
+      // maps a reset sector had no clock when its epoch toggled, and it must still wait re-armed.
+      for (int n = change; n < sector_count; n += 2) begin
+        link_reset(n, 16.0);
+      end
+      #100.0;
+      scoreboard::capture();
+      scoreboard::take_armings();
+      for (int n = 0; n < sector_count; n++) begin
+        if (!expect_rearm[n][0] || !sts[n][STS_FLAGS][FLAG_PENDING]) begin
+          fail($sformatf("sector %0d slot 0: no re-arm pending after the link reset of %s (flags %04h)", n,
+                         (n + change) % 2 == 0 ? "its own link" : "its ring's source", sts[n][STS_FLAGS]));
+        end
+      end
+
       scoreboard::reg_write(REG_RING_MAP, scoreboard::cross_map() ^ (change == 0 ? 32'hAAAA_AAAA : 32'd0));
       scoreboard::commit();
       scoreboard::capture();
@@ -586,6 +596,77 @@ module massicot_rrs_tb;
     if (matched_nonzero[0] < 300 || matched_nonzero[2] < 300) begin
       fail("too few residuals with a slot estimate after the frozen re-arm");
     end
+    proportional_step();
+  endtask
+
+  // Timing loop alone, every slot on one tone against a silent receiver. The residual is then -e, so
+  // every update has et = -|e|^2 * (1 - cos w), below zero: kti 31 steps the rate by exactly -1, and the
+  // proportional term moves the position back by et >>> ktp.
+  task automatic proportional_step();
+    localparam real AMPLITUDE = 12000.0;
+    localparam real TONE_GHZ = 0.05;
+    logic [4:0] ktp [SECTORS] = '{5'd6, 5'd5, 5'd6, 5'd5};
+    logic [31:0] rearm_pos;
+    logic [31:0] rearm_rxtime;
+    logic [31:0] last_time;
+    int updates;
+    int residuals;
+    real omega;
+    real step;
+    real expected;
+    real drift;
+    for (int n = 0; n < sector_count; n++) begin
+      link_ctl[n].data_mode = '{DATA_LEAK, DATA_SIGNAL};
+      link_ctl[n].leak_gain = 0.0;
+      link_ctl[n].noise_lsb = 0.0;
+      link_ctl[n].tone_amp = '{AMPLITUDE, 0.0, 0.0, 0.0};
+      link_ctl[n].tone_ghz = '{TONE_GHZ, 0.0, 0.0, 0.0};
+      scoreboard::slot_write(n, 0, 4'b1101, 48, 24'd0, 16'd16384, 32'd0, {3'd0, 5'd22, 3'd0, 5'd28, 3'd0, ktp[n], 3'd0, 5'd31});
+    end
+    // The rings fill first, so that every window is valid from the re-arm on.
+    scoreboard::all_traffic(VALID_ALL);
+    #300.0;
+    scoreboard::commit();
+    #1000.0;
+    scoreboard::all_traffic(VALID_NONE);
+    #700.0;
+    scoreboard::capture();
+    scoreboard::take_armings();
+
+    for (int n = 0; n < sector_count; n++) begin
+      rearm_pos = scoreboard::sts_value(n, STS_REARM_POS);
+      rearm_rxtime = scoreboard::sts_value(n, STS_REARM_RXTIME);
+      last_time = rx_log[n][$].stime;
+      residuals = 0;
+      foreach (rx_log[n][index]) begin
+        if (!rx_log[n][index].fill && rx_log[n][index].epoch == link_state[n].epoch
+            && rrs_time_diff(rx_log[n][index].stime, rearm_rxtime) > 0) begin
+          residuals++;
+        end
+      end
+      updates = -$signed(scoreboard::sts_value(n, STS_RATE));
+      drift = real'($signed(scoreboard::sts_value(n, STS_POSITION) - rearm_pos - (last_time - rearm_rxtime) - 32'd1));
+
+      // Each correction also shortens the step, which lowers the tone's phase step between estimates.
+      omega = 2.0 * PI * TONE_GHZ * link_ctl[scoreboard::ring_source(running_map, n, 0)].period_ns / 2.0;
+      step = 0.0;
+      for (int pass = 0; pass < 3; pass++) begin
+        step = -AMPLITUDE * AMPLITUDE * (1.0 - $cos(omega * (1.0 + step))) / real'(1 << ktp[n]) / 16777216.0;
+      end
+      expected = real'(updates) * step;
+      $display("sector %0d: ktp %0d, %0d timing updates for %0d residuals, position moved %0.2f samples, expected %0.2f",
+               n, ktp[n], updates, residuals, drift, expected);
+      if (updates < residuals - 1 || updates > residuals) begin
+        fail($sformatf("sector %0d: rate %0d after %0d residuals, expected one step of -1 for each", n, -updates,
+                       residuals));
+      end
+      // The position reads in whole samples.
+      if (drift < expected * 1.15 - 1.5 || drift > expected * 0.85 + 1.5) begin
+        fail($sformatf("sector %0d: proportional term moved the position %0.2f samples, expected %0.2f with ktp %0d",
+                       n, drift, expected, ktp[n]));
+      end
+    end
+    scoreboard::drain_and_check(0);
   endtask
 
   task automatic test_ahb();

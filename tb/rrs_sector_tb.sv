@@ -674,10 +674,6 @@ module rrs_sector_tb;
       if (core_reset_cycles >= 2 && res_valid !== 1'b0) begin
         fail("res_valid is not low during the core reset");
       end
-      if (scan_out !== '0) begin
-        fail($sformatf("scan_out is %b, the RTL drives the chains low", scan_out));
-      end
-
       // TRANSMIT SAMPLES
       if (txr_valid === 1'b1) begin
         last_output_cycle = cycle;

@@ -21,6 +21,7 @@ proc place_beside {insts x y} {
 
 set gates {}
 set root_group {}
+set enable_of [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -35,12 +36,14 @@ foreach inst [$block getInsts] {
       utl::error FLW 802 "no core_clk pin or enable flop for $name"
     }
     place_beside [list $inst $enable] [expr {[um $x] - $gate_pin_distance}] [um $y]
+    dict set enable_of $inst $enable
   } elseif {[regexp {gen_pair_gate\\?\[([0-9]+)\\?\]} $name -> p]} {
     set enable [$block findInst "u_gate_control.pair_enable\\\[$p\\\]_reg"]
     if {$enable eq "NULL"} {
       utl::error FLW 803 "no enable flop for $name"
     }
     lappend root_group $inst $enable
+    dict set enable_of $inst $enable
   }
 }
 if {[llength $gates] != 6} {
@@ -59,3 +62,13 @@ foreach inst $gates {
 set clock_buffer BUFx12_ASAP7_75t_$::env(MAIN_VT)
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer {*}$clock_leaf_buffers] \
   -sink_clustering_enable {*}$cts_args
+
+# ENABLE FLOPS
+# Each enable flop takes its clock from the net that clocks its gate, so the
+# enable path stays local and a full cycle, whatever insertion the tree
+# builder gives the register tree.
+dict for {gate enable} $enable_of {
+  set clock_pin [$enable findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$gate findITerm CLK] getNet]
+}

@@ -88,15 +88,25 @@ set sync_first_stages {*.stage1_reg *.stage1\[*\]_reg}
 # CLOCK TREE AND REPAIR
 set clock_estimate_layer M5
 set clock_leaf_buffers {}
-set cts_args {}
+# With full balancing the tree builder padded the register tree to about
+# 800 ps, 300 ps past the partitions' own registers, and without it the
+# registers that feed the partitions launched 200 ps early. Half the
+# padding aims between the two.
+set cts_args {-delay_buffer_derate 0.5}
 # A partition's gate stands this far west of its core_clk pin.
 set gate_pin_distance 4.0
+# The partition boundary takes more hold buffers than the default fifth of
+# the cells.
+set hold_repair_args {-max_buffer_percent 40}
 # Hold is repaired 15 ps past zero: routing and flat timing across the
 # levels take some of it.
 set hold_margin 15
 
 # ROUTING AND FILL
 set route_adjustments {M2-M3 0.3 M4-M7 0.2}
+# Overflow left after 30 rounds goes to the detailed router, so that a first
+# routed top shows where it stays.
+set groute_args {-congestion_iterations 30 -allow_congestion}
 # Each flavour has its own fillers, so that the implant of a gap matches its
 # neighbours.
 set fill_cells {}

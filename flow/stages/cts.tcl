@@ -28,7 +28,10 @@ detailed_placement {*}$detail_place_args
 # for flat timing at the top.
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {![info exists hold_repair_args]} {
+  set hold_repair_args {}
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args -verbose
 detailed_placement {*}$detail_place_args
 optimize_mirroring
 set violations [check_placement -verbose]

@@ -14,7 +14,10 @@ set_wire_rc -clock -layer $clock_estimate_layer
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $block_dir/route_congestion.rpt -verbose
+if {![info exists groute_args]} {
+  set groute_args {-congestion_iterations 100}
+}
+global_route {*}$groute_args -congestion_report_file $block_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary $block_dir/groute_timing.txt
 report_hold_summary $block_dir/groute_hold.txt

@@ -19,10 +19,13 @@ check_antennas -report_file $block_dir/route_antenna.rpt
 global_connect
 check_supplies
 
+# The database is written before extraction, which drops the router's
+# patches from the wires.
+write_db $block_dir/route.odb
+
 # REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_cells $block_dir/route_cells.txt
 report_timing_summary $block_dir/route_timing.txt
 report_hold_summary $block_dir/route_hold.txt
-write_db $block_dir/route.odb
