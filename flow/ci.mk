@@ -12,7 +12,7 @@ ci: ci-function ci-early ci-floorplan xcheck
 ci-function:
 	@status=0; \
 	for level in $(CI_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/$$level-ci || status=1; \
 	done; \
 	exit $$status
