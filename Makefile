@@ -89,7 +89,7 @@ stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all clean FORCE $(foreach b,$(BLOCKS),synth-$(b) scan-$(b) floorplan-$(b) gplace-$(b) place-$(b) \
-  stitch-$(b) cts-$(b) groute-$(b) route-$(b) finish-$(b)) \
+  stitch-$(b) cts-$(b) groute-$(b) route-$(b) eco-$(b) finish-$(b)) \
   views-rrs_sector ci-place-rrs_sector pictures times signoff handoff
 all: finish-massicot_rrs
 FORCE:
@@ -176,8 +176,16 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/route.tcl,route)
 route-$(1): $(BUILD)/$(1)/route.odb
 
+# ECO ON THE ROUTED DATABASE
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/eco.tcl \
+    $(FLOW_DIR)/lib/common.tcl FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/eco.tcl,eco)
+eco-$(1): $(BUILD)/$(1)/eco.odb
+
 # FINAL DATABASE, NETLIST AND GDS
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/finish.tcl \
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/finish.tcl \
     $(FLOW_DIR)/stages/stream.py $(FLOW_DIR)/lib/common.tcl $($(1)_GDS) FORCE
 	$$(call stamp)
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
@@ -204,13 +212,19 @@ views-rrs_sector: $(SECTOR_VIEWS)
 
 # SIGN-OFF
 # Both levels to GDS, then the command on each, the partition first since
-# the top's levels check reads its run. A level's verdict does not stop the
-# other, and the target fails if either fails.
+# the top's levels check reads its run, and then the project's own checks,
+# of which flat timing and the clock tree read the runs' netlists and
+# parasitics. No verdict stops the others, and the target fails if any
+# fails.
 SIGNOFF_THREADS ?= 8
+OWN_CHECKS := scan-shift-rrs_sector scan-shift-massicot_rrs flat-timing clock-tree idle-power vt-mix floorplan-figures
 signoff: finish-rrs_sector views-rrs_sector finish-massicot_rrs
 	@status=0; \
 	for level in rrs_sector massicot_rrs; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -53,6 +53,14 @@ delay of 0 on ``core_clk``, because the flow's own check wants every input
 timed against a clock. The resets keep their bounds. Unset, the files behave
 as sign-off reads them.
 
+At the top the flow also makes ``test_mode`` and ``scan_en`` false from
+their ports, since both are static in sign-off's modes and would otherwise
+be timed as data into every scan flop and clock gate, and it makes the
+resets false to the outputs, which they reach only through the reset
+synchronizers' test bypass. The partition's views are still written with
+``test_mode`` free, so their Liberty carries that bypass as a setup arc on
+``core_rst_n``. This is open: the views for ``func`` should hold it low.
+
 Derates, drivers and loads
 --------------------------
 

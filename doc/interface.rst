@@ -3,7 +3,7 @@ Massicot-RRS interface
 
 This is what is seen at the ports and registers of ``massicot_rrs`` and of
 its partition ``rrs_sector``. Arithmetic, sample format and loop behaviour
-are in ``spec.rst``. ``S`` is ``SLOTS_PER_SECTOR``, ``n`` a sector (0 to 3),
+are in *Massicot-RRS specification*. ``S`` is ``SLOTS_PER_SECTOR``, ``n`` a sector (0 to 3),
 ``s`` a slot and ``k = 4*s + n`` a ring.
 
 Top ports

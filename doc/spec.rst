@@ -11,9 +11,12 @@ first-order loop tracks the coupling gain.
 
 The block is built in ASAP7 with a core clock of 1.0625 GHz (941.18 ps). Every
 sector sustains one complex sample per core cycle. Ports and registers are in
-``interface.rst``, which is the verification reference for everything seen
+*Massicot-RRS interface*, which is the verification reference for everything seen
 from outside. This document covers the units, arithmetic, pipeline, clocks,
 floorplan and power plan.
+
+The RTL is frozen at commit ``8d3ba51``. A later RTL change needs a reason
+from a report, a review or a failing test, and its commit names it.
 
 Levels
 ------
@@ -321,7 +324,7 @@ Re-arm accuracy
   in crossing latency of the two streams. The receive path runs from the
   link port through the FIFO to the slot, and the transmit path from the
   link port through the FIFO, the crossbar and the ring's write to
-  ``wtime``. The figure stated in ``interface.rst`` is measured by the
+  ``wtime``. The figure stated in *Massicot-RRS interface* is measured by the
   testbench. Software calibrates ``DELAY`` with the power meter after each
   re-arm.
 
@@ -362,7 +365,7 @@ The budget is 22 cycles, and two stay in reserve. The window stage sits at
 the fixed depth that the worst case needs, so a one-sample step served from
 the stream buffer takes the same path. The phase path (NCO phase to table,
 derotator, gain and subtract) is shorter. The measured figures are in
-``interface.rst``.
+*Massicot-RRS interface*.
 
 An arm crossing is a single-cycle path with no top register. For the far
 partition it carries about 210 ps of wire and buffers, and the 941 ps cycle
@@ -445,7 +448,7 @@ by two-flop reset synchronizers in each level and each domain that they
 clear. ``hresetn`` is synchronous to ``hclk`` and has no synchronizer, so the
 slave answers from the first cycle after its release. Every other flop has
 a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
-reset. Reset lengths and what each reset does are in ``interface.rst``.
+reset. Reset lengths and what each reset does are in *Massicot-RRS interface*.
 
 Modes
   ``func`` (``scan_en`` = 0, ``test_mode`` = 0) runs every clock at its rate.

@@ -80,3 +80,40 @@ registers' insertion is over the 590 ps target, and the ring pairs' enable
 flops launch 640 ps after their gates' clock. This is open: the tree needs a
 trunk of our own with the partitions' insertion as the register tree's
 target, or latency added by hand on the partition-facing registers.
+
+With the routed partition (``massicot_rrs-cts-5``)
+--------------------------------------------------
+
+The top was placed again on the views of ``rrs_sector-route-3`` and its
+tree built with half the builder's padding (``-delay_buffer_derate 0.5``),
+each enable flop on its gate's clock net, and up to 40% hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``-4``
+     - ``-5``
+   * - core_clk setup WNS / TNS (ps)
+     - -133.7 / -1,613
+     - -129.5 / -390 (8 endpoints)
+   * - reset bounds WNS (ps)
+     - -256.6
+     - -179.6
+   * - core_clk hold WHS / THS (ps)
+     - -75.9 / -11,998
+     - -66.7 / -12,030 (382 endpoints)
+   * - top register insertion (ps)
+     - about 800
+     - 700 to 773
+   * - cells / hold buffers
+     - 24,633 / 4,320
+     - 23,350 / 4,940
+
+Halving the padding moved the register tree by less than 100 ps, so the
+builder's balancing target, not the padding factor, sets it. The reset
+misses come from the partition's view: written with ``test_mode`` free, its
+Liberty carries the reset synchronizers' test bypass as a 288 ps setup arc
+on ``core_rst_n``, which the top's one-period reset bound cannot meet across
+300 um. The views for the func mode should be written with ``test_mode``
+held low.

@@ -77,10 +77,51 @@ OpenROAD takes the layer range only from ``set_routing_layers``:
     [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
 
 The database after fill was already written, so routing is now two stages,
-``groute`` and ``route``, and ``rrs_sector-route-3`` resumed from it.
+``groute`` and ``route``, and ``rrs_sector-route-3`` resumed from it in
+3,158 s.
+
+Sign-off on the routed partition
+--------------------------------
+
+The first whole sign-off run on ``rrs_sector-route-3`` found the layout's
+wires short of the router's own result:
+
+::
+
+    fail rules/Min_Area/M2: 14331 in .../routing/violations.txt
+    fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The routing stage extracted parasitics for its own report before it wrote
+the database, and extraction drops the router's patches. The stage now
+writes first. ``rrs_sector-route-4`` routed again from the database after
+global routing with seven threads (the same timing and no router
+violation), and its sign-off run cleared routing, DRC on the drawn windows
+and the GDS check. Three items stayed:
+
+::
+
+    fail SS: 8 of 59750 loaded nets have no or partial parasitics: net_scan_in_buffer_scan_in_1_, ...
+    error run: the parasitics do not fit the layout (instance scan_in_buffer_scan_in\[1\]:Y not found)
+    fail hold/func/FF: -0.00793 ns (at least 0), scan_in[2] to g_slot[0].u_slot.u_loops.et[31]_reg/SI
+
+All three come from the four scan_in buffers, which the stitch named after
+their ports with the brackets in the name. The extraction then names an
+instance that the netlist writes differently, the eight nets around them
+went unannotated, and the unannotated hold path was the only miss. The
+ECO stage renames them on the routed database, which moves no cell or wire.
+A sign-off run of parasitics, slack, power, routing and LVS on the result
+passed all five.
+
+Both runs' benches also failed on the final netlist because they required
+``scan_out`` low, which holds only before the chains are stitched. The
+check is gone from both benches.
 
 Not checked here
 ----------------
 
-The figures above are the flow's own. The sign-off run on this layout is
-recorded in the runs table.
+The figures above are the flow's own, except where sign-off is quoted. The
+whole sign-off run on the layout after the ECO stage is in the runs table.
+The top was placed and globally routed on the views of
+``rrs_sector-route-3``, which differ from those of the final layout only by
+the patches' parasitics.

@@ -107,6 +107,10 @@ set route_adjustments {M2-M3 0.3 M4-M7 0.2}
 # Overflow left after 30 rounds goes to the detailed router, so that a first
 # routed top shows where it stays.
 set groute_args {-congestion_iterations 30 -allow_congestion}
+# Setup repair after global routing spends its time on the reset bounds
+# into the partitions, which the partition's views make unreachable (see
+# the clock-tree run records), so only hold is repaired there.
+set groute_repair_setup 0
 # Each flavour has its own fillers, so that the implant of a gap matches its
 # neighbours.
 set fill_cells {}

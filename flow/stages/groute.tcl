@@ -25,10 +25,13 @@ report_hold_summary $block_dir/groute_hold.txt
 # REPAIR AFTER GLOBAL ROUTE
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+if {![info exists groute_repair_setup] || $groute_repair_setup} {
+  repair_timing -setup -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement {*}$detail_place_args
-global_route -end_incremental -congestion_report_file $block_dir/route_congestion_repair.rpt
+global_route -end_incremental {*}[lsearch -all -inline -exact $groute_args -allow_congestion] \
+  -congestion_report_file $block_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_timing_summary $block_dir/grepair_timing.txt
 report_hold_summary $block_dir/grepair_hold.txt

@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+
+set block_dir $::env(BLOCK_DIR)
+open_stage $block_dir/route.odb SS
+set block [ord::get_db_block]
+
+# PORT BUFFER NAMES
+# The stitch names each scan port's buffer after its port, brackets
+# included, and the extracted parasitics then name an instance that the
+# netlist writes differently. The buffers are renamed in place, which
+# changes no placement or wire.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^scan_(in|out)_buffer_} $name] && [regexp {[][]} $name]} {
+    set new [string map {\\ {} [ _ ] _} $name]
+    if {[$block findInst $new] ne "NULL" || ![$inst rename $new]} {
+      utl::error FLW 901 "cannot rename $name to $new"
+    }
+    puts "renamed $name to $new"
+    incr renamed
+  }
+}
+puts "Renamed $renamed port buffers"
+
+# CHECKS
+global_connect
+check_supplies
+write_db $block_dir/eco.odb
