@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something is listed here, failed ones too. Timing is
 ``core_clk`` setup at SS (0.63 V, 100 C) with 5% derates, 28 ps uncertainty
-and scan flops in place. Hold, overflow and DRC need a clock tree and
-routing, which no run has reached yet. Area is standard-cell area.
+and scan flops in place, and hold at FF, both from the flow's own reports
+unless a row names sign-off. Area is standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,81 @@ routing, which no run has reached yet. Area is standard-cell area.
      - 17,730
      - 2,426
 
+   * - ``rrs_sector-place-4``
+     - ``rrs_sector``
+     - detailed placement (fetch that reads each word once)
+     - -4.6
+     - -34.1
+     - not run
+     - not run
+     - not run
+     - 56,166
+     - 7,821
+   * - ``massicot_rrs-place-2``
+     - ``massicot_rrs``
+     - detailed placement (views of ``rrs_sector-route-3``)
+     - +126.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,745
+     - 2,430
+   * - ``rrs_sector-route-3``
+     - ``rrs_sector``
+     - detailed routing
+     - +61.4
+     - 0
+     - -3.3 (one endpoint, FF)
+     - 0
+     - 0 (router); 14,331 M2 minimum-area markers at sign-off
+     - 59,981
+     - 8,216
+   * - ``massicot_rrs-cts-4``
+     - ``massicot_rrs``
+     - clock tree (views after the partition's tree)
+     - -133.7
+     - -1,613
+     - -75.9 (453 endpoints)
+     - not run
+     - not run
+     - 24,633
+     - 3,007
+   * - ``massicot_rrs-cts-5``
+     - ``massicot_rrs``
+     - clock tree (views of ``rrs_sector-route-3``)
+     - -129.5
+     - -390
+     - -66.7 (382 endpoints)
+     - not run
+     - not run
+     - 23,350
+     - 2,909
+   * - ``rrs_sector-route-4``
+     - ``rrs_sector``
+     - detailed routing, ECO, GDS; whole sign-off run passes
+     - +61.4; sign-off +11.4
+     - 0
+     - -3.3 (one endpoint, FF); sign-off +10.9
+     - 0
+     - 0 (router); none judged at sign-off
+     - 59,981
+     - 8,216
+   * - ``massicot_rrs-route-1``
+     - ``massicot_rrs``
+     - global routing with hold repair and fill; detailed routing not finished
+     - -177.7 (resets -291.1)
+     - -1,009
+     - -23.4 (21 endpoints)
+     - 1 (M6)
+     - not run
+     - 
+     - 
+
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
-``massicot_rrs-place.rst``. The pictures ``rrs_sector_place.png`` and
+``rrs_sector-route.rst``, ``massicot_rrs-place.rst`` and
+``massicot_rrs-clock-tree.rst``. The pictures ``rrs_sector_place.png`` and
 ``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-3``
-and ``massicot_rrs-place-1``.
+and ``massicot_rrs-place-1``, and ``rrs_sector_final.png`` the routed
+partition of ``rrs_sector-route-4``. ``signoff.csv`` holds the figures of
+the partition's recorded sign-off run.

@@ -117,11 +117,19 @@ Both runs' benches also failed on the final netlist because they required
 ``scan_out`` low, which holds only before the chains are stitched. The
 check is gone from both benches.
 
+The whole sign-off run on the layout after the ECO stage passed:
+
+::
+
+    SIGNOFF PASS rrs_sector: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    setup_slack_ns=0.011354 hold_slack_ns=0.01088 power_mw=29.382
+
 Not checked here
 ----------------
 
 The figures above are the flow's own, except where sign-off is quoted. The
-whole sign-off run on the layout after the ECO stage is in the runs table.
+sign-off DRC drew 36 of the die's 144 windows, and its IR drop is static
+with ideal supplies at the M5 straps.
 The top was placed and globally routed on the views of
 ``rrs_sector-route-3``, which differ from those of the final layout only by
 the patches' parasitics.

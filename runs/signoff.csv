@@ -1,0 +1,21 @@
+name,figure,value
+rrs_sector,bench_latency_jump_cycles,21
+rrs_sector,bench_latency_jump_even_cycles,21
+rrs_sector,bench_latency_phase_cycles,13
+rrs_sector,bench_latency_step_cycles,21
+rrs_sector,bench_rearm_lag_max_samples,4
+rrs_sector,bench_rearm_lag_min_samples,4
+rrs_sector,bench_residual_msps,1000.05
+rrs_sector,cell_area_um2,8217.94
+rrs_sector,core_area_um2,13604.9
+rrs_sector,die_area_um2,14113.4
+rrs_sector,excepted_endpoints,3700
+rrs_sector,exceptions,16
+rrs_sector,hold_slack_ns,0.01088
+rrs_sector,max_delays_ns,21.4624
+rrs_sector,period_ns,0.94118
+rrs_sector,power_mw,29.3816
+rrs_sector,setup_slack_ns,0.011354
+rrs_sector,synth_cells,57069
+rrs_sector,timed_endpoints,27629
+rrs_sector,wire_length_um,223888
