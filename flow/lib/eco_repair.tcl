@@ -1,0 +1,147 @@
+# TIMING AND DESIGN-RULE ECO ON A ROUTED LEVEL
+# Sourced by a level's ECO hook with route.odb open at SS and FF, after the
+# hook has set eco_hold_margin and eco_corners. Timing is read from the
+# flow's own extraction. Where slew or capacitance misses at either
+# corner, or setup at SS or hold at FF, the resizer repairs it, the new and
+# resized cells are legalized with every other cell held, the nets whose
+# pins changed lose their wires, and the router routes them again; fill
+# goes back in after.
+
+# Timing is read from an extraction of the routed database made in a
+# session of its own (flow/stages/extract.tcl), which leaves this session's
+# wires as the router wrote them.
+proc eco_extract {odb prefix} {
+  exec env EXTRACT_ODB=$odb EXTRACT_PREFIX=$prefix openroad -no_init -no_splash -exit \
+    $::env(FLOW_DIR)/stages/extract.tcl > $prefix.log 2>@1
+  set found [regexp -line {^EXTRACTED setup (\S+) hold (\S+)$} [read [set log [open $prefix.log]]][close $log] -> setup hold]
+  if {!$found} {
+    utl::error FLW 904 "no timing in $prefix.log"
+  }
+  return [list $setup $hold]
+}
+proc eco_timing {odb prefix} {
+  eco_extract $odb $prefix
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $prefix.spef
+  }
+}
+
+# Each net's pins, to find the nets that the repair touched.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_estimate_layer
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# The stage renamed cells before this: the extraction reads the renamed
+# database.
+write_db $block_dir/eco_renamed.odb
+eco_timing $block_dir/eco_renamed.odb $block_dir/eco_before
+
+# EXTRA HOLD MARGIN
+# A level may ask for more hold margin on some inputs, as a lower minimum
+# input delay on those ports for the repair alone.
+if {[info exists eco_input_hold]} {
+  foreach {ports margin} $eco_input_hold {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$margin}] [get_ports $ports]
+  }
+}
+
+set setup_ws [worst_slack -max]
+set hold_ws [worst_slack -min]
+# The fanout count crashes this build of the timer, so fanout is repaired
+# only along with slew and capacitance.
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 901 [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
+  $setup_ws $hold_ws $drv_count]
+
+if {$setup_ws < 0 || $hold_ws < $eco_hold_margin || $drv_count > 0} {
+  set block [ord::get_db_block]
+  set before [net_pins]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  if {$drv_count > 0} {
+    repair_design -verbose
+  }
+  if {$setup_ws < 0} {
+    repair_timing -setup -repair_tns 100 -verbose
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+  # Only new and resized cells move.
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend moved $inst
+      }
+    }
+  }
+  detailed_placement {*}$detail_place_args
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins changed, and the nets of new and resized cells, are
+  # routed again.
+  set after [net_pins]
+  set touched_nets [dict create]
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      dict set touched_nets $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched_nets [$net getName] 1
+        }
+      }
+    }
+  }
+  set touched 0
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  utl::info FLW 902 "$touched nets changed by the ECO"
+  global_route -end_incremental
+  detailed_route -output_drc $block_dir/eco_drc.rpt -verbose 1
+  filler_placement $fill_cells
+  check_placement -verbose
+
+}
