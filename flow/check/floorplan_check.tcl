@@ -214,6 +214,42 @@ if {$block_name ne "rrs_sector"} {
   }
 }
 
+# PINS OVER PARTITIONS
+# A pin that lies over a hardened block stands above every layer that the
+# block's abstract occupies, or it would touch the block's obstruction or
+# supply straps.
+foreach inst $macros {
+  set master [$inst getMaster]
+  set block_top 0
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $block_top} {
+      set block_top [$layer getRoutingLevel]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $block_top} {
+          set block_top [$layer getRoutingLevel]
+        }
+      }
+    }
+  }
+  set footprint [$inst getBBox]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level <= $block_top && [overlaps $box [$footprint xMin] [$footprint yMin] [$footprint xMax] [$footprint yMax]]} {
+          fail "pin [$bterm getName] on [[$box getTechLayer] getName] lies over [$inst getName], which occupies layers up to [[$tech findRoutingLayer $block_top] getName]"
+        }
+      }
+    }
+  }
+}
+
 # ROUTING LAYERS
 # Pins and the flow's routing range stay at or below the level's top layer.
 # Supply straps may go higher, and signoff judges the routed wires.
