@@ -1,4 +1,4 @@
-.PHONY: idle-power vt-mix floorplan-figures bump-sources
+.PHONY: idle-power vt-mix floorplan-figures bump-sources landing-sources
 
 # IDLE POWER
 POWER_DIR ?= $(BUILD)/power
@@ -83,9 +83,14 @@ floorplan-figures:
 	FLOW_DIR=$(FLOW_DIR) TOP_ODB=$(FLOORPLAN_TOP_ODB) PARTITION_ODB=$(FLOORPLAN_PARTITION_ODB) \
 	  $(OPENROAD) $(FLOW_DIR)/check/floorplan_figures.tcl
 
-# BUMP FEEDS
-# Sign-off's feed points for the top's IR analysis, one a bump, written into
-# the sign-off configuration from the top's final database.
+# SUPPLY FEEDS
+# Sign-off's feed points for the IR analysis of each level, written into
+# its sign-off configuration from the top's final database: the top's pads
+# on its M9 straps, and the top's landings on the partition's straps.
 bump-sources:
 	ODB=$(BUILD)/massicot_rrs/final.odb BUMPS_TOML=signoff/massicot_rrs.bumps.toml \
 	  $(OPENROAD) $(FLOW_DIR)/check/bump_sources.tcl
+
+landing-sources:
+	ODB=$(BUILD)/massicot_rrs/final.odb LANDINGS_TOML=signoff/rrs_sector.landings.toml \
+	  $(OPENROAD) $(FLOW_DIR)/check/landing_sources.tcl

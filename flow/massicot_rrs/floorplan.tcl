@@ -303,8 +303,6 @@ tapcell -distance 25 \
   -halo_width_x $ram_halo -halo_width_y $ram_halo
 
 # POWER GRID
-set strap_pitch [strap_pitch $sector::power_density $sector::supply_volts $sector::strap_drop_share \
-  $sector::m5_sheet_ohms $strap_width $landing_pitch $side_step]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -316,25 +314,25 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+  -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+  -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} {*}$stack_args
 add_pdn_connect -grid core -layers {M8 M9}
 
 # The partitions' M5 straps are their supply pins, joined to M8 where they cross.
 define_pdn_grid -name partitions -macro -cells $partition_cell -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} {*}$stack_args
 
 # The ring macros' M4 rails are crossed by M5 straps of their own.
 define_pdn_grid -name rings -macro -cells $ram_cell -voltage_domains CORE \
   -halo [list $ram_halo $ram_halo $ram_halo $ram_halo]
 add_pdn_stripe -grid rings -layer M5 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+  -pitch $ring_strap_pitch -offset [expr {$ring_strap_pitch / 2}]
 add_pdn_connect -grid rings -layers {M4 M5}
-add_pdn_connect -grid rings -layers {M5 M8}
+add_pdn_connect -grid rings -layers {M5 M8} {*}$stack_args
 pdngen
 
 # CHECKS

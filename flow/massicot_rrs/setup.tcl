@@ -37,19 +37,35 @@ set clock_layers M4-M7
 # PINS
 set corner_pins {core_clk hclk core_rst_n hresetn ahb_* scan_* test_mode}
 set west_layer M4
-set south_layers {M5 M7}
+# The east arm's partitions reach the south edge, so their pins there stand
+# on M7, above every layer that a partition uses.
+set south_layers {M7}
 set pin_length 0.192
 
 # POWER GRID
 # M1 and M2 rails and M5 straps as in the partition, and a mesh on M8 and
-# M9. M8 crosses the partitions' M5 straps every landing pitch.
+# M9 with a strap of each rail every 10.8 um. The partitions stand on a
+# 10.8 um grid, so every partition's straps get an M8 landing of each rail
+# at most 5.4 um from any point. Each partition's horizontal centre line,
+# along which sign-off's IR analysis feeds a partition's current into its
+# straps, lies midway between the two straps of a pair, 1 um apart as M8's
+# wide-metal spacing asks. The top's own M5 straps stand at half the
+# partition's pitch, because its rails carry the denser load of the
+# buffers along the core's edges.
 set rail_width 0.018
 set strap_width $sector::strap_width
 set strap_spacing $sector::strap_spacing
-set landing_pitch $sector::landing_pitch
+set strap_pitch 3.24
 set mesh_width 1.6
+set mesh_pitch 10.8
 set mesh_spacing 1.0
-set mesh_pitch $landing_pitch
+set mesh_offset 3.02   ;# first strap's centre above the core's edge
+# The ring macros' M4 rails are crossed by M5 straps every 2.16 um.
+set ring_strap_pitch 2.16
+# Stacks from M8 down to M5 take V6 cuts at a 78 nm pitch and at most
+# seven rows, so that their M6 landings stay within M6's 640 nm limit on
+# vertical width.
+set stack_args {-cut_pitch {0.078 0.078} -max_rows 7}
 
 # PLACEMENT
 set place_density 0.60
