@@ -108,7 +108,8 @@ Activity outputs
   ``lnk_active`` is high while either stream is active or while the link
   side is in reset. ``cg_busy`` is high while either FIFO holds a word, a
   core-side stream is active, a slot pipeline holds a sample, a slot resync
-  is running, or the core side is held in reset by the link reset.
+  is running, the canceller holds a sample or a residual, or the core side
+  is held in reset by the link reset.
 
 Rings and crossbar (top)
 ------------------------
@@ -497,6 +498,14 @@ open while the core reset is asserted.
 The enable is captured one cycle ahead in flops on the ungated branch,
 balanced to partition insertion, so the arm crossing is a full-cycle path and a single AND-OR level feeds each ICG. Gate latency is
 one cycle more, which the 8-word FIFOs cover (17 core cycles of link words).
+
+The power meter writes ``POWER`` and ``POWER_SEQ`` four cycles after the
+residual that closes a window. The ``cg_busy`` flop, ``busy_q`` and the
+enable flop keep the gate open through that write and stop it at the next
+edge, with no cycle to spare. After a link reset the link flag holds the gate
+three to five cycles longer. The top bench's ``test=meter_gate`` checks both
+cases. For the first it forces the partition's link flag low, since no port
+stimulus leaves ``cg_busy`` alone on the gate.
 
 Floorplan
 ---------

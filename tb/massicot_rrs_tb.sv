@@ -184,6 +184,48 @@ module massicot_rrs_tb;
     .scan_out      (scan_out)
   );
 
+  // GATE PROBES
+  // The meter test watches sector 1's gated clock and POWER_SEQ inside the design. Netlists keep
+  // neither name and the sign-off bench may not look inside, so these build only with RTL_PROBES.
+`ifdef RTL_PROBES
+  localparam int PROBE_SECTOR = 1;
+
+  bit         probe_on;
+  int         core_cycle;
+  int         probe_last;
+  bit         sector_edge;
+  logic [7:0] seq_seen;
+  int         edge_cycles [$];
+  int         residual_cycles [$];
+  int         seq_cycles [$];
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+  end
+
+  always @(posedge dut.sector_clk[PROBE_SECTOR]) begin
+    sector_edge = 1;
+  end
+
+  // A core cycle is numbered by its rising edge and judged mid-cycle.
+  always @(negedge core_clk) begin
+    if (probe_on) begin
+      if (sector_edge) begin
+        edge_cycles.push_back(core_cycle);
+      end
+      if (res_valid[PROBE_SECTOR] === 1'b1) begin
+        residual_cycles.push_back(core_cycle);
+      end
+      if (dut.u_sector1.power_seq !== seq_seen) begin
+        seq_cycles.push_back(core_cycle);
+      end
+      probe_last = core_cycle;
+    end
+    sector_edge = 0;
+    seq_seen = dut.u_sector1.power_seq;
+  end
+`endif
+
 
   // LINK AND RESET CONTROL
   task automatic link_cycles(int n, int cycles);
@@ -1225,6 +1267,103 @@ module massicot_rrs_tb;
     end
   endtask
 
+  // METER AT THE GATE
+  // A link reset cuts sector 1's receive stream with residuals still in the canceller, so the
+  // partition goes idle right behind its last residual. With METER at 0 every residual closes a
+  // window, and the meter writes POWER and POWER_SEQ four cycles after it: the gate must still be
+  // open then.
+`ifdef RTL_PROBES
+  task automatic meter_cut(bit flag_low, real offset_ns);
+    int n;
+    int last_residual;
+    int seq_step;
+    int gate_stop;
+    int reopened;
+    logic [31:0] expected;
+    n = PROBE_SECTOR;
+    scoreboard::traffic(n, VALID_ALL, VALID_NONE);
+    #400.0;
+    edge_cycles.delete();
+    residual_cycles.delete();
+    seq_cycles.delete();
+    probe_on = 1;
+
+    // Minimum link reset, `offset_ns` after a link edge
+    @(posedge lnk_clk[n]);
+    #(offset_ns);
+    link_ctl[n].valid_mode[0] = VALID_NONE;
+    if (flag_low) begin
+      force dut.u_sector1.lnk_active = 1'b0;
+    end
+    link_reset(n, 16.0);
+    #200.0;
+    probe_on = 0;
+    if (flag_low) begin
+      release dut.u_sector1.lnk_active;
+    end
+
+    // Last residual, last POWER_SEQ step and gate stop
+    if (residual_cycles.size() == 0 || seq_cycles.size() == 0) begin
+      fail($sformatf("sector %0d: no residual or no POWER_SEQ step around the link reset", n));
+      return;
+    end
+    last_residual = residual_cycles[$];
+    seq_step = seq_cycles[$];
+    gate_stop = last_residual + 1;
+    reopened = 0;
+    foreach (edge_cycles[index]) begin
+      if (edge_cycles[index] == gate_stop) begin
+        gate_stop++;
+      end else if (edge_cycles[index] > gate_stop) begin
+        reopened++;
+      end
+    end
+    $display("meter_gate, link flag %s, reset %0.2f ns after a link edge: last residual in cycle %0d, POWER_SEQ stepped in cycle %0d (+%0d), gate stopped from cycle %0d (+%0d)",
+             flag_low ? "held low" : "live", offset_ns, last_residual, seq_step, seq_step - last_residual, gate_stop,
+             gate_stop - last_residual);
+    if (seq_step != last_residual + 4) begin
+      fail($sformatf("sector %0d: POWER_SEQ last stepped %0d cycles after the last residual, expected 4", n,
+                     seq_step - last_residual));
+    end
+    if (gate_stop <= seq_step) begin
+      fail($sformatf("sector %0d: gate stopped in cycle %0d, before the meter wrote in cycle %0d", n, gate_stop, seq_step));
+    end
+    if (gate_stop > probe_last - 100 || reopened > 0) begin
+      fail($sformatf("sector %0d: gate did not stay stopped after the link reset (%0d later edges)", n, reopened));
+    end
+    if (flag_low && gate_stop > last_residual + 5) begin
+      fail($sformatf("sector %0d: gate stopped %0d cycles after the last residual, past the meter's last cycle", n,
+                     gate_stop - last_residual));
+    end
+
+    // The capture opens the gate, so POWER and POWER_SEQ are read only now.
+    scoreboard::capture();
+    expected = 32'(rrs_power(res_log[n][$].data));
+    if (scoreboard::sts_value(n, STS_POWER) != expected) begin
+      fail($sformatf("sector %0d: POWER %0d after the cut, expected %0d from the last residual %08h", n,
+                     scoreboard::sts_value(n, STS_POWER), expected, res_log[n][$].data));
+    end
+    scoreboard::check_meter(n);
+  endtask
+`endif
+
+  task automatic test_meter_gate();
+`ifdef RTL_PROBES
+    for (int step = 0; step < 8; step++) begin
+      meter_cut(0, 0.1 + 0.25 * step);
+    end
+
+    // No port-level stimulus leaves cg_busy alone on the gate. Only a link reset ends a stream with
+    // residuals in flight, since otherwise 128 fill words keep the ingress busy long after the last
+    // one, and the link flag is high through the reset and holds the gate three to five cycles past
+    // the meter. This cut forces the partition's flag low, so the gate closes on cg_busy.
+    meter_cut(1, 0.5);
+    scoreboard::drain_and_check();
+`else
+    fail("test meter_gate reads the gated clock inside the design; build the bench with RTL_PROBES defined");
+`endif
+  endtask
+
   // Minimum-length resets from a random state, with their edges swept across transfers
   task automatic recover();
     #200.0;
@@ -1333,6 +1472,7 @@ module massicot_rrs_tb;
       "reset_min": test_reset_min();
       "gating": test_gating();
       "rearm": test_rearm();
+      "meter_gate": test_meter_gate();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (behind_max >= behind_min) begin

@@ -150,7 +150,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: function checks, mutants and coverage of both levels, the partition through global placement, early sign-off of both levels, the floorplan check and the four-state reset check |
+| `make ci` | the test command: function checks, mutants and coverage of both levels, the partition through global placement, early sign-off of both levels, the floorplan check, the four-state reset check and the bench tests that read inside the design |
 | `make finish-rrs_sector`, `make views-rrs_sector` | the partition to GDS, then its abstract and a Liberty model and SPEF per corner |
 | `make finish-massicot_rrs` | the top to GDS, on the partition's views |
 | `make signoff` | both levels to GDS and `signoff` on each |
@@ -160,6 +160,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make idle-power`, `make vt-mix`, `make floorplan-figures` | the targets that `signoff` does not measure |
 | `make bump-sources` | the top's IR feed points, one a bump on a 50 um grid per rail, into `signoff/massicot_rrs.bumps.toml` |
 | `make xcheck` | four-state simulation of the top in Icarus after reset |
+| `make probe-bench` | the top bench's tests that read signals inside the design (`test=meter_gate`), built with `RTL_PROBES` and run on the RTL only, since the sign-off bench may not look inside |
 
 `build/` holds every result and is never committed. Flow stages run with
 `NUM_THREADS` threads (4 by default; the recorded runs used 8, 7 for
