@@ -463,23 +463,31 @@ Clock gating
 
 ``core_clk`` enters at the west edge, where the root buffer stands, and a
 trunk of the flow's own carries it to the root at the corner square's
-centre. Regional gates (``rrs_clock_gate`` around the ASAP7 ICG) drive the
-regions: one per partition, driving its ``core_clk`` pin, and one per ring
-pair. A partition's gate sits 4 um west of its partition's ``core_clk`` pin
-and a ring pair's at the centre of the registers and macros that it clocks,
-each at the end of a spine of SLVT repeaters, one every 90 um or less along
-the channels, because from the root each gated branch would be a single
-wire of up to 300 um, which the tree builder leaves unbuffered. The gates
-are the four-fold ICG. The tree builder makes only the trees below the
-register branch's buffer, the ring pairs' gates and ``hclk``; the ring
-macros' clock pins join their pair's tree after it is built, each macro on
-a buffer of its own fed a level above the nearest flops' leaf. Each branch is then padded at its head with buffers until its
-mean latency at the slow corner reaches the latest branch's, a partition's
-counted to its flops with the partition's own latency as its views give it.
-Pair A holds the rings of sectors 0 and 1 (north arm), pair B those of
-sectors 2 and 3 (east arm), and with two slots each slot adds a pair of its
-own. A further branch, never gated, clocks the shadows, engines, gate
-control and the synchronizers of ``lnk_active``.
+centre. Regional gates (``rrs_clock_gate`` around the ASAP7 ICG, four-fold
+drive) stand at the root: one per partition and one per ring pair. Each
+partition's gate stands in a row beside the root and drives its own spine of
+SLVT repeaters, one every 90 um or less along the corner square's rows and
+the channels, to its partition's ``core_clk`` pin, so the whole spine stops
+while the sector is idle. The far east partition's spine crosses the near
+one on the upper layers from the channel west of the east arm to the
+channel between the partitions, with no repeater over the partition. A ring
+pair's gate stands at the centre of the registers that it clocks, at the
+end of a spine from the root, inside the corner square. Each gate's enable
+flop stands beside it.
+
+The tree builder makes only the trees below the register branch's buffer,
+the ring pairs' gates and ``hclk``, built to 55 ps of slew at SS in
+clusters of at most 12 sinks and 30 um, so that every clock pin stays under
+60 ps at TT. Each ring macro's clock pins hang on a buffer of their own
+beside the macro, fed from its pair's gate. Every branch (each partition
+through its spine, the top's registers, each ring pair and each ring macro)
+is then padded at its head to one target, the mean latency of the latest
+branch at SS, a partition's counted to its flops with the partition's own
+latency as its views give it. Pair A holds the rings of sectors 0 and 1
+(north arm), pair B those of sectors 2 and 3 (east arm), and with two slots
+each slot adds a pair of its own. A further branch, never gated, clocks the
+shadows, engines, gate control, the enable flops and the synchronizers of
+``lnk_active``.
 
 A partition's enable is::
 
@@ -567,13 +575,24 @@ Power plan
 Inside a partition the rails are on M1 and M2 and the straps on M5, which
 are also its supply pins. The strap pitch of 6.48 um keeps the strap drop
 between landings within half a percent at an assumed 1.6 W/mm2. The top has
-a mesh on M8 and M9 at a 19.44 um pitch, stacked down to the partitions'
-M5 straps and to the corner square's own grid, so the partitions are landed
-every 19.44 um, within the 20 um the plan allows.
+a mesh on M8 and M9, a pair of 1.6 um straps (one of each rail, 1 um apart)
+every 10.8 um, stacked down to the partitions' M5 straps, to the corner
+square's own M5 straps at a 3.24 um pitch and to M5 straps every 2.16 um
+over the ring macros. The partitions stand on the 10.8 um grid, so every
+partition is landed by each rail every 10.8 um. The stacks from M8 to M5
+take at most seven rows of cuts at a 78 nm pitch, which keeps their M6
+landings within M6's 640 nm limit on vertical width and their V6 cuts 45 nm
+apart.
 
 The 3% static drop is shared as 2% for the top and 1% inside a partition,
-with 2 mW for each ring macro. The supply enters at bump sites, not along
-every strap. The bump pitch is not fixed yet: the first IR run will use one
-feed point per bump on a 50 um grid on M9 as its assumption, and the
-partition's own run is fed at the top's landing points. No IR analysis has
-been run.
+with 2 mW for each ring macro. The supply enters through bumps. We assume
+the chip's bump plan gives each rail a 50 um grid of 20 um square pads, the
+ground grid offset from the supply's by half a pitch in both directions, so
+that the nearest bumps of the two rails are 35 um apart: a fine-pitch
+copper-pillar array of the kind a 7 nm die of this power density (2 W/mm2)
+needs, since a 150 um array would leave this 378 um block only a handful of
+bumps per rail. Each pad feeds the M9 straps of its rail that run under it,
+along their whole length under the pad (``make bump-sources``). The
+partition's own run is fed at the top's landings on its straps (``make
+landing-sources``), so that its 1% includes the straps between landings.
+

@@ -1,4 +1,4 @@
-include = "signoff/rrs_sector.limits.toml"
+include = ["signoff/rrs_sector.limits.toml", "signoff/rrs_sector.landings.toml"]
 design = "designs/rrs_sector.json"
 
 [files]

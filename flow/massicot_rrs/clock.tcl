@@ -4,23 +4,31 @@
 #   core_clk port -> root buffer -> trunk net at the root, which feeds
 #     - the register branch buffer, below which the builder makes the tree
 #       of the top's own registers;
-#     - a spine for each partition: repeaters along the channels to the
-#       partition's gate, 4 um west of its core_clk pin;
+#     - each partition's gate, at the root, which drives the partition's
+#       spine: repeaters along the channels to its core_clk pin, so that
+#       the whole spine stops while the sector is idle;
 #     - a spine for each ring pair to the pair's gate, at the centre of the
-#       registers and macros that it clocks, below which the builder makes
-#       the pair's tree.
+#       registers that it clocks, below which the builder makes the pair's
+#       tree, and a buffer beside each of the pair's ring macros.
 #
-# The gates' enable flops are top registers on the register branch, where
-# their inputs are timed against the registers that feed them; each gate
-# samples its enable earlier than the registers' edge, by the partition's
-# own latency or more, so the enable has most of a cycle to reach it.
-#
-# Each branch is then padded at its head with buffers until its mean
-# latency reaches the latest branch's, a partition's counted to its flops
-# with the partition's own latency. With the stock builder balancing all of
-# them, the top's registers landed 300 ps after the partitions' flops.
+# The gates' enable flops stand beside their gates, on the register branch.
+# Every branch is then padded at its head until its mean latency reaches
+# one target, the latest branch's, a partition's counted to its flops with
+# the partition's own latency. The trees are built to a slew target at SS
+# that keeps every clock pin under 60 ps at TT.
 source $::env(FLOW_DIR)/lib/clock_latency.tcl
 source $::env(PARTITION_LATENCY)
+
+# TREE SETTINGS
+# Leaf clusters are kept small and the builder characterizes its buffers up
+# to 55 ps of slew at SS: with its defaults, 703 top clock pins had up to
+# 171 ps at TT.
+set tree_max_slew 55
+set tree_cluster_size 12
+set tree_cluster_diameter 30
+set tree_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The partitions' gates stand in a row beside the root.
+set gate_row_offset 6.0
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -71,10 +79,10 @@ proc move_pins {iterms net} {
 }
 
 # REGIONAL GATES
-# A partition's gate stands beside the partition's core_clk pin, and a ring
-# pair's at the centre of its sinks, so that no gate drives a long wire.
-# Each is the four-fold ICG: the single one took 70 to 110 ps to drive its
-# partition pin or the root of its pair's tree.
+# A partition's gate stands at the root and drives its spine, and a ring
+# pair's at the centre of its sinks. Each is the four-fold ICG: the single
+# one took 70 to 110 ps to drive a partition pin or the root of a pair's
+# tree. Each gate's enable flop stands beside it.
 set sector_gates [dict create]
 set pair_gates [dict create]
 set gate_master [$db findMaster $gate_cell]
@@ -85,12 +93,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[regexp {gen_sector_gate\\?\[([0-9]+)\\?\]} $name -> n]} {
-    set pin [[$block findInst u_sector$n] findITerm core_clk]
-    lassign [$pin getAvgXY] found x y
-    if {!$found} {
-      utl::error FLW 802 "no core_clk pin for $name"
-    }
-    place_beside [list $inst] [expr {[um $x] - $gate_pin_distance}] [um $y]
+    place_beside [list $inst] [expr {$root_x - $gate_row_offset + 3.0 * $n}] [expr {$root_y + $gate_row_offset}]
     dict set sector_gates $n [list $inst]
   } elseif {[regexp {gen_pair_gate\\?\[([0-9]+)\\?\]} $name -> p]} {
     set sum_x 0.0
@@ -133,6 +136,33 @@ foreach pair [concat [dict values $sector_gates] [dict values $pair_gates]] {
   [lindex $pair 0] swapMaster $gate_master
 }
 
+# ENABLE FLOPS
+# The scan flops have only QN, so an inverter may stand between the enable
+# flop and the gate; it moves with the flop.
+foreach pair [concat [dict values $sector_gates] [dict values $pair_gates]] {
+  set gate [lindex $pair 0]
+  set movers {}
+  set net [[$gate findITerm ENA] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 823 "the enable of [$gate getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    lappend movers $inst
+    if {[string match *DF* $cell]} {
+      break
+    }
+    if {![string match INV* $cell] && ![string match BUF* $cell] || [llength $movers] > 2} {
+      utl::error FLW 824 "the enable of [$gate getName] comes from $cell ([$inst getName]), not a flop"
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  place_beside [lreverse $movers] [expr {[um $gate_x] + 2.0}] [um $gate_y]
+}
+
 # TRUNK
 # Every load of the core_clk port is a flop's clock pin or a gate's.
 set port_net [[$block findBTerm core_clk] getNet]
@@ -169,20 +199,29 @@ lassign [clock_buffer $clock_buffer core_clk_registers $trunk_net [expr {$root_x
 move_pins $register_pins $register_net
 
 # SPINES
-# A north arm partition's spine runs west from the root and up the west
-# channel, an east arm partition's east from the root and, past the corner
-# square, along the channel above the east arm and down between the
-# partitions. Repeaters stand every spine_step um along it; the first at
-# the root heads the branch.
-proc spine_points {n} {
-  global root_x root_y arm_edge north_arm sector_gates east_channel_y
-  lassign [dict get $sector_gates $n] gate
-  set gate_x [um [lindex [$gate getLocation] 0]]
-  set gate_y [um [lindex [$gate getLocation] 1]]
-  if {"u_sector$n" in $north_arm || $gate_x < $arm_edge} {
-    return [list $root_x $root_y $gate_x $root_y $gate_x $gate_y]
+# A partition's spine starts at its gate and ends with a repeater 4 um west
+# of its core_clk pin, which drives the pin. It runs from the root along
+# the corner square's rows and up or down the channel beside the partition.
+# The far east partition's spine crosses the near one on the upper layers
+# with no repeater over it, from the channel west of the east arm to the
+# channel between the two partitions. A ring pair's spine runs from the
+# root to its gate. Repeaters stand every spine_step um along each leg.
+proc spine_legs {n gate} {
+  global arm_edge block gate_pin_distance
+  set pin [[$block findInst u_sector$n] findITerm core_clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    utl::error FLW 802 "no core_clk pin on u_sector$n"
   }
-  return [list $root_x $root_y $root_x $east_channel_y $gate_x $east_channel_y $gate_x $gate_y]
+  set start_x [um [lindex [$gate getLocation] 0]]
+  set start_y [um [lindex [$gate getLocation] 1]]
+  set end_x [expr {[um $pin_x] - $gate_pin_distance}]
+  set end_y [um $pin_y]
+  if {$end_x < $arm_edge} {
+    return [list [list $start_x $start_y $end_x $start_y $end_x $end_y] [list $end_x $end_y]]
+  }
+  set channel_x [expr {$arm_edge - $gate_pin_distance}]
+  return [list [list $start_x $start_y $channel_x $start_y $channel_x $end_y] [list $end_x $end_y]]
 }
 
 proc spine_repeaters {points step} {
@@ -209,9 +248,6 @@ proc spine_repeaters {points step} {
   return $positions
 }
 
-set east_partition [$block findInst [lindex $east_arm 0]]
-set east_channel_y [expr {([um [lindex [$east_partition getLocation] 1]] + [um [[$east_partition getMaster] getHeight]] \
-  + $arm_edge - $core_margin) / 2}]
 set branch_heads [dict create]
 proc pair_spine_points {gate} {
   global root_x root_y
@@ -219,26 +255,33 @@ proc pair_spine_points {gate} {
   set gate_y [um [lindex [$gate getLocation] 1]]
   return [list $root_x $root_y $gate_x $root_y $gate_x $gate_y]
 }
-proc build_spine {branch gate points} {
-  global trunk_net trunk_buffer spine_step branch_heads
-  set net $trunk_net
+proc add_repeaters {name net legs} {
+  global trunk_buffer spine_step
   set index 0
-  foreach position [spine_repeaters $points $spine_step] {
-    lassign $position x y
-    lassign [clock_buffer $trunk_buffer core_clk_spine_${branch}_$index $net $x $y] inst net
-    if {$index == 0} {
-      dict set branch_heads $branch [list [$inst findITerm A]]
+  set heads {}
+  foreach leg $legs {
+    foreach position [spine_repeaters $leg $spine_step] {
+      lassign $position x y
+      lassign [clock_buffer $trunk_buffer core_clk_spine_${name}_$index $net $x $y] inst net
+      lappend heads [$inst findITerm A]
+      incr index
     }
-    incr index
   }
-  move_pins [list [$gate findITerm CLK]] $net
-  utl::info FLW 812 "spine to $branch: $index repeaters"
+  utl::info FLW 812 "spine to $name: $index repeaters"
+  return [list [lindex $heads 0] $net]
 }
 dict for {n pair} $sector_gates {
-  build_spine sector$n [lindex $pair 0] [spine_points $n]
+  set gate [lindex $pair 0]
+  set pin [[$block findInst u_sector$n] findITerm core_clk]
+  lassign [add_repeaters sector$n [[$gate findITerm GCLK] getNet] [spine_legs $n $gate]] head net
+  move_pins [list $pin] $net
+  dict set branch_heads sector$n [list [$gate findITerm CLK]]
 }
 dict for {p pair} $pair_gates {
-  build_spine pair$p [lindex $pair 0] [pair_spine_points [lindex $pair 0]]
+  set gate [lindex $pair 0]
+  lassign [add_repeaters pair$p $trunk_net [list [pair_spine_points $gate]]] head net
+  move_pins [list [$gate findITerm CLK]] $net
+  dict set branch_heads pair$p [list $head]
 }
 dict set branch_heads registers [list [$register_inst findITerm A]]
 detailed_placement {*}$detail_place_args
@@ -247,15 +290,16 @@ foreach pair [concat [dict values $sector_gates] [dict values $pair_gates]] {
 }
 
 # CLOCK TREES
-# Below the register branch, the ring pairs' gates and the hclk port. A
-# partition's gate drives its core_clk pin alone, 4 um away.
+# Below the register branch, the ring pairs' gates and the hclk port.
 set tree_nets [list [$register_net getName] [[[$block findBTerm hclk] getNet] getName]]
 dict for {p pair} $pair_gates {
   lappend tree_nets [[[[lindex $pair 0] findITerm GCLK] getNet] getName]
 }
 utl::info FLW 819 "tree nets: [join $tree_nets {, }]"
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer {*}$clock_leaf_buffers] \
-  -clk_nets [join $tree_nets " "] -sink_clustering_enable -no_insertion_delay {*}$cts_args
+configure_cts_characterization -max_slew [expr {$tree_max_slew * 1e-12}]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $tree_buffers -clk_nets [join $tree_nets " "] \
+  -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
+  -sink_clustering_max_diameter $tree_cluster_diameter -no_insertion_delay
 
 # BRANCHES
 # The sinks of a branch are found through the buffers below its head.
@@ -305,61 +349,44 @@ proc branch_sinks {heads} {
 }
 
 # RING MACRO CLOCKS
-# Each ring macro clock pin joins the tree of its pair near the nearest flop
-# that the pair clocks.
+# Each ring macro's clock pins, 25 fF each, take a buffer of their own
+# beside the macro, fed from the pair's gate. Each such buffer heads a
+# branch that is padded to the common target like the others.
 dict for {p rams} $ram_clock_pins {
-  set flops {}
-  foreach iterm [branch_sinks [dict get $branch_heads pair$p]] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      lappend flops $iterm
-    }
-  }
-  # A macro's clock pins, 25 fF each, take a buffer of their own beside the
-  # macro, fed from the input of the nearest flop's leaf buffer so that the
-  # macro is clocked with the flops. On the leaf itself, four macro pins
-  # broke the clock slew limit.
+  set gate_net [[[lindex [dict get $pair_gates $p] 0] findITerm GCLK] getNet]
   set by_macro [dict create]
   foreach ram_pin $rams {
     dict lappend by_macro [$ram_pin getInst] $ram_pin
   }
   dict for {macro pins} $by_macro {
     lassign [[lindex $pins 0] getAvgXY] found x y
-    set best ""
-    foreach flop $flops {
-      lassign [$flop getAvgXY] found fx fy
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $flop
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 821 "no flop of pair $p to clock its ring macros from"
-    }
-    set net [$best getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
     set macro_name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
-    lassign [clock_buffer $clock_buffer core_clk_macro_$macro_name $net [expr {[um $x] - 3.0}] [um $y]] inst out
+    lassign [clock_buffer $clock_buffer core_clk_macro_$macro_name $gate_net [expr {[um $x] - 3.0}] [um $y]] inst out
     foreach pin $pins {
       $pin connect $out
     }
-    utl::info FLW 822 [format "%s clocked from %s, %.1f um from the nearest flop" [$macro getName] [$net getName] \
-      [um $best_distance]]
+    dict set branch_heads ram_$macro_name [list [$inst findITerm A]]
   }
 }
+detailed_placement {*}$detail_place_args
 
 # BRANCH BALANCE
 set branch_sink_pins [dict create]
 dict for {branch heads} $branch_heads {
-  # A partition's branch is judged at the partition's flops.
+  # A partition's branch is judged at its flops through its own latency, a
+  # macro branch at the macro's clock pins, the others at their flops.
   set pins {}
   foreach iterm [branch_sinks $heads] {
     set inst [$iterm getInst]
-    set is_partition [expr {[[$inst getMaster] getName] eq $partition_cell}]
-    if {[string match sector* $branch] != $is_partition} {
+    set cell [[$inst getMaster] getName]
+    if {[string match sector* $branch]} {
+      set keep [expr {$cell eq $partition_cell}]
+    } elseif {[string match ram_* $branch]} {
+      set keep [expr {$cell eq $ram_cell}]
+    } else {
+      set keep [expr {![[$inst getMaster] isBlock]}]
+    }
+    if {!$keep} {
       continue
     }
     lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -393,16 +420,31 @@ dict for {branch latency} $latencies {
   utl::info FLW 815 [format "branch %s before padding: %.1f ps, target %.1f ps" $branch $latency $target]
 }
 # A branch takes pads until it is within half a pad's delay of the target.
-# Padding one branch moves the others a little, so a second pass pads again
-# to the same target.
+# The first round adds one pad to each branch that needs any, to measure a
+# pad's delay there; each later round adds seven tenths of what the rest
+# needs, since a pad's delay varies along a chain and pads can't come out.
 set pad_count 0
 dict for {branch heads} $branch_heads {
   set pads($branch) 0
+  set pad_delay($branch) 0.0
 }
-foreach pass {1 2} {
+for {set round 0} {$round < 10} {incr round} {
+  # Padding moves every branch a little, the latest too, so the target is
+  # taken afresh each round.
+  set target [tcl::mathfunc::max {*}[dict values $latencies]]
+  set added_total 0
   dict for {branch heads} $branch_heads {
-    set step 0.0
-    while {[dict get $latencies $branch] + $step / 2 < $target} {
+    set short [expr {$target - [dict get $latencies $branch]}]
+    set unit [expr {$pad_delay($branch) > 0 ? $pad_delay($branch) : 20.0}]
+    if {$short <= $unit / 2} {
+      set count 0
+    } elseif {$round == 0} {
+      set count 1
+    } else {
+      set count [expr {max(1, int(0.7 * $short / $unit))}]
+    }
+    set added($branch) [expr {max($count, 0)}]
+    for {set i 0} {$i < $count} {incr i} {
       if {$pads($branch) >= $max_branch_pads} {
         utl::error FLW 816 "branch $branch needs more than $max_branch_pads pads"
       }
@@ -412,9 +454,17 @@ foreach pass {1 2} {
       move_pins $heads $out
       incr pads($branch)
       incr pad_count
-      set before [dict get $latencies $branch]
-      set latencies [branch_latencies]
-      set step [expr {[dict get $latencies $branch] - $before}]
+      incr added_total
+    }
+  }
+  if {!$added_total} {
+    break
+  }
+  set before $latencies
+  set latencies [branch_latencies]
+  dict for {branch heads} $branch_heads {
+    if {$added($branch) > 0} {
+      set pad_delay($branch) [expr {([dict get $latencies $branch] - [dict get $before $branch]) / $added($branch)}]
     }
   }
 }
@@ -422,3 +472,17 @@ dict for {branch latency} $latencies {
   utl::info FLW 817 [format "branch %s after padding: %.1f ps" $branch $latency]
 }
 utl::info FLW 818 "$pad_count pad buffers"
+
+# SINKS STAY PUT
+# Hold repair after the tree adds some 4,000 buffers, and legalizing them
+# with the top's wide displacement moved flops up to 90 um away from their
+# leaf buffers, which gave 100 to 200 ps of clock slew. From here on the
+# flops stay where the tree found them.
+set locked 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+utl::info FLW 825 "$locked flops locked in place"

@@ -103,13 +103,10 @@ set sync_first_stages {*.stage1_reg *.stage1\[*\]_reg}
 
 # CLOCK TREE AND REPAIR
 set clock_estimate_layer M5
-set clock_leaf_buffers {}
-# The trunk is the flow's own (clock.tcl), so the tree builder balances
-# nothing across branches.
-set cts_args {}
-# Repeater spacing along a partition's spine (um), and the most pad buffers
-# a branch may take at its head.
-set spine_step 90.0
+# Repeater spacing along a spine (um), and the most pad buffers a branch
+# may take at its head. At 90 um a repeater gave the partition's clock pin
+# 83 ps of slew at FF.
+set spine_step 45.0
 # The partitions' branches are the longest, and a partition's own tree takes
 # 184 ps of the insertion target: the root and the spines' repeaters are
 # the strongest SLVT buffers.
