@@ -348,6 +348,43 @@ proc branch_sinks {heads} {
   return $sinks
 }
 
+# TREE BUFFER PLACEMENT
+# The builder's H-tree spans each tree's whole sink region. A ring pair's
+# registers reach from the corner square's east side to the west channel,
+# so some leaf buffers stood up to 100 um from the sinks that they drive,
+# with 180 ps of slew there at SS. Each tree buffer moves to the centre of
+# its loads, the leaves first and then level by level toward the root.
+proc load_centre {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+}
+set by_level {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_leaf_* $name]} {
+    lappend by_level [list 99 $inst]
+  } elseif {[regexp {^clkbuf_([0-9]+)_} $name -> level]} {
+    lappend by_level [list $level $inst]
+  }
+}
+foreach entry [lsort -integer -decreasing -index 0 $by_level] {
+  load_centre [lindex $entry 1]
+}
+utl::info FLW 826 "[llength $by_level] tree buffers moved to the centre of their loads"
+detailed_placement {*}$detail_place_args
+
 # RING MACRO CLOCKS
 # Each ring macro's clock pins, 25 fF each, take a buffer of their own
 # beside the macro, fed from the pair's gate. Each such buffer heads a
@@ -420,31 +457,18 @@ dict for {branch latency} $latencies {
   utl::info FLW 815 [format "branch %s before padding: %.1f ps, target %.1f ps" $branch $latency $target]
 }
 # A branch takes pads until it is within half a pad's delay of the target.
-# The first round adds one pad to each branch that needs any, to measure a
-# pad's delay there; each later round adds seven tenths of what the rest
-# needs, since a pad's delay varies along a chain and pads can't come out.
+# Padding one branch moves the others a little, so a second pass pads again
+# to the same target. Taking the target afresh each round instead ran every
+# branch up to 760 ps, and adding several pads a round left the branches'
+# means 42 ps apart.
 set pad_count 0
 dict for {branch heads} $branch_heads {
   set pads($branch) 0
-  set pad_delay($branch) 0.0
 }
-for {set round 0} {$round < 10} {incr round} {
-  # Padding moves every branch a little, the latest too, so the target is
-  # taken afresh each round.
-  set target [tcl::mathfunc::max {*}[dict values $latencies]]
-  set added_total 0
+foreach pass {1 2} {
   dict for {branch heads} $branch_heads {
-    set short [expr {$target - [dict get $latencies $branch]}]
-    set unit [expr {$pad_delay($branch) > 0 ? $pad_delay($branch) : 20.0}]
-    if {$short <= $unit / 2} {
-      set count 0
-    } elseif {$round == 0} {
-      set count 1
-    } else {
-      set count [expr {max(1, int(0.7 * $short / $unit))}]
-    }
-    set added($branch) [expr {max($count, 0)}]
-    for {set i 0} {$i < $count} {incr i} {
+    set step 0.0
+    while {[dict get $latencies $branch] + $step / 2 < $target} {
       if {$pads($branch) >= $max_branch_pads} {
         utl::error FLW 816 "branch $branch needs more than $max_branch_pads pads"
       }
@@ -454,17 +478,9 @@ for {set round 0} {$round < 10} {incr round} {
       move_pins $heads $out
       incr pads($branch)
       incr pad_count
-      incr added_total
-    }
-  }
-  if {!$added_total} {
-    break
-  }
-  set before $latencies
-  set latencies [branch_latencies]
-  dict for {branch heads} $branch_heads {
-    if {$added($branch) > 0} {
-      set pad_delay($branch) [expr {([dict get $latencies $branch] - [dict get $before $branch]) / $added($branch)}]
+      set before [dict get $latencies $branch]
+      set latencies [branch_latencies]
+      set step [expr {[dict get $latencies $branch] - $before}]
     }
   }
 }
