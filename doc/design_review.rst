@@ -167,3 +167,70 @@ named.
        waits 8 cycles after the last word and skips apply and shadow load
        if it was seen.
      - ``test=reset_ahb``
+
+Revision at RTL freeze
+----------------------
+
+The revised plan was read again with the requirements and the figures of
+the first routed top (``massicot_rrs-route-2``). The rows below are those
+findings, and a row for moving the partitions' gates back to the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Fed along all 19 M9 pin shapes, which any pad feed is a part of, the
+       top already read 5.6% and 6.1%, so no feed model reaches 2%: the
+       drop lies below M9 and its resistance must fall about three times.
+     - serious
+     - The mesh pitch falls from 19.44 to 10.8 um with the pairs centred
+       on the partitions, the top's M5 straps halve their pitch, the ring
+       macros get M5 straps every 2.16 um, and the feeds become pads.
+       Trials on the routed database fell from 10.6% to 3.3% (VDD) and
+       3.6% (VSS); 2% is not reached.
+     - IR record (``runs/massicot_rrs-ir.rst``): drop by layer group before
+       and after; sign-off ``ir`` on the next routed top
+   * - R2
+     - With branches split at the root, partition flops spanned 492 to
+       558 ps and the top's registers sat at 448 ps; padding each branch
+       to the latest branch's mean left sink groups 100 to 150 ps apart.
+     - serious
+     - Every branch (partition spines, top registers, each ring pair, each
+       ring macro) is padded to one target taken afresh each round, the
+       trees are built to 55 ps of slew in clusters of 12 within 30 um, and
+       the flops are locked after the tree, since legalizing the hold
+       buffers had pulled them up to 90 um off their leaves.
+     - clock-tree record and ``make clock-tree`` on the next routed
+       top at every corner
+   * - R3
+     - Ring 3's branch at 599 ps set the block skew of 190 to 203 ps;
+       moving only the partition gates changes neither.
+     - serious
+     - Each ring macro's clock pins hang on a buffer fed from the pair's
+       gate, and that buffer heads a branch padded to the common target
+       like every other (before padding the macros stood 215 to 230 ps
+       before the latest branch).
+     - clock-tree record; sign-off hold at the macro pins on the next
+       routed top
+   * - R4
+     - The east arm's partitions reach the south edge, so an M5 pin at
+       y = 0 lies inside a partition that routes and straps on M5.
+     - medium
+     - The east arm's pins move to M7, and the floorplan check fails any
+       pin over a hardened block on a layer that the block's abstract
+       occupies (seen failing on 166 pins of the route-2 floorplan).
+     - floorplan check on the new floorplan: pass
+   * - R5
+     - With the partitions' gates back at the root, an enable launched at
+       full insertion (about 470 ps) is captured at a root gate whose clock
+       arrives about 150 ps after the port.
+     - medium
+     - The enable flop stands beside its gate and feeds it directly; the
+       path has most of a cycle less the difference in insertion.
+     - enable-path slack in the clock-tree record

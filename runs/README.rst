@@ -200,6 +200,30 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - not finished
      - 22,717
      - 2,855
+   * - ``massicot_rrs-cts-9``
+     - ``massicot_rrs``
+     - new floorplan (10.8 um mesh, south pins on M7); gates at the root,
+       every branch padded in rounds to a target taken afresh; stopped
+       after padding, every branch at 696 to 757 ps
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - 
+   * - ``massicot_rrs-cts-10``
+     - ``massicot_rrs``
+     - as ``-9`` with one pad at a time to a fixed target and tree buffers
+       at the centre of their loads; global routing stopped after its
+       congestion report for ``-11``
+     - +42.6 (resets -15.0)
+     - 0
+     - +14.2 (3,145 hold buffers)
+     - 1 (M6) at global routing
+     - not run
+     - 21,365
+     - 2,771
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,

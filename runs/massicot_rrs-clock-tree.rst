@@ -210,3 +210,117 @@ routing once run 8 had shown the better tree.
      - 23,330
      - 23,634
      - 22,717
+
+Gates back at the root, one target for every branch (``-9`` to ``-11``)
+-----------------------------------------------------------------------
+
+The revised plan puts every regional gate back near the root. Each
+partition's gate now stands beside the root with its enable flop and drives
+its own spine of SLVT repeaters to the partition's ``core_clk`` pin, so the
+spine stops with the sector. Each ring macro's clock pins hang on a buffer
+fed from the pair's gate, and that buffer heads a branch of its own. Every
+branch (four spines, the register branch, two pair branches, four macro
+branches) is padded at its head to the latest branch's mean latency at SS.
+The trees are built to 55 ps of slew at SS in clusters of 12 within 30 um.
+These runs are on the new floorplan (10.8 um mesh, south pins on M7) with
+the partition's views of ``rrs_sector-route-4``.
+
+Trials on the placed top of ``massicot_rrs-route-2`` found two causes of
+the clock slew that sign-off had read there (up to 171 ps at TT):
+
+- The builder's H-tree spans each tree's whole sink region. Ring pair B's
+  registers reach from the corner square's east side to the west channel,
+  and a leaf buffer stood at x = 10 um driving 11 flops at x = 112 um: 31 fF,
+  52 ps of wire delay and 178 ps of slew at SS. Every tree buffer now moves
+  to the centre of its loads, leaves first.
+- At a 90 um spine step one repeater drove a partition's pin with 83 ps of
+  slew at FF; the step is now 45 um, with a last repeater 4 um from the pin.
+
+Run 9 padded in rounds to a target taken afresh each round, and every
+branch ran up to 696 to 757 ps; it was stopped. A trial that added several
+pads a round to a fixed target left the branch means 42 ps apart. Run 10
+pads one buffer at a time to the first target, as before.
+
+Run 10 after the tree and repair, placement parasitics, clock wires at M5,
+``func`` with sign-off's case analysis (``build/lead`` scripts, not
+committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - top registers (1,506), min / max / mean (ps)
+     - 483.9 / 543.0 / 521.3
+     - 364.2 / 408.2 / 390.7
+     - 293.2 / 329.4 / 313.7
+   * - ring 0 to 3 registers (229 each), min / max (ps)
+     - 495.5 / 548.8
+     - 375.2 / 413.3
+     - 305.8 / 336.5
+   * - partition ``core_clk`` pins (ps)
+     - 315.7 to 332.5
+     - 250.2 to 271.8
+     - 210.0 to 237.5
+   * - worst clock slew at a top register (ps)
+     - 42.6
+     - 32.7
+     - 28.1
+   * - worst enable-path slack, setup / hold (ps)
+     - +249.4 / +253.5
+     - +438.3 / +172.0
+     - +545.0 / +122.4
+
+Branch means after padding at SS were 500.0 to 524.8 ps (54 pad buffers).
+With the partition's own latency (170.2 to 196.0 ps at SS in its views)
+its flops lie at about 486 to 529 ps, so the block spans about 484 to
+549 ps at SS: 65 ps against 100, and under 590 ps. The enable paths were
+read in ``func`` only; ``shift`` is left to sign-off's run.
+
+Run 10 left ``u_sector3``'s pin at 211 ps of slew: a leg of a single point
+made no repeater, so the last repeater in the west channel drove the pin
+across ``u_sector2``. The spine script now places that repeater; run 11
+carries the fix.
+
+Hold buffers
+------------
+
+``flow/check/hold_buffers.tcl`` sorts hold buffers by the endpoints that
+they delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint kind
+     - trial, route-2 placement
+     - ``-10``
+   * - partition pins
+     - 1,868
+     - 1,864
+   * - scan inputs (shift paths)
+     - 2,100
+     - 1,026
+   * - other register pins
+     - 130
+     - 131
+   * - ring macro pins
+     - 82
+     - 95
+   * - register and scan inputs together
+     - 57
+     - 29
+   * - total
+     - 4,238
+     - 3,145
+
+The tighter register tree halved the shift-path buffers. Of the partition
+pins, 1,134 buffers are on ``lnk_rx_data`` and 704 on ``lnk_tx_data``. The
+top's link port budgets count from the mean clock arrival at the link
+clock's registers, which at the top are the partitions' ``lnk_clk`` pins,
+while the flops behind those pins clock 100 ps or more later inside the
+partition. The minimum input delay of 0 at the port therefore leaves the
+data that much early, and the flow pads every link bit by about three
+buffers. That is a misalignment between the two levels' references, not in
+the top's tree; it is still open.

@@ -225,6 +225,9 @@ proc spine_legs {n gate} {
 }
 
 proc spine_repeaters {points step} {
+  if {[llength $points] == 2} {
+    return [list $points]
+  }
   set length 0.0
   foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
     set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]

@@ -1,0 +1,138 @@
+Top power grid: IR drop and grid DRC
+====================================
+
+The routed top of ``massicot_rrs-route-2`` failed sign-off's ``ir`` at
+10.6% on VDD and 9.1% on VSS against 2%, fed at one point a bump, and its
+``drc`` on two rules in the grid's via stacks. This record finds where the
+drop was taken, states the fixes that went into the floorplan, and gives
+the figures of the new grid on that same routed database. The grid itself
+has not yet been routed with the design, so sign-off's own ``ir`` and
+``drc`` on it are still to come and both rows stay open.
+
+Method
+------
+
+Sign-off writes the script of its IR run (``ir/VDD.tcl``): it sets each
+layer's resistance, each instance's power from the workload, and the feed
+points, and runs ``analyze_power_grid``. We ran copies of that script on
+the same routed database:
+
+- with the resistance of one group of layers set to 0.1 mOhm, to see how
+  much of the drop each group takes;
+- with the grid ripped up and rebuilt by a trial of the new floorplan
+  commands, and the feed points made pads (20 um squares on a 50 um grid
+  per rail, fed along the M9 straps under them).
+
+These runs are ours, not sign-off's, and the second kind is a rebuilt grid
+on a database that was routed with the old one, so signal wires and new
+vias overlap in it. Only IR was read from them.
+
+Where the drop was taken
+------------------------
+
+Old grid, one feed point a bump, VDD (sign-off's 10.61%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers at zero resistance
+     - worst drop
+   * - none
+     - 10.61%
+   * - M1, V1, M2 (rails)
+     - 9.74%
+   * - V2 to V4, M3, M4
+     - 9.81%
+   * - M5
+     - 5.30%
+   * - V5 to V7, M6, M7
+     - 10.46%
+   * - M8
+     - 8.88%
+   * - V8
+     - 10.39%
+   * - M9
+     - 5.93%
+
+M5 and M9 took most of it. The worst point lay on the bottom row of the
+corner square near x = 127 um, and the partitions read 9.8% (east arm) and
+6.4% (north arm). The solver feeds a partition's current into its M5 straps
+along one line, through the partition's centre (the partition's terminal
+joins the nearest point of each strap with 1 mOhm), and the old M8 straps
+ran 9.7 um either side of that line in the east arm: each 0.12 um strap
+carried 2.3 mA over 9.7 um (3.9 Ohm/um) to the nearest landing.
+
+Fixes and their effect
+----------------------
+
+All on the same routed database, pads as feeds, worst drop in mV by region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - corner square
+     - north arm
+     - east arm
+   * - old grid, pads
+     - 8.92%
+     - 62.5 (ring 2 macro)
+     - 56.5
+     - 59.4
+   * - M8 and M9 pairs every 10.8 um, centred on the partitions
+     - 5.05%
+     - 35.3 (ring 2 macro)
+     - 21.8
+     - 23.1
+   * - same, M9 every 21.6 um
+     - 5.86%
+     - 41.0
+     - 30.0
+     - 28.2
+   * - 10.8 um mesh, ring macro straps every 2.16 um
+     - 4.40%
+     - 30.8 (bottom row)
+     - 21.5
+     - 22.8
+   * - and the top's M5 straps every 3.24 um (the committed grid)
+     - 3.29%
+     - 14.6
+     - 21.0
+     - 23.0
+
+The committed grid reads 3.59% on VSS (corner square 22.4 mV near the west
+edge, north arm 25.1, east arm 20.8). With the 10.8 um mesh in place, the
+zero-resistance trials gave:
+
+- rails at zero: the corner square fell from 30.8 to 14.4 mV, which is why
+  the top's own M5 straps went to half the partition's pitch;
+- M5 at zero: the partitions fell from 21.5 and 22.8 to under 6 mV;
+- V5 to V7 at zero: the partitions fell by 7 mV.
+
+What is left is mostly inside the partitions' footprint: the M5 stretch
+between the solver's feed line and the nearest landing (1.3 um), and the
+seven-row stacks from M8 to M5. The stacks are that small because of the
+DRC fix below. On VSS the corner square's west edge lies 35 to 50 um from
+the nearest ground pad, since the ground grid starts at (50, 50) um.
+
+Grid DRC
+--------
+
+``massicot_rrs-route-2`` gave 346 M6.W.2 markers (vertical M6 over 640 nm)
+and 21,076 V6.S.1-2-3 markers (V6 cuts under 45 nm apart), all at the M5 to
+M8 stacks. The stock via rule there drew 24 rows and 2 columns of V6 cuts
+at a 66 nm pitch (34 nm apart) on a 1.55 um tall M6 landing. The stacks now
+take ``-cut_pitch {0.078 0.078} -max_rows 7`` in every grid, the
+partitions' and the ring macros' included: 7 rows of 32 nm cuts 46 nm
+apart, on a landing of 54 by 500 nm. A trial grid on the placed top showed
+those via shapes; the deck has not yet been run on them.
+
+Open
+----
+
+- Sign-off's ``ir`` and ``drc`` on a routed top with the committed grid.
+- The top's 2% is not reached by the committed grid on our trial: 3.3%
+  and 3.6%. The partitions' share comes from where the solver feeds their
+  current, which we do not change; the corner square's VSS share comes from
+  the bump plan's ground offset.

@@ -34,9 +34,12 @@ drc, clocks, electrical). Flat timing misses hold by 6.6 ps at FF
 inside the partitions, and the top's clock tree misses the insertion and
 skew targets on its ring branches. RTL is frozen at commit `8d3ba51`. The top's figures come from
 the runs named in each row, made on the flow scripts of commit `d2d192d`
-(the tree of `massicot_rrs-cts-6` was built by those of `d89cc98`, and a
-rebuild from this commit makes the tree of `massicot_rrs-cts-8`, which has
-not been routed); the partition's from `4e67680` to `d676fa2`. The bench, mutant and coverage
+(the tree of `massicot_rrs-cts-6` was built by those of `d89cc98`); the
+partition's from `4e67680` to `d676fa2`. Since then the top's floorplan
+(power grid, south pins on M7), clock script and ECO stage have changed to
+close those misses, and no routed top carries them yet: a rebuild from
+this commit makes a top that no recorded sign-off run has judged. The
+trials behind each change are in `runs/`. The bench, mutant and coverage
 figures come from a clean-clone run of `make ci` on commit `4b34c91` (49
 minutes on this machine while routing runs shared it).
 
@@ -88,6 +91,10 @@ Closed:
   run, mutants and coverage in CI.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS
   for both levels.
+- The power meter's last write: `test=meter_gate` (`make probe-bench`)
+  stops a partition's gate as early as `cg_busy` allows and checks the
+  window's result and sequence; it passes on the frozen RTL, so `cg_busy`
+  is unchanged.
 - The project's own checks, each seen to fail on a bad input: scan shift
   through every chain (passes at both levels), flat timing, clock insertion
   and skew, idle power (passes), Vt mix (passes), utilization and channels,
@@ -99,40 +106,40 @@ Open (each sign-off miss has a row in `signoff/pending`):
   reaches 599.3 ps at SS, over the 590 ps target, the spread across the
   block is 190 to 203 ps against 100 ps, sign-off reads clock slews up to
   171 ps at TT against 60 ps and a port-register skew of 70 ps against
-  47 ps. The ring pairs' single-fold gates at the root and the ring
-  macros' heavy clock pins on one high branch cause most of it. Run
-  `massicot_rrs-cts-8` moved each pair's gate to its sinks, made the gates
-  four-fold and gave each macro a clock buffer of its own (top flops 448 to
-  561 ps after the tree, 4,393 hold buffers), but was not routed in this
-  pass, and the tree builder's leaves still need a slew limit of 60 ps.
-- The top's signal slew: 30 pins over the 320 ps limit at SS, the worst a
-  hold buffer's input at 563 ps. The ECO stage repairs timing, not slew.
-- The top's static IR drop: 5.6% (VDD) and 6.1% (VSS) against 2% with the
-  supply fed along its 19 M9 pin shapes, and 10.6% and 9.1% with one feed
-  point a bump on a 50 um grid per rail, as the specification assumes and
-  as the configuration now gives it (`signoff/massicot_rrs.bumps.toml`,
-  written by `make bump-sources`). The cause is not yet analysed.
-- The top's DRC: M6.W.2 and V6.S.1-2-3 markers at the grid's strap
-  crossings, where the stacks from M8 down to M5 need a wider V6 cut pitch
-  and narrower M6 landings.
+  47 ps. The committed clock script now puts the partitions' gates back at
+  the root, each driving its own spine, pads every branch (each partition,
+  the top's registers, each ring pair and each ring macro) to one target,
+  builds the trees to a slew target and moves every tree buffer to the
+  centre of its loads, since the tree builder had left leaf buffers up to
+  100 um from their sinks (`runs/massicot_rrs-clock-tree.rst`). No routed
+  top carries it yet.
+- The top's signal slew: 30 pins over the 320 ps limit at SS on
+  `massicot_rrs-route-2`. The ECO stage now repairs slew and capacitance
+  as well as timing; it has not yet run on a routed top.
+- The top's static IR drop: 10.6% (VDD) and 9.1% (VSS) against 2% on
+  `massicot_rrs-route-2`, fed at one point a bump. Trials of the committed
+  grid on that routed database, fed by 20 um pads on a 50 um grid per rail,
+  read 3.3% and 3.6% (`runs/massicot_rrs-ir.rst`): most of what is left
+  lies between the line along which the solver feeds each partition's
+  current and the nearest landing, and in the M8-to-M5 stacks.
+- The top's DRC: M6.W.2 and V6.S.1-2-3 markers at the grid's M8-to-M5
+  stacks on `massicot_rrs-route-2`. The floorplan now draws those stacks
+  with seven rows of V6 cuts at a 78 nm pitch; the deck has not yet run on
+  them.
 - Flat timing misses hold by 6.6 ps at FF (53 endpoints), all inside the
-  partitions on the ring read data and write times into the slots, which
-  the top read from the partition's views as met. The partition keeps too
-  little hold margin on those inputs for the flat analysis.
-- The plan puts the regional gates at the root; the partitions' gates stand
-  beside their `core_clk` pins and the ring pairs' at their sinks
-  (specification, clock gating), because each gated branch from the root
-  was one long wire.
+  partitions on the ring read data and write times into the slots. An ECO
+  on the partition with 15 ps more hold margin on those inputs added 24
+  hold buffers, but its reroute stopped on a pin without access
+  (DRT-1231), so the partition stays as `rrs_sector-route-4`.
+- The partition's IR run is now fed at the top's landings on its straps
+  (`signoff/rrs_sector.landings.toml`, written by `make landing-sources`)
+  and has not yet been judged that way.
 - Two of the top's drawn mutants survive and are argued equivalent, not
   proved in the repository: `valid[1]` dropped from the slot's
   `pipeline_busy` (the next sample of a word always keeps the receive busy
   term high; a k-induction proof of this ran outside the repository) and
   ring 1's crossbar write ignoring the core reset for one cycle (the extra
   half-word lies before the ring's next start and is never read).
-- Found by reasoning, not yet tested: the power meter keeps about four
-  cycles of pipeline after the last residual, and `cg_busy` does not cover
-  it, so a partition gate that closes in that window can hold one power
-  window open until traffic resumes.
 - The locked `cells` limits (56,000 and 24,000) are twice the requirements'
   28,000 and 12,000 per level; the partition at one slot needs 57,069.
 - Known weaknesses: the gain loop can be pulled to zero when the carrier
@@ -158,7 +165,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make scan-shift-rrs_sector`, `make scan-shift-massicot_rrs` | shift through every chain on the final netlists |
 | `make flat-timing`, `make clock-tree` | flat timing in both modes at SS and FF, and insertion and skew per region at every corner, on the sign-off runs' netlists and parasitics |
 | `make idle-power`, `make vt-mix`, `make floorplan-figures` | the targets that `signoff` does not measure |
-| `make bump-sources` | the top's IR feed points, one a bump on a 50 um grid per rail, into `signoff/massicot_rrs.bumps.toml` |
+| `make bump-sources`, `make landing-sources` | the IR feed points from the top's final database: the top's 20 um pads on a 50 um grid per rail, fed along the M9 straps under them, into `signoff/massicot_rrs.bumps.toml`, and the top's landings on the partition's straps into `signoff/rrs_sector.landings.toml` |
 | `make xcheck` | four-state simulation of the top in Icarus after reset |
 | `make probe-bench` | the top bench's tests that read signals inside the design (`test=meter_gate`), built with `RTL_PROBES` and run on the RTL only, since the sign-off bench may not look inside |
 
