@@ -241,48 +241,75 @@ branch ran up to 696 to 757 ps; it was stopped. A trial that added several
 pads a round to a fixed target left the branch means 42 ps apart. Run 10
 pads one buffer at a time to the first target, as before.
 
-Run 10 after the tree and repair, placement parasitics, clock wires at M5,
-``func`` with sign-off's case analysis (``build/lead`` scripts, not
-committed):
+Runs 10 and 11 after the tree and repair, placement parasitics, clock
+wires at M5, ``func`` with sign-off's case analysis, one corner loaded at a
+time (scripts of our own under ``build/lead``, not committed):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - SS
-     - TT
-     - FF
+     - ``-10`` SS
+     - ``-11`` SS
+     - ``-11`` TT
+     - ``-11`` FF
    * - top registers (1,506), min / max / mean (ps)
      - 483.9 / 543.0 / 521.3
+     - 483.9 / 543.0 / 521.4
      - 364.2 / 408.2 / 390.7
-     - 293.2 / 329.4 / 313.7
+     - 293.3 / 329.4 / 313.8
    * - ring 0 to 3 registers (229 each), min / max (ps)
      - 495.5 / 548.8
-     - 375.2 / 413.3
-     - 305.8 / 336.5
+     - 510.6 / 549.0
+     - 383.9 / 413.5
+     - 309.8 / 336.6
+   * - ring macro clock pins (8), min / max (ps)
+     - not read
+     - 544.9 / 554.8
+     - 410.2 / 419.5
+     - 331.3 / 341.1
    * - partition ``core_clk`` pins (ps)
      - 315.7 to 332.5
-     - 250.2 to 271.8
-     - 210.0 to 237.5
-   * - worst clock slew at a top register (ps)
+     - 332.9 to 355.0
+     - 262.4 to 282.5
+     - 219.9 to 246.3
+   * - slew at the partition pins (ps)
+     - 40.9 to 211.5
+     - 16.6 to 23.2
+     - 12.3 to 17.9
+     - 11.1 to 17.3
+   * - worst clock slew at a top register or macro (ps)
      - 42.6
-     - 32.7
-     - 28.1
+     - 49.9 (ring 3's macro)
+     - 35.7
+     - 28.2
    * - worst enable-path slack, setup / hold (ps)
      - +249.4 / +253.5
-     - +438.3 / +172.0
-     - +545.0 / +122.4
+     - +249.4 / +253.3
+     - +438.3 / +171.8
+     - +545.0 / +122.3
+   * - core_clk setup WNS / hold WHS, flow (ps)
+     - +42.6 / +14.2
+     - +61.8 / +14.4
+     - 
+     - 
+   * - hold buffers / cells
+     - 3,145 / 21,365
+     - 3,382 / 21,615
+     - 
+     - 
 
-Branch means after padding at SS were 500.0 to 524.8 ps (54 pad buffers).
-With the partition's own latency (170.2 to 196.0 ps at SS in its views)
-its flops lie at about 486 to 529 ps, so the block spans about 484 to
-549 ps at SS: 65 ps against 100, and under 590 ps. The enable paths were
-read in ``func`` only; ``shift`` is left to sign-off's run.
+Branch means after padding at SS were 500.0 to 524.8 ps in run 10 (54 pad
+buffers) and 517.2 to 553.2 ps in run 11 (60), where the ring macros'
+branches overshot by one pad. With the partition's own latency (170.2 to
+196.0 ps at SS in its views) run 11's partition flops lie at about 503 to
+551 ps, so the block spans about 484 to 555 ps at SS: 71 ps against 100,
+and under 590 ps. The enable paths were read in ``func`` only; ``shift`` is
+left to sign-off's run.
 
 Run 10 left ``u_sector3``'s pin at 211 ps of slew: a leg of a single point
 made no repeater, so the last repeater in the west channel drove the pin
-across ``u_sector2``. The spine script now places that repeater; run 11
-carries the fix.
+across ``u_sector2``. The spine script now places that repeater (run 11).
 
 Hold buffers
 ------------
@@ -296,26 +323,40 @@ they delay:
    * - endpoint kind
      - trial, route-2 placement
      - ``-10``
+     - ``-11``
    * - partition pins
      - 1,868
+     - 1,864
      - 1,864
    * - scan inputs (shift paths)
      - 2,100
      - 1,026
+     - 1,021
    * - other register pins
      - 130
      - 131
+     - 211
    * - ring macro pins
      - 82
      - 95
+     - 233
    * - register and scan inputs together
      - 57
      - 29
+     - 51
+   * - register and ring macro pins together
+     - 1
+     - 0
+     - 2
    * - total
      - 4,238
      - 3,145
+     - 3,382
 
-The tighter register tree halved the shift-path buffers. Of the partition
+The tighter register tree halved the shift-path buffers. In run 11 the
+ring macros' branches ended one pad late (545 to 555 ps against ring
+registers at 511 to 549 ps), and the macro-pin buffers rose from 95 to
+233. Of the partition
 pins, 1,134 buffers are on ``lnk_rx_data`` and 704 on ``lnk_tx_data``. The
 top's link port budgets count from the mean clock arrival at the link
 clock's registers, which at the top are the partitions' ``lnk_clk`` pins,
