@@ -57,9 +57,11 @@ At the top the flow also makes ``test_mode`` and ``scan_en`` false from
 their ports, since both are static in sign-off's modes and would otherwise
 be timed as data into every scan flop and clock gate, and it makes the
 resets false to the outputs, which they reach only through the reset
-synchronizers' test bypass. The partition's views are still written with
-``test_mode`` free, so their Liberty carries that bypass as a setup arc on
-``core_rst_n``. This is open: the views for ``func`` should hold it low.
+synchronizers' test bypass. The partition's views are written with
+``test_mode`` held low (``SDC_PURPOSE`` abstract), so their Liberty does not
+carry that bypass as an arc on ``core_rst_n``, and without a driving cell on
+the clock ports, which ``write_timing_model`` would otherwise count into
+every arc.
 
 Derates, drivers and loads
 --------------------------

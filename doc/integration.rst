@@ -1,0 +1,641 @@
+Massicot-RRS integration notes
+==============================
+
+Massicot-RRS is delivered to the chip as one hard block, ``massicot_rrs``,
+built in ASAP7 for a core clock of 1.0625 GHz (941.18 ps). The block holds
+the crossbar, the four ring memories, the AHB-Lite register file, the
+commit and capture engines and the regional clock gates, and it places the
+hardened partition ``rrs_sector`` four times (``u_sector0`` to
+``u_sector3``), one for each sector of the hub. Ports and registers are
+defined in *Massicot-RRS interface*, and the datapath, clocking and power
+plan in *Massicot-RRS specification*.
+
+The partition is signed off. Its whole sign-off run on ``rrs_sector-route-4``
+gives ``SIGNOFF PASS rrs_sector``. The top is not signed off. Its whole run
+on ``massicot_rrs-route-2`` gives ``SIGNOFF OPEN massicot_rrs``, with IR drop,
+DRC, clocks and electrical open (see Known limits and open items). Since
+that run, the top's floorplan (power grid and south pins), its clock script
+and the ECO stage have changed, and no routed top carries those changes
+yet. Where the committed floorplan differs from ``massicot_rrs-route-2``,
+these notes say so.
+
+Outline
+-------
+
+The die is drawn as a true L inside a 378 um square bounding box. The
+corner square in the southwest holds the top's logic and the four ring
+macros. The north arm holds ``u_sector0`` (near) and ``u_sector1`` (far),
+and the east arm holds ``u_sector2`` (near) and ``u_sector3`` (far). Each
+partition is a 118.8 um square placed R0, and the channels are 10.8 um
+wide, so the bounding box is three partition sides and two channels. The
+L covers 78,499 um2, and the core is drawn 1.08 um inside the die edge.
+
+The notch in the northeast is left for the hub's transmit front-end. Note
+that the block's database also carries a placement blockage and
+obstructions on all routing layers over the notch, so that no tool that
+reads the die's bounding box puts anything there.
+
+.. list-table:: Outline in the block's coordinates (um)
+   :header-rows: 1
+
+   * - feature
+     - coordinates
+   * - die outline
+     - (0, 0), (378, 0), (378, 118.8), (129.6, 118.8), (129.6, 378), (0, 378)
+   * - notch
+     - x from 129.6 to 378, y from 118.8 to 378
+   * - ``u_sector0``
+     - origin (10.8, 129.6)
+   * - ``u_sector1``
+     - origin (10.8, 259.2)
+   * - ``u_sector2``
+     - origin (129.6, 0)
+   * - ``u_sector3``
+     - origin (259.2, 0)
+
+Pins
+~~~~
+
+Each signal pin of the top lies on the die edge and is 0.192 um long. The
+corner pins are spread evenly along the corner square's west edge in the
+order of their names. A north-arm sector's pins stand on the west edge at
+the height of the partition pin that each serves. An east-arm sector's
+pins are spread along the south edge under its partition, in the order of
+the partition pins that they serve. The east arm's partitions reach the
+south edge and use M5 there, so their pins stand on M7.
+
+.. list-table:: Pin map
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+   * - corner square, west edge
+     - M4
+     - ``core_clk``, ``hclk``, ``core_rst_n``, ``hresetn``, ``ahb_*``,
+       ``scan_en``, ``test_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - 128
+   * - north arm, west edge
+     - M4
+     - ``lnk_clk{n}``, ``lnk_rst_n{n}``, ``lnk{n}_*`` and ``res{n}_*`` for
+       sectors 0 and 1, each beside its partition
+     - 164 per sector
+   * - east arm, south edge
+     - M7
+     - the same pins for sectors 2 and 3, each under its partition
+     - 164 per sector
+
+The routed top of ``massicot_rrs-route-2`` still has its south pins
+alternating between M5 and M7. The committed floorplan puts all of them on
+M7, and the floorplan check now fails any pin that lies over a hardened
+block on a layer that the block's abstract occupies.
+
+The slave ignores ``ahb_htrans[0]``, because it accepts a transfer when
+``HTRANS[1]`` is set, which NONSEQ and SEQ share.
+
+Layers and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions route on M1 to M5, and their abstract is written with the
+occupied layers bloated, so the top crosses a partition on M6 and M7 only.
+The top routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry
+the power mesh over the whole outline, and no pin lies above M7. The
+floorplan reserves no routing layer or track for the chip over the L, and
+``make handoff`` writes no abstract of the top, so the block as built
+provides for no chip routing over it.
+
+Supply
+------
+
+The supply pins are the top's M9 straps (``VDD`` and ``VSS``). The top has a
+mesh on M8 and M9 with a pair of 1.6 um straps, one of each rail 1 um
+apart, at a 10.8 um pitch. The first strap's centre lies 3.02 um from the core's
+edge. The pairs are centred on the partitions, which stand on the same
+10.8 um grid, so each partition is landed by each rail at that pitch. The
+stacks from M8 down to M5 take at most seven rows of V6 cuts at a 78 nm
+pitch.
+
+Below the mesh, a partition has its rails on M1 and M2 and its straps on M5
+at a 6.48 um pitch, and those straps are its supply pins. The corner
+square has M5 straps at a 3.24 um pitch, and the ring macros get M5
+straps at a 2.16 um pitch.
+
+We assume the chip's bump plan gives each rail a 50 um grid of 20 um square
+pads, with the ground grid offset from the supply's by half a pitch in both
+directions, so the nearest bumps of the two rails are 35 um apart. In the
+block's coordinates the ``VDD`` pads are centred at (25, 25) um and on a
+50 um grid from there, and the ``VSS`` pads at (50, 50) um on the same pitch. Each
+pad feeds the M9 straps of its rail that run under it, along their whole
+length under the pad. A pad over the notch lands on no strap. The reasons
+for this pitch are in *Massicot-RRS specification*, section Power plan.
+
+The static drop budget is 3%, split as 2% for the top and 1% inside a
+partition, with 2 mW assumed for each ring macro. The partition's strap
+pitch keeps the drop between landings within half a percent at an assumed
+1.6 W/mm2.
+
+.. list-table:: Power and IR figures
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - workload power, top with its four partitions
+     - 159.0 mW
+     - sign-off on ``massicot_rrs-route-2`` (``test=workload``, ``func``)
+   * - workload power, one partition
+     - 29.4 mW
+     - sign-off on ``rrs_sector-route-4`` (``test=workload``, ``func``)
+   * - idle power of the standard cells
+     - 3.8% of full load (12.3 of 325.3 mW)
+     - ``idle-power`` on the final netlists with the parasitics of
+       ``massicot_rrs-route-2`` and ``rrs_sector-route-4``
+   * - static IR drop, partition, ideal supplies at its M5 straps
+     - within its 1%
+     - sign-off on ``rrs_sector-route-4``
+
+The top misses its 2% share, and its IR figures are listed under Known
+limits and open items.
+
+Clocks
+------
+
+The three clock kinds are asynchronous to each other, and the link clocks
+are asynchronous to each other as well. The constraints use the fast end
+of the link clocks' 50 ppm tolerance.
+
+.. list-table:: Clock entry points
+   :header-rows: 1
+
+   * - port
+     - period (func)
+     - setup / hold uncertainty
+     - pin
+     - source
+     - clocks
+   * - ``core_clk``
+     - 941.18 ps
+     - 28 / 8 ps
+     - corner square, west edge, M4
+     - hub PLL
+     - crossbar, rings, shadows, engines, and the partitions through their
+       gates
+   * - ``lnk_clk0``, ``lnk_clk1``
+     - 1999.9 ps (2.0 ns within 50 ppm)
+     - 60 / 8 ps
+     - north arm, west edge, M4
+     - sector converter
+     - write side of the partition's ingress FIFOs, link time
+   * - ``lnk_clk2``, ``lnk_clk3``
+     - 1999.9 ps
+     - 60 / 8 ps
+     - east arm, south edge, M7
+     - sector converter
+     - as above
+   * - ``hclk``
+     - 4000 ps
+     - 120 / 8 ps
+     - corner square, west edge, M4
+     - fabric
+     - AHB-Lite slave and register storage
+
+``core_clk`` enters at the west edge, where the root buffer
+(``BUFx24_ASAP7_75t_SL``) stands beside the port, and a trunk carries it to
+the root at the corner square's centre. The regional gates stand at the
+root, and each partition's gate drives a spine of SLVT repeaters to the
+partition's ``core_clk`` pin. The tree and gating are described in
+*Massicot-RRS specification*, section Clock gating.
+
+Insertion
+~~~~~~~~~
+
+The routed figures below come from the tree of ``massicot_rrs-cts-6``. The
+committed clock script (gates at the root, every branch padded to one
+target, trees built to a slew target) has only placement-stage figures, from
+``massicot_rrs-cts-11`` with placement parasitics and clock wires estimated
+at M5.
+
+.. list-table:: Insertion from the clock port
+   :header-rows: 1
+
+   * - clock
+     - insertion
+     - skew
+     - run
+   * - ``core_clk``, routed
+     - up to 599.3 ps at SS (ring 3's registers), partitions' flops 492 to
+       558 ps
+     - 26 ps within a partition (target under 80 ps), 190 to 203 ps
+       across the block
+     - ``clock-tree`` on ``massicot_rrs-route-2`` and ``rrs_sector-route-4``
+   * - ``lnk_clk0`` to ``lnk_clk3``, routed
+     - at most 162 ps (target under 350 ps)
+     - 10 ps (target under 80 ps)
+     - ``clock-tree`` on ``massicot_rrs-route-2`` and ``rrs_sector-route-4``
+   * - ``core_clk``, committed script
+     - about 484 to 555 ps over the block at SS, with the ring macro clock
+       pins at 544.9 to 554.8 ps. The top registers reach 483.9 to
+       543.0 ps at SS, 364.2 to 408.2 ps at TT and 293.3 to 329.4 ps at FF.
+     - about 71 ps across the block at SS
+     - ``massicot_rrs-cts-11``, placement parasitics
+
+The targets for ``core_clk`` insertion at each flop and SRAM pin and for
+skew across the block are given with their misses under Known limits and
+open items.
+
+Drivers, loads and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was built with each input, clocks included, driven by
+``BUFx4_ASAP7_75t_L`` and each output loaded with 4 fF (a BUFx4 input and
+about 20 um of wire). Cells and nets carry 5% early and late derates, and
+the ring macro, which has a typical view only, 10%. Setup is timed at SS
+(0.63 V, 100 C) and hold at FF.
+
+Each budget counts from the mean clock arrival at the block's registers of
+that clock, not from the clock port. All minimums are 0, and the ``shift``
+mode keeps the functional budgets of the data ports.
+
+.. list-table:: Top port budgets (external delay, maximum)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``lnk{n}_rx_*``, ``lnk{n}_tx_*`` (in)
+     - ``lnk_clk{n}``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``res{n}_*`` (out)
+     - ``core_clk``
+     - 380 ps
+     - 380 ps
+   * - ``ahb_*`` (in and out), ``hresetn`` (in)
+     - ``hclk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[0]``, ``scan_in[2+4n]`` to ``scan_in[4+4n]`` and the
+       matching ``scan_out``
+     - ``core_clk``
+     - 282 ps
+     - 3.0 ns
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``hclk``
+     - 1.2 ns
+     - 3.0 ns
+   * - ``scan_in[5+4n]``, ``scan_out[5+4n]``
+     - ``lnk_clk{n}``
+     - 599 ps
+     - 3.0 ns
+   * - ``core_rst_n``, ``lnk_rst_n{n}`` (in)
+     - none
+     - 941.18 ps from the port to each endpoint, no hold check
+     - 10 ns
+
+``scan_en`` and ``test_mode`` are static in both modes and are held by case
+analysis.
+
+Note that the link inputs take many hold buffers inside the top. The top's
+link budgets count from the mean arrival at the partitions' ``lnk_clk``
+pins, while the flops behind those pins clock 100 ps or more later, so the
+flow pads each link bit by about three buffers (1,134 on ``lnk_rx_data``
+and 704 on ``lnk_tx_data`` in ``massicot_rrs-cts-11``). This misalignment
+between the two levels' references is still open.
+
+Resets
+------
+
+``core_rst_n`` and the link resets assert asynchronously and are released by
+two-flop reset synchronizers in each level and each domain that they clear.
+``hresetn`` is synchronous to ``hclk`` and has no synchronizer. The resets may
+overlap in any order, and shorter pulses than those below are not
+supported. At power-on the top bench starts the link clocks, then releases the
+link resets, then ``core_rst_n``, and last ``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+     - first accepted cycle after release
+   * - ``core_rst_n``
+     - 16 ns (17 core, 8 link and 4 ``hclk`` cycles)
+     - clears the core domain of both levels (slots disabled, all rings
+       mapped to sector 0, no gate forced, both FIFOs of each sector) and
+       opens all gates. The slave sets ``CONFIG_LOST`` and cancels a pending
+       commit or capture.
+     - link words are carried from the third link cycle. ``COMMIT`` and
+       ``CAPTURE`` are accepted once ``STATUS[3]`` has cleared, two ``hclk``
+       cycles after the release.
+   * - ``lnk_rst_n{n}``
+     - 16 ns (8 link and 17 core cycles)
+     - clears sector n's link time, streams and both FIFOs, and re-arms
+       sector n's slots and each slot whose ring maps sector n
+     - link words are dropped in the two link cycles after the release and
+       carried from the third
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - clears the register storage and pending flags. The running
+       configuration stays, and a commit in progress skips its apply.
+     - the first ``hclk`` edge after the release takes an address phase
+
+While ``core_rst_n`` is asserted, link words are dropped, ``res{n}_valid`` is
+low and ``COMMIT`` and ``CAPTURE`` get ERROR. After a core reset the
+configuration must be committed again.
+
+Test
+----
+
+The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0.
+In ``shift`` both are 1, all clocks run at 10 ns (100 MHz), each clock
+gate is open through its test enable, and the reset ports bypass the reset
+synchronizers. The tester then drives the resets and must hold them steady
+while the chains shift.
+
+Every flop is a scan flop except the reset synchronizer stages, since no
+ASAP7 scan flop has an asynchronous set or reset. The eight such flops of a
+partition stay out of its chains. Chains stay within one clock domain, and
+none ends on a synchronizer's first stage.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - ports
+     - chain
+     - clock
+     - flops
+   * - ``scan_in[0]``, ``scan_out[0]`` and ``scan_in[1]``, ``scan_out[1]``
+     - top, chains 0 and 1
+     - ``core_clk`` (chain 0), ``hclk`` (chain 1)
+     - 2,973 in the two together
+   * - ``scan_in[2+4n+c]``, ``scan_out[2+4n+c]``, c = 0 to 2
+     - partition n, chains 0 to 2
+     - ``core_clk`` (the partition's gated clock)
+     - 1,838 each
+   * - ``scan_in[5+4n]``, ``scan_out[5+4n]``
+     - partition n, chain 3
+     - ``lnk_clk{n}``
+     - 1,339
+
+A partition holds 6,853 flops in its four chains, and the top's 18 chains
+hold 30,385 with the partitions linked in. Shift simulation passes through all chains on ``rrs_sector-route-4``
+(``scan-shift-rrs_sector``) and on ``massicot_rrs-route-2``
+(``scan-shift-massicot_rrs``).
+
+Programming
+-----------
+
+Configuration registers take effect together at the next commit, so the
+order of the writes before a ``COMMIT`` does not matter. A commit is
+requested by any write to ``COMMIT`` (0x00C) and is complete when
+``STATUS[0]`` reads 0. The register map and response rules are in
+*Massicot-RRS interface*, section Register map (AHB).
+
+The sequence below is the one that the top bench's tracking tests
+(``test=tracking`` and ``test=workload``) use to bring up slot 0 of sector
+n, with its registers at 0x100 + 0x40n. Its loop shifts and ``LOCK_THR``
+were picked for transmit tones of about 4000 LSB. The reset values of the
+shifts (kti 20, ktp 14, kci 28, kcp 22, kg 24) and of ``LOCK_THR`` do not lock
+at typical signal levels, so software must write these.
+
+.. list-table:: Slot bring-up as the tracking tests run it
+   :header-rows: 1
+
+   * - step
+     - register
+     - value
+     - effect
+   * - 1
+     - ``RING_MAP`` (0x018)
+     - 0x0000_0039
+     - ring n takes the transmit stream of sector (n + 1) mod 4, the
+       bench's aggressor
+   * - 2
+     - ``METER`` (0x020 + 4n)
+     - 10
+     - meter window of 2^10 residuals
+   * - 3
+     - ``SLOT_CTRL`` (+0x00)
+     - 0xF
+     - enabled, timing, carrier and gain loops frozen
+   * - 4
+     - ``SLOT_DELAY`` (+0x04)
+     - 40
+     - whole-sample delay
+   * - 5
+     - ``SLOT_FRAC`` (+0x08)
+     - 0
+     - initial fraction
+   * - 6
+     - ``SLOT_SHIFT`` (+0x0C)
+     - 0x0007_040C
+     - kti 12, ktp 4, kci 7, kcp 0
+   * - 7
+     - ``SLOT_GAIN`` (+0x10)
+     - 0x0011_2000
+     - initial gain 0x2000 (0.5), kg 17
+   * - 8
+     - ``SLOT_FREQ`` (+0x14)
+     - 0
+     - NCO initial frequency
+   * - 9
+     - ``SLOT_LOCK`` (+0x18)
+     - 64
+     - ``LOCK_THR``
+   * - 10
+     - ``COMMIT``
+     - any
+     - the slot re-arms once its mapped transmitter has written a sample
+   * - 11
+     - ``SLOT_CTRL``, then ``COMMIT``
+     - 0x9
+     - timing and carrier loops run, gain loop still frozen
+   * - 12
+     - ``SLOT_CTRL``, then ``COMMIT``
+     - 0x1
+     - all three loops run
+
+The bench commits step 10 with all links idle, so that each ring counts
+from a start word, because a ring follows a newly mapped transmitter only
+from that transmitter's next start word. It then runs traffic for 500 ns
+and captures the status to see the re-arm complete. Before step 11 the
+leak must lie within a fraction of a sample of the position loaded at
+re-arm. The bench moves its leak to 0.3 samples (``test=workload``) or
+0.4 samples (``test=tracking``) from that position. In a chip, software
+calibrates ``SLOT_DELAY`` with the power meter after each re-arm instead.
+
+The gain loop is started last, 1,000 ns after step 11. If it starts while
+the carrier phase error is near 180 degrees, it pulls the gain to zero,
+where every loop error vanishes and the slot never recovers. The three
+lock flags are bits [4:2] of ``STS`` at 0x800 + 0x80n, read after a write to
+``CAPTURE`` (0x010).
+
+.. list-table:: Conditions of the tracking tests
+   :header-rows: 1
+
+   * - test
+     - slots started
+     - stimulus
+     - pass condition
+   * - ``test=workload``
+     - all four sectors
+     - all links at full rate, each transmitter four tones (2,600, 2,000,
+       1,500 and 1,100 LSB), the next sector's transmitter leaking at a
+       gain of 0.7, 24 LSB of noise
+     - all three locks, residual 23 dB under the receive power, at least
+       1000 MS/s in the lowest sector
+   * - ``test=tracking``
+     - sectors 0 and 2
+     - the same tones, a leak gain of 0.8 and 16 LSB of noise, the
+       aggressors' link clocks 100 ppm slow (sector 1) and fast (sector 3),
+       and carrier offsets of 210 kHz (sector 0) and -330 kHz (sector 2)
+     - all three locks, no ``SLIP``, residual power within twice the
+       model's
+
+Both tests pass in CI on commit ``4b34c91``, and the sign-off bench passes
+on ``massicot_rrs-route-2``.
+
+Known limits and open items
+---------------------------
+
+Each sign-off miss below has a row in sign-off's pending list. The runs
+are those of record (``massicot_rrs-route-2`` with ``rrs_sector-route-4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+     - run
+   * - top static IR drop
+     - 10.6% (VDD) and 9.1% (VSS) fed at one point a bump on a 50 um grid,
+       5.6% and 6.1% fed along the M9 pin shapes
+     - 2%
+     - sign-off ``ir`` on ``massicot_rrs-route-2``
+   * - top static IR drop, committed grid fed by the pads of Supply
+     - 3.3% (VDD) and 3.6% (VSS)
+     - 2%
+     - our trials on the database of ``massicot_rrs-route-2``, not
+       sign-off's
+   * - top DRC in the grid's M8-to-M5 stacks
+     - M6.W.2 (346 markers) and V6.S.1-2-3 (21,076) on 289 of 1,444 windows
+     - no class beyond a stock block's
+     - sign-off ``drc`` on ``massicot_rrs-route-2``
+   * - top clock slew
+     - up to 171 ps at TT, at 703 of 2,985 top clock pins
+     - 60 ps
+     - sign-off ``clocks`` on ``massicot_rrs-route-2``
+   * - ``core_clk`` port-register skew
+     - 67 to 70 ps
+     - 47 ps
+     - sign-off ``clocks`` on ``massicot_rrs-route-2``
+   * - top signal slew
+     - 30 pins at SS (16 at TT, 14 at FF), worst 563 ps
+     - 320 ps
+     - sign-off ``electrical`` on ``massicot_rrs-route-2``
+   * - flat hold across both levels
+     - -6.6 ps at FF (TNS -169.1 ps, 53 endpoints), all inside the
+       partitions on the ring read data and write times into the slots
+     - 0
+     - ``flat-timing`` on ``massicot_rrs-route-2`` and ``rrs_sector-route-4``
+   * - ``core_clk`` insertion
+     - 599.3 ps at SS on ring 3's registers
+     - 590 ps
+     - ``clock-tree`` on the same runs
+   * - ``core_clk`` skew across the block
+     - 190 to 203 ps, set by the ring branches
+     - 100 ps
+     - ``clock-tree`` on the same runs
+   * - cells per partition
+     - 57,069
+     - 56,000 locked (28,000 planned)
+     - sign-off ``size``
+
+Other open points:
+
+- The committed floorplan, clock script and ECO stage were made to close
+  the top's misses, and none of them has been through a routed top or
+  sign-off. A rebuild from the current scripts therefore gives a top that
+  no recorded sign-off run has judged.
+- An ECO on the partition with 15 ps more hold margin on the ring inputs
+  added 24 hold buffers, but its reroute stopped on a pin without access
+  (DRT-1231), so the partition of record stays ``rrs_sector-route-4``.
+- The partition's sign-off DRC drew 36 of the die's 144 windows, and its IR
+  run used ideal supplies at the M5 straps. Its IR run fed at the top's
+  landings on its straps has not yet been judged.
+- Two of the top's drawn mutants survive and are argued equivalent, not
+  proved in the repository.
+
+Known behaviour that software must respect, beyond the start order of the
+gain loop and the reset values covered under Programming:
+
+- A ring map change takes effect at the new transmitter's next start word.
+- A re-arm on the first samples of a receive stream whose partition gate
+  was closed can land up to 2 samples ahead of ideal alignment, instead of
+  2 to 8 samples behind, because the gate's wake-up adds to the receive
+  path.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the partition's views and the top's final database
+and copies the results under ``build/handoff``. It runs no sign-off. The
+repository records no run of it, and the figures in these notes belong to
+``rrs_sector-route-4`` and ``massicot_rrs-route-2``, not to a hand-off set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - file
+     - made from
+   * - ``rrs_sector``
+     - ``final.gds``
+     - the final DEF streamed by KLayout with the ASAP7 standard-cell GDS
+   * - ``rrs_sector``
+     - ``final.v``
+     - netlist written by the finish stage from the database after the ECO
+       stage
+   * - ``rrs_sector``
+     - ``rrs_sector.lef``
+     - abstract of the final database with the occupied layers bloated
+   * - ``rrs_sector``
+     - ``rrs_sector_SS.lib``, ``rrs_sector_TT.lib``, ``rrs_sector_FF.lib``
+     - timing model of the final database, one corner a session, with the
+       functional constraints holding ``test_mode`` low, without their
+       driving cells and with zero source latency
+   * - ``rrs_sector``
+     - ``rrs_sector_SS.spef``, ``rrs_sector_TT.spef``, ``rrs_sector_FF.spef``
+     - OpenROAD extraction of the final database with the platform's single
+       rule set, which serves all three corners
+   * - ``rrs_sector``
+     - ``rrs_sector.func.sdc``, ``rrs_sector.shift.sdc``
+     - the partition's constraints as committed
+   * - ``massicot_rrs``
+     - ``final.gds``
+     - the final DEF streamed with the standard-cell GDS and the partition's
+       ``final.gds``
+   * - ``massicot_rrs``
+     - ``final.v``
+     - netlist written by the finish stage from the database after the ECO
+       stage
+   * - ``massicot_rrs``
+     - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
+     - the top's constraints as committed
+
+Note these gaps in the set:
+
+- The top has no abstract, no Liberty model and no parasitics in the
+  hand-off.
+- The ring macro is the platform's ``fakeregfile_128x64``, which has a
+  typical view only. The streaming step allows its cells to be empty, so
+  the top's GDS carries no layout for the four ring memories.
+- The constraints source ``/opt/signoff/sdc.tcl``, which counts each port
+  budget from the mean clock arrival at the registers. That file is not in
+  the hand-off.
+- The power-aware netlist (``final_pg.v``) and the scan chain lists that
+  the stitch writes stay in the build tree.
