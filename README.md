@@ -61,6 +61,7 @@ minutes on this machine while routing runs shared it).
 | workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
 | workload power, top with its four partitions | stated | 159.0 mW | sign-off on `massicot_rrs-route-2` |
 | static IR drop, top | < 2% per rail | 10.6% VDD, 9.1% VSS fed at one point a bump on a 50 um grid (missed); 5.6% and 6.1% fed along the M9 pin shapes | sign-off `ir` on `massicot_rrs-route-2` |
+| static IR drop, partition | <= 1% per rail | 0.51% VDD, 0.61% VSS, fed at the top's 198 landings per rail | sign-off `ir` in the whole run on `rrs_sector-route-4` with the configuration of commit `2a5b39d` (`SIGNOFF PASS`) |
 | DRC, top | no class beyond a stock block's | M6.W.2 (346) and V6.S.1-2-3 (21,076) in the grid's via stacks (missed) | sign-off `drc` on `massicot_rrs-route-2`, 289 of 1,444 windows |
 | setup, top routed (worst mode and corner) | >= 0 | +9.8 ps (func, SS) | sign-off on `massicot_rrs-route-2` after the ECO stage |
 | hold, top routed (worst mode and corner) | >= 0 | +4.6 ps (FF) | sign-off on `massicot_rrs-route-2` after the ECO stage |
@@ -80,7 +81,9 @@ minutes on this machine while routing runs shared it).
 Closed:
 
 - The partition `rrs_sector`: routed, GDS, views per corner, and a whole
-  sign-off run that passes (`rrs_sector-route-4`).
+  sign-off run that passes (`rrs_sector-route-4`), run again with its IR
+  analysis fed at the top's landings on its straps: `SIGNOFF PASS
+  rrs_sector` (27 passed), IR 0.51% and 0.61%.
 - The top `massicot_rrs`: routed with a clock trunk of the flow's own,
   timing repaired on the routed database by the ECO stage, GDS, and a
   whole sign-off run in both modes (`massicot_rrs-route-2`) that meets
