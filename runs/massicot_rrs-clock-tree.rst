@@ -304,8 +304,8 @@ buffers) and 517.2 to 553.2 ps in run 11 (60), where the ring macros'
 branches overshot by one pad. With the partition's own latency (170.2 to
 196.0 ps at SS in its views) run 11's partition flops lie at about 503 to
 551 ps, so the block spans about 484 to 555 ps at SS: 71 ps against 100,
-and under 590 ps. The enable paths were read in ``func`` only; ``shift`` is
-left to sign-off's run.
+and under 590 ps. In ``shift`` (10 ns) run 11's enable paths have +9,308 ps
+of setup slack at SS and +122.3 ps of hold slack at FF.
 
 Run 10 left ``u_sector3``'s pin at 211 ps of slew: a leg of a single point
 made no repeater, so the last repeater in the west channel drove the pin

@@ -114,3 +114,39 @@ chains (30,385 flops), idle power is 3.8% of full load, SLVT is 9.9% of the
 top's cells; flat timing misses hold at FF by 6.6 ps inside the partitions
 and the clock-tree check misses insertion (599.3 ps) and block skew (203 ps),
 as ``signoff/pending`` lists. The whole run took 49 minutes, 32 of them DRC.
+
+The new floorplan, grid and clock (``massicot_rrs-route-3``)
+------------------------------------------------------------
+
+This run routes the tree of ``massicot_rrs-cts-11`` on the new floorplan:
+the 10.8 um M8 and M9 mesh with seven-row M8-to-M5 stacks, the top's M5
+straps at 3.24 um, the ring macros' at 2.16 um, and the east arm's pins on
+M7. It was placed and routed on the partition's views of
+``rrs_sector-route-4``.
+
+- Global routing: no overflow (1,262,295 GCell usage, 401,226 um), where
+  ``-route-2`` left 3 on M6. After hold repair there, the flow read core_clk
+  setup at -12.7 ps and hold at -7.3 ps.
+- Detailed routing: 7,597, 935, 602, 6 and then 0 violations, in 70
+  minutes at 8 threads.
+- Before the ECO, the ECO stage's own extraction read setup -62.4 ps, hold
+  -1.8 ps, and 43 slew and capacitance misses.
+
+The ECO stage failed three times in the router with the same message, after
+repairing slew and capacitance (14 buffers in 26 nets), setup and hold
+(21 hold buffers), in the 0th pass over the changed nets:
+
+::
+
+    [ERROR DRT-1231] Pin status_bank\[3905\]_reg/SE does not have access point
+
+The second attempt also kept every scan-enable net and every flop as routed
+(``set_dont_touch`` on the nets, no SLVT flops, no pin swapping), and the
+third ran ``pin_access`` over the whole block before routing; both stopped
+at the same pin. The flop is not changed by the ECO, and its neighbours in
+``route.odb`` are ordinary cells and fill. ``-route-2``'s ECO, which
+repaired timing only, routed cleanly, so the fourth attempt leaves
+``repair_design`` out of the top's ECO and repairs timing only. The two
+attempts on the partition with 15 ps more hold margin on the ring inputs
+stopped on the same message at another flop (``rearm_n[3]_reg/D``). The
+cause inside the router is not found.

@@ -1,6 +1,6 @@
 # TIMING AND DESIGN-RULE ECO ON A ROUTED LEVEL
 # Sourced by a level's ECO hook with route.odb open at SS and FF, after the
-# hook has set eco_hold_margin and eco_corners. Timing is read from the
+# hook has set eco_hold_margin, eco_corners and eco_repair_design. Timing is read from the
 # flow's own extraction. Where slew or capacitance misses at either
 # corner, or setup at SS or hold at FF, the resizer repairs it, the new and
 # resized cells are legalized with every other cell held, the nets whose
@@ -85,7 +85,8 @@ if {$setup_ws < 0 || $hold_ws < $eco_hold_margin || $drv_count > 0} {
   }
   remove_fillers
   global_route -start_incremental
-  if {$drv_count > 0} {
+
+  if {$drv_count > 0 && $eco_repair_design} {
     repair_design -verbose
   }
   if {$setup_ws < 0} {
