@@ -1,6 +1,7 @@
 # TIMING AND DESIGN-RULE ECO ON A ROUTED LEVEL
 # Sourced by a level's ECO hook with route.odb open at SS and FF, after the
-# hook has set eco_hold_margin, eco_corners and eco_repair_design. Timing is read from the
+# hook has set eco_enabled, eco_hold_margin, eco_corners and
+# eco_repair_design. Timing is read from the
 # flow's own extraction. Where slew or capacitance misses at either
 # corner, or setup at SS or hold at FF, the resizer repairs it, the new and
 # resized cells are legalized with every other cell held, the nets whose
@@ -76,7 +77,7 @@ set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vio
 utl::info FLW 901 [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
   $setup_ws $hold_ws $drv_count]
 
-if {$setup_ws < 0 || $hold_ws < $eco_hold_margin || $drv_count > 0} {
+if {$eco_enabled && ($setup_ws < 0 || $hold_ws < $eco_hold_margin || $drv_count > 0)} {
   set block [ord::get_db_block]
   set before [net_pins]
   set masters [dict create]
