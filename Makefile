@@ -277,3 +277,4 @@ include $(FLOW_DIR)/ci.mk
 include $(FLOW_DIR)/check/scan.mk
 include $(FLOW_DIR)/check/figures.mk
 include $(FLOW_DIR)/check/flat.mk
+include formal/formal.mk

@@ -52,7 +52,7 @@ minutes on this machine while routing runs shared it).
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (the two survivors are argued equivalent below) | CI on `4b34c91` |
+| mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (the two survivors, and the proofs that cover them, are below) | CI on `4b34c91` |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -4.6 ps | `rrs_sector-place-4` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
@@ -98,10 +98,16 @@ Closed:
   stops a partition's gate as early as `cg_busy` allows and checks the
   window's result and sequence; it passes on the frozen RTL, so `cg_busy`
   is unchanged.
+- The top's surviving mutant that drops `valid[1]` from the slot's
+  `pipeline_busy`: `make proofs` shows that every output of the partition
+  is unchanged from reset, with `test_mode` low. In test mode the reset
+  synchronizers are bypassed, and a reset pulse can then clear the second
+  sample of a word and leave the mutant's `cg_busy` low for a cycle.
 - The project's own checks, each seen to fail on a bad input: scan shift
   through every chain (passes at both levels), flat timing, clock insertion
   and skew, idle power (passes), Vt mix (passes), utilization and channels,
-  the floorplan and scan check, and the four-state reset check.
+  the floorplan and scan check, the four-state reset check and the two
+  mutant proofs.
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
@@ -134,15 +140,13 @@ Open (each sign-off miss has a row in `signoff/pending`):
   on the partition with 15 ps more hold margin on those inputs added 24
   hold buffers, but its reroute stopped on a pin without access
   (DRT-1231), so the partition stays as `rrs_sector-route-4`.
-- The partition's IR run is now fed at the top's landings on its straps
-  (`signoff/rrs_sector.landings.toml`, written by `make landing-sources`)
-  and has not yet been judged that way.
-- Two of the top's drawn mutants survive and are argued equivalent, not
-  proved in the repository: `valid[1]` dropped from the slot's
-  `pipeline_busy` (the next sample of a word always keeps the receive busy
-  term high; a k-induction proof of this ran outside the repository) and
-  ring 1's crossbar write ignoring the core reset for one cycle (the extra
-  half-word lies before the ring's next start and is never read).
+- The top's surviving mutant in which ring 1's crossbar write ignores the
+  core reset for one cycle: `make proofs` shows, on the crossbar and ring
+  with `test_mode` low, that it changes only the half-word written in that
+  cycle, and that this half-word lies before the ring's start until a later
+  write reaches it. That a slot never takes a sample before `stime` into a
+  window rests on its window check and fetch rules, which no proof covers
+  yet.
 - The locked `cells` limits (56,000 and 24,000) are twice the requirements'
   28,000 and 12,000 per level; the partition at one slot needs 57,069.
 - Known weaknesses: the gain loop can be pulled to zero when the carrier
@@ -155,8 +159,8 @@ Open (each sign-off miss has a row in `signoff/pending`):
 
 The tools come with the machine: `signoff` (the project's sign-off, which
 only `SIGNOFF PASS` satisfies), OpenROAD, OpenSTA, Yosys with `read_slang`,
-Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+SymbiYosys with Z3, Verilator, Icarus Verilog and KLayout, with the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
@@ -170,6 +174,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make idle-power`, `make vt-mix`, `make floorplan-figures` | the targets that `signoff` does not measure |
 | `make bump-sources`, `make landing-sources` | the IR feed points from the top's final database: the top's 20 um pads on a 50 um grid per rail, fed along the M9 straps under them, into `signoff/massicot_rrs.bumps.toml`, and the top's landings on the partition's straps into `signoff/rrs_sector.landings.toml` |
 | `make xcheck` | four-state simulation of the top in Icarus after reset |
+| `make proofs` | SymbiYosys proofs of the top's two surviving mutants, each against a patched copy of the RTL under `build/formal`; any result but a pass fails |
 | `make probe-bench` | the top bench's tests that read signals inside the design (`test=meter_gate`), built with `RTL_PROBES` and run on the RTL only, since the sign-off bench may not look inside |
 
 `build/` holds every result and is never committed. Flow stages run with
@@ -184,6 +189,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `rtl/` | SystemVerilog, one module per file; `gen_nco_table.py` generates the NCO table package |
 | `model/` | bit-exact reference model of the slot datapath |
 | `tb/` | testbenches of the partition and the top, macro model, four-state check |
+| `formal/` | proofs of surviving mutants, their patches and make rules |
 | `flow/` | Tcl flow library by block and stage, constraints, synthesis, the project's checks |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending list, design descriptions |
 | `doc/` | specification, interface, constraints notes, design review |
