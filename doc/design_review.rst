@@ -195,7 +195,8 @@ findings, and a row for moving the partitions' gates back to the root.
        Trials on the routed database fell from 10.6% to 3.3% (VDD) and
        3.6% (VSS); 2% is not reached.
      - IR record (``runs/massicot_rrs-ir.rst``): drop by layer group before
-       and after; sign-off ``ir`` on the next routed top
+       and after; sign-off ``ir`` on ``massicot_rrs-route-3``: 3.30% and
+       3.58%, still over 2%
    * - R2
      - With branches split at the root, partition flops spanned 492 to
        558 ps and the top's registers sat at 448 ps; padding each branch
@@ -206,8 +207,9 @@ findings, and a row for moving the partitions' gates back to the root.
        trees are built to 55 ps of slew in clusters of 12 within 30 um, and
        the flops are locked after the tree, since legalizing the hold
        buffers had pulled them up to 90 um off their leaves.
-     - clock-tree record and ``make clock-tree`` on the next routed
-       top at every corner
+     - clock-tree record; ``make clock-tree`` on ``massicot_rrs-route-3``:
+       block 475.4 to 590.9 ps at SS (115.5 ps, missed by the far east
+       partition's spine), partitions 25.9 ps
    * - R3
      - Ring 3's branch at 599 ps set the block skew of 190 to 203 ps;
        moving only the partition gates changes neither.
@@ -216,8 +218,9 @@ findings, and a row for moving the partitions' gates back to the root.
        gate, and that buffer heads a branch padded to the common target
        like every other (before padding the macros stood 215 to 230 ps
        before the latest branch).
-     - clock-tree record; sign-off hold at the macro pins on the next
-       routed top
+     - clock-tree record; on ``massicot_rrs-route-3`` the ring macros sit
+       at 536.2 to 540.5 ps at SS, and sign-off hold misses by up to 1.4 ps
+       at ring 2's macro data pins, which the ECO would have repaired
    * - R4
      - The east arm's partitions reach the south edge, so an M5 pin at
        y = 0 lies inside a partition that routes and straps on M5.
@@ -225,7 +228,8 @@ findings, and a row for moving the partitions' gates back to the root.
      - The east arm's pins move to M7, and the floorplan check fails any
        pin over a hardened block on a layer that the block's abstract
        occupies (seen failing on 166 pins of the route-2 floorplan).
-     - floorplan check on the new floorplan: pass
+     - floorplan check on the new floorplan: pass; sign-off routing on
+       ``massicot_rrs-route-3``: pass
    * - R5
      - With the partitions' gates back at the root, an enable launched at
        full insertion (about 470 ps) is captured at a root gate whose clock
@@ -233,4 +237,5 @@ findings, and a row for moving the partitions' gates back to the root.
      - medium
      - The enable flop stands beside its gate and feeds it directly; the
        path has most of a cycle less the difference in insertion.
-     - enable-path slack in the clock-tree record
+     - enable-path slack in the clock-tree record (+249 ps setup at SS,
+       +122 ps hold at FF, in ``func`` and ``shift``)

@@ -224,12 +224,35 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - not run
      - 21,365
      - 2,771
+   * - ``massicot_rrs-cts-11``
+     - ``massicot_rrs``
+     - as ``-10`` with a repeater 4 um from every partition pin
+     - +61.8 (resets -21.2)
+     - 0
+     - +14.4 (3,382 hold buffers)
+     - not run
+     - not run
+     - 21,615
+     - 2,791
+   * - ``massicot_rrs-route-3``
+     - ``massicot_rrs``
+     - global and detailed routing of ``-cts-11``; the ECO stage stopped five
+       times on DRT-1231 and is off, GDS; whole sign-off run below
+     - global route -12.7; routed -62.4 (own extraction), no ECO
+     - 
+     - global route -7.3; routed -1.8, no ECO
+     - 0 at global routing
+     - 0 (router)
+     - 21,808
+     - 
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
 ``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. The pictures ``rrs_sector_place.png`` and
 ``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-3``
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
-partition of ``rrs_sector-route-4`` and ``massicot_rrs_final.png`` the
-routed top of ``massicot_rrs-route-2`` after the ECO stage. ``signoff.csv`` holds the figures of
+partition of ``rrs_sector-route-4``, ``massicot_rrs_route2.png`` the
+routed top of ``massicot_rrs-route-2`` after the ECO stage and
+``massicot_rrs_final.png`` that of ``massicot_rrs-route-3``. ``massicot_rrs-ir.rst``
+holds the IR analysis and the grid's DRC fix. ``signoff.csv`` holds the figures of
 the recorded sign-off runs of the partition and of ``massicot_rrs-route-2``.
