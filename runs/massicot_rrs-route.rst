@@ -150,3 +150,63 @@ repaired timing only, routed cleanly, so the fourth attempt leaves
 attempts on the partition with 15 ps more hold margin on the ring inputs
 stopped on the same message at another flop (``rearm_n[3]_reg/D``). The
 cause inside the router is not found.
+
+The fourth attempt (timing only) and the fifth (fill placed back before the
+router, as in the routing stage) stopped at the same pin. The ECO is off
+for this layout (``eco_enabled 0`` in the top's hook), and the database
+goes on as routed.
+
+Sign-off on ``massicot_rrs-route-3``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run in both modes, with the feed points of the new grid written
+by ``make bump-sources`` from this database:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3547 s
+            note: 81557 markers lie in 18 rules that stock blocks break too, and are not judged
+    OPEN  ir           0 of 2 items passed, 931 s
+    OPEN  slack        39 of 42 items passed, 221 s
+    OPEN  electrical   7 of 13 items passed, 220 s
+    PASS  clocks       16 of 16 items passed, 611 s
+    FAIL  record       17 of 20 items passed, 0 s
+    SIGNOFF FAIL massicot_rrs (not signed off): 26 passed; failed: record; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The record check failed only because ``runs/signoff.csv`` still held the
+figures of ``massicot_rrs-route-2`` (cell area, setup slack, wire length);
+it now holds this run's, so the other checks decide the next whole run.
+The workload power is 157.7 mW and the outline 142,884 um2, within the
+goal of 142,885.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``massicot_rrs-route-2`` (after its ECO)
+     - ``massicot_rrs-route-3`` (no ECO)
+   * - slack
+     - +9.8 ps setup, +4.6 ps hold
+     - output setup -58.9 ps at ``res3_data[19]`` (5 of 184 outputs), hold
+       -1.8 ps at FF (6 endpoints: link data and ring write times into
+       ``u_sector3``, ring 2's macro data)
+   * - clocks
+     - slew up to 171 ps at TT, port-register skew 70 ps
+     - pass
+   * - electrical
+     - 30 pins over 320 ps at SS
+     - 43 pins at SS, worst 618 ps at ``wire8373/A``
+   * - ir
+     - 10.6% / 9.1% (one point a bump)
+     - 3.30% / 3.58% (pads)
+   * - drc
+     - M6.W.2 346, V6.S.1-2-3 21,076
+     - pass (no class beyond a stock block's, 289 of 1,444 windows)
+
+The project's own checks on this run: scan shift passes through all 18
+chains (30,385 flops), SLVT is 11.0% of the top's cells, flat timing misses
+setup by 25.4 ps on ``res3_data[19]`` and hold by 2.2 ps on ring write
+times into ``u_sector3``'s slot and ring 2's macro data, and the clock-tree
+check misses insertion (590.9 ps in ``u_sector3`` at SS) and block skew
+(115.5, 108.1 and 107.0 ps at SS, TT and FF). Idle power was not run
+again.

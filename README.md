@@ -17,31 +17,32 @@ AHB-Lite register file and the regional clock gates.
 
 **Status: not signed off.** The partition is routed, streamed to GDS and
 signed off: its whole run gives `SIGNOFF PASS rrs_sector` on
-`rrs_sector-route-4` after the ECO stage. That run's DRC drew 36 of the
-die's 144 windows, and its IR drop is static with ideal supplies at the M5
-straps. The top is routed, repaired by the ECO stage and streamed to GDS
-(`massicot_rrs-route-2`), and its first whole sign-off run meets setup
-(+9.8 ps) and hold (+4.6 ps) in both modes at every corner, LVS, power and
-the bench. It misses the clock slew and port-register skew limits, the slew
-limit on 30 pins, the IR limit and two DRC rules in the power grid's via
-stacks, each listed in `signoff/pending` with its figure. That run's
-verdict was `SIGNOFF FAIL`, because the pending list still held the rows
-written before the top was routed; the rows now match its misses, and
-structure and crossings, which it also missed on configuration entries,
-pass in a second run after those were mended. A second whole run on the
-rewritten list gives `SIGNOFF OPEN massicot_rrs` (26 passed; open: ir,
-drc, clocks, electrical). Flat timing misses hold by 6.6 ps at FF
-inside the partitions, and the top's clock tree misses the insertion and
-skew targets on its ring branches. RTL is frozen at commit `8d3ba51`. The top's figures come from
-the runs named in each row, made on the flow scripts of commit `d2d192d`
-(the tree of `massicot_rrs-cts-6` was built by those of `d89cc98`); the
-partition's from `4e67680` to `d676fa2`. Since then the top's floorplan
-(power grid, south pins on M7), clock script and ECO stage have changed to
-close those misses, and no routed top carries them yet: a rebuild from
-this commit makes a top that no recorded sign-off run has judged. The
-trials behind each change are in `runs/`. The bench, mutant and coverage
-figures come from a clean-clone run of `make ci` on commit `4b34c91` (49
-minutes on this machine while routing runs shared it).
+`rrs_sector-route-4`, run again with its IR analysis fed at the top's
+landings (0.51% and 0.61%). The top was rebuilt on a new floorplan (a
+10.8 um M8 and M9 mesh with M8-to-M5 stacks that the deck accepts, pins
+over the east arm on M7) and a new clock tree (the partitions' gates back
+at the root, every branch padded to one target, trees built to a slew
+target), routed with no global overflow and no router violation, and
+streamed to GDS (`massicot_rrs-route-3`). Its ECO stage stopped five times
+in the router (DRT-1231, a pin without an access point) and is off, so the
+layout goes to sign-off as routed. The whole sign-off run on it gives
+`SIGNOFF FAIL massicot_rrs` (26 passed; failed: record; open: ir,
+slack, electrical): the record check compared the run's figures with those
+recorded for `massicot_rrs-route-2` in `runs/signoff.csv`, which now hold
+route-3's, so a whole run on them would end `SIGNOFF OPEN`. Against `massicot_rrs-route-2` the clock slew and
+port-register skew now pass, the grid's two DRC rules are gone (DRC passes), and the
+IR drop falls from 10.6% and 9.1% to 3.30% and 3.58%, still over 2%.
+Without the ECO the top misses setup on five `res3` outputs (-58.9 ps) and
+hold at six endpoints (-1.8 ps), and 43 pins are over the slew limit.
+Flat timing misses by 25.4 ps (setup) and 2.2 ps (hold) on the same paths,
+and the clock tree misses insertion by 0.9 ps and block skew by 15.5 ps on
+`u_sector3`'s spine. Each miss is listed in `signoff/pending`. RTL is frozen
+at commit `8d3ba51`. The top's figures come from `massicot_rrs-route-3`,
+built by the flow scripts of commit `0506ca6` on the partition's views of
+`rrs_sector-route-4`, and the partition's from `4e67680` to `d676fa2` with
+the sign-off configuration of `2a5b39d`. The bench, mutant and coverage
+figures come from a clean-clone run of `make ci` on commit `4b34c91`; one on
+`0da2aec` passed in 35 minutes with routing sharing the machine.
 
 ## Targets and results
 
@@ -59,21 +60,22 @@ minutes on this machine while routing runs shared it).
 | setup, partition routed (worst mode and corner) | >= 0 | +11.4 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | hold, partition routed (worst mode and corner) | >= 0 | +10.9 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
-| workload power, top with its four partitions | stated | 159.0 mW | sign-off on `massicot_rrs-route-2` |
-| static IR drop, top | < 2% per rail | 10.6% VDD, 9.1% VSS fed at one point a bump on a 50 um grid (missed); 5.6% and 6.1% fed along the M9 pin shapes | sign-off `ir` on `massicot_rrs-route-2` |
+| workload power, top with its four partitions | stated | 157.7 mW | sign-off on `massicot_rrs-route-3` |
+| static IR drop, top | < 2% per rail | 3.30% VDD, 3.58% VSS fed by 20 um pads on a 50 um grid per rail (missed); 10.6% and 9.1% on `massicot_rrs-route-2` with the old grid | sign-off `ir` on `massicot_rrs-route-3` |
 | static IR drop, partition | <= 1% per rail | 0.51% VDD, 0.61% VSS, fed at the top's 198 landings per rail | sign-off `ir` in the whole run on `rrs_sector-route-4` with the configuration of commit `2a5b39d` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | M6.W.2 (346) and V6.S.1-2-3 (21,076) in the grid's via stacks (missed) | sign-off `drc` on `massicot_rrs-route-2`, 289 of 1,444 windows |
-| setup, top routed (worst mode and corner) | >= 0 | +9.8 ps (func, SS) | sign-off on `massicot_rrs-route-2` after the ECO stage |
-| hold, top routed (worst mode and corner) | >= 0 | +4.6 ps (FF) | sign-off on `massicot_rrs-route-2` after the ECO stage |
-| flat timing across both levels | >= 0 | setup +11.4 ps (func, SS); hold -6.6 ps at FF (53 endpoints inside the partitions, missed) | `flat-timing` on the sign-off runs of `massicot_rrs-route-2` and `rrs_sector-route-4` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | 599.3 ps at SS on ring 3's registers (missed); partitions 492 to 558 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 26 ps / 190 to 203 ps (missed, ring branches) | `clock-tree` on the same runs |
-| lnk_clk insertion / skew | < 350 / < 80 ps | at most 162 ps / 10 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.8% (12.3 of 325.3 mW) | `idle-power` on the final netlists with the sign-off runs' extracted parasitics |
-| SLVT share | < 32% per level | 5.9% partition, 9.9% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-2` |
+| DRC, top | no class beyond a stock block's | passes: no class beyond the 18 that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-3` |
+| setup, top routed (worst mode and corner) | >= 0 | -58.9 ps at five `res3` outputs (func, SS; missed, no ECO); +9.8 ps on `massicot_rrs-route-2` after its ECO | sign-off on `massicot_rrs-route-3` |
+| hold, top routed (worst mode and corner) | >= 0 | -1.8 ps at six endpoints into `u_sector3` and ring 2's macro (FF; missed, no ECO); +4.6 ps on `massicot_rrs-route-2` after its ECO | sign-off on `massicot_rrs-route-3` |
+| flat timing across both levels | >= 0 | setup -25.4 ps (func, SS, `res3` outputs), hold -2.2 ps at FF (6 endpoints), shift passes (missed); route-2 read -6.6 ps hold inside the partitions | `flat-timing` on the sign-off runs of `massicot_rrs-route-3` and `rrs_sector-route-4` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | 590.9 ps at SS in `u_sector3` (missed); other partitions 511.6 to 549.2 ps, top registers 475.4 to 533.2 ps, ring macros 536.2 to 540.5 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 115.5 ps at SS, 108.1 at TT, 107.0 at FF (missed) | `clock-tree` on the same runs |
+| lnk_clk insertion / skew | < 350 / < 80 ps | at most 165.5 ps / 10.4 ps | `clock-tree` on the same runs |
+| idle power, standard cells | < 15% of full load | 3.8% (12.3 of 325.3 mW) | `idle-power` on the final netlists of `massicot_rrs-route-2` with the sign-off runs' extracted parasitics; not run on route-3 |
+| SLVT share | < 32% per level | 5.9% partition, 11.0% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-3` |
 | partition utilization | 58% start | 57.9% of the core after placement | `floorplan-figures` on the placed partition |
 | top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top |
-| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-2` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-3` |
+| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-3` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 57,069 | sign-off `size` |
 
 ## What is closed and what is open
@@ -84,10 +86,16 @@ Closed:
   sign-off run that passes (`rrs_sector-route-4`), run again with its IR
   analysis fed at the top's landings on its straps: `SIGNOFF PASS
   rrs_sector` (27 passed), IR 0.51% and 0.61%.
-- The top `massicot_rrs`: routed with a clock trunk of the flow's own,
-  timing repaired on the routed database by the ECO stage, GDS, and a
-  whole sign-off run in both modes (`massicot_rrs-route-2`) that meets
-  setup, hold, LVS, power and the bench; its misses are listed below.
+- The top `massicot_rrs`: routed on the new floorplan and clock tree with
+  no router violation, GDS, and a whole sign-off run in both modes
+  (`massicot_rrs-route-3`) that passes clocks (slew and port-register
+  skew), LVS, routing, power and the bench among others; its misses are
+  listed below. The clock tree was judged after the tree and at global
+  routing, and the grid by IR trials, before detailed routing
+  (`runs/massicot_rrs-clock-tree.rst`, `runs/massicot_rrs-ir.rst`).
+- Pins over the east arm stand on M7, above every layer of the partitions,
+  and the floorplan check fails any pin over a hardened block on a layer
+  that its abstract occupies.
 - Specification, interface reference and design review (`doc/`).
 - RTL of both levels at full size, with `SLOTS_PER_SECTOR` = 1, frozen.
 - Bit-exact reference model, two self-checking testbenches that pass every
@@ -111,35 +119,32 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- The top's clock tree as routed (`massicot_rrs-cts-6`): ring 3's branch
-  reaches 599.3 ps at SS, over the 590 ps target, the spread across the
-  block is 190 to 203 ps against 100 ps, sign-off reads clock slews up to
-  171 ps at TT against 60 ps and a port-register skew of 70 ps against
-  47 ps. The committed clock script now puts the partitions' gates back at
-  the root, each driving its own spine, pads every branch (each partition,
-  the top's registers, each ring pair and each ring macro) to one target,
-  builds the trees to a slew target and moves every tree buffer to the
-  centre of its loads, since the tree builder had left leaf buffers up to
-  100 um from their sinks (`runs/massicot_rrs-clock-tree.rst`). No routed
-  top carries it yet.
-- The top's signal slew: 30 pins over the 320 ps limit at SS on
-  `massicot_rrs-route-2`. The ECO stage now repairs slew and capacitance
-  as well as timing; it has not yet run on a routed top.
-- The top's static IR drop: 10.6% (VDD) and 9.1% (VSS) against 2% on
-  `massicot_rrs-route-2`, fed at one point a bump. Trials of the committed
-  grid on that routed database, fed by 20 um pads on a 50 um grid per rail,
-  read 3.3% and 3.6% (`runs/massicot_rrs-ir.rst`): most of what is left
-  lies between the line along which the solver feeds each partition's
-  current and the nearest landing, and in the M8-to-M5 stacks.
-- The top's DRC: M6.W.2 and V6.S.1-2-3 markers at the grid's M8-to-M5
-  stacks on `massicot_rrs-route-2`. The floorplan now draws those stacks
-  with seven rows of V6 cuts at a 78 nm pitch; the deck has not yet run on
-  them.
-- Flat timing misses hold by 6.6 ps at FF (53 endpoints), all inside the
-  partitions on the ring read data and write times into the slots. An ECO
-  on the partition with 15 ps more hold margin on those inputs added 24
-  hold buffers, but its reroute stopped on a pin without access
-  (DRT-1231), so the partition stays as `rrs_sector-route-4`.
+- The top's ECO stage: on `massicot_rrs-route-3` the router stopped five
+  times on DRT-1231 (`status_bank[3905]_reg/SE` without an access point)
+  after the ECO's changes, with and without `repair_design`, with the scan
+  enables and flops held, with `pin_access` run first and with fill placed
+  before routing (`runs/massicot_rrs-route.rst`). The ECO is off, so the
+  top misses setup on five `res3` outputs (-58.9 ps at SS), hold on six
+  inputs of `u_sector3` and ring 2's macro (-1.8 ps at FF) and the slew limit on 43
+  pins (worst 618 ps at a long-wire buffer's input).
+- The top's clock tree as routed: `u_sector3`'s flops reach 590.9 ps at SS
+  against 590 ps, and the block spans 115.5 ps at SS (108.1 ps at TT,
+  107.0 ps at FF) against 100 ps, because its spine across `u_sector2`
+  came out about 30 ps later after routing than its placement estimate.
+  Every other group lies within 475 to 549 ps.
+- The top's static IR drop: 3.30% (VDD) and 3.58% (VSS) against 2%. The
+  corner square's own cells stay within 2% on VDD. Most of the rest lies
+  between the line along which the solver feeds each partition's current
+  and the nearest landing, in the seven-row stacks that the DRC fix
+  imposes, and on the ground side of the corner square, farthest from the
+  ground pads (`runs/massicot_rrs-ir.rst`).
+- Flat timing misses setup by 25.4 ps and hold by 2.2 ps, on the same
+  paths as the top's own misses. The partition's ECO with 15 ps more hold
+  margin on its ring inputs stopped twice on the same router message, so
+  the partition stays as `rrs_sector-route-4`.
+- The link data inputs take 1,838 hold buffers at the top: the link port
+  budgets count from the clock's arrival at the partitions' `lnk_clk` pins,
+  while the flops behind them clock about 100 ps later.
 - The top's surviving mutant in which ring 1's crossbar write ignores the
   core reset for one cycle: `make proofs` shows, on the crossbar and ring
   with `test_mode` low, that it changes only the half-word written in that
