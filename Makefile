@@ -93,7 +93,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all clean FORCE $(foreach b,$(BLOCKS),synth-$(b) scan-$(b) floorplan-$(b) gplace-$(b) place-$(b) \
   stitch-$(b) cts-$(b) groute-$(b) route-$(b) eco-$(b) finish-$(b)) \
-  views-rrs_sector ci-place-rrs_sector pictures times signoff handoff
+  views-rrs_sector views-massicot_rrs ci-place-rrs_sector pictures times signoff handoff
 all: finish-massicot_rrs
 FORCE:
 
@@ -237,16 +237,33 @@ signoff: finish-rrs_sector views-rrs_sector finish-massicot_rrs
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty per corner, netlist, parasitics per corner and the
-# constraints of both modes for the partition, and GDS, netlist and
-# constraints for the top.
+# constraints of both modes for each level. The top's views come from a
+# stage of their own, one corner a session as the partition's, and its
+# abstract carries the L and the notch.
+TOP_DIR := $(BUILD)/massicot_rrs
+TOP_VIEWS := $(TOP_DIR)/massicot_rrs.lef \
+  $(foreach c,$(CORNERS),$(TOP_DIR)/massicot_rrs_$(c).lib $(TOP_DIR)/massicot_rrs_$(c).spef)
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.odb $(FLOW_DIR)/stages/top_views.tcl $(FLOW_DIR)/stages/abstract_notch.py \
+    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,massicot_rrs) $(LIBS_TT) $(LIBS_FF) \
+    $(massicot_rrs_MACRO_LIBS_TT) $(massicot_rrs_MACRO_LIBS_FF) FORCE
+	$(call stamp)
+$(TOP_DIR)/massicot_rrs_%.lib: $(TOP_DIR)/views.stamp
+	$(call level_env,massicot_rrs,abstract) VIEW_CORNER=$* $(call run,$(OPENROAD) $(FLOW_DIR)/stages/top_views.tcl,views_$*)
+$(TOP_DIR)/massicot_rrs_%.spef: $(TOP_DIR)/massicot_rrs_%.lib ;
+$(TOP_DIR)/massicot_rrs.lef: $(TOP_DIR)/massicot_rrs_SS.lib ;
+views-massicot_rrs: $(TOP_VIEWS)
+
+# Both abstracts are checked against their level's outline before the copy.
 HANDOFF := $(BUILD)/handoff
-handoff: views-rrs_sector finish-massicot_rrs
-	@mkdir -p $(HANDOFF)/rrs_sector $(HANDOFF)/massicot_rrs
-	cp $(SECTOR_DIR)/final.gds $(SECTOR_DIR)/final.v $(SECTOR_DIR)/rrs_sector.lef \
-	  $(foreach c,$(CORNERS),$(SECTOR_DIR)/rrs_sector_$(c).lib $(SECTOR_DIR)/rrs_sector_$(c).spef) \
-	  $(SDC_DIR)/rrs_sector.func.sdc $(SDC_DIR)/rrs_sector.shift.sdc $(HANDOFF)/rrs_sector/
-	cp $(BUILD)/massicot_rrs/final.gds $(BUILD)/massicot_rrs/final.v \
-	  $(SDC_DIR)/massicot_rrs.func.sdc $(SDC_DIR)/massicot_rrs.shift.sdc $(HANDOFF)/massicot_rrs/
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).lef \
+  $(foreach c,$(CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib $(BUILD)/$(1)/$(1)_$(c).spef) \
+  $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).shift.sdc
+handoff: views-rrs_sector views-massicot_rrs
+	@mkdir -p $(foreach b,$(BLOCKS),$(HANDOFF)/$(b))
+	python3 $(FLOW_DIR)/check/abstract_pins.py $(SECTOR_DIR)/rrs_sector.lef $(SECTOR_DIR)/final.def $(TECH_LEF)
+	python3 $(FLOW_DIR)/check/abstract_pins.py $(TOP_DIR)/massicot_rrs.lef $(TOP_DIR)/final.def $(TECH_LEF)
+	cp $(call handoff_files,rrs_sector) $(HANDOFF)/rrs_sector/
+	cp $(call handoff_files,massicot_rrs) $(HANDOFF)/massicot_rrs/
 
 # CI
 # Synthesis through global placement of the partition. The stages stop on

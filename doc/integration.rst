@@ -80,11 +80,11 @@ south edge and use M5 there, so their pins stand on M7.
      - M4
      - ``lnk_clk{n}``, ``lnk_rst_n{n}``, ``lnk{n}_*`` and ``res{n}_*`` for
        sectors 0 and 1, each beside its partition
-     - 164 per sector
+     - 165 per sector
    * - east arm, south edge
      - M7
      - the same pins for sectors 2 and 3, each under its partition
-     - 164 per sector
+     - 165 per sector
 
 The routed top of ``massicot_rrs-route-2`` still has its south pins
 alternating between M5 and M7. The committed floorplan puts all of them on
@@ -101,9 +101,9 @@ The partitions route on M1 to M5, and their abstract is written with the
 occupied layers bloated, so the top crosses a partition on M6 and M7 only.
 The top routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry
 the power mesh over the whole outline, and no pin lies above M7. The
-floorplan reserves no routing layer or track for the chip over the L, and
-``make handoff`` writes no abstract of the top, so the block as built
-provides for no chip routing over it.
+floorplan reserves no routing layer or track for the chip over the L. The
+top's abstract obstructs M1 to M9 over the L and every routing layer over
+the notch, so the block as built provides for no chip routing over it.
 
 Supply
 ------
@@ -582,10 +582,14 @@ gain loop and the reset values covered under Programming:
 Hand-off files
 --------------
 
-``make handoff`` builds the partition's views and the top's final database
-and copies the results under ``build/handoff``. It runs no sign-off. The
-repository records no run of it, and the figures in these notes belong to
-``rrs_sector-route-4`` and ``massicot_rrs-route-2``, not to a hand-off set.
+``make handoff`` writes the views of both levels from their final
+databases, checks both abstracts against their die outlines and copies the
+files below under ``build/handoff/rrs_sector`` and
+``build/handoff/massicot_rrs``. It runs no sign-off. The runs in the table
+are the final databases now in the build tree. The top's views were written
+from ``massicot_rrs-route-3`` by running its views stage directly, and no
+hand-off set has been copied by ``make handoff`` yet. The top's views
+alone are written by ``make views-massicot_rrs``.
 
 .. list-table::
    :header-rows: 1
@@ -593,44 +597,172 @@ repository records no run of it, and the figures in these notes belong to
    * - level
      - file
      - made from
+     - run
    * - ``rrs_sector``
      - ``final.gds``
-     - the final DEF streamed by KLayout with the ASAP7 standard-cell GDS
+     - finish stage, ``final.def`` of ``final.odb`` streamed by KLayout with
+       the ASAP7 standard-cell GDS
+     - ``rrs_sector-route-4``
    * - ``rrs_sector``
      - ``final.v``
-     - netlist written by the finish stage from the database after the ECO
-       stage
+     - finish stage, written from the database after the ECO stage
+       (``final.odb``)
+     - ``rrs_sector-route-4``
    * - ``rrs_sector``
      - ``rrs_sector.lef``
-     - abstract of the final database with the occupied layers bloated
+     - views stage (``flow/stages/views.tcl``) at SS on ``final.odb``, with
+       the occupied layers bloated
+     - ``rrs_sector-route-4``
    * - ``rrs_sector``
      - ``rrs_sector_SS.lib``, ``rrs_sector_TT.lib``, ``rrs_sector_FF.lib``
-     - timing model of the final database, one corner a session, with the
-       functional constraints holding ``test_mode`` low, without their
-       driving cells and with zero source latency
+     - views stage on ``final.odb``, one corner a session
+     - ``rrs_sector-route-4``
    * - ``rrs_sector``
      - ``rrs_sector_SS.spef``, ``rrs_sector_TT.spef``, ``rrs_sector_FF.spef``
-     - OpenROAD extraction of the final database with the platform's single
-       rule set, which serves all three corners
+     - views stage, extraction of ``final.odb``
+     - ``rrs_sector-route-4``
    * - ``rrs_sector``
      - ``rrs_sector.func.sdc``, ``rrs_sector.shift.sdc``
-     - the partition's constraints as committed
+     - ``flow/constraints`` as committed
+     - none
    * - ``massicot_rrs``
      - ``final.gds``
-     - the final DEF streamed with the standard-cell GDS and the partition's
-       ``final.gds``
+     - finish stage, ``final.def`` of ``final.odb`` streamed with the
+       standard-cell GDS and the partition's ``final.gds``
+     - ``massicot_rrs-route-3``
    * - ``massicot_rrs``
      - ``final.v``
-     - netlist written by the finish stage from the database after the ECO
-       stage
+     - finish stage, written from ``final.odb``, which is the routed
+       database because the ECO stage is off
+     - ``massicot_rrs-route-3``
+   * - ``massicot_rrs``
+     - ``massicot_rrs.lef``
+     - top views stage (``flow/stages/top_views.tcl``) at SS on
+       ``final.odb``, outline and notch drawn by
+       ``flow/stages/abstract_notch.py``
+     - ``massicot_rrs-route-3``
+   * - ``massicot_rrs``
+     - ``massicot_rrs_SS.lib``, ``massicot_rrs_TT.lib``,
+       ``massicot_rrs_FF.lib``
+     - top views stage on ``final.odb``, one corner a session, with the
+       partition's model of the same corner
+     - ``massicot_rrs-route-3`` on the views of ``rrs_sector-route-4``
+   * - ``massicot_rrs``
+     - ``massicot_rrs_SS.spef``, ``massicot_rrs_TT.spef``,
+       ``massicot_rrs_FF.spef``
+     - top views stage, extraction of ``final.odb``
+     - ``massicot_rrs-route-3``
    * - ``massicot_rrs``
      - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
-     - the top's constraints as committed
+     - ``flow/constraints`` as committed
+     - none
+
+Timing models and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner is written in an OpenROAD session of its own, because with
+several corners loaded every model gets the slow corner's clock-to-output.
+The session extracts the final database, writes the SPEF and reads it back,
+then reads the functional constraints with the clock tree built, so every
+clock is propagated. The constraints' driving cells are dropped, since
+``write_timing_model`` would count them into every arc from an input.
+Source latency is set to zero and ``test_mode`` is held low. The platform
+has a single extraction rule set, so the three SPEF files of a level differ
+only in their date line.
+
+The top's constraints hold the test pins only for sign-off, so its views
+stage holds ``test_mode`` low itself. Outside sign-off the same constraints
+make ``scan_en`` a false path, so the top's model has no arc on
+``scan_en``, while the partition's has. ``ahb_htrans[0]`` has no arc
+either, since the slave ignores it. Every other data input has a setup
+arc, all but the five resets a hold arc as well, and every output has a
+clock-to-output arc.
+
+.. list-table:: The top's models on ``massicot_rrs-route-3`` (rise, 1.44 fF load)
+   :header-rows: 1
+
+   * - corner
+     - size
+     - ``res3_data[0]`` from ``core_clk``
+     - ``lnk0_rx_data[0]`` setup to ``lnk_clk0``
+     - ``core_clk`` clock tree path, min / max
+   * - SS
+     - 586,536 bytes
+     - 812.5 ps
+     - 119.7 ps
+     - 435.6 / 361.2 ps
+   * - TT
+     - 584,420 bytes
+     - 625.7 ps
+     - 81.5 ps
+     - 328.7 / 291.3 ps
+   * - FF
+     - 583,932 bytes
+     - 521.4 ps
+     - 59.9 ps
+     - 265.6 / 251.4 ps
+
+Each of the three has 790 pins and 1,422 timing groups. Note that the top's
+clock tree path figures do not give its insertion. OpenSTA takes the
+minimum at the earliest top register and the maximum at ``u_sector3``'s
+``core_clk`` pin, whose partition has the latest flops, but it leaves out
+the partition's own latency behind that pin (186.7 ps at SS). The maximum
+therefore reads below the minimum. The chip balances its clock to the
+insertion given under Clocks.
+
+Abstract of the top
+~~~~~~~~~~~~~~~~~~~
+
+``write_abstract_lef`` knows only the die's bounding box. It writes the
+macro as a 378 um square, and with ``-bloat_occupied_layers`` it obstructs
+the whole square on every layer, because the database's own obstructions
+over the notch count as shapes on all of them. The top's views stage
+therefore writes the abstract unbloated, and ``abstract_notch.py`` replaces
+its OBS, with the outline taken from the final database's die polygon:
+
+- the L, as the rectangles (0, 0) to (378, 118.8) and (0, 118.8) to
+  (129.6, 378), on each layer that holds shapes inside it (LVTN, LVTP,
+  SLVTN, SLVTP and M1 to M9)
+- the notch, (129.6, 118.8) to (378, 378), on every routing layer (M1 to M9
+  and Pad)
+
+Pad stays open over the L for the chip's supply pads on the M9 straps. The
+abstract's first lines say that it is generated and by which script.
+
+``flow/check/abstract_pins.py`` reads an abstract, its level's final DEF
+for the die outline and the technology LEF for the routing layers.
+``make handoff`` runs it on both abstracts before the copy. It fails when a
+signal pin touches no edge of the outline or stands on an edge of the
+notch, when a supply pin leaves the outline, when the notch is open on a
+routing layer, and on a missing file or a line of a PIN or OBS that it does
+not understand. A pin moved onto the notch's west edge, a pin moved onto
+the bounding box's east edge and a notch dropped from M7 each make it fail.
+On the top's abstract of ``massicot_rrs-route-3`` it reports the pins below
+and the notch obstructed on all ten routing layers. The partition's
+abstract has its 428 signal pins on M4 along its west edge.
+
+.. list-table:: Signal pins of the top's abstract
+   :header-rows: 1
+
+   * - edge
+     - span (um)
+     - layer
+     - pins
+   * - corner square, west edge
+     - x = 0, y from 0 to 118.8
+     - M4
+     - 128
+   * - north arm, west edge
+     - x = 0, y from 118.8 to 378
+     - M4
+     - 330
+   * - east arm, south edge
+     - y = 0, x from 129.6 to 378
+     - M7
+     - 330
 
 Note these gaps in the set:
 
-- The top has no abstract, no Liberty model and no parasitics in the
-  hand-off.
 - The ring macro is the platform's ``fakeregfile_128x64``, which has a
   typical view only. The streaming step allows its cells to be empty, so
   the top's GDS carries no layout for the four ring memories.
