@@ -515,6 +515,242 @@ three to five cycles longer. The top bench's ``test=meter_gate`` checks both
 cases. For the first it forces the partition's link flag low, since no port
 stimulus leaves ``cg_busy`` alone on the gate.
 
+Clock tree as built
+-------------------
+
+The figures below come from ``make clock-tree`` on the routed top
+``massicot_rrs-route-3`` with the partition ``rrs_sector-route-4``: both
+levels read as one netlist with their extracted parasitics, in the ``func``
+mode, one session per corner. Insertion is the late clock arrival at a
+sink's active edge, counted from the clock port, and skew is the spread of
+that arrival over the region's sinks. The sinks are flop clock pins and the
+ring macros' clock pins. The limits are 590 ps of ``core_clk`` insertion at
+every sink, 80 ps of skew within a partition and 100 ps across the block,
+and 350 ps of insertion and 80 ps of skew for each ``lnk_clk``. Misses are
+in bold.
+
+.. list-table:: core_clk insertion and skew (ps)
+   :header-rows: 1
+
+   * - region
+     - SS min
+     - SS max
+     - SS skew
+     - TT min
+     - TT max
+     - TT skew
+     - FF min
+     - FF max
+     - FF skew
+   * - ``u_sector0``
+     - 511.6
+     - 537.5
+     - 25.9
+     - 398.9
+     - 418.6
+     - 19.8
+     - 334.9
+     - 351.7
+     - 16.9
+   * - ``u_sector1``
+     - 523.3
+     - 549.2
+     - 25.9
+     - 415.2
+     - 435.0
+     - 19.8
+     - 355.5
+     - 372.4
+     - 16.9
+   * - ``u_sector2``
+     - 516.2
+     - 542.1
+     - 25.9
+     - 395.6
+     - 415.4
+     - 19.8
+     - 325.8
+     - 342.7
+     - 16.9
+   * - ``u_sector3``
+     - 565.0
+     - **590.9**
+     - 25.9
+     - 446.3
+     - 466.0
+     - 19.8
+     - 378.5
+     - 395.4
+     - 16.9
+   * - top registers
+     - 475.4
+     - 533.2
+     - 57.7
+     - 357.9
+     - 401.5
+     - 43.6
+     - 288.3
+     - 329.3
+     - 41.0
+   * - pair A ring macros
+     - 539.4
+     - 540.5
+     - 1.1
+     - 408.3
+     - 409.3
+     - 1.0
+     - 332.1
+     - 333.0
+     - 0.9
+   * - pair B ring macros
+     - 536.2
+     - 536.9
+     - 0.7
+     - 403.8
+     - 404.5
+     - 0.7
+     - 326.2
+     - 326.9
+     - 0.7
+   * - block
+     - 475.4
+     - **590.9**
+     - **115.5**
+     - 357.9
+     - 466.0
+     - **108.1**
+     - 288.3
+     - 395.4
+     - **107.0**
+
+``u_sector3`` misses insertion at SS by 0.9 ps, and the block misses its
+skew at every corner. Both come from ``u_sector3``'s spine, whose pin is
+reached 39 to 51 ps after the other partitions' at SS. The spread inside
+each partition is the partition's own, and every other group stays under
+550 ps. The ring macros of a pair (``pair0`` for pair A and ``pair1`` for
+pair B in the report) sit within about 1 ps of each other, and pair A is 3
+to 6 ps later than pair B.
+
+.. list-table:: lnk_clk insertion and skew (ps)
+   :header-rows: 1
+
+   * - region
+     - SS min
+     - SS max
+     - SS skew
+     - TT min
+     - TT max
+     - TT skew
+     - FF min
+     - FF max
+     - FF skew
+   * - ``u_sector0`` (``lnk_clk0``)
+     - 129.6
+     - 140.0
+     - 10.4
+     - 95.1
+     - 104.6
+     - 9.5
+     - 75.7
+     - 84.7
+     - 9.1
+   * - ``u_sector1`` (``lnk_clk1``)
+     - 129.0
+     - 139.4
+     - 10.4
+     - 94.7
+     - 104.3
+     - 9.5
+     - 75.4
+     - 84.4
+     - 9.1
+   * - ``u_sector2`` (``lnk_clk2``)
+     - 150.3
+     - 160.6
+     - 10.4
+     - 110.3
+     - 119.8
+     - 9.5
+     - 87.7
+     - 96.8
+     - 9.1
+   * - ``u_sector3`` (``lnk_clk3``)
+     - 155.1
+     - 165.5
+     - 10.4
+     - 113.7
+     - 123.2
+     - 9.5
+     - 90.9
+     - 100.0
+     - 9.1
+
+Every link clock passes with a wide margin. ``u_sector2`` and ``u_sector3``
+see 12 to 26 ps more insertion than the north arm's partitions.
+
+The trunk table gives the late latency from the ``core_clk`` port to the
+clock pin of each regional gate, and to each partition's ``core_clk`` pin.
+The gates' latencies differ because each branch was padded ahead of its
+gate to the common target. A hierarchical pin has no timing node in the
+flat netlist, so a partition's pin is timed at its only load, the
+partition's root buffer. The spine's last repeater drives that net 7 to 8 ps
+earlier, so the pin itself lies within that span. From the pin to the
+partition's flops the flat figures give 168 to 197 ps at SS, in line with
+the 170 to 196 ps that the partition's views state.
+
+.. list-table:: Trunk latency from the core_clk port (ps)
+   :header-rows: 1
+
+   * - region
+     - gate SS
+     - gate TT
+     - gate FF
+     - pin SS
+     - pin TT
+     - pin FF
+   * - ``u_sector0``
+     - 157.4
+     - 121.6
+     - 100.1
+     - 343.6
+     - 272.5
+     - 232.6
+   * - ``u_sector1``
+     - 80.9
+     - 65.1
+     - 55.7
+     - 355.6
+     - 289.0
+     - 253.4
+   * - ``u_sector2``
+     - 237.5
+     - 181.0
+     - 147.0
+     - 348.3
+     - 269.3
+     - 223.7
+   * - ``u_sector3``
+     - 185.4
+     - 142.5
+     - 116.8
+     - 394.3
+     - 318.2
+     - 275.0
+   * - pair A
+     - 345.1
+     - 266.0
+     - 220.1
+     - n/a
+     - n/a
+     - n/a
+   * - pair B
+     - 345.9
+     - 264.7
+     - 216.8
+     - n/a
+     - n/a
+     - n/a
+
 Floorplan
 ---------
 
@@ -596,3 +832,72 @@ along their whole length under the pad (``make bump-sources``). The
 partition's own run is fed at the top's landings on its straps (``make
 landing-sources``), so that its 1% includes the straps between landings.
 
+When every link is idle the gates stop the partitions, and the standard
+cells must then draw less than 15% of their power at full load. ``make
+idle-power`` measures both at TT on the final netlists of
+``massicot_rrs-route-3`` and ``rrs_sector-route-4``, with the extracted TT
+parasitics of their sign-off runs:
+
+- Activity comes from the top bench's ``test=workload``, simulated on the
+  RTL in Verilator and written as SAIF. It is mapped by name onto the
+  netlists' flops, the six regional gates' outputs, the ring macros' read
+  data and the top's inputs, and OpenSTA propagates it through the
+  combinational cells.
+- Both runs configure the block alike and start the loops. At full load
+  every link then carries a word on both streams in every link cycle. In the
+  idle run both valid bits of every link go low once configuration ends and
+  the link data is zero, while ``core_clk``, every ``lnk_clk`` and ``hclk``
+  keep running at their rates, the resets stay released and the AHB bus is
+  idle.
+- The window opens 2 us after the links go idle, 4.79 us into the run, and
+  lasts 3 us. By then every gate has closed in the idle run and the loops
+  have settled in the loaded one.
+- The ring macros are reported apart and are not part of the figure.
+
+.. list-table:: Standard-cell power at TT (massicot_rrs-route-3, rrs_sector-route-4)
+   :header-rows: 1
+
+   * - level
+     - full load (mW)
+     - idle (mW)
+     - idle / load
+   * - top's own cells
+     - 10.58
+     - 4.53
+     - 42.8%
+   * - ``u_sector0``
+     - 79.02
+     - 1.68
+     - 2.1%
+   * - ``u_sector1``
+     - 79.15
+     - 1.68
+     - 2.1%
+   * - ``u_sector2``
+     - 76.65
+     - 1.68
+     - 2.2%
+   * - ``u_sector3``
+     - 78.72
+     - 1.67
+     - 2.1%
+   * - all standard cells
+     - 324.12
+     - 11.23
+     - 3.5%
+   * - ring macros (not counted)
+     - 23.44
+     - 0.52
+     - 2.2%
+
+The idle figure is 3.5% of full load and passes. All six gates stay closed
+through the idle window, so a partition keeps only its link side (the
+``lnk_clk`` tree and the ingress write side) and its leakage. The top keeps
+its trunk up to the gates, the ungated branch and the ``hclk`` domain,
+which is why its own cells keep 43% of their power at full load.
+
+Note that the full-load figure rests on propagated activity, and
+combinational cells give 232 mW of it. The sign-off power check simulates
+the activity of every pin and averages it over the partition bench's whole
+run, and it gives 29.4 mW per partition. Against those figures and the top's 10.6 mW the idle
+share would be about 9%, still under the limit.

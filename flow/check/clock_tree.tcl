@@ -28,7 +28,7 @@ trace add execution set_max_transition enter record_transition
 set load_only 1
 source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
 set report_name $report_dir/clock_tree_$corner
-set regions [concat $sectors top ram]
+set regions [concat $sectors top ram pair0 pair1]
 
 proc region_of {name} {
   foreach sector $::sectors {
@@ -63,6 +63,41 @@ if {$ram_count != 4} {
   fail "found $ram_count ring macros instead of 4"
 }
 step "[dict size $sinks] clock sinks, $ram_count ring macros"
+
+# RING PAIRS
+# A ring macro belongs to the pair whose gate drives its clock buffer.
+proc driving_gate {pin} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set instance [get_cells -of_objects $driver]
+    set cell_name [get_property $instance ref_name]
+    if {[string match ICG* $cell_name]} {
+      return [get_full_name $instance]
+    }
+    if {![string match BUF* $cell_name] && ![string match INV* $cell_name]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $instance -filter "direction == input"]
+  }
+  return ""
+}
+
+set ram_pairs {}
+dict for {pin region} $sinks {
+  if {$region ne "ram"} {
+    continue
+  }
+  set gate [driving_gate $pin]
+  if {![regexp {gen_pair_gate\\?\[([0-9]+)\\?\]} $gate -> pair]} {
+    fail "ring macro pin [get_full_name $pin] is not below a ring pair's gate (found [expr {$gate eq {} ? {none} : $gate}])"
+    continue
+  }
+  dict set ram_pairs $pin pair$pair
+}
+step "[dict size $ram_pairs] ring macro clock pins in [join [lsort -unique [dict values $ram_pairs]] {, }]"
 
 proc active_edge {pin} {
   set active ""
@@ -115,6 +150,9 @@ dict for {pin region} $sinks {
   dict for {clock latency} $found {
     lappend latencies($clock,$region) [list $latency [get_full_name $pin]]
     lappend latencies($clock,block) [list $latency [get_full_name $pin]]
+    if {[dict exists $ram_pairs $pin]} {
+      lappend latencies($clock,[dict get $ram_pairs $pin]) [list $latency [get_full_name $pin]]
+    }
   }
 }
 if {[llength $unclocked]} {
@@ -137,7 +175,11 @@ foreach clock [all_clocks] {
     if {[dict exists $sinks $pin]} {
       set region [dict get $sinks $pin]
     }
-    foreach place [list $region block] {
+    set places [list $region block]
+    if {[dict exists $ram_pairs $pin]} {
+      lappend places [dict get $ram_pairs $pin]
+    }
+    foreach place $places {
       if {![dict exists $slews $clock_name $place] || $slew > [lindex [dict get $slews $clock_name $place] 0]} {
         dict set slews $clock_name $place [list $slew [get_full_name $pin]]
       }
@@ -198,7 +240,7 @@ foreach n {0 1 2 3} {
     }
   }
 }
-foreach region {top ram} {
+foreach region {top ram pair0 pair1} {
   if {![info exists latencies(core_clk,$region)]} {
     fail "core_clk reaches no sink in region $region"
   }
@@ -253,10 +295,67 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
 }
 
+# TRUNK
+# Latency from the core_clk port to each regional gate's clock pin and to
+# each partition's core_clk pin, for information only. A hierarchical pin
+# has no timing node in the flat netlist, so a partition's pin is timed at
+# its one load inside, the partition's root buffer, and the spine's end
+# (the output that drives the pin) is given beside it.
+proc trunk_row {region point pin} {
+  set found [late_latencies $pin rise]
+  if {![dict exists $found core_clk]} {
+    fail "core_clk does not reach [get_full_name $pin]"
+    return
+  }
+  lappend ::trunk_rows [format "%-10s %-5s %-6s %8.1f %9.1f  %s" $region $point $::corner \
+    [dict get $found core_clk] [get_property $pin slew_max] [get_full_name $pin]]
+}
+
+set trunk_rows {}
+set gate_clocks {}
+foreach instance [get_cells * -filter "ref_name =~ ICG*"] {
+  if {![regexp {gen_(sector|pair)_gate\\?\[([0-9]+)\\?\]} [get_full_name $instance] -> kind index]} {
+    continue
+  }
+  set region [expr {$kind eq "sector" ? "u_sector$index" : "pair$index"}]
+  foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      dict set gate_clocks $region $pin
+    }
+  }
+}
+foreach region [concat $sectors pair0 pair1] {
+  if {![dict exists $gate_clocks $region]} {
+    fail "no regional gate clock pin found for $region"
+    continue
+  }
+  trunk_row $region gate [dict get $gate_clocks $region]
+}
+foreach sector $sectors {
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $sector/core_clk]] \
+    -filter "direction == output"]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $sector/core_clk] -filter "direction == input"] {
+    if {[$pin is_leaf]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $drivers] != 1 || [llength $loads] != 1} {
+    fail "$sector/core_clk has [llength $drivers] drivers at the top and [llength $loads] loads inside instead of 1 each"
+    continue
+  }
+  trunk_row $sector spine [lindex $drivers 0]
+  trunk_row $sector pin [lindex $loads 0]
+}
+step "trunk latency at [llength $trunk_rows] points"
+
 # REPORT
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set out [open $report_name.rows w]
 puts $out [join $rows \n]
+close $out
+set out [open $report_name.trunk w]
+puts $out [join $trunk_rows \n]
 close $out
 set out [open $report_name.rpt w]
 puts $out "Clock tree of massicot_rrs, corner $corner"
@@ -279,6 +378,11 @@ if {[dict size $slew_limits]} {
 puts $out ""
 puts $out [format "%-10s %-9s %-6s %6s %8s %8s %8s %8s %9s %6s" Region Clock Corner Sinks Min Max Mean Skew "Slew max" Result]
 puts $out [join $rows \n]
+puts $out ""
+puts $out "Trunk latency from the core_clk port, in ps, not judged. A partition's pin is timed at its root buffer,"
+puts $out "and its spine's end at the output that drives the pin."
+puts $out [format "%-10s %-5s %-6s %8s %9s  %s" Region Point Corner Latency Slew Pin]
+puts $out [join $trunk_rows \n]
 puts $out ""
 if {[llength $failures]} {
   puts $out "FAILURES"

@@ -2,8 +2,10 @@
 
 # IDLE POWER
 POWER_DIR ?= $(BUILD)/power
-POWER_TOP_NETLIST ?= $(BUILD)/massicot_rrs/final.v
-POWER_PARTITION_NETLIST ?= $(BUILD)/rrs_sector/final.v
+# The netlists that sign-off wrote beside its parasitics, so that both come
+# from one layout and no layout stage is made again for them.
+POWER_TOP_NETLIST ?= $(BUILD)/signoff/massicot_rrs/layout/final.v
+POWER_PARTITION_NETLIST ?= $(BUILD)/signoff/rrs_sector/layout/final.v
 POWER_TOP_ODB ?= $(BUILD)/massicot_rrs/final.odb
 POWER_PARTITION_ODB ?= $(BUILD)/rrs_sector/final.odb
 POWER_TOP_SPEF ?= $(BUILD)/signoff/massicot_rrs/parasitics/TT.spef

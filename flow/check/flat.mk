@@ -83,8 +83,15 @@ clock-tree: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	    name=$(FLAT_DIR)/clock_tree_$$corner; \
 	    if ! grep -q "^CLOCK TREE PASS $$corner$$" $$name.rpt 2>/dev/null; then status=1; fi; \
 	    test -s $$name.rows || status=1; \
+	    test -s $$name.trunk || status=1; \
 	  done; \
 	  cat $(foreach c,$(CLOCK_TREE_CORNERS),$(FLAT_DIR)/clock_tree_$(c).rows) 2>/dev/null | sort -s -k1,1 -k2,2; \
+	  echo; \
+	  echo "Trunk latency from the core_clk port to each regional gate and partition pin, in ps, not judged."; \
+	  echo "A partition's pin is timed at its root buffer, beside the spine's end that drives it."; \
+	  printf '%-10s %-5s %-6s %8s %9s  %s\n' Region Point Corner Latency Slew Pin; \
+	  cat $(foreach c,$(CLOCK_TREE_CORNERS),$(FLAT_DIR)/clock_tree_$(c).trunk) 2>/dev/null | sort -s -k1,1; \
+	  echo; \
 	  for corner in $(CLOCK_TREE_CORNERS); do \
 	    $(call flat_failures,$(FLAT_DIR)/clock_tree_$$corner,$$corner); \
 	  done; \
