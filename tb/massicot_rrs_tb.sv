@@ -22,6 +22,7 @@ module massicot_rrs_tb;
   logic               core_rst_n;
   logic [SECTORS-1:0] lnk_rst_n;
   logic [SECTORS-1:0] lnk_clk;
+  logic               test_mode;
   bit                 monitor_on;
   bit                 core_stopped;  // holds core_clk low
 
@@ -31,6 +32,7 @@ module massicot_rrs_tb;
     hclk = 1'b0;
     core_rst_n = 1'b0;
     lnk_rst_n = '0;
+    test_mode = 1'b0;
     monitor_on = 0;
   end
 
@@ -179,7 +181,7 @@ module massicot_rrs_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       ('0),
     .scan_out      (scan_out)
   );
@@ -1023,6 +1025,116 @@ module massicot_rrs_tb;
     scoreboard::settle_armings(600.0);
     #400.0;
     scoreboard::drain_and_check();
+
+    test_mode_reset();
+  endtask
+
+  // CORE RESET IN TEST MODE
+  // With test_mode high a core reset pulse over one core edge resets the rings at that edge alone.
+  // A ring then counts from the first word read after it, low sample at time 0 and high sample at
+  // time 1, until a start word comes. Every slot re-arms behind time 0 on sector 0's running
+  // transmitter, so its first valid window has n = 1. With the fraction at 0 and zero receive words
+  // that window's residual is -x1, which tells the sample held at time 1.
+  logic [31:0] tx_low [$];
+  logic [31:0] tx_high [$];
+  bit          tx_record;
+
+  always @(posedge lnk_clk[0]) begin
+    if (tx_record && tx_valid[0] === 1'b1) begin
+      tx_low.push_back(tx_data[0][31:0]);
+      tx_high.push_back(tx_data[0][63:32]);
+    end
+  end
+
+  function automatic logic [31:0] x1_residual(logic [31:0] x1);
+    return rrs_cancel(32'd0, rrs_estimate(32'd0, x1, 32'd0, 32'd0, 8'd0, 32'd0, 16'd16384));
+  endfunction
+
+  task automatic test_mode_reset();
+    localparam int DELAY = 200;
+    realtime pulse_at;
+    realtime offset;
+    logic [31:0] residual;
+    int high_hits;
+    int low_hits;
+
+    // Random transmit words, zero receive words, slots stored but off for the map commit
+    for (int n = 0; n < sector_count; n++) begin
+      link_ctl[n].data_mode = '{DATA_SIGNAL, DATA_RANDOM};
+      link_ctl[n].tone_amp = '{0.0, 0.0, 0.0, 0.0};
+      link_ctl[n].noise_lsb = 0.0;
+      scoreboard::traffic(n, VALID_ALL, VALID_ALL);
+    end
+    scoreboard::reg_write(REG_RING_MAP, 32'd0);
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::slot_write(n, 0, 4'h0, DELAY, 24'd0, 16'd16384, 32'd0);
+    end
+    scoreboard::commit();
+    tx_record = 1;
+    #200.0;
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::reg_write(slot_reg(n, 0, SLOT_CTRL), 32'hF);
+    end
+
+    // Pulse over one core edge, clear of sector 0's link edges so that its link side runs on
+    test_mode = 1'b1;
+    #20.0;
+    do begin
+      @(negedge core_clk);
+      pulse_at = $realtime + core_period_ns / 2.0;
+      offset = pulse_at - link_edge[0];
+      while (offset >= link_ctl[0].period_ns) begin
+        offset -= link_ctl[0].period_ns;
+      end
+    end while (offset < 0.35 || offset > link_ctl[0].period_ns - 0.35);
+    #(core_period_ns / 2.0 - 0.2);
+    core_rst_n = 1'b0;
+    scoreboard::running_reset();
+    #0.4;
+    core_rst_n = 1'b1;
+    #30.0;
+    test_mode = 1'b0;
+
+    scoreboard::ahb_write(REG_COMMIT, 32'd0, 0, -1);
+    scoreboard::wait_status_clear(STATUS_COMMIT);
+    #500.0;
+    tx_record = 0;
+    scoreboard::capture();
+
+    for (int n = 0; n < sector_count; n++) begin
+      if (sts[n][STS_FLAGS][1:0] != 2'b01) begin
+        fail($sformatf("sector %0d: slot flags %04h after the test-mode reset, expected enabled and armed", n,
+                       sts[n][STS_FLAGS]));
+        continue;
+      end
+      if ($signed(scoreboard::sts_value(n, STS_REARM_POS)) > 1) begin
+        fail($sformatf("sector %0d: re-armed at n = %0d, too late to reach ring time 1", n,
+                       $signed(scoreboard::sts_value(n, STS_REARM_POS))));
+        continue;
+      end
+      residual = 32'd0;
+      foreach (res_log[n][index]) begin
+        if (res_log[n][index].at > pulse_at && res_log[n][index].data != 32'd0) begin
+          residual = res_log[n][index].data;
+          break;
+        end
+      end
+      high_hits = 0;
+      low_hits = 0;
+      foreach (tx_high[index]) begin
+        high_hits += int'(x1_residual(tx_high[index]) == residual);
+        low_hits += int'(x1_residual(tx_low[index]) == residual);
+      end
+      $display("test-mode reset, sector %0d: re-armed at n = %0d, first estimate %08h, %0d high and %0d low samples match",
+               n, $signed(scoreboard::sts_value(n, STS_REARM_POS)), residual, high_hits, low_hits);
+      if (residual == 32'd0) begin
+        fail($sformatf("sector %0d: no estimate after the test-mode reset", n));
+      end else if (high_hits == 0 || low_hits > 0) begin
+        fail($sformatf("sector %0d: ring time 1 does not hold the high sample of the first word after a test-mode reset",
+                       n));
+      end
+    end
+    scoreboard::all_traffic(VALID_NONE);
   endtask
 
   // Link reset of each sector alone in mid-traffic, words carried from the third cycle
@@ -1265,6 +1377,99 @@ module massicot_rrs_tb;
                        sts[n][STS_SECTOR_FLAGS][3:2]));
       end
     end
+
+    test_mode_release();
+  endtask
+
+  // GATE AFTER TEST-MODE RESETS
+  // In test mode a reset pulse acts at the next edge of each clock. A core reset over a link edge
+  // and the next core edge rewinds the receive FIFO's read side and empties its write side a link
+  // cycle later, so the core reads one stale fill word. A link reset over the core edge after that
+  // word's first sample drops the second, which leaves the first alone in the slot's position stage
+  // with every other busy term low. test_mode falls before that cycle reaches the gate. A start
+  // word written meanwhile must leave its residual on the 24th core edge after its link edge: two
+  // synchronizer edges, the read, the sample register, 19 canceller stages and the residual register.
+  int core_edges;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+  end
+
+  task automatic test_mode_release();
+    localparam int SECTOR = 2;
+    localparam int RESIDUAL_EDGES = 24;
+    real link_period;
+    realtime link_at;
+    realtime core_at;
+    realtime write_at;
+    int write_edges;
+
+    // One receive word after a link reset and 128 fill words leave the write pointer at 1.
+    scoreboard::all_traffic(VALID_NONE);
+    link_ctl[SECTOR].data_mode[0] = DATA_RANDOM;
+    #400.0;
+    link_reset(SECTOR, 16.0);
+    #100.0;
+    @(posedge lnk_clk[SECTOR]);
+    #0.5;
+    link_ctl[SECTOR].valid_mode[0] = VALID_ALL;
+    @(posedge lnk_clk[SECTOR]);
+    #0.5;
+    link_ctl[SECTOR].valid_mode[0] = VALID_NONE;
+    #400.0;
+
+    // A link edge with the next core edge 0.35 to 0.8 ns after it
+    test_mode = 1'b1;
+    link_period = link_ctl[SECTOR].period_ns;
+    #20.0;
+    do begin
+      @(posedge lnk_clk[SECTOR]);
+      link_at = $realtime + link_period;
+      core_at = core_edge;
+      while (core_at <= link_at) begin
+        core_at += core_period_ns;
+      end
+    end while (core_at - link_at < 0.35 || core_at - link_at > 0.8);
+
+    // Core reset over both edges, with a start word presented at the link edge
+    #(link_at - $realtime - 0.05);
+    core_rst_n = 1'b0;
+    scoreboard::running_reset();
+    link_ctl[SECTOR].valid_mode[0] = VALID_ALL;
+    #(core_at - $realtime + 0.05);
+    core_rst_n = 1'b1;
+    #0.1;
+    link_ctl[SECTOR].valid_mode[0] = VALID_NONE;
+
+    // Link reset over the third core edge after it
+    #(core_at + 3.0 * core_period_ns - $realtime - 0.1);
+    lnk_rst_n[SECTOR] = 1'b0;
+    #0.2;
+    lnk_rst_n[SECTOR] = 1'b1;
+
+    // The start word is written two link edges after the first.
+    write_at = link_at + 2.0 * link_period;
+    #(write_at - $realtime - 0.02);
+    write_edges = core_edges;
+
+    // test_mode falls once the link synchronizer has seen two edges.
+    #(link_period + 0.12);
+    test_mode = 1'b0;
+
+    repeat (RESIDUAL_EDGES + 8) begin
+      @(negedge core_clk);
+      if (res_valid[SECTOR] === 1'b1) begin
+        break;
+      end
+    end
+    $display("test-mode release: residual of the start word %0d core edges after its link edge", core_edges - write_edges);
+    if (res_valid[SECTOR] !== 1'b1) begin
+      fail($sformatf("sector %0d: no residual of the start word after the test-mode resets", SECTOR));
+    end else if (core_edges - write_edges != RESIDUAL_EDGES) begin
+      fail($sformatf("sector %0d: residual %0d core edges after its link edge, expected %0d: the gate missed an edge",
+                     SECTOR, core_edges - write_edges, RESIDUAL_EDGES));
+    end
+    #100.0;
   endtask
 
   // METER AT THE GATE

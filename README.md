@@ -53,7 +53,7 @@ figures come from a clean-clone run of `make ci` on commit `4b34c91`; one on
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (the two survivors, and the proofs that cover them, are below) | CI on `4b34c91` |
+| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent, and the two former survivors are below) | sign-off `bench,mutants` with the test-mode checks |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -4.6 ps | `rrs_sector-place-4` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
@@ -106,16 +106,38 @@ Closed:
   stops a partition's gate as early as `cg_busy` allows and checks the
   window's result and sequence; it passes on the frozen RTL, so `cg_busy`
   is unchanged.
-- The top's surviving mutant that drops `valid[1]` from the slot's
-  `pipeline_busy`: `make proofs` shows that every output of the partition
-  is unchanged from reset, with `test_mode` low. In test mode the reset
-  synchronizers are bypassed, and a reset pulse can then clear the second
-  sample of a word and leave the mutant's `cg_busy` low for a cycle.
+- The top's mutant that drops `valid[1]` from the slot's `pipeline_busy`
+  is caught by `test=gating`. With `test_mode` low it changes no output
+  (`make proofs`). In test mode a core reset pulse and a link reset pulse
+  can leave a stale fill sample alone in the slot's first stage, and if
+  `test_mode` then falls, the mutant's gate misses one edge. The test builds
+  this case on sector 2 and checks that a start word written meanwhile
+  leaves its residual on the 24th core edge after its link edge. The RTL
+  gives 24, and the patched slot and sign-off's own mutant of `u_sector2`
+  give 25 and fail.
+- The top's mutant in which ring 1's crossbar write ignores the core reset
+  is caught by `test=reset_core`. With `test_mode` high a core reset pulse
+  over one edge reaches the rings at that edge alone. The mutant still
+  writes the sample that it took at that edge, at ring time 0, so every
+  later sample lands one place on. The test re-arms every slot behind time
+  0 on sector 0's running transmitter and checks that the first estimate
+  takes the high sample of the first word after the pulse. The RTL passes,
+  while the patched crossbar and sign-off's own mutant of ring 1 take a low
+  sample and fail. `make proofs` still shows that with `test_mode` low the
+  mutant changes only a half-word before the ring's start, and the
+  slot-side argument is no longer needed.
+- Both checks run inside existing runs, because the top bench already has
+  the twelve runs that sign-off allows. The twelve runs pass on the RTL in
+  about 8 s together. Sign-off's bench and mutant checks pass with them
+  (every drawn mutant caught or proved, 621 s for the mutants), and `make
+  proofs` passes in 60 s (55 s for the partition, 2 s for the ring). The
+  checks were not run on the netlists (gate-level simulation) or for
+  coverage, since the layout is being rebuilt.
 - The project's own checks, each seen to fail on a bad input: scan shift
   through every chain (passes at both levels), flat timing, clock insertion
   and skew, idle power (passes), Vt mix (passes), utilization and channels,
-  the floorplan and scan check, the four-state reset check and the two
-  mutant proofs.
+  the floorplan and scan check, the four-state reset check, the two
+  mutant proofs and the two test-mode checks of the top bench.
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
@@ -145,13 +167,6 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - The link data inputs take 1,838 hold buffers at the top: the link port
   budgets count from the clock's arrival at the partitions' `lnk_clk` pins,
   while the flops behind them clock about 100 ps later.
-- The top's surviving mutant in which ring 1's crossbar write ignores the
-  core reset for one cycle: `make proofs` shows, on the crossbar and ring
-  with `test_mode` low, that it changes only the half-word written in that
-  cycle, and that this half-word lies before the ring's start until a later
-  write reaches it. That a slot never takes a sample before `stime` into a
-  window rests on its window check and fetch rules, which no proof covers
-  yet.
 - The locked `cells` limits (56,000 and 24,000) are twice the requirements'
   28,000 and 12,000 per level; the partition at one slot needs 57,069.
 - Known weaknesses: the gain loop can be pulled to zero when the carrier
@@ -179,7 +194,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make idle-power`, `make vt-mix`, `make floorplan-figures` | the targets that `signoff` does not measure |
 | `make bump-sources`, `make landing-sources` | the IR feed points from the top's final database: the top's 20 um pads on a 50 um grid per rail, fed along the M9 straps under them, into `signoff/massicot_rrs.bumps.toml`, and the top's landings on the partition's straps into `signoff/rrs_sector.landings.toml` |
 | `make xcheck` | four-state simulation of the top in Icarus after reset |
-| `make proofs` | SymbiYosys proofs of the top's two surviving mutants, each against a patched copy of the RTL under `build/formal`; any result but a pass fails |
+| `make proofs` | SymbiYosys proofs of the top's `valid[1]` and crossbar-reset mutants with `test_mode` low, each against a patched copy of the RTL under `build/formal`; any result but a pass fails |
 | `make probe-bench` | the top bench's tests that read signals inside the design (`test=meter_gate`), built with `RTL_PROBES` and run on the RTL only, since the sign-off bench may not look inside |
 
 `build/` holds every result and is never committed. Flow stages run with
@@ -194,7 +209,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `rtl/` | SystemVerilog, one module per file; `gen_nco_table.py` generates the NCO table package |
 | `model/` | bit-exact reference model of the slot datapath |
 | `tb/` | testbenches of the partition and the top, macro model, four-state check |
-| `formal/` | proofs of surviving mutants, their patches and make rules |
+| `formal/` | proofs of two top mutants with `test_mode` low, their patches and make rules |
 | `flow/` | Tcl flow library by block and stage, constraints, synthesis, the project's checks |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending list, design descriptions |
 | `doc/` | specification, interface, constraints notes, design review |
