@@ -11,6 +11,11 @@ BUILD ?= build
 RTL_DIR ?= rtl
 FLOW_DIR := flow
 NUM_THREADS ?= 4
+# Layout stages run at a fixed thread count for each level, because the
+# detailed router's result depends on it. These are the counts that made the
+# recorded databases.
+LAYOUT_THREADS_rrs_sector ?= 7
+LAYOUT_THREADS_massicot_rrs ?= 8
 
 # Flavours by their library letter, the main one first. It gives the flops,
 # ties, clock gates and clock buffers. ABC maps to SYNTH_VT at the slow corner
@@ -76,6 +81,7 @@ export MAIN_VT PLACE_DONT_USE CLOCK_PERIOD_PS
 
 # Environment of one level's tool runs.
 level_env = BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) FUNC_SDC=$(call func_sdc,$(1)) SDC_PURPOSE=$(2) \
+  NUM_THREADS=$(LAYOUT_THREADS_$(1)) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SS="$($(1)_MACRO_LIBS_SS)" \
   MACRO_LIBS_TT="$($(1)_MACRO_LIBS_TT)" MACRO_LIBS_FF="$($(1)_MACRO_LIBS_FF)" $($(1)_ENV)
 

@@ -1,12 +1,12 @@
 # TIMING AND DESIGN-RULE ECO ON A ROUTED LEVEL
 # Sourced by a level's ECO hook with route.odb open at SS and FF, after the
-# hook has set eco_enabled, eco_hold_margin, eco_corners and
-# eco_repair_design. Timing is read from the
+# hook has set eco_enabled, eco_setup_margin, eco_hold_margin, eco_corners
+# and eco_repair_design. Timing is read from the
 # flow's own extraction. Where slew or capacitance misses at either
 # corner, or setup at SS or hold at FF, the resizer repairs it, the new and
 # resized cells are legalized with every other cell held, the nets whose
 # pins changed lose their wires, and the router routes them again; fill
-# goes back in after.
+# goes back in after. The routed database is left in eco_routed_odb.
 
 # Timing is read from an extraction of the routed database made in a
 # session of its own (flow/stages/extract.tcl), which leaves this session's
@@ -49,6 +49,10 @@ proc net_pins {} {
   return $pins
 }
 
+# Without the flow's list the resizer takes HB1xp67 delay cells as
+# repeaters: on massicot_rrs-route-3 three of them drove 30 to 56 fF at up
+# to 928 ps of slew and cost 80 to 110 ps of setup.
+set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_estimate_layer
 foreach {layers adjustment} $route_adjustments {
@@ -77,7 +81,7 @@ set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vio
 utl::info FLW 901 [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
   $setup_ws $hold_ws $drv_count]
 
-if {$eco_enabled && ($setup_ws < 0 || $hold_ws < $eco_hold_margin || $drv_count > 0)} {
+if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margin || $drv_count > 0)} {
   set block [ord::get_db_block]
   set before [net_pins]
   set masters [dict create]
@@ -90,8 +94,8 @@ if {$eco_enabled && ($setup_ws < 0 || $hold_ws < $eco_hold_margin || $drv_count 
   if {$drv_count > 0 && $eco_repair_design} {
     repair_design -verbose
   }
-  if {$setup_ws < 0} {
-    repair_timing -setup -repair_tns 100 -verbose
+  if {$setup_ws < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
   }
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
@@ -142,8 +146,47 @@ if {$eco_enabled && ($setup_ws < 0 || $hold_ws < $eco_hold_margin || $drv_count 
   }
   utl::info FLW 902 "$touched nets changed by the ECO"
   global_route -end_incremental
-  detailed_route -output_drc $block_dir/eco_drc.rpt -verbose 1
-  filler_placement $fill_cells
-  check_placement -verbose
 
+  # DETAILED ROUTE
+  # The router can stop on DRT-1231, a pin without an access point, at a net
+  # that the ECO didn't touch. Each round therefore routes in a session of its
+  # own, and after such a stop the failing pin's net loses its wires too and
+  # the next round starts from the edited database again.
+  for {set round 1} {1} {incr round} {
+    write_db $block_dir/eco_edited.odb
+    set log $block_dir/eco_route_$round.log
+    set failed [catch {exec env ECO_EDITED_ODB=$block_dir/eco_edited.odb ECO_ROUTED_ODB=$block_dir/eco_routed.odb \
+      ECO_DRC_REPORT=$block_dir/eco_drc.rpt ECO_ANTENNA_REPORT=$block_dir/eco_antenna.rpt \
+      openroad -no_init -no_splash -exit $::env(FLOW_DIR)/stages/eco_route.tcl > $log 2>@1}]
+    if {!$failed} {
+      utl::info FLW 905 "ECO routed in round $round"
+      break
+    }
+    set text [read [set channel [open $log]]][close $channel]
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      utl::error FLW 906 "ECO routing round $round stopped, see $log"
+    }
+    if {$round >= $eco_route_rounds} {
+      utl::error FLW 907 "ECO routing stopped on DRT-1231 in each of $round rounds, last at $pin"
+    }
+    # The router prints names as the database holds them, with escaped
+    # brackets, and may print them unescaped.
+    set separator [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$separator - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$separator + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 908 "DRT-1231 names $pin, which has no net in the edited database"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire eq "NULL"} {
+      utl::error FLW 909 "DRT-1231 again at $pin, whose net has no wires left"
+    }
+    odb::dbWire_destroy $wire
+    utl::info FLW 910 "round $round stopped on DRT-1231 at $pin: net [[$iterm getNet] getName] loses its wires"
+  }
+  set eco_routed_odb $block_dir/eco_routed.odb
 }

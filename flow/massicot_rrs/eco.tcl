@@ -1,11 +1,30 @@
 # ECO SETTINGS
+set db [ord::get_db]
+# The router redoes every net of the top, so slack moves by a few ps on
+# paths that the repair never touched.
+set eco_setup_margin 10
 set eco_hold_margin 5
 set eco_corners {SS FF}
-# On massicot_rrs-route-3 the router stopped five times on DRT-1231 at
-# status_bank[3905]_reg/SE after the ECO's changes, with and without
-# repair_design, so the top's ECO is off and the routed database goes on
-# as it is. The stage still reads its timing before and after.
-set eco_enabled 0
+# Rounds of detailed routing that may stop on DRT-1231 before the stage
+# fails.
+set eco_route_rounds 5
+set eco_enabled 1
 set eco_repair_design 1
+
+# SECTOR 3 SPINE
+# Routed, u_sector3's spine crosses u_sector2 with a 60 ps wire after its
+# last repeater, and its flops reached 590.9 ps at SS against 590 on
+# massicot_rrs-route-3. Its padding buffers at the root go to SLVT, which
+# takes about 24 ps off the branch without moving a cell or a wire.
+foreach inst [$block getInsts] {
+  if {[string match core_clk_pad_sector3_* [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    set faster [$db findMaster [regsub {_L$} $master _SL]]
+    if {$faster eq "NULL" || ![$inst swapMaster $faster]} {
+      utl::error FLW 920 "cannot swap [$inst getName] from $master to SLVT"
+    }
+    utl::info FLW 921 "[$inst getName]: $master to [$faster getName]"
+  }
+}
 
 source $::env(FLOW_DIR)/lib/eco_repair.tcl

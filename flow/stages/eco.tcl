@@ -32,9 +32,15 @@ if {[file exists $eco_hook]} {
 }
 
 # CHECKS
-global_connect
-check_supplies
-write_db $block_dir/eco.odb
+# A repair that was routed comes back as a database of its own, already
+# filled and checked.
+if {[info exists eco_routed_odb]} {
+  file copy -force $eco_routed_odb $block_dir/eco.odb
+} else {
+  global_connect
+  check_supplies
+  write_db $block_dir/eco.odb
+}
 
 # A level that repairs timing here reads its timing after the ECO from an
 # extraction of its own.
