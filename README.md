@@ -41,8 +41,16 @@ at commit `8d3ba51`. The top's figures come from `massicot_rrs-route-3`,
 built by the flow scripts of commit `0506ca6` on the partition's views of
 `rrs_sector-route-4`, and the partition's from `4e67680` to `d676fa2` with
 the sign-off configuration of `2a5b39d`. The bench, mutant and coverage
-figures come from a clean-clone run of `make ci` on commit `4b34c91`; one on
-`0da2aec` passed in 35 minutes with routing sharing the machine.
+figures come from a clean-clone run of `make ci` on commit `4b34c91`.
+
+`make ci` runs its parts side by side within about 12 threads and ends with
+a table of each part's result, time and log. A clean-clone run of commit
+`a8947e9` with the present `flow/ci.mk` and `.ci/run` passed in 17 minutes
+(1009 s) on the 15-core machine, while a layout run of about 7 threads
+shared it and the load average stood between 8 and 19. The partition's
+synthesis and global placement took 924 s of that. With the parts one after
+another, a clean clone of `bce7b24` took 34 minutes (2058 s) under a similar
+load.
 
 ## Targets and results
 
