@@ -11,13 +11,14 @@ defined in *Massicot-RRS interface*, and the datapath, clocking and power
 plan in *Massicot-RRS specification*.
 
 The partition is signed off. Its whole sign-off run on ``rrs_sector-route-4``
-gives ``SIGNOFF PASS rrs_sector``. The top is not signed off. Its whole run
-on ``massicot_rrs-route-2`` gives ``SIGNOFF OPEN massicot_rrs``, with IR drop,
-DRC, clocks and electrical open (see Known limits and open items). Since
-that run, the top's floorplan (power grid and south pins), its clock script
-and the ECO stage have changed, and no routed top carries those changes
-yet. Where the committed floorplan differs from ``massicot_rrs-route-2``,
-these notes say so.
+gives ``SIGNOFF PASS rrs_sector``. The top is not signed off. Its database
+of record is ``massicot_rrs-eco-2``, the ECO stage run on the routed
+database of ``massicot_rrs-route-3``, placed on the partition's views of
+``rrs_sector-route-4``. Its whole run gives ``SIGNOFF FAIL massicot_rrs``
+with IR drop and electrical open. The slack check failed only because
+sign-off's pending list still held a row for it while nothing failed under
+it, and that row has been removed. Every other check that applies passes
+(see Known limits and open items).
 
 Outline
 -------
@@ -86,10 +87,9 @@ south edge and use M5 there, so their pins stand on M7.
      - the same pins for sectors 2 and 3, each under its partition
      - 165 per sector
 
-The routed top of ``massicot_rrs-route-2`` still has its south pins
-alternating between M5 and M7. The committed floorplan puts all of them on
-M7, and the floorplan check now fails any pin that lies over a hardened
-block on a layer that the block's abstract occupies.
+In the routed top of ``massicot_rrs-eco-2`` every south pin is on M7.
+The floorplan check fails any pin that lies over a hardened block on a
+layer that the block's abstract occupies.
 
 The slave ignores ``ahb_htrans[0]``, because it accepts a transfer when
 ``HTRANS[1]`` is set, which NONSEQ and SEQ share.
@@ -142,21 +142,21 @@ pitch keeps the drop between landings within half a percent at an assumed
      - value
      - run
    * - workload power, top with its four partitions
-     - 159.0 mW
-     - sign-off on ``massicot_rrs-route-2`` (``test=workload``, ``func``)
+     - 157.8 mW
+     - sign-off on ``massicot_rrs-eco-2`` (``test=workload``, ``func``)
    * - workload power, one partition
      - 29.4 mW
      - sign-off on ``rrs_sector-route-4`` (``test=workload``, ``func``)
    * - idle power of the standard cells
-     - 3.8% of full load (12.3 of 325.3 mW)
+     - 3.5% of full load (11.23 of 324.13 mW)
      - ``idle-power`` on the final netlists with the parasitics of
-       ``massicot_rrs-route-2`` and ``rrs_sector-route-4``
+       ``massicot_rrs-eco-2`` and ``rrs_sector-route-4``
    * - static IR drop, partition, ideal supplies at its M5 straps
      - within its 1%
      - sign-off on ``rrs_sector-route-4``
 
-The top misses its 2% share, and its IR figures are listed under Known
-limits and open items.
+The top misses its 2% share, and the miss is listed under Known limits
+and open items.
 
 Clocks
 ------
@@ -210,39 +210,36 @@ partition's ``core_clk`` pin. The tree and gating are described in
 Insertion
 ~~~~~~~~~
 
-The routed figures below come from the tree of ``massicot_rrs-cts-6``. The
-committed clock script (gates at the root, every branch padded to one
-target, trees built to a slew target) has only placement-stage figures, from
-``massicot_rrs-cts-11`` with placement parasitics and clock wires estimated
-at M5.
+The figures below come from ``make clock-tree`` on ``massicot_rrs-eco-2``
+with ``rrs_sector-route-4``, both levels read flat with their extracted
+parasitics. The full tables per corner and region are in *Massicot-RRS
+specification*, section Clock tree as built.
 
-.. list-table:: Insertion from the clock port
+.. list-table:: Insertion from the clock port (``massicot_rrs-eco-2``)
    :header-rows: 1
 
    * - clock
      - insertion
      - skew
-     - run
-   * - ``core_clk``, routed
-     - up to 599.3 ps at SS (ring 3's registers), partitions' flops 492 to
-       558 ps
-     - 26 ps within a partition (target under 80 ps), 190 to 203 ps
-       across the block
-     - ``clock-tree`` on ``massicot_rrs-route-2`` and ``rrs_sector-route-4``
-   * - ``lnk_clk0`` to ``lnk_clk3``, routed
-     - at most 162 ps (target under 350 ps)
-     - 10 ps (target under 80 ps)
-     - ``clock-tree`` on ``massicot_rrs-route-2`` and ``rrs_sector-route-4``
-   * - ``core_clk``, committed script
-     - about 484 to 555 ps over the block at SS, with the ring macro clock
-       pins at 544.9 to 554.8 ps. The top registers reach 483.9 to
-       543.0 ps at SS, 364.2 to 408.2 ps at TT and 293.3 to 329.4 ps at FF.
-     - about 71 ps across the block at SS
-     - ``massicot_rrs-cts-11``, placement parasitics
+   * - ``core_clk``
+     - 475.5 to 568.6 ps at SS, 357.9 to 452.6 ps at TT and 288.4 to
+       388.7 ps at FF over the block (target under 590 ps). The partitions'
+       flops reach 511.6 to 568.6 ps at SS, the latest in ``u_sector3``,
+       the ring macro clock pins 536.9 to 540.4 ps and the top registers
+       475.5 to 533.1 ps.
+     - 25.9 ps within a partition at SS (target under 80 ps), 93.1, 94.6
+       and 100.3 ps across the block at SS, TT and FF (target under
+       100 ps)
+   * - ``lnk_clk0`` to ``lnk_clk3``
+     - at most 165.5 ps at SS (target under 350 ps)
+     - 10.4 ps (target under 80 ps)
+   * - ``hclk``
+     - 128.0 to 136.0 ps at SS
+     - 8.0 ps
 
-The targets for ``core_clk`` insertion at each flop and SRAM pin and for
-skew across the block are given with their misses under Known limits and
-open items.
+Sign-off ``clocks`` on the same run passes, with a ``core_clk``
+port-register skew of 12.1 ps at SS (limit 47 ps) and a clock slew of at
+most 33.0 ps at TT (limit 60 ps).
 
 Drivers, loads and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,7 +379,7 @@ none ends on a synchronizer's first stage.
 
 A partition holds 6,853 flops in its four chains, and the top's 18 chains
 hold 30,385 with the partitions linked in. Shift simulation passes through all chains on ``rrs_sector-route-4``
-(``scan-shift-rrs_sector``) and on ``massicot_rrs-route-2``
+(``scan-shift-rrs_sector``) and on ``massicot_rrs-eco-2``
 (``scan-shift-massicot_rrs``).
 
 Programming
@@ -496,13 +493,13 @@ lock flags are bits [4:2] of ``STS`` at 0x800 + 0x80n, read after a write to
        model's
 
 Both tests pass in CI on commit ``4b34c91``, and the sign-off bench passes
-on ``massicot_rrs-route-2``.
+on ``massicot_rrs-eco-2``.
 
 Known limits and open items
 ---------------------------
 
-Each sign-off miss below has a row in sign-off's pending list. The runs
-are those of record (``massicot_rrs-route-2`` with ``rrs_sector-route-4``).
+Each miss below has a row in sign-off's pending list. The runs are those
+of record (``massicot_rrs-eco-2`` with ``rrs_sector-route-4``).
 
 .. list-table::
    :header-rows: 1
@@ -511,64 +508,36 @@ are those of record (``massicot_rrs-route-2`` with ``rrs_sector-route-4``).
      - figure
      - limit
      - run
-   * - top static IR drop
-     - 10.6% (VDD) and 9.1% (VSS) fed at one point a bump on a 50 um grid,
-       5.6% and 6.1% fed along the M9 pin shapes
+   * - top static IR drop, fed by the pads of Supply
+     - 3.30% (``VDD``) and 3.58% (``VSS``)
      - 2%
-     - sign-off ``ir`` on ``massicot_rrs-route-2``
-   * - top static IR drop, committed grid fed by the pads of Supply
-     - 3.3% (VDD) and 3.6% (VSS)
-     - 2%
-     - our trials on the database of ``massicot_rrs-route-2``, not
-       sign-off's
-   * - top DRC in the grid's M8-to-M5 stacks
-     - M6.W.2 (346 markers) and V6.S.1-2-3 (21,076) on 289 of 1,444 windows
-     - no class beyond a stock block's
-     - sign-off ``drc`` on ``massicot_rrs-route-2``
-   * - top clock slew
-     - up to 171 ps at TT, at 703 of 2,985 top clock pins
-     - 60 ps
-     - sign-off ``clocks`` on ``massicot_rrs-route-2``
-   * - ``core_clk`` port-register skew
-     - 67 to 70 ps
-     - 47 ps
-     - sign-off ``clocks`` on ``massicot_rrs-route-2``
+     - sign-off ``ir`` on ``massicot_rrs-eco-2``
    * - top signal slew
-     - 30 pins at SS (16 at TT, 14 at FF), worst 563 ps
+     - 33 pins at SS (24 at TT, 22 at FF), worst 509.5 ps at
+       ``_20849_/A2``
      - 320 ps
-     - sign-off ``electrical`` on ``massicot_rrs-route-2``
-   * - flat hold across both levels
-     - -6.6 ps at FF (TNS -169.1 ps, 53 endpoints), all inside the
-       partitions on the ring read data and write times into the slots
-     - 0
-     - ``flat-timing`` on ``massicot_rrs-route-2`` and ``rrs_sector-route-4``
-   * - ``core_clk`` insertion
-     - 599.3 ps at SS on ring 3's registers
-     - 590 ps
-     - ``clock-tree`` on the same runs
+     - sign-off ``electrical`` on ``massicot_rrs-eco-2``
    * - ``core_clk`` skew across the block
-     - 190 to 203 ps, set by the ring branches
+     - 100.3 ps at FF (93.1 ps at SS, 94.6 ps at TT)
      - 100 ps
-     - ``clock-tree`` on the same runs
-   * - cells per partition
-     - 57,069
-     - 56,000 locked (28,000 planned)
-     - sign-off ``size``
+     - ``clock-tree`` on ``massicot_rrs-eco-2`` and ``rrs_sector-route-4``
+
+Sign-off ``slack`` on ``massicot_rrs-eco-2`` meets setup by 16.6 ps at SS
+(``res3_data[8]``) and hold by 4.8 ps at FF. ``flat-timing`` on the same
+runs passes in both modes, with ``func`` setup at +11.4 ps at SS and hold
+at +0.7 ps at FF. Sign-off ``drc`` passes, with no marker class beyond a
+stock block's on 289 of the 1,444 windows.
 
 Other open points:
 
-- The committed floorplan, clock script and ECO stage were made to close
-  the top's misses, and none of them has been through a routed top or
-  sign-off. A rebuild from the current scripts therefore gives a top that
-  no recorded sign-off run has judged.
 - An ECO on the partition with 15 ps more hold margin on the ring inputs
   added 24 hold buffers, but its reroute stopped on a pin without access
   (DRT-1231), so the partition of record stays ``rrs_sector-route-4``.
 - The partition's sign-off DRC drew 36 of the die's 144 windows, and its IR
   run used ideal supplies at the M5 straps. Its IR run fed at the top's
   landings on its straps has not yet been judged.
-- Two of the top's drawn mutants survive and are argued equivalent, not
-  proved in the repository.
+- A partition holds 57,069 cells (sign-off ``size`` on
+  ``rrs_sector-route-4``), against 56,000 locked and 28,000 planned.
 
 Known behaviour that software must respect, beyond the start order of the
 gain loop and the reset values covered under Programming:
@@ -586,10 +555,9 @@ Hand-off files
 databases, checks both abstracts against their die outlines and copies the
 files below under ``build/handoff/rrs_sector`` and
 ``build/handoff/massicot_rrs``. It runs no sign-off. The runs in the table
-are the final databases now in the build tree. The top's views were written
-from ``massicot_rrs-route-3`` by running its views stage directly, and no
-hand-off set has been copied by ``make handoff`` yet. The top's views
-alone are written by ``make views-massicot_rrs``.
+are the final databases now in the build tree. The top's views alone are
+written by ``make views-massicot_rrs``, and those in the build tree come
+from ``massicot_rrs-eco-2``.
 
 .. list-table::
    :header-rows: 1
@@ -629,29 +597,29 @@ alone are written by ``make views-massicot_rrs``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed with the
        standard-cell GDS and the partition's ``final.gds``
-     - ``massicot_rrs-route-3``
+     - ``massicot_rrs-eco-2``
    * - ``massicot_rrs``
      - ``final.v``
-     - finish stage, written from ``final.odb``, which is the routed
-       database because the ECO stage is off
-     - ``massicot_rrs-route-3``
+     - finish stage, written from the database after the ECO stage
+       (``final.odb``)
+     - ``massicot_rrs-eco-2``
    * - ``massicot_rrs``
      - ``massicot_rrs.lef``
      - top views stage (``flow/stages/top_views.tcl``) at SS on
        ``final.odb``, outline and notch drawn by
        ``flow/stages/abstract_notch.py``
-     - ``massicot_rrs-route-3``
+     - ``massicot_rrs-eco-2``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.lib``, ``massicot_rrs_TT.lib``,
        ``massicot_rrs_FF.lib``
      - top views stage on ``final.odb``, one corner a session, with the
        partition's model of the same corner
-     - ``massicot_rrs-route-3`` on the views of ``rrs_sector-route-4``
+     - ``massicot_rrs-eco-2`` on the views of ``rrs_sector-route-4``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.spef``, ``massicot_rrs_TT.spef``,
        ``massicot_rrs_FF.spef``
      - top views stage, extraction of ``final.odb``
-     - ``massicot_rrs-route-3``
+     - ``massicot_rrs-eco-2``
    * - ``massicot_rrs``
      - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
      - ``flow/constraints`` as committed
@@ -678,7 +646,7 @@ either, since the slave ignores it. Every other data input has a setup
 arc, all but the five resets a hold arc as well, and every output has a
 clock-to-output arc.
 
-.. list-table:: The top's models on ``massicot_rrs-route-3`` (rise, 1.44 fF load)
+.. list-table:: The top's models on ``massicot_rrs-eco-2`` (rise, 1.44 fF load)
    :header-rows: 1
 
    * - corner
@@ -687,20 +655,20 @@ clock-to-output arc.
      - ``lnk0_rx_data[0]`` setup to ``lnk_clk0``
      - ``core_clk`` clock tree path, min / max
    * - SS
-     - 586,536 bytes
-     - 812.5 ps
+     - 586,700 bytes
+     - 791.2 ps
      - 119.7 ps
-     - 435.6 / 361.2 ps
+     - 435.7 / 339.9 ps
    * - TT
-     - 584,420 bytes
-     - 625.7 ps
+     - 584,610 bytes
+     - 612.8 ps
      - 81.5 ps
-     - 328.7 / 291.3 ps
+     - 328.7 / 278.5 ps
    * - FF
-     - 583,932 bytes
-     - 521.4 ps
+     - 584,108 bytes
+     - 514.9 ps
      - 59.9 ps
-     - 265.6 / 251.4 ps
+     - 265.7 / 245.0 ps
 
 Each of the three has 790 pins and 1,422 timing groups. Note that the top's
 clock tree path figures do not give its insertion. OpenSTA takes the
@@ -738,7 +706,8 @@ routing layer, and on a missing file or a line of a PIN or OBS that it does
 not understand. A pin moved onto the notch's west edge, a pin moved onto
 the bounding box's east edge and a notch dropped from M7 each make it fail.
 On the top's abstract of ``massicot_rrs-route-3`` it reports the pins below
-and the notch obstructed on all ten routing layers. The partition's
+and the notch obstructed on all ten routing layers. The abstract of
+``massicot_rrs-eco-2`` has the same pins and obstructions. The partition's
 abstract has its 428 signal pins on M4 along its west edge.
 
 .. list-table:: Signal pins of the top's abstract

@@ -518,16 +518,16 @@ stimulus leaves ``cg_busy`` alone on the gate.
 Clock tree as built
 -------------------
 
-The figures below come from ``make clock-tree`` on the routed top
-``massicot_rrs-route-3`` with the partition ``rrs_sector-route-4``: both
-levels read as one netlist with their extracted parasitics, in the ``func``
-mode, one session per corner. Insertion is the late clock arrival at a
-sink's active edge, counted from the clock port, and skew is the spread of
-that arrival over the region's sinks. The sinks are flop clock pins and the
-ring macros' clock pins. The limits are 590 ps of ``core_clk`` insertion at
-every sink, 80 ps of skew within a partition and 100 ps across the block,
-and 350 ps of insertion and 80 ps of skew for each ``lnk_clk``. Misses are
-in bold.
+The figures below come from ``make clock-tree`` on ``massicot_rrs-eco-2``,
+the ECO stage run on the routed database of ``massicot_rrs-route-3``, with
+the partition ``rrs_sector-route-4``: both levels read as one netlist with
+their extracted parasitics, in the ``func`` mode, one session per corner.
+Insertion is the late clock arrival at a sink's active edge, counted from
+the clock port, and skew is the spread of that arrival over the region's
+sinks. The sinks are flop clock pins and the ring macros' clock pins. The
+limits are 590 ps of ``core_clk`` insertion at every sink, 80 ps of skew
+within a partition and 100 ps across the block, and 350 ps of insertion
+and 80 ps of skew for each ``lnk_clk``. Misses are in bold.
 
 .. list-table:: core_clk insertion and skew (ps)
    :header-rows: 1
@@ -544,13 +544,13 @@ in bold.
      - FF skew
    * - ``u_sector0``
      - 511.6
-     - 537.5
+     - 537.4
      - 25.9
      - 398.9
      - 418.6
      - 19.8
      - 334.9
-     - 351.7
+     - 351.8
      - 16.9
    * - ``u_sector1``
      - 523.3
@@ -566,70 +566,75 @@ in bold.
      - 516.2
      - 542.1
      - 25.9
-     - 395.6
+     - 395.7
      - 415.4
      - 19.8
-     - 325.8
-     - 342.7
+     - 325.9
+     - 342.8
      - 16.9
    * - ``u_sector3``
-     - 565.0
-     - **590.9**
+     - 542.7
+     - 568.6
      - 25.9
-     - 446.3
-     - 466.0
+     - 432.8
+     - 452.6
      - 19.8
-     - 378.5
-     - 395.4
+     - 371.8
+     - 388.7
      - 16.9
    * - top registers
-     - 475.4
-     - 533.2
+     - 475.5
+     - 533.1
      - 57.7
      - 357.9
      - 401.5
-     - 43.6
-     - 288.3
+     - 43.5
+     - 288.4
      - 329.3
-     - 41.0
+     - 40.9
    * - pair A ring macros
-     - 539.4
-     - 540.5
+     - 539.3
+     - 540.4
      - 1.1
-     - 408.3
-     - 409.3
+     - 408.2
+     - 409.2
      - 1.0
-     - 332.1
-     - 333.0
+     - 332.0
+     - 332.9
      - 0.9
    * - pair B ring macros
-     - 536.2
      - 536.9
+     - 537.6
      - 0.7
-     - 403.8
-     - 404.5
+     - 404.3
+     - 405.0
      - 0.7
-     - 326.2
-     - 326.9
+     - 326.7
+     - 327.4
      - 0.7
    * - block
-     - 475.4
-     - **590.9**
-     - **115.5**
+     - 475.5
+     - 568.6
+     - 93.1
      - 357.9
-     - 466.0
-     - **108.1**
-     - 288.3
-     - 395.4
-     - **107.0**
+     - 452.6
+     - 94.6
+     - 288.4
+     - 388.7
+     - **100.3**
 
-``u_sector3`` misses insertion at SS by 0.9 ps, and the block misses its
-skew at every corner. Both come from ``u_sector3``'s spine, whose pin is
-reached 39 to 51 ps after the other partitions' at SS. The spread inside
+Every sink meets the insertion limit, the latest being ``u_sector3``'s
+flops at 568.6 ps at SS. The block misses its skew at FF only, by 0.3 ps,
+between the pair B enable flop (288.4 ps) and the latest flop of
+``u_sector3`` (388.7 ps). The SLVT padding buffers at the head of
+``u_sector3``'s spine gain less at FF than at SS. Against
+``massicot_rrs-route-3`` they bring the partition's pin 22.3 ps earlier at
+SS, 13.4 ps at TT and 6.7 ps at FF. At SS ``u_sector3``'s pin is still
+reached 16 to 28 ps after the other partitions'. The spread inside
 each partition is the partition's own, and every other group stays under
 550 ps. The ring macros of a pair (``pair0`` for pair A and ``pair1`` for
-pair B in the report) sit within about 1 ps of each other, and pair A is 3
-to 6 ps later than pair B.
+pair B in the report) sit within about 1 ps of each other, and pair A is 2
+to 5 ps later than pair B.
 
 .. list-table:: lnk_clk insertion and skew (ps)
    :header-rows: 1
@@ -709,12 +714,12 @@ the 170 to 196 ps that the partition's views state.
      - pin TT
      - pin FF
    * - ``u_sector0``
-     - 157.4
+     - 157.5
      - 121.6
      - 100.1
      - 343.6
      - 272.5
-     - 232.6
+     - 232.7
    * - ``u_sector1``
      - 80.9
      - 65.1
@@ -725,28 +730,28 @@ the 170 to 196 ps that the partition's views state.
    * - ``u_sector2``
      - 237.5
      - 181.0
-     - 147.0
-     - 348.3
+     - 147.1
+     - 348.4
      - 269.3
      - 223.7
    * - ``u_sector3``
-     - 185.4
-     - 142.5
-     - 116.8
-     - 394.3
-     - 318.2
-     - 275.0
+     - 163.5
+     - 129.2
+     - 110.1
+     - 372.0
+     - 304.8
+     - 268.3
    * - pair A
      - 345.1
-     - 266.0
+     - 266.1
      - 220.1
      - n/a
      - n/a
      - n/a
    * - pair B
-     - 345.9
-     - 264.7
-     - 216.8
+     - 346.6
+     - 265.3
+     - 217.4
      - n/a
      - n/a
      - n/a
@@ -835,7 +840,7 @@ landing-sources``), so that its 1% includes the straps between landings.
 When every link is idle the gates stop the partitions, and the standard
 cells must then draw less than 15% of their power at full load. ``make
 idle-power`` measures both at TT on the final netlists of
-``massicot_rrs-route-3`` and ``rrs_sector-route-4``, with the extracted TT
+``massicot_rrs-eco-2`` and ``rrs_sector-route-4``, with the extracted TT
 parasitics of their sign-off runs:
 
 - Activity comes from the top bench's ``test=workload``, simulated on the
@@ -854,7 +859,7 @@ parasitics of their sign-off runs:
   have settled in the loaded one.
 - The ring macros are reported apart and are not part of the figure.
 
-.. list-table:: Standard-cell power at TT (massicot_rrs-route-3, rrs_sector-route-4)
+.. list-table:: Standard-cell power at TT (massicot_rrs-eco-2, rrs_sector-route-4)
    :header-rows: 1
 
    * - level
@@ -862,7 +867,7 @@ parasitics of their sign-off runs:
      - idle (mW)
      - idle / load
    * - top's own cells
-     - 10.58
+     - 10.60
      - 4.53
      - 42.8%
    * - ``u_sector0``
@@ -879,10 +884,10 @@ parasitics of their sign-off runs:
      - 2.2%
    * - ``u_sector3``
      - 78.72
-     - 1.67
+     - 1.68
      - 2.1%
    * - all standard cells
-     - 324.12
+     - 324.13
      - 11.23
      - 3.5%
    * - ring macros (not counted)

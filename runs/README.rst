@@ -245,6 +245,30 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router)
      - 21,808
      - 
+   * - ``massicot_rrs-eco-1``
+     - ``massicot_rrs``
+     - ECO stage on ``-route-3``: SLVT padding on ``u_sector3``'s spine,
+       repair without the flow's dont-use list, routed in round 2 after
+       DRT-1231 in round 1; not finished
+     - routed -107.0 (own extraction; HB1xp67 repeaters)
+     - 
+     - +5.5
+     - 
+     - 0 (router)
+     - 
+     - 
+   * - ``massicot_rrs-eco-2``
+     - ``massicot_rrs``
+     - ECO stage on ``-route-3`` with the dont-use list and 10 ps setup
+       margin, routed in round 2, GDS; whole sign-off run (slack +16.6,
+       hold +4.8, IR and slew open)
+     - +12.6 (own extraction); sign-off +16.6
+     - 0
+     - +4.8; sign-off +4.8
+     - 
+     - 0 (router); sign-off DRC passes
+     - 
+     - 2,825 (sign-off)
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
@@ -253,6 +277,6 @@ Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
 partition of ``rrs_sector-route-4``, ``massicot_rrs_route2.png`` the
 routed top of ``massicot_rrs-route-2`` after the ECO stage and
-``massicot_rrs_final.png`` that of ``massicot_rrs-route-3``. ``massicot_rrs-ir.rst``
+``massicot_rrs_final.png`` that of ``massicot_rrs-eco-2``. ``massicot_rrs-ir.rst``
 holds the IR analysis and the grid's DRC fix. ``signoff.csv`` holds the figures of
-the recorded sign-off runs of the partition and of ``massicot_rrs-route-2``.
+the recorded sign-off runs of the partition and of ``massicot_rrs-eco-2``.

@@ -210,3 +210,135 @@ times into ``u_sector3``'s slot and ring 2's macro data, and the clock-tree
 check misses insertion (590.9 ps in ``u_sector3`` at SS) and block skew
 (115.5, 108.1 and 107.0 ps at SS, TT and FF). Idle power was not run
 again.
+
+The ECO on ``massicot_rrs-route-3``
+-----------------------------------
+
+Each round of detailed routing now runs in an OpenROAD session of its own
+on the edited database. When the router stops on DRT-1231, the stage
+strips the wires of the net at the pin that it names and routes again
+from the edited database. The first round stopped where every earlier
+attempt had, and the second routed:
+
+::
+
+    [INFO FLW-0910] round 1 stopped on DRT-1231 at status_bank\[3905\]_reg/SE: net net4743 loses its wires
+    [INFO FLW-0905] ECO routed in round 2
+
+The router redoes every net, not only the changed ones. After its 0th pass
+it reported 1,260 violations, which fell to 0 in four more passes, and a
+round took about 30 minutes at 8 threads.
+
+Before the repair, the five padding buffers at the head of ``u_sector3``'s
+spine go from LVT to SLVT. The branch then reaches the partition about
+24 ps earlier, with no cell or wire moved, so ``u_sector3``'s flops drop
+below 590 ps and the block's spread below 100 ps. Its launch on the
+``res3`` outputs moves with it, and the stage's extraction then read setup
+at -40.1 ps instead of -62.4.
+
+The first routed ECO (``massicot_rrs-eco-1``) read setup at -107.0 ps
+after routing. The ECO stage
+had never applied the flow's dont-use list, so ``repair_design`` used
+HB1xp67 delay cells as repeaters. Three of them drove 30 to 56 fF at up to
+928 ps of slew on ``u_sector3``'s scan output and on two ring sample
+inputs:
+
+::
+
+    -107.0     u_sector3/scan_out[1]      scan_out[15]
+     -77.1     u_sector3/txr_data[28]     gen_ring[1].sample_data[28]_reg/D
+     -43.7     u_sector3/txr_stamp[14]    gen_ring[2].sample_stamp[14]_reg/D
+
+        1   30.6  583.8  237.1 1038.4 ^ wire8537/Y (HB1xp67_ASAP7_75t_L)
+        4   55.8  928.1  307.4 1077.2 ^ wire8533/Y (HB1xp67_ASAP7_75t_SL)
+
+The stage now applies ``PLACE_DONT_USE`` as the placement and tree stages
+do. Since the router redoes every net, setup is repaired to a margin of
+10 ps as well, so that paths that the repair never touched keep their
+slack.
+
+The next run (``massicot_rrs-eco-2``) repaired slew and capacitance (14
+buffers in 26 nets, 4 resized), setup to +12.3 ps by four Vt swaps and
+five pin swaps, and hold to +5.0 ps with 30 buffers, and stripped 103 nets.
+Round 1 of the router stopped at the same pin again, and round 2 routed
+(1,199 violations after the 0th pass, then 38, 37, 3, 3 and 0, in 44
+minutes). The stage took 67 minutes. Its own extraction then read
+``core_clk`` setup +12.6 ps and hold +4.8 ps. The flow's reset paths
+through the synchronizers' test bypass read -23.4 ps there, as before,
+because the flow leaves ``test_mode`` free.
+
+Sign-off on ``massicot_rrs-eco-2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run in both modes, with ``--record``, took 66 minutes, 63 of
+them DRC:
+
+::
+
+    FAIL  slack        42 of 43 items passed, 145 s
+            fail pending/*: nothing fails under the pending row massicot_rrs:slack: remove the row
+    OPEN  electrical   7 of 13 items passed, 142 s
+            fail slew/func/SS: 33 pins over; worst _20849_/A2 0.5095 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed, 814 s
+            fail drop/VDD: 3.2964 % (at most 2), 23.1 mV at u_sector3 (318.792, 59.4)
+            fail drop/VSS: 3.5841 % (at most 2), 25.1 mV at u_sector0 (70.2, 189)
+    PASS  drc          3 of 3 items passed, 3781 s
+    SIGNOFF FAIL massicot_rrs (not signed off): 26 passed; failed: slack; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slack check failed only on its pending row: setup is +16.6 ps (func,
+SS) and hold +4.8 ps (FF) in every mode. The row is gone, and the record
+now holds this run's figures. Slew is the ECO's remaining miss. The four
+worst pins are one net that fans out to the ring sample muxes, and
+``repair_design`` judged the buffers it inserted from estimates before the
+router redid every net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``massicot_rrs-route-3`` (no ECO)
+     - ``massicot_rrs-eco-2``
+   * - setup (worst mode and corner)
+     - -58.9 ps at ``res3_data[19]``
+     - +16.6 ps
+   * - hold (worst mode and corner)
+     - -1.8 ps at six endpoints
+     - +4.8 ps
+   * - slew at SS
+     - 43 pins, worst 618 ps
+     - 33 pins, worst 509.5 ps
+   * - flat timing (func SS setup, FF hold)
+     - -25.4 ps, -2.2 ps
+     - +11.4 ps, +0.7 ps (pass)
+   * - ``u_sector3`` insertion at SS
+     - 590.9 ps
+     - 568.6 ps
+   * - block skew at SS, TT, FF
+     - 115.5, 108.1, 107.0 ps
+     - 93.1, 94.6, 100.3 ps
+   * - IR drop, VDD and VSS
+     - 3.30%, 3.58%
+     - 3.30%, 3.58% (grid unchanged)
+   * - DRC, clocks, LVS, routing
+     - pass
+     - pass
+
+The project's own checks on this layout: flat timing passes in both modes
+at SS and FF, scan shift passes through all 18 chains (30,385 flops), and
+SLVT is 11.1% of the top's cells. The clock-tree check passes insertion
+everywhere and block skew at SS and TT, and misses block skew at FF by
+0.3 ps, because SLVT gains less there: ``u_sector3`` reaches 388.7 ps and
+the pair B enable flop at the root 288.4 ps.
+
+With the slack row removed from ``signoff/pending``, a run of the slack,
+electrical and clocks checks on the same layout gives ``PASS slack 42 of
+42`` (setup +16.6 ps, hold +4.8 ps), ``PASS clocks`` and ``OPEN
+electrical``. ``make handoff`` then wrote both levels' views and checked
+both abstracts (the top's 788 pins on its three outer edges, the notch
+obstructed on M1 to M9 and Pad).
+
+A further ECO run with a 50% slew margin in ``repair_design`` and the last
+padding buffer of ``u_sector3`` removed (for the FF skew) was started on
+``massicot_rrs-route-3``. Its repair inserted 825 buffers in 641 nets and
+83 hold buffers, and its router began from about 12,000 violations, so it
+had not finished when these figures were recorded.

@@ -11,37 +11,35 @@ of 1.0625 GHz, as one partition (`rrs_sector`) hardened once and placed four
 times, and a top (`massicot_rrs`) with the crossbar, four ring SRAMs, the
 AHB-Lite register file and the regional clock gates.
 
-![rrs_sector after routing](runs/rrs_sector_final.png)
+<img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs after routing and its ECO">
 
-![massicot_rrs after routing](runs/massicot_rrs_final.png)
+**Status: not signed off.** The partition `rrs_sector` is signed off:
+its whole run gives `SIGNOFF PASS rrs_sector` on `rrs_sector-route-4`,
+with its IR analysis fed at the top's landings (0.51% and 0.61%). The top
+`massicot_rrs` is routed, repaired by its ECO stage on the routed database
+and streamed to GDS (`massicot_rrs-eco-2`). Its whole sign-off run in both
+modes passes DRC, LVS, routing, clocks, power and the bench, and meets
+setup (+16.6 ps) and hold (+4.8 ps) at every corner. It ended `SIGNOFF FAIL
+massicot_rrs` (26 passed; failed: slack; open: ir, electrical) because
+`signoff/pending` still held a row for slack while nothing failed under it.
+That row is removed, so the same layout now gives `SIGNOFF OPEN`. Three
+targets are missed and listed in `signoff/pending`:
 
-**Status: not signed off.** The partition is routed, streamed to GDS and
-signed off: its whole run gives `SIGNOFF PASS rrs_sector` on
-`rrs_sector-route-4`, run again with its IR analysis fed at the top's
-landings (0.51% and 0.61%). The top was rebuilt on a new floorplan (a
-10.8 um M8 and M9 mesh with M8-to-M5 stacks that the deck accepts, pins
-over the east arm on M7) and a new clock tree (the partitions' gates back
-at the root, every branch padded to one target, trees built to a slew
-target), routed with no global overflow and no router violation, and
-streamed to GDS (`massicot_rrs-route-3`). Its ECO stage stopped five times
-in the router (DRT-1231, a pin without an access point) and is off, so the
-layout goes to sign-off as routed. The whole sign-off run on it gives
-`SIGNOFF FAIL massicot_rrs` (26 passed; failed: record; open: ir,
-slack, electrical): the record check compared the run's figures with those
-recorded for `massicot_rrs-route-2` in `runs/signoff.csv`, which now hold
-route-3's, so a whole run on them would end `SIGNOFF OPEN`. Against `massicot_rrs-route-2` the clock slew and
-port-register skew now pass, the grid's two DRC rules are gone (DRC passes), and the
-IR drop falls from 10.6% and 9.1% to 3.30% and 3.58%, still over 2%.
-Without the ECO the top misses setup on five `res3` outputs (-58.9 ps) and
-hold at six endpoints (-1.8 ps), and 43 pins are over the slew limit.
-Flat timing misses by 25.4 ps (setup) and 2.2 ps (hold) on the same paths,
-and the clock tree misses insertion by 0.9 ps and block skew by 15.5 ps on
-`u_sector3`'s spine. Each miss is listed in `signoff/pending`. RTL is frozen
-at commit `8d3ba51`. The top's figures come from `massicot_rrs-route-3`,
-built by the flow scripts of commit `0506ca6` on the partition's views of
+- static IR drop of the top, 3.30% (VDD) and 3.58% (VSS) against 2%;
+- slew on 33 pins of the top at SS, the worst 509.5 ps against 320 ps;
+- block skew of `core_clk` at FF, 100.3 ps against 100 ps (93.1 and
+  94.6 ps at SS and TT).
+
+Flat timing across both levels, scan shift through every chain, Vt mix
+and idle power pass on the same databases. RTL is frozen at commit
+`8d3ba51`. The top's figures come from `massicot_rrs-eco-2`, built by the
+flow scripts of commit `a8947e9` on the partition's views of
 `rrs_sector-route-4`, and the partition's from `4e67680` to `d676fa2` with
 the sign-off configuration of `2a5b39d`. The bench, mutant and coverage
-figures come from a clean-clone run of `make ci` on commit `4b34c91`.
+figures come from a clean-clone run of `make ci` on commit `4b34c91`, and
+the top's bench and mutants with the test-mode checks from the sign-off
+run on `massicot_rrs-eco-2`. Release 1.0 has not been made: no `make
+signoff` from a clean checkout has been run.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
@@ -68,22 +66,23 @@ load.
 | setup, partition routed (worst mode and corner) | >= 0 | +11.4 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | hold, partition routed (worst mode and corner) | >= 0 | +10.9 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
-| workload power, top with its four partitions | stated | 157.7 mW | sign-off on `massicot_rrs-route-3` |
-| static IR drop, top | < 2% per rail | 3.30% VDD, 3.58% VSS fed by 20 um pads on a 50 um grid per rail (missed); 10.6% and 9.1% on `massicot_rrs-route-2` with the old grid | sign-off `ir` on `massicot_rrs-route-3` |
+| workload power, top with its four partitions | stated | 157.8 mW | sign-off on `massicot_rrs-eco-2` |
+| static IR drop, top | < 2% per rail | 3.30% VDD, 3.58% VSS fed by 20 um pads on a 50 um grid per rail (missed); 10.6% and 9.1% on `massicot_rrs-route-2` with the old grid | sign-off `ir` on `massicot_rrs-eco-2` |
 | static IR drop, partition | <= 1% per rail | 0.51% VDD, 0.61% VSS, fed at the top's 198 landings per rail | sign-off `ir` in the whole run on `rrs_sector-route-4` with the configuration of commit `2a5b39d` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond the 18 that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-3` |
-| setup, top routed (worst mode and corner) | >= 0 | -58.9 ps at five `res3` outputs (func, SS; missed, no ECO); +9.8 ps on `massicot_rrs-route-2` after its ECO | sign-off on `massicot_rrs-route-3` |
-| hold, top routed (worst mode and corner) | >= 0 | -1.8 ps at six endpoints into `u_sector3` and ring 2's macro (FF; missed, no ECO); +4.6 ps on `massicot_rrs-route-2` after its ECO | sign-off on `massicot_rrs-route-3` |
-| flat timing across both levels | >= 0 | setup -25.4 ps (func, SS, `res3` outputs), hold -2.2 ps at FF (6 endpoints), shift passes (missed); route-2 read -6.6 ps hold inside the partitions | `flat-timing` on the sign-off runs of `massicot_rrs-route-3` and `rrs_sector-route-4` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | 590.9 ps at SS in `u_sector3` (missed); other partitions 511.6 to 549.2 ps, top registers 475.4 to 533.2 ps, ring macros 536.2 to 540.5 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 115.5 ps at SS, 108.1 at TT, 107.0 at FF (missed) | `clock-tree` on the same runs |
+| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too; route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-eco-2` |
+| setup, top routed (worst mode and corner) | >= 0 | +16.6 ps (func, SS); -58.9 ps before the ECO on `massicot_rrs-route-3` | sign-off on `massicot_rrs-eco-2` |
+| hold, top routed (worst mode and corner) | >= 0 | +4.8 ps (FF); -1.8 ps before the ECO | sign-off on `massicot_rrs-eco-2` |
+| slew, top routed | <= 320 ps | 33 pins over at SS, worst 509.5 ps (missed); 43 pins, worst 618 ps, before the ECO | sign-off `electrical` on `massicot_rrs-eco-2` |
+| flat timing across both levels | >= 0 | func setup +11.4 ps at SS, hold +0.7 ps at FF; shift +6,543 ps and +12.0 ps | `flat-timing` on the sign-off runs of `massicot_rrs-eco-2` and `rrs_sector-route-4` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 568.6 ps at SS (`u_sector3`); other partitions 511.6 to 549.2 ps, top registers 475.5 to 533.1 ps, ring macros 536.9 to 540.4 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 93.1 ps at SS, 94.6 at TT, 100.3 at FF (missed at FF) | `clock-tree` on the same runs |
 | lnk_clk insertion / skew | < 350 / < 80 ps | at most 165.5 ps / 10.4 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.8% (12.3 of 325.3 mW) | `idle-power` on the final netlists of `massicot_rrs-route-2` with the sign-off runs' extracted parasitics; not run on route-3 |
-| SLVT share | < 32% per level | 5.9% partition, 11.0% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-3` |
+| idle power, standard cells | < 15% of full load | 3.5% (11.23 of 324.13 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-eco-2` and `rrs_sector-route-4` |
+| SLVT share | < 32% per level | 5.9% partition, 11.1% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-eco-2` |
 | partition utilization | 58% start | 57.9% of the core after placement | `floorplan-figures` on the placed partition |
 | top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top |
-| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-3` |
-| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-3` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-eco-2` |
+| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-eco-2` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 57,069 | sign-off `size` |
 
 ## What is closed and what is open
@@ -95,12 +94,22 @@ Closed:
   analysis fed at the top's landings on its straps: `SIGNOFF PASS
   rrs_sector` (27 passed), IR 0.51% and 0.61%.
 - The top `massicot_rrs`: routed on the new floorplan and clock tree with
-  no router violation, GDS, and a whole sign-off run in both modes
-  (`massicot_rrs-route-3`) that passes clocks (slew and port-register
-  skew), LVS, routing, power and the bench among others; its misses are
-  listed below. The clock tree was judged after the tree and at global
-  routing, and the grid by IR trials, before detailed routing
+  no router violation, repaired on the routed database by its ECO stage,
+  GDS, and a whole sign-off run in both modes (`massicot_rrs-eco-2`) that
+  passes setup, hold, DRC, clocks (slew and port-register skew), LVS,
+  routing, power and the bench among others; its misses are listed below.
+  The clock tree was judged after the tree and at global routing, and the
+  grid by IR trials, before detailed routing
   (`runs/massicot_rrs-clock-tree.rst`, `runs/massicot_rrs-ir.rst`).
+- The top's ECO stage: the router's stops on DRT-1231 are passed by
+  routing each round in a session of its own, the repair uses the flow's
+  dont-use list, and `u_sector3`'s clock padding is SLVT
+  (`runs/massicot_rrs-route.rst`). Flat timing now passes in both modes.
+- Hand-off views of both levels (`make handoff`): GDS, the abstract (the
+  top's with its L and notch obstructed), Liberty and SPEF per corner, the
+  netlist and both modes' constraints; the clock table per region with
+  the trunk latency (`make clock-tree`) and the idle-power figure, both in
+  the specification.
 - Pins over the east arm stand on M7, above every layer of the partitions,
   and the floorplan check fails any pin over a hardened block on a layer
   that its abstract occupies.
@@ -138,9 +147,9 @@ Closed:
   the twelve runs that sign-off allows. The twelve runs pass on the RTL in
   about 8 s together. Sign-off's bench and mutant checks pass with them
   (every drawn mutant caught or proved, 621 s for the mutants), and `make
-  proofs` passes in 60 s (55 s for the partition, 2 s for the ring). The
-  checks were not run on the netlists (gate-level simulation) or for
-  coverage, since the layout is being rebuilt.
+  proofs` passes in 60 s (55 s for the partition, 2 s for the ring).
+  Gate-level simulation, coverage and mutants pass with them in the whole
+  sign-off run on `massicot_rrs-eco-2`.
 - The project's own checks, each seen to fail on a bad input: scan shift
   through every chain (passes at both levels), flat timing, clock insertion
   and skew, idle power (passes), Vt mix (passes), utilization and channels,
@@ -149,29 +158,29 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- The top's ECO stage: on `massicot_rrs-route-3` the router stopped five
-  times on DRT-1231 (`status_bank[3905]_reg/SE` without an access point)
-  after the ECO's changes, with and without `repair_design`, with the scan
-  enables and flops held, with `pin_access` run first and with fill placed
-  before routing (`runs/massicot_rrs-route.rst`). The ECO is off, so the
-  top misses setup on five `res3` outputs (-58.9 ps at SS), hold on six
-  inputs of `u_sector3` and ring 2's macro (-1.8 ps at FF) and the slew limit on 43
-  pins (worst 618 ps at a long-wire buffer's input).
-- The top's clock tree as routed: `u_sector3`'s flops reach 590.9 ps at SS
-  against 590 ps, and the block spans 115.5 ps at SS (108.1 ps at TT,
-  107.0 ps at FF) against 100 ps, because its spine across `u_sector2`
-  came out about 30 ps later after routing than its placement estimate.
-  Every other group lies within 475 to 549 ps.
-- The top's static IR drop: 3.30% (VDD) and 3.58% (VSS) against 2%. The
+- The top's static IR drop: 3.30% (VDD) and 3.58% (VSS) against 2%, on
+  the grid of `massicot_rrs-route-3`, which the ECO does not change. The
   corner square's own cells stay within 2% on VDD. Most of the rest lies
   between the line along which the solver feeds each partition's current
   and the nearest landing, in the seven-row stacks that the DRC fix
   imposes, and on the ground side of the corner square, farthest from the
-  ground pads (`runs/massicot_rrs-ir.rst`).
-- Flat timing misses setup by 25.4 ps and hold by 2.2 ps, on the same
-  paths as the top's own misses. The partition's ECO with 15 ps more hold
-  margin on its ring inputs stopped twice on the same router message, so
-  the partition stays as `rrs_sector-route-4`.
+  ground pads (`runs/massicot_rrs-ir.rst`). Two grids were routed and
+  measured; a third needs a new floorplan run of the top.
+- Slew on the routed top: 33 pins over 320 ps at SS (worst 509.5 ps), on
+  long nets that fan out to the ring sample muxes and on long-wire
+  buffers. The ECO's `repair_design` judged its new buffers from estimates
+  before the router redid every net. A run with a 50% slew margin in the
+  repair is the next attempt (`runs/massicot_rrs-route.rst`).
+- The clock tree's block skew at FF: 100.3 ps against 100 ps. SLVT padding
+  took `u_sector3` from 590.9 to 568.6 ps at SS but gains less at FF,
+  where it still sets the late end (388.7 ps) against the pair B enable
+  flop at the root (288.4 ps).
+- The ECO stage's router redoes every net of the top: each round takes
+  about 45 minutes at 8 threads, and its first round stops on DRT-1231 at
+  `status_bank[3905]_reg/SE`, which the second round passes after that
+  net's wires are stripped.
+- Release 1.0: no clean-checkout `make signoff` has been run, so neither
+  level has a `signoff run --release` verdict.
 - The link data inputs take 1,838 hold buffers at the top: the link port
   budgets count from the clock's arrival at the partitions' `lnk_clk` pins,
   while the flops behind them clock about 100 ps later.
@@ -205,10 +214,12 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make proofs` | SymbiYosys proofs of the top's `valid[1]` and crossbar-reset mutants with `test_mode` low, each against a patched copy of the RTL under `build/formal`; any result but a pass fails |
 | `make probe-bench` | the top bench's tests that read signals inside the design (`test=meter_gate`), built with `RTL_PROBES` and run on the RTL only, since the sign-off bench may not look inside |
 
-`build/` holds every result and is never committed. Flow stages run with
-`NUM_THREADS` threads (4 by default; the recorded runs used 8, 7 for
-`rrs_sector-route-4`, and 10 for the routing and 9 for the ECO stage of
-`massicot_rrs-route-2`).
+`build/` holds every result and is never committed. Layout stages run at a
+fixed thread count for each level (`LAYOUT_THREADS_rrs_sector` = 7,
+`LAYOUT_THREADS_massicot_rrs` = 8), the counts that made the recorded
+databases, because the detailed router's result depends on it. Other
+tools take `NUM_THREADS` (4 by default). `massicot_rrs-route-2` was routed
+at 10 threads and repaired at 9.
 
 ## Layout of the repository
 
