@@ -22,8 +22,9 @@ modes passes DRC, LVS, routing, clocks, power and the bench, and meets
 setup (+16.6 ps) and hold (+4.8 ps) at every corner. It ended `SIGNOFF FAIL
 massicot_rrs` (26 passed; failed: slack; open: ir, electrical) because
 `signoff/pending` still held a row for slack while nothing failed under it.
-That row is removed, so the same layout now gives `SIGNOFF OPEN`. Three
-targets are missed and listed in `signoff/pending`:
+With that row removed, the slack check alone passes on the same layout
+(42 of 42), and no whole run has been repeated since. Three targets are
+missed and listed in `signoff/pending`:
 
 - static IR drop of the top, 3.30% (VDD) and 3.58% (VSS) against 2%;
 - slew on 33 pins of the top at SS, the worst 509.5 ps against 320 ps;
