@@ -209,7 +209,9 @@ findings, and a row for moving the partitions' gates back to the root.
        buffers had pulled them up to 90 um off their leaves.
      - clock-tree record; ``make clock-tree`` on ``massicot_rrs-route-3``:
        block 475.4 to 590.9 ps at SS (115.5 ps, missed by the far east
-       partition's spine), partitions 25.9 ps
+       partition's spine), partitions 25.9 ps; on ``massicot_rrs-eco-2``,
+       with that spine's padding in SLVT, 475.5 to 568.6 ps at SS (93.1 ps)
+       and 100.3 ps at FF, still missed there by 0.3 ps
    * - R3
      - Ring 3's branch at 599 ps set the block skew of 190 to 203 ps;
        moving only the partition gates changes neither.
@@ -219,8 +221,9 @@ findings, and a row for moving the partitions' gates back to the root.
        like every other (before padding the macros stood 215 to 230 ps
        before the latest branch).
      - clock-tree record; on ``massicot_rrs-route-3`` the ring macros sit
-       at 536.2 to 540.5 ps at SS, and sign-off hold misses by up to 1.4 ps
-       at ring 2's macro data pins, which the ECO would have repaired
+       at 536.2 to 540.5 ps at SS, and sign-off hold missed by up to 1.4 ps
+       at ring 2's macro data pins; after the ECO (``massicot_rrs-eco-2``)
+       they sit at 536.9 to 540.4 ps and sign-off hold passes (+4.8 ps)
    * - R4
      - The east arm's partitions reach the south edge, so an M5 pin at
        y = 0 lies inside a partition that routes and straps on M5.
