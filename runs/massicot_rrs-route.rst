@@ -340,5 +340,8 @@ obstructed on M1 to M9 and Pad).
 A further ECO run with a 50% slew margin in ``repair_design`` and the last
 padding buffer of ``u_sector3`` removed (for the FF skew) was started on
 ``massicot_rrs-route-3``. Its repair inserted 825 buffers in 641 nets and
-83 hold buffers, and its router began from about 12,000 violations, so it
-had not finished when these figures were recorded.
+83 hold buffers, and its router began from about 12,000 violations. Its
+first round stopped on DRT-1231 in the router's 2nd pass, at another flop
+(``stored_slot[848]_reg/SI``), after 70 minutes, and the second round was
+stopped unfinished. Its settings are not part of the flow, and these
+figures are those of ``massicot_rrs-eco-2``.
