@@ -15,7 +15,7 @@ NUM_THREADS ?= 4
 # detailed router's result depends on it. These are the counts that made the
 # recorded databases.
 LAYOUT_THREADS_rrs_sector ?= 7
-LAYOUT_THREADS_massicot_rrs ?= 8
+LAYOUT_THREADS_massicot_rrs ?= 14
 
 # Flavours by their library letter, the main one first. It gives the flops,
 # ties, clock gates and clock buffers. ABC maps to SYNTH_VT at the slow corner

@@ -30,6 +30,15 @@ if {$purpose eq "signoff"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# SLEW MARGIN
+# The flow repairs to 250 ps of slew, 70 ps inside the 320 ps that
+# sign-off judges. Nets whose estimates had met 320 ps read up to 618 ps
+# once routed on massicot_rrs-route-3, and 509 ps after the ECO stage had
+# repaired them on its estimates (massicot_rrs-eco-2).
+if {$purpose eq "flow"} {
+  set_max_transition 250 [current_design]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

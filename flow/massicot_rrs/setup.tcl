@@ -44,20 +44,24 @@ set pin_length 0.192
 
 # POWER GRID
 # M1 and M2 rails and M5 straps as in the partition, and a mesh on M8 and
-# M9 with a strap of each rail every 10.8 um. The partitions stand on a
-# 10.8 um grid, so every partition's straps get an M8 landing of each rail
-# at most 5.4 um from any point. Each partition's horizontal centre line,
-# along which sign-off's IR analysis feeds a partition's current into its
+# M9 with a strap of each rail every 5.4 um. M8 and M9 carry no signal, so
+# the mesh costs no routing; at 10.8 um (massicot_rrs-route-3) the mesh
+# left 3.30% and 3.58% of drop, of which zero-resistance trials put 3 to 5
+# mV on each of M8 and M9, and every stack to the M5 straps below carried
+# the current of a 10.8 um stretch. The partitions stand on a 10.8 um
+# grid, so every partition's straps get an M8 landing of each rail at most
+# 2.7 um from any point. Each partition's horizontal centre line, along
+# which sign-off's IR analysis feeds a partition's current into its
 # straps, lies midway between the two straps of a pair, 1 um apart as M8's
-# wide-metal spacing asks. The top's own M5 straps stand at half the
-# partition's pitch, because its rails carry the denser load of the
-# buffers along the core's edges.
+# wide-metal spacing asks; pairs stand 1.2 um apart. The top's own M5
+# straps stand at half the partition's pitch, because its rails carry the
+# denser load of the buffers along the core's edges.
 set rail_width 0.018
 set strap_width $sector::strap_width
 set strap_spacing $sector::strap_spacing
 set strap_pitch 3.24
 set mesh_width 1.6
-set mesh_pitch 10.8
+set mesh_pitch 5.4
 set mesh_spacing 1.0
 set mesh_offset 3.02   ;# first strap's centre above the core's edge
 # The ring macros' M4 rails are crossed by M5 straps every 2.16 um.
