@@ -30,7 +30,6 @@ rrs_sector,die_area_um2,14113.4
 rrs_sector,excepted_endpoints,3700
 rrs_sector,exceptions,16
 rrs_sector,hold_slack_ns,0.01088
-rrs_sector,ir_drop_pct,0.612
 rrs_sector,max_delays_ns,21.4624
 rrs_sector,period_ns,0.94118
 rrs_sector,power_mw,29.3816
