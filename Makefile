@@ -189,6 +189,7 @@ route-$(1): $(BUILD)/$(1)/route.odb
 # ECO ON THE ROUTED DATABASE
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/stages/eco.tcl \
     $(wildcard $(FLOW_DIR)/$(1)/eco.tcl) $(FLOW_DIR)/lib/eco_repair.tcl $(FLOW_DIR)/stages/extract.tcl \
+    $(FLOW_DIR)/stages/eco_pass.tcl \
     $(FLOW_DIR)/lib/common.tcl \
     $(call func_sdc,$(1)) FORCE
 	$$(call stamp)

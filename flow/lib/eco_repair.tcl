@@ -7,6 +7,21 @@
 # resized cells are legalized with every other cell held, the nets whose
 # pins changed lose their wires, and the router routes them again; fill
 # goes back in after. The routed database is left in eco_routed_odb.
+#
+# A level may ask for more than one pass (eco_passes). Each further pass
+# runs in an OpenROAD session of its own (flow/stages/eco_pass.tcl) on the
+# routed result of the pass before, with timing from its extraction, and
+# repairs only what is still missed there; its setup repair resizes and
+# swaps cells and inserts no buffer, since a new net has no extracted
+# parasitics to judge it by.
+if {![info exists eco_pass]} {
+  set eco_pass 1
+}
+if {![info exists eco_passes]} {
+  set eco_passes 1
+}
+# Files of a further pass carry its number.
+set pass_tag [expr {$eco_pass == 1 ? "" : "_pass$eco_pass"}]
 
 # Timing is read from an extraction of the routed database made in a
 # session of its own (flow/stages/extract.tcl), which leaves this session's
@@ -61,8 +76,8 @@ foreach {layers adjustment} $route_adjustments {
 
 # The stage renamed cells before this: the extraction reads the renamed
 # database.
-write_db $block_dir/eco_renamed.odb
-eco_timing $block_dir/eco_renamed.odb $block_dir/eco_before
+write_db $block_dir/eco_renamed$pass_tag.odb
+eco_timing $block_dir/eco_renamed$pass_tag.odb $block_dir/eco_before$pass_tag
 
 # EXTRA HOLD MARGIN
 # A level may ask for more hold margin on some inputs, as a lower minimum
@@ -95,7 +110,12 @@ if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margi
     repair_design -verbose
   }
   if {$setup_ws < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+    if {$eco_pass == 1} {
+      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+    } else {
+      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -verbose
+    }
   }
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
@@ -154,7 +174,7 @@ if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margi
   # the next round starts from the edited database again.
   for {set round 1} {1} {incr round} {
     write_db $block_dir/eco_edited.odb
-    set log $block_dir/eco_route_$round.log
+    set log $block_dir/eco_route$pass_tag\_$round.log
     set failed [catch {exec env ECO_EDITED_ODB=$block_dir/eco_edited.odb ECO_ROUTED_ODB=$block_dir/eco_routed.odb \
       ECO_DRC_REPORT=$block_dir/eco_drc.rpt ECO_ANTENNA_REPORT=$block_dir/eco_antenna.rpt \
       openroad -no_init -no_splash -exit $::env(FLOW_DIR)/stages/eco_route.tcl > $log 2>@1}]
@@ -189,4 +209,20 @@ if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margi
     utl::info FLW 910 "round $round stopped on DRT-1231 at $pin: net [[$iterm getNet] getName] loses its wires"
   }
   set eco_routed_odb $block_dir/eco_routed.odb
+
+  # FURTHER PASS
+  # The router redoes every net, so a buffer that the repair placed from
+  # estimates can end up driving a long wire (massicot_rrs-route-4: a
+  # BUFx2 on u_sector2's res_data[23] drove 52 fF at 295 ps of slew, and
+  # five outputs missed setup by up to 90 ps). The next pass reads the
+  # routed database's own parasitics.
+  if {$eco_pass < $eco_passes} {
+    set next [expr {$eco_pass + 1}]
+    set log $block_dir/eco_pass_$next.log
+    if {[catch {exec env ECO_INPUT_ODB=$eco_routed_odb ECO_PASS=$next openroad -no_init -no_splash -exit \
+      $::env(FLOW_DIR)/stages/eco_pass.tcl > $log 2>@1}]} {
+      utl::error FLW 911 "ECO pass $next stopped, see $log"
+    }
+    utl::info FLW 912 "ECO pass $next finished, see $log"
+  }
 }
