@@ -1,7 +1,11 @@
 # The partition's supply feed points for its own IR analysis: where the top's
 # M8 straps of each rail cross the partition's M5 straps of that rail, in
 # the partition's coordinates. Every partition stands unrotated on the same
-# 10.8 um grid, so all four get the same points, which is checked here.
+# 10.8 um grid. The east arm's partitions sit on the core's south edge,
+# below the mesh's first strap, so with the 5.4 um mesh they lack the
+# lowest row that the north arm's get. The partition is fed at the points
+# that every instance has, and the points that some instance lacks are
+# counted.
 set layer_name M5
 
 read_db $::env(ODB)
@@ -48,10 +52,31 @@ foreach inst [$block getInsts] {
     }
     dict set points $net_name $list
   }
-  if {$found ne "" && $found ne $points} {
-    error "[$inst getName] gets other landing points than the first partition"
+  dict set all_points [$inst getName] $points
+}
+if {![info exists all_points]} {
+  error "no rrs_sector instance in $::env(ODB)"
+}
+foreach net_name {VDD VSS} {
+  set common {}
+  set first 1
+  dict for {name points} $all_points {
+    set these [dict get $points $net_name]
+    if {$first} {
+      set common $these
+      set first 0
+    } else {
+      set common [lmap point $common {expr {$point in $these ? $point : [continue]}}]
+    }
   }
-  set found $points
+  dict for {name points} $all_points {
+    set lacking [expr {[llength [dict get $points $net_name]] - [llength $common]}]
+    puts "$net_name: $name has $lacking landing points that another partition lacks"
+  }
+  if {[llength $common] == 0} {
+    error "the partitions share no $net_name landing point"
+  }
+  dict set found $net_name $common
 }
 if {$found eq ""} {
   error "no rrs_sector instance in $::env(ODB)"

@@ -13,13 +13,17 @@
 # routed result of the pass before, with timing from its extraction, and
 # repairs only what is still missed there; its setup repair resizes and
 # swaps cells and inserts no buffer, since a new net has no extracted
-# parasitics to judge it by.
+# parasitics to judge it by. With three passes or more, the last one also
+# leaves design rules alone: repair_design's repeaters are placed from
+# estimates, and on massicot_rrs-route-4 the second pass's BUFx2 repeaters
+# on u_sector2's residual outputs ended up driving 37 to 40 fF once routed.
 if {![info exists eco_pass]} {
   set eco_pass 1
 }
 if {![info exists eco_passes]} {
   set eco_passes 1
 }
+set last_pass [expr {$eco_passes > 2 && $eco_pass == $eco_passes}]
 # Files of a further pass carry its number.
 set pass_tag [expr {$eco_pass == 1 ? "" : "_pass$eco_pass"}]
 
@@ -106,7 +110,7 @@ if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margi
   remove_fillers
   global_route -start_incremental
 
-  if {$drv_count > 0 && $eco_repair_design} {
+  if {$drv_count > 0 && $eco_repair_design && !$last_pass} {
     repair_design -verbose
   }
   if {$setup_ws < $eco_setup_margin} {

@@ -11,8 +11,9 @@ set eco_route_rounds 5
 set eco_enabled 1
 set eco_repair_design 1
 # A second pass repairs, from the routed database's own parasitics, what
-# the first pass's estimates left (flow/lib/eco_repair.tcl).
-set eco_passes 2
+# the first pass's estimates left, and a third resizes only
+# (flow/lib/eco_repair.tcl).
+set eco_passes 3
 if {![info exists eco_pass]} {
   set eco_pass 1
 }
