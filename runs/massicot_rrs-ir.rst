@@ -161,10 +161,81 @@ drop read at the partitions' terminals, which the solver feeds along one
 line through each partition's centre, and the ground side of the corner
 square, which lies farthest from the ground pads.
 
+The third grid: a 5.4 um mesh (``massicot_rrs-route-4``)
+--------------------------------------------------------
+
+Cause read on ``massicot_rrs-route-3``'s drop: at ``u_sector3``'s terminal
+each of the partition's M5 VDD straps (0.12 um, 3.86 Ohm/um in sign-off's
+rules) carried about 1.9 mA from the solver's feed line at y = 59.4 um to
+the landing 1.07 um above it (about 7.8 mV), through a seven-row stack of
+about 4 Ohm (about 5.6 mV), and the rest lay on M8, V8 and M9 between
+the landings and the pads. The landing on the far side of the feed line
+stood 9.7 um away and took little of the current. M8 and M9 carry no
+signal at the top.
+
+Fix: the M8 and M9 mesh goes from a pair every 10.8 um to a pair every
+5.4 um (same 1.6 um straps, 1.0 um apart within a pair, 1.2 um between
+pairs). This halves the resistance of both layers, doubles the stacks
+that land each partition, the corner square and the ring macros, and
+brings the second landing of each strap to 4.3 um from the feed line.
+The pads feed 1,476 points (VDD) and 1,152 (VSS) on the denser M9 straps.
+The east arm's partitions sit on the core's south edge below the mesh's
+first strap and lack one landing row that the north arm's get, so the
+partition's own run is now fed at the 378 points per rail that all four
+share (``make landing-sources``).
+
+Sign-off ``ir`` on ``massicot_rrs-route-4`` after its second ECO pass
+(``--only ir,electrical,slack``; the third pass changes no supply wire):
+
+::
+
+    fail drop/VDD: 2.2323 % (at most 2), 15.6 mV at u_sector2 (189.192, 59.4)
+    fail drop/VSS: 2.4924 % (at most 2), 17.4 mV at u_sector1 (70.2, 318.6)
+
+Worst drop by region, from sign-off's ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` (mV; 14 mV is 2%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - VDD, ``-route-3``
+     - VDD, ``-route-4``
+     - VSS, ``-route-3``
+     - VSS, ``-route-4``
+   * - top cells and ring macros
+     - 11.5
+     - 5.9
+     - 20.9
+     - 9.4
+   * - ``u_sector0`` / ``u_sector1`` terminals
+     - 20.6 (``u_sector0``)
+     - 15.2 / 14.2
+     - 25.1 (``u_sector0``)
+     - 16.5 / 17.4
+   * - ``u_sector2`` / ``u_sector3`` terminals
+     - 23.1 (``u_sector3``)
+     - 15.6 / 15.6
+     - 20.9 (``u_sector3``)
+     - 15.4 / 15.5
+   * - sign-off's figure
+     - 3.30%
+     - 2.23%
+     - 3.58%
+     - 2.49%
+
+The top's own cells and the ring macros now stay within 1.4% on both
+rails. Every point over 2% is a partition's terminal on the line through
+its centre along which the solver feeds that partition's whole current;
+the partition's own run, fed at the top's landings, reads 0.51% and 0.61%
+on it.
+
 Open
 ----
 
-- The top's 2% is not reached: 3.30% and 3.58% in sign-off. The
-  partitions' share comes from where the solver feeds their current, and
-  from the seven-row stacks that the DRC fix imposes; the corner square's
-  VSS share comes from the bump plan's ground offset.
+- The top's 2% is not reached after three grids (10.6% and 9.1%, 3.30%
+  and 3.58%, 2.23% and 2.49%). What remains lies only at the four
+  partitions' terminals, on the M5 stretch from the solver's feed line to
+  the nearest landing and in the seven-row stacks that the DRC fix
+  imposes (7 rows of V5 to V7 cuts on a 0.12 um strap); the top's own
+  cells and the ring macros read at most 9.4 mV.

@@ -12,8 +12,9 @@
 # runs in an OpenROAD session of its own (flow/stages/eco_pass.tcl) on the
 # routed result of the pass before, with timing from its extraction, and
 # repairs only what is still missed there; its setup repair resizes and
-# swaps cells and inserts no buffer, since a new net has no extracted
-# parasitics to judge it by. With three passes or more, the last one also
+# swaps cells and inserts or removes no buffer, since a new net has no
+# extracted parasitics to judge it by (buffer removal also crashed this
+# build of the resizer on massicot_rrs-route-4). With three passes or more, the last one also
 # leaves design rules alone: repair_design's repeaters are placed from
 # estimates, and on massicot_rrs-route-4 the second pass's BUFx2 repeaters
 # on u_sector2's residual outputs ended up driving 37 to 40 fF once routed.
@@ -118,7 +119,7 @@ if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margi
       repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
     } else {
       repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-        -skip_buffering -skip_gate_cloning -verbose
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
     }
   }
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
