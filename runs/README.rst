@@ -269,6 +269,19 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router); sign-off DRC passes
      - 
      - 2,825 (sign-off)
+   * - ``massicot_rrs-route-4``
+     - ``massicot_rrs``
+     - new floorplan run: M8/M9 mesh every 5.4 um, flow slew limit 250 ps,
+       14 threads; routed, ECO in three passes (the last resizing only),
+       GDS; whole sign-off run below
+     - place +79.2, tree +47.8, global route -11.8 after repair; after the
+       ECO's passes -90.3, -107.6, -2.2 (own extraction)
+     - 
+     - tree +13.5; after the ECO +6.6
+     - 2 at global routing (M6)
+     - 0 (router, every pass)
+     - 22,266 after the tree
+     - 2,872 after the tree
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,

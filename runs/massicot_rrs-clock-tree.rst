@@ -365,3 +365,60 @@ partition. The minimum input delay of 0 at the port therefore leaves the
 data that much early, and the flow pads every link bit by about three
 buffers. That is a misalignment between the two levels' references, not in
 the top's tree; it is still open.
+
+The tree of ``massicot_rrs-route-4``
+------------------------------------
+
+The floorplan run with the 5.4 um mesh rebuilt the tree with the same
+script. Before padding the branches stood at 219.6 ps (rings 2 and 3's
+macros) to 517.1 ps (``sector1``'s spine, 8 repeaters), and after padding
+at 516.5 to 541.5 ps at SS (placement parasitics). The ECO's first pass
+turned ``u_sector3``'s five padding buffers to SLVT as on
+``massicot_rrs-eco-2``. ``make clock-tree`` on the sign-off run of the
+routed top, ``func``, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (``core_clk``), min / max (ps)
+     - SS
+     - TT
+     - FF
+   * - ``u_sector0``
+     - 508.0 / 533.9
+     - 395.2 / 414.9
+     - 331.3 / 348.2
+   * - ``u_sector1``
+     - 518.0 / 543.9
+     - 409.9 / 429.7
+     - 350.4 / 367.3
+   * - ``u_sector2``
+     - 511.4 / 537.3
+     - 390.4 / 410.2
+     - 320.6 / 337.5
+   * - ``u_sector3``
+     - 549.8 / 575.6
+     - 438.7 / 458.4
+     - 377.1 / 394.0
+   * - top registers
+     - 492.0 / 556.5
+     - 371.2 / 416.5
+     - 301.9 / 334.7
+   * - ring macros
+     - 506.7 / 532.7
+     - 383.0 / 400.3
+     - 311.5 / 322.9
+   * - block skew (target under 100)
+     - 83.7
+     - 87.2
+     - 92.1
+   * - skew within a partition (under 80)
+     - 25.9
+     - 19.8
+     - 16.9
+
+Every region passes at every corner, and insertion stays under 590 ps
+(575.6 ps at ``u_sector3``). ``lnk_clk`` reaches at most 171.9 ps with
+10.4 ps of skew. The block's spread at FF fell from 100.3 to 92.1 ps,
+because the top's registers now start later (301.9 ps at FF against 288.4
+on ``massicot_rrs-eco-2``); ``u_sector3`` still sets the late end.
