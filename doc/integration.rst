@@ -10,15 +10,19 @@ hardened partition ``rrs_sector`` four times (``u_sector0`` to
 defined in *Massicot-RRS interface*, and the datapath, clocking and power
 plan in *Massicot-RRS specification*.
 
+The top has been rebuilt with a 5.4 um supply mesh as
+``massicot_rrs-route-4``, and ``make handoff`` has been run on it: both
+abstracts pass their check, and the hand-off views that these notes index
+are those of ``massicot_rrs-route-4`` with ``rrs_sector-route-4``. Every
+figure below names the run that made it; those that still name
+``massicot_rrs-eco-2`` were not measured again.
+
 The partition is signed off. Its whole sign-off run on ``rrs_sector-route-4``
 gives ``SIGNOFF PASS rrs_sector``. The top is not signed off. Its database
-of record is ``massicot_rrs-eco-2``, the ECO stage run on the routed
-database of ``massicot_rrs-route-3``, placed on the partition's views of
-``rrs_sector-route-4``. Its whole run gives ``SIGNOFF FAIL massicot_rrs``
-with IR drop and electrical open. The slack check failed only because
-sign-off's pending list still held a row for it while nothing failed under
-it, and that row has been removed. Every other check that applies passes
-(see Known limits and open items).
+of record is ``massicot_rrs-route-4``, routed on the 5.4 um mesh and taken
+through the ECO stage in three passes, placed on the partition's views of
+``rrs_sector-route-4``. Its whole run gives ``SIGNOFF OPEN massicot_rrs``
+(27 passed; open: ir, electrical), see Known limits and open items.
 
 Outline
 -------
@@ -87,7 +91,7 @@ south edge and use M5 there, so their pins stand on M7.
      - the same pins for sectors 2 and 3, each under its partition
      - 165 per sector
 
-In the routed top of ``massicot_rrs-eco-2`` every south pin is on M7.
+In the routed top of ``massicot_rrs-route-4`` every south pin is on M7.
 The floorplan check fails any pin that lies over a hardened block on a
 layer that the block's abstract occupies.
 
@@ -110,9 +114,11 @@ Supply
 
 The supply pins are the top's M9 straps (``VDD`` and ``VSS``). The top has a
 mesh on M8 and M9 with a pair of 1.6 um straps, one of each rail 1 um
-apart, at a 10.8 um pitch. The first strap's centre lies 3.02 um from the core's
-edge. The pairs are centred on the partitions, which stand on the same
-10.8 um grid, so each partition is landed by each rail at that pitch. The
+apart, at a 5.4 um pitch (10.8 um up to ``massicot_rrs-eco-2``). The first
+strap's centre lies 3.02 um from the core's edge. The partitions stand on
+a 10.8 um grid, with a pair centred on each, so each partition is landed
+by each rail every 5.4 um (the east arm's two lack the lowest row, on the
+core's south edge). The
 stacks from M8 down to M5 take at most seven rows of V6 cuts at a 78 nm
 pitch.
 
@@ -142,17 +148,18 @@ pitch keeps the drop between landings within half a percent at an assumed
      - value
      - run
    * - workload power, top with its four partitions
-     - 157.8 mW
-     - sign-off on ``massicot_rrs-eco-2`` (``test=workload``, ``func``)
+     - 158.1 mW
+     - sign-off on ``massicot_rrs-route-4`` (``test=workload``, ``func``)
    * - workload power, one partition
      - 29.4 mW
      - sign-off on ``rrs_sector-route-4`` (``test=workload``, ``func``)
    * - idle power of the standard cells
-     - 3.5% of full load (11.23 of 324.13 mW)
+     - 3.5% of full load (11.222 of 324.483 mW)
      - ``idle-power`` on the final netlists with the parasitics of
-       ``massicot_rrs-eco-2`` and ``rrs_sector-route-4``
-   * - static IR drop, partition, ideal supplies at its M5 straps
-     - within its 1%
+       ``massicot_rrs-route-4`` and ``rrs_sector-route-4``
+   * - static IR drop, partition, fed at the top's 378 landings per rail
+       on its M5 straps
+     - 0.42% (``VDD``) and 0.61% (``VSS``), within its 1%
      - sign-off on ``rrs_sector-route-4``
 
 The top misses its 2% share, and the miss is listed under Known limits
@@ -210,36 +217,36 @@ partition's ``core_clk`` pin. The tree and gating are described in
 Insertion
 ~~~~~~~~~
 
-The figures below come from ``make clock-tree`` on ``massicot_rrs-eco-2``
+The figures below come from ``make clock-tree`` on ``massicot_rrs-route-4``
 with ``rrs_sector-route-4``, both levels read flat with their extracted
 parasitics. The full tables per corner and region are in *Massicot-RRS
 specification*, section Clock tree as built.
 
-.. list-table:: Insertion from the clock port (``massicot_rrs-eco-2``)
+.. list-table:: Insertion from the clock port (``massicot_rrs-route-4``)
    :header-rows: 1
 
    * - clock
      - insertion
      - skew
    * - ``core_clk``
-     - 475.5 to 568.6 ps at SS, 357.9 to 452.6 ps at TT and 288.4 to
-       388.7 ps at FF over the block (target under 590 ps). The partitions'
-       flops reach 511.6 to 568.6 ps at SS, the latest in ``u_sector3``,
-       the ring macro clock pins 536.9 to 540.4 ps and the top registers
-       475.5 to 533.1 ps.
-     - 25.9 ps within a partition at SS (target under 80 ps), 93.1, 94.6
-       and 100.3 ps across the block at SS, TT and FF (target under
+     - 492.0 to 575.6 ps at SS, 371.2 to 458.4 ps at TT and 301.9 to
+       394.0 ps at FF over the block (target under 590 ps). The partitions'
+       flops reach 508.0 to 575.6 ps at SS, the latest in ``u_sector3``,
+       the ring macro clock pins 506.7 to 532.7 ps and the top registers
+       492.0 to 556.5 ps.
+     - 25.9 ps within a partition at SS (target under 80 ps), 83.7, 87.2
+       and 92.1 ps across the block at SS, TT and FF (target under
        100 ps)
    * - ``lnk_clk0`` to ``lnk_clk3``
-     - at most 165.5 ps at SS (target under 350 ps)
+     - at most 171.9 ps at SS (target under 350 ps)
      - 10.4 ps (target under 80 ps)
    * - ``hclk``
-     - 128.0 to 136.0 ps at SS
-     - 8.0 ps
+     - 131.2 to 144.3 ps at SS
+     - 13.1 ps
 
-Sign-off ``clocks`` on the same run passes, with a ``core_clk``
-port-register skew of 12.1 ps at SS (limit 47 ps) and a clock slew of at
-most 33.0 ps at TT (limit 60 ps).
+Sign-off ``clocks`` on ``massicot_rrs-route-4`` passes, with a ``core_clk``
+port-register skew of 27.2 ps at SS (limit 47 ps) and a clock slew of at
+most 25.3 ps at TT (limit 60 ps).
 
 Drivers, loads and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +386,7 @@ none ends on a synchronizer's first stage.
 
 A partition holds 6,853 flops in its four chains, and the top's 18 chains
 hold 30,385 with the partitions linked in. Shift simulation passes through all chains on ``rrs_sector-route-4``
-(``scan-shift-rrs_sector``) and on ``massicot_rrs-eco-2``
+(``scan-shift-rrs_sector``) and on ``massicot_rrs-route-4``
 (``scan-shift-massicot_rrs``).
 
 Programming
@@ -493,13 +500,13 @@ lock flags are bits [4:2] of ``STS`` at 0x800 + 0x80n, read after a write to
        model's
 
 Both tests pass in CI on commit ``4b34c91``, and the sign-off bench passes
-on ``massicot_rrs-eco-2``.
+on ``massicot_rrs-route-4``.
 
 Known limits and open items
 ---------------------------
 
 Each miss below has a row in sign-off's pending list. The runs are those
-of record (``massicot_rrs-eco-2`` with ``rrs_sector-route-4``).
+of record (``massicot_rrs-route-4`` with ``rrs_sector-route-4``).
 
 .. list-table::
    :header-rows: 1
@@ -509,33 +516,36 @@ of record (``massicot_rrs-eco-2`` with ``rrs_sector-route-4``).
      - limit
      - run
    * - top static IR drop, fed by the pads of Supply
-     - 3.30% (``VDD``) and 3.58% (``VSS``)
+     - 2.23% (``VDD``, 15.6 mV at ``u_sector2``) and 2.49% (``VSS``,
+       17.4 mV at ``u_sector1``)
      - 2%
-     - sign-off ``ir`` on ``massicot_rrs-eco-2``
+     - sign-off ``ir`` on ``massicot_rrs-route-4``
    * - top signal slew
-     - 33 pins at SS (24 at TT, 22 at FF), worst 509.5 ps at
-       ``_20849_/A2``
+     - 10 pins at SS (6 at TT, 6 at FF), worst 494 ps at
+       ``wire10516/A``
      - 320 ps
-     - sign-off ``electrical`` on ``massicot_rrs-eco-2``
-   * - ``core_clk`` skew across the block
-     - 100.3 ps at FF (93.1 ps at SS, 94.6 ps at TT)
-     - 100 ps
-     - ``clock-tree`` on ``massicot_rrs-eco-2`` and ``rrs_sector-route-4``
+     - sign-off ``electrical`` on ``massicot_rrs-route-4``
 
-Sign-off ``slack`` on ``massicot_rrs-eco-2`` meets setup by 16.6 ps at SS
-(``res3_data[8]``) and hold by 4.8 ps at FF. ``flat-timing`` on the same
-runs passes in both modes, with ``func`` setup at +11.4 ps at SS and hold
-at +0.7 ps at FF. Sign-off ``drc`` passes, with no marker class beyond a
-stock block's on 289 of the 1,444 windows.
+The ``core_clk`` skew across the block, which missed its 100 ps by 0.3 ps
+at FF on ``massicot_rrs-eco-2``, is 92.1 ps at FF (83.7 ps at SS, 87.2 ps
+at TT) in ``clock-tree`` on ``massicot_rrs-route-4`` and
+``rrs_sector-route-4``.
+
+Sign-off ``slack`` on ``massicot_rrs-route-4`` meets setup by 3.1 ps at SS
+(``res2_data[18]``) and hold by 6.6 ps at FF. ``flat-timing`` on
+``massicot_rrs-route-4`` and ``rrs_sector-route-4`` fails ``func`` setup
+at SS by 14.7 ps, on 27 endpoints into ``u_sector3``'s status registers,
+and meets ``func`` hold by 3.5 ps at FF; ``shift`` passes, with setup
+at +6539.7 ps at SS and hold at +10.0 ps at FF. Sign-off ``drc`` on
+``massicot_rrs-route-4`` passes, with no marker class beyond a stock block's
+on 289 of the 1,444 windows.
 
 Other open points:
 
 - An ECO on the partition with 15 ps more hold margin on the ring inputs
   added 24 hold buffers, but its reroute stopped on a pin without access
   (DRT-1231), so the partition of record stays ``rrs_sector-route-4``.
-- The partition's sign-off DRC drew 36 of the die's 144 windows, and its IR
-  run used ideal supplies at the M5 straps. Its IR run fed at the top's
-  landings on its straps has not yet been judged.
+- The partition's sign-off DRC drew 36 of the die's 144 windows.
 - A partition holds 57,069 cells (sign-off ``size`` on
   ``rrs_sector-route-4``), against 56,000 locked and 28,000 planned.
 
@@ -557,7 +567,7 @@ files below under ``build/handoff/rrs_sector`` and
 ``build/handoff/massicot_rrs``. It runs no sign-off. The runs in the table
 are the final databases now in the build tree. The top's views alone are
 written by ``make views-massicot_rrs``, and those in the build tree come
-from ``massicot_rrs-eco-2``.
+from ``massicot_rrs-route-4``.
 
 .. list-table::
    :header-rows: 1
@@ -597,29 +607,29 @@ from ``massicot_rrs-eco-2``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed with the
        standard-cell GDS and the partition's ``final.gds``
-     - ``massicot_rrs-eco-2``
+     - ``massicot_rrs-route-4``
    * - ``massicot_rrs``
      - ``final.v``
      - finish stage, written from the database after the ECO stage
        (``final.odb``)
-     - ``massicot_rrs-eco-2``
+     - ``massicot_rrs-route-4``
    * - ``massicot_rrs``
      - ``massicot_rrs.lef``
      - top views stage (``flow/stages/top_views.tcl``) at SS on
        ``final.odb``, outline and notch drawn by
        ``flow/stages/abstract_notch.py``
-     - ``massicot_rrs-eco-2``
+     - ``massicot_rrs-route-4``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.lib``, ``massicot_rrs_TT.lib``,
        ``massicot_rrs_FF.lib``
      - top views stage on ``final.odb``, one corner a session, with the
        partition's model of the same corner
-     - ``massicot_rrs-eco-2`` on the views of ``rrs_sector-route-4``
+     - ``massicot_rrs-route-4`` on the views of ``rrs_sector-route-4``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.spef``, ``massicot_rrs_TT.spef``,
        ``massicot_rrs_FF.spef``
      - top views stage, extraction of ``final.odb``
-     - ``massicot_rrs-eco-2``
+     - ``massicot_rrs-route-4``
    * - ``massicot_rrs``
      - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
      - ``flow/constraints`` as committed
@@ -646,7 +656,7 @@ either, since the slave ignores it. Every other data input has a setup
 arc, all but the five resets a hold arc as well, and every output has a
 clock-to-output arc.
 
-.. list-table:: The top's models on ``massicot_rrs-eco-2`` (rise, 1.44 fF load)
+.. list-table:: The top's models on ``massicot_rrs-route-4`` (rise, 1.44 fF load)
    :header-rows: 1
 
    * - corner
@@ -655,20 +665,20 @@ clock-to-output arc.
      - ``lnk0_rx_data[0]`` setup to ``lnk_clk0``
      - ``core_clk`` clock tree path, min / max
    * - SS
-     - 586,700 bytes
-     - 791.2 ps
-     - 119.7 ps
-     - 435.7 / 339.9 ps
+     - 586,813 bytes
+     - 784.7 ps
+     - 118.7 ps
+     - 446.3 / 346.3 ps
    * - TT
-     - 584,610 bytes
-     - 612.8 ps
-     - 81.5 ps
-     - 328.7 / 278.5 ps
+     - 584,746 bytes
+     - 617.4 ps
+     - 80.8 ps
+     - 337.8 / 283.8 ps
    * - FF
-     - 584,108 bytes
-     - 514.9 ps
-     - 59.9 ps
-     - 265.7 / 245.0 ps
+     - 584,170 bytes
+     - 524.8 ps
+     - 59.3 ps
+     - 275.9 / 249.9 ps
 
 Each of the three has 790 pins and 1,422 timing groups. Note that the top's
 clock tree path figures do not give its insertion. OpenSTA takes the
@@ -707,7 +717,9 @@ not understand. A pin moved onto the notch's west edge, a pin moved onto
 the bounding box's east edge and a notch dropped from M7 each make it fail.
 On the top's abstract of ``massicot_rrs-route-3`` it reports the pins below
 and the notch obstructed on all ten routing layers. The abstract of
-``massicot_rrs-eco-2`` has the same pins and obstructions. The partition's
+``massicot_rrs-eco-2`` has the same pins and obstructions. On that of
+``massicot_rrs-route-4``, ``make handoff`` reports ``ABSTRACT PASS`` with
+788 signal pins on 3 edges and 1 notch rectangle. The partition's
 abstract has its 428 signal pins on M4 along its west edge.
 
 .. list-table:: Signal pins of the top's abstract

@@ -518,16 +518,16 @@ stimulus leaves ``cg_busy`` alone on the gate.
 Clock tree as built
 -------------------
 
-The figures below come from ``make clock-tree`` on ``massicot_rrs-eco-2``,
-the ECO stage run on the routed database of ``massicot_rrs-route-3``, with
-the partition ``rrs_sector-route-4``: both levels read as one netlist with
+The figures below come from ``make clock-tree`` on ``massicot_rrs-route-4``,
+routed on the 5.4 um mesh and taken through the ECO stage in three passes,
+with the partition ``rrs_sector-route-4``: both levels read as one netlist with
 their extracted parasitics, in the ``func`` mode, one session per corner.
 Insertion is the late clock arrival at a sink's active edge, counted from
 the clock port, and skew is the spread of that arrival over the region's
 sinks. The sinks are flop clock pins and the ring macros' clock pins. The
 limits are 590 ps of ``core_clk`` insertion at every sink, 80 ps of skew
 within a partition and 100 ps across the block, and 350 ps of insertion
-and 80 ps of skew for each ``lnk_clk``. Misses are in bold.
+and 80 ps of skew for each ``lnk_clk``. No figure misses.
 
 .. list-table:: core_clk insertion and skew (ps)
    :header-rows: 1
@@ -543,98 +543,100 @@ and 80 ps of skew for each ``lnk_clk``. Misses are in bold.
      - FF max
      - FF skew
    * - ``u_sector0``
-     - 511.6
-     - 537.4
+     - 508.0
+     - 533.9
      - 25.9
-     - 398.9
-     - 418.6
+     - 395.2
+     - 414.9
      - 19.8
-     - 334.9
-     - 351.8
+     - 331.3
+     - 348.2
      - 16.9
    * - ``u_sector1``
-     - 523.3
-     - 549.2
+     - 518.0
+     - 543.9
      - 25.9
-     - 415.2
-     - 435.0
+     - 409.9
+     - 429.7
      - 19.8
-     - 355.5
-     - 372.4
+     - 350.4
+     - 367.3
      - 16.9
    * - ``u_sector2``
-     - 516.2
-     - 542.1
+     - 511.4
+     - 537.3
      - 25.9
-     - 395.7
-     - 415.4
+     - 390.4
+     - 410.2
      - 19.8
-     - 325.9
-     - 342.8
+     - 320.6
+     - 337.5
      - 16.9
    * - ``u_sector3``
-     - 542.7
-     - 568.6
+     - 549.8
+     - 575.6
      - 25.9
-     - 432.8
-     - 452.6
+     - 438.7
+     - 458.4
      - 19.8
-     - 371.8
-     - 388.7
+     - 377.1
+     - 394.0
      - 16.9
    * - top registers
-     - 475.5
-     - 533.1
-     - 57.7
-     - 357.9
-     - 401.5
-     - 43.5
-     - 288.4
-     - 329.3
-     - 40.9
+     - 492.0
+     - 556.5
+     - 64.6
+     - 371.2
+     - 416.5
+     - 45.3
+     - 301.9
+     - 334.7
+     - 32.8
    * - pair A ring macros
-     - 539.3
-     - 540.4
-     - 1.1
-     - 408.2
-     - 409.2
-     - 1.0
-     - 332.0
-     - 332.9
-     - 0.9
+     - 506.7
+     - 507.3
+     - 0.6
+     - 383.0
+     - 383.5
+     - 0.5
+     - 311.5
+     - 311.9
+     - 0.4
    * - pair B ring macros
-     - 536.9
-     - 537.6
-     - 0.7
-     - 404.3
-     - 405.0
-     - 0.7
-     - 326.7
-     - 327.4
-     - 0.7
+     - 532.4
+     - 532.7
+     - 0.3
+     - 400.0
+     - 400.3
+     - 0.3
+     - 322.6
+     - 322.9
+     - 0.3
    * - block
-     - 475.5
-     - 568.6
-     - 93.1
-     - 357.9
-     - 452.6
-     - 94.6
-     - 288.4
-     - 388.7
-     - **100.3**
+     - 492.0
+     - 575.6
+     - 83.7
+     - 371.2
+     - 458.4
+     - 87.2
+     - 301.9
+     - 394.0
+     - 92.1
 
 Every sink meets the insertion limit, the latest being ``u_sector3``'s
-flops at 568.6 ps at SS. The block misses its skew at FF only, by 0.3 ps,
-between the pair B enable flop (288.4 ps) and the latest flop of
-``u_sector3`` (388.7 ps). The SLVT padding buffers at the head of
-``u_sector3``'s spine gain less at FF than at SS. Against
-``massicot_rrs-route-3`` they bring the partition's pin 22.3 ps earlier at
-SS, 13.4 ps at TT and 6.7 ps at FF. At SS ``u_sector3``'s pin is still
-reached 16 to 28 ps after the other partitions'. The spread inside
-each partition is the partition's own, and every other group stays under
-550 ps. The ring macros of a pair (``pair0`` for pair A and ``pair1`` for
-pair B in the report) sit within about 1 ps of each other, and pair A is 2
-to 5 ps later than pair B.
+flops at 575.6 ps at SS. The block meets its skew at every corner, with
+83.7, 87.2 and 92.1 ps at SS, TT and FF (100.3 ps at FF on
+``massicot_rrs-eco-2``). The SLVT padding buffers at the head of
+``u_sector3``'s spine gain less at FF than at SS. On
+``massicot_rrs-eco-2``, against ``massicot_rrs-route-3``, they brought the
+partition's pin 22.3 ps earlier at SS, 13.4 ps at TT and 6.7 ps at FF. At
+SS ``u_sector3``'s pin is reached 29 to 39 ps after the other partitions'.
+The spread inside each partition is the partition's own, and every other
+group ends by 556.5 ps, the top registers' latest. The ring macros of a
+pair (``pair0`` for pair A and ``pair1`` for pair B in the report) sit
+within about 1 ps of each other, and pair B is
+later than pair A, the two pairs together spanning 26.0, 17.3 and 11.4 ps
+at SS, TT and FF.
 
 .. list-table:: lnk_clk insertion and skew (ps)
    :header-rows: 1
@@ -650,48 +652,48 @@ to 5 ps later than pair B.
      - FF max
      - FF skew
    * - ``u_sector0`` (``lnk_clk0``)
-     - 129.6
-     - 140.0
+     - 131.2
+     - 141.5
      - 10.4
-     - 95.1
-     - 104.6
+     - 96.1
+     - 105.6
      - 9.5
-     - 75.7
-     - 84.7
+     - 76.4
+     - 85.4
      - 9.1
    * - ``u_sector1`` (``lnk_clk1``)
-     - 129.0
-     - 139.4
+     - 129.2
+     - 139.6
      - 10.4
-     - 94.7
-     - 104.3
+     - 94.8
+     - 104.4
      - 9.5
-     - 75.4
-     - 84.4
+     - 75.5
+     - 84.5
      - 9.1
    * - ``u_sector2`` (``lnk_clk2``)
-     - 150.3
-     - 160.6
+     - 153.0
+     - 163.3
      - 10.4
-     - 110.3
-     - 119.8
+     - 112.0
+     - 121.5
      - 9.5
-     - 87.7
-     - 96.8
+     - 89.2
+     - 98.2
      - 9.1
    * - ``u_sector3`` (``lnk_clk3``)
-     - 155.1
-     - 165.5
+     - 161.5
+     - 171.9
      - 10.4
-     - 113.7
-     - 123.2
+     - 118.4
+     - 127.9
      - 9.5
-     - 90.9
-     - 100.0
+     - 94.7
+     - 103.7
      - 9.1
 
 Every link clock passes with a wide margin. ``u_sector2`` and ``u_sector3``
-see 12 to 26 ps more insertion than the north arm's partitions.
+see 13 to 32 ps more insertion than the north arm's partitions.
 
 The trunk table gives the late latency from the ``core_clk`` port to the
 clock pin of each regional gate, and to each partition's ``core_clk`` pin.
@@ -714,44 +716,44 @@ the 170 to 196 ps that the partition's views state.
      - pin TT
      - pin FF
    * - ``u_sector0``
-     - 157.5
-     - 121.6
-     - 100.1
-     - 343.6
-     - 272.5
-     - 232.7
+     - 154.5
+     - 118.2
+     - 96.8
+     - 340.2
+     - 268.8
+     - 229.2
    * - ``u_sector1``
-     - 80.9
-     - 65.1
-     - 55.7
-     - 355.6
-     - 289.0
-     - 253.4
+     - 76.4
+     - 60.6
+     - 51.4
+     - 350.2
+     - 283.6
+     - 248.2
    * - ``u_sector2``
-     - 237.5
-     - 181.0
-     - 147.1
-     - 348.4
-     - 269.3
-     - 223.7
+     - 234.8
+     - 177.7
+     - 143.6
+     - 343.6
+     - 264.0
+     - 218.5
    * - ``u_sector3``
-     - 163.5
-     - 129.2
-     - 110.1
-     - 372.0
-     - 304.8
-     - 268.3
+     - 160.6
+     - 125.9
+     - 106.6
+     - 378.8
+     - 310.5
+     - 273.5
    * - pair A
-     - 345.1
-     - 266.1
-     - 220.1
+     - 339.8
+     - 261.1
+     - 215.5
      - n/a
      - n/a
      - n/a
    * - pair B
-     - 346.6
-     - 265.3
-     - 217.4
+     - 366.9
+     - 279.0
+     - 227.4
      - n/a
      - n/a
      - n/a
@@ -817,10 +819,15 @@ Inside a partition the rails are on M1 and M2 and the straps on M5, which
 are also its supply pins. The strap pitch of 6.48 um keeps the strap drop
 between landings within half a percent at an assumed 1.6 W/mm2. The top has
 a mesh on M8 and M9, a pair of 1.6 um straps (one of each rail, 1 um apart)
-every 10.8 um, stacked down to the partitions' M5 straps, to the corner
+every 5.4 um, stacked down to the partitions' M5 straps, to the corner
 square's own M5 straps at a 3.24 um pitch and to M5 straps every 2.16 um
-over the ring macros. The partitions stand on the 10.8 um grid, so every
-partition is landed by each rail every 10.8 um. The stacks from M8 to M5
+over the ring macros. M8 and M9 carry no signal. The partitions stand on a
+10.8 um grid, so every partition is landed by each rail every 5.4 um; the
+east arm's two, on the core's south edge, lack the lowest landing row,
+and the partition's own IR run is fed at the 378 points per rail that all
+four share. The mesh was 10.8 um until ``massicot_rrs-eco-2``, which read
+3.30% and 3.58% of drop; the 5.4 um mesh of ``massicot_rrs-route-4`` reads
+2.23% and 2.49%, over 2% only at the partitions' terminals. The stacks from M8 to M5
 take at most seven rows of cuts at a 78 nm pitch, which keeps their M6
 landings within M6's 640 nm limit on vertical width and their V6 cuts 45 nm
 apart.
@@ -840,7 +847,7 @@ landing-sources``), so that its 1% includes the straps between landings.
 When every link is idle the gates stop the partitions, and the standard
 cells must then draw less than 15% of their power at full load. ``make
 idle-power`` measures both at TT on the final netlists of
-``massicot_rrs-eco-2`` and ``rrs_sector-route-4``, with the extracted TT
+``massicot_rrs-route-4`` and ``rrs_sector-route-4``, with the extracted TT
 parasitics of their sign-off runs:
 
 - Activity comes from the top bench's ``test=workload``, simulated on the
@@ -859,7 +866,7 @@ parasitics of their sign-off runs:
   have settled in the loaded one.
 - The ring macros are reported apart and are not part of the figure.
 
-.. list-table:: Standard-cell power at TT (massicot_rrs-eco-2, rrs_sector-route-4)
+.. list-table:: Standard-cell power at TT (massicot_rrs-route-4, rrs_sector-route-4)
    :header-rows: 1
 
    * - level
@@ -867,42 +874,42 @@ parasitics of their sign-off runs:
      - idle (mW)
      - idle / load
    * - top's own cells
-     - 10.60
-     - 4.53
-     - 42.8%
+     - 11.087
+     - 4.521
+     - 40.8%
    * - ``u_sector0``
-     - 79.02
-     - 1.68
+     - 79.038
+     - 1.675
      - 2.1%
    * - ``u_sector1``
-     - 79.15
-     - 1.68
+     - 79.147
+     - 1.675
      - 2.1%
    * - ``u_sector2``
-     - 76.65
-     - 1.68
+     - 76.570
+     - 1.675
      - 2.2%
    * - ``u_sector3``
-     - 78.72
-     - 1.68
+     - 78.641
+     - 1.675
      - 2.1%
    * - all standard cells
-     - 324.13
-     - 11.23
+     - 324.483
+     - 11.222
      - 3.5%
    * - ring macros (not counted)
-     - 23.44
-     - 0.52
+     - 23.439
+     - 0.516
      - 2.2%
 
 The idle figure is 3.5% of full load and passes. All six gates stay closed
 through the idle window, so a partition keeps only its link side (the
 ``lnk_clk`` tree and the ingress write side) and its leakage. The top keeps
 its trunk up to the gates, the ungated branch and the ``hclk`` domain,
-which is why its own cells keep 43% of their power at full load.
+which is why its own cells keep 41% of their power at full load.
 
 Note that the full-load figure rests on propagated activity, and
 combinational cells give 232 mW of it. The sign-off power check simulates
 the activity of every pin and averages it over the partition bench's whole
-run, and it gives 29.4 mW per partition. Against those figures and the top's 10.6 mW the idle
+run, and it gives 29.4 mW per partition. Against those figures and the top's 11.1 mW the idle
 share would be about 9%, still under the limit.

@@ -290,6 +290,6 @@ Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
 partition of ``rrs_sector-route-4``, ``massicot_rrs_route2.png`` the
 routed top of ``massicot_rrs-route-2`` after the ECO stage and
-``massicot_rrs_final.png`` that of ``massicot_rrs-eco-2``. ``massicot_rrs-ir.rst``
+``massicot_rrs_final.png`` that of ``massicot_rrs-route-4``. ``massicot_rrs-ir.rst``
 holds the IR analysis and the grid's DRC fix. ``signoff.csv`` holds the figures of
 the recorded sign-off runs of the partition and of ``massicot_rrs-eco-2``.

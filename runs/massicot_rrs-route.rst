@@ -345,3 +345,185 @@ first round stopped on DRT-1231 in the router's 2nd pass, at another flop
 (``stored_slot[848]_reg/SI``), after 70 minutes, and the second round was
 stopped unfinished. Its settings are not part of the flow, and these
 figures are those of ``massicot_rrs-eco-2``.
+
+The 5.4 um mesh and the slew margin (``massicot_rrs-route-4``)
+--------------------------------------------------------------
+
+This run rebuilds the top from its floorplan with three changes, each
+aimed at one open class of ``massicot_rrs-eco-2``:
+
+- IR: the M8 and M9 mesh takes a pair of straps every 5.4 um instead of
+  10.8 um (``runs/massicot_rrs-ir.rst``).
+- Slew: the flow-purpose SDC sets a 250 ps transition limit, 70 ps inside
+  the 320 ps that sign-off judges, so that placement, tree and global-route
+  repair leave routed nets a margin.
+- Layout stages of the top run at 14 threads (8 before), which changes the
+  router's result as any new count does.
+
+The partition is unchanged (``rrs_sector-route-4``), and the top's
+synthesis and scan stages were not rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``massicot_rrs-route-4``
+   * - placement
+     - setup +79.2 ps
+   * - clock tree (branches padded to 517.1 ps at SS, 516.5 to 541.5 after)
+     - setup +47.8 ps, hold +13.5 ps; 22,266 cells, 2,872 um2
+   * - global route
+     - 2 overflows (M6); setup -88.8 ps, after repair -11.8 ps (171 slew
+       misses at 250 ps repaired with 226 buffers in 169 nets), hold +13.0
+   * - detailed route (49 minutes at 14 threads)
+     - 8,209 violations after the first pass, 0 after the fifth
+
+The ECO stage
+~~~~~~~~~~~~~
+
+Its first pass read, from its own extraction of the routed database,
+setup -86.1 ps at ``res2_data[6]``, hold -9.0 ps and 111 pins over the
+flow's 250 ps. It inserted 43 repeaters in 79 nets, resized 25 cells and
+added 13 hold buffers, and its router finished in its first round (3,215
+violations after the 0th pass, 0 after the third, 32 minutes). Its
+extraction then read setup -90.3 ps, now at ``res2_data[23]``:
+
+::
+
+     1   52.0  294.9   68.5  878.0 ^ wire10465/Y (BUFx2_ASAP7_75t_SL)
+               511.0  155.1 1033.0 ^ place5478/A (BUFx2_ASAP7_75t_L)
+
+A BUFx2 that the repair had placed from estimates drove 52 fF of routed
+wire: five of ``u_sector2``'s residual outputs, which cross the east arm
+to their pins on the south edge, missed by 15 to 90 ps. The stage
+therefore gained further passes (``flow/stages/eco_pass.tcl``), each in a
+session of its own on the routed result of the pass before and judged by
+its extraction. The second pass repaired 86 pins (35 repeaters in 70
+nets, 11 resized) and setup by resizing and pin swaps only, and routed in
+one round (1,436 violations after the 0th pass, 31 minutes). Its
+extraction read setup -107.6 ps at ``res2_data[18]``, again behind BUFx2
+repeaters of that pass (37 to 40 fF each). Sign-off on that layout
+(``--only ir,electrical,slack``) read:
+
+::
+
+    FAIL  slack        41 of 42 items passed
+            fail output_setup/func/SS: -0.10214 ns (at least 0), u_sector2/res_data[18] to res2_data[18]; 5 of 184 endpoints miss, by 0.2276 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 14 pins over; worst wire10516/A 0.494 ns (at most 0.32), place5167/A 0.4728 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.2323 % (at most 2), 15.6 mV at u_sector2 (189.192, 59.4)
+            fail drop/VSS: 2.4924 % (at most 2), 17.4 mV at u_sector1 (70.2, 318.6)
+
+The third and last pass leaves design rules alone and repairs setup by
+resizing only: a repeater's wire is known only after the router has laid
+it, and each repair from estimates had made new long wires. Its first
+attempt crashed in the resizer's buffer removal (``UnbufferMove``, signal
+11) after taking the worst output from -107.6 to -23.5 ps, so the sizing
+passes now skip buffer removal as well. (The second pass ran before that
+flag was added; its repair removed no buffer.) Run again, the third pass
+resized 63 cells (43 up, 20 to a faster Vt) for an estimated +3.3 ps, and
+31 nets were routed again.
+Its router finished in one round (287 violations after the 0th pass, 0
+after the third, 41 minutes with a partition sign-off run sharing the
+machine), and the stage's extraction read setup -2.2 ps at
+``res2_data[18]`` (+9.3 ps at every other endpoint) and hold +6.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO pass
+     - repair
+     - nets routed again
+     - setup after (own extraction)
+     - hold after
+   * - 1 (estimates)
+     - 43 repeaters in 79 nets, 25 resized, 8 pin swaps, 1 clone, 13 hold
+       buffers
+     - 131
+     - -90.3 ps
+     - +6.6 ps
+   * - 2 (extracted)
+     - 35 repeaters in 70 nets, 15 resized, 10 pin swaps
+     - 93
+     - -107.6 ps
+     - +6.6 ps
+   * - 3 (extracted, resizing only)
+     - 63 resized (43 up, 20 to a faster Vt)
+     - 31
+     - -2.2 ps
+     - +6.6 ps
+
+Sign-off on ``massicot_rrs-route-4``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run in both modes, with ``--record``, took 53 minutes, over
+which DRC ran for 3,176 s:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 159 s
+            fail slew/func/SS: 10 pins over; worst wire10516/A 0.494 ns (at most 0.32), place5167/A 0.4728 ns (at most 0.32)
+            fail slew/func/TT: 6 pins over; worst wire10516/A 0.4435 ns (at most 0.32), place5167/A 0.418 ns (at most 0.32)
+            fail slew/func/FF: 6 pins over; worst wire10516/A 0.4178 ns (at most 0.32), wire10180/A 0.4022 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 160 s
+    PASS  clocks       16 of 16 items passed, 701 s
+    PASS  power        8 of 8 items passed, 708 s
+    OPEN  ir           0 of 2 items passed, 1007 s
+            fail drop/VDD: 2.2323 % (at most 2), 15.6 mV at u_sector2 (189.192, 59.4)
+            fail drop/VSS: 2.4924 % (at most 2), 17.4 mV at u_sector1 (70.2, 318.6)
+    PASS  drc          3 of 3 items passed, 3176 s
+    SIGNOFF OPEN massicot_rrs (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +3.1 ps at ``res2_data[18]`` (output, func, SS) and +17.3 ps at
+the worst register path, hold +6.6 ps (FF); workload power is 158.1 mW.
+The partition's whole run with the new landings gives ``SIGNOFF PASS
+rrs_sector`` (26 passed), IR 0.42% and 0.61%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``massicot_rrs-eco-2``
+     - ``massicot_rrs-route-4``
+   * - verdict
+     - FAIL (stale slack row); open ir, electrical
+     - OPEN; open ir, electrical
+   * - setup / hold (worst mode and corner)
+     - +16.6 / +4.8 ps
+     - +3.1 / +6.6 ps
+   * - slew at SS
+     - 33 pins, worst 509.5 ps
+     - 10 pins, worst 494 ps
+   * - IR drop, VDD and VSS
+     - 3.30%, 3.58%
+     - 2.23%, 2.49%
+   * - block skew at SS, TT, FF
+     - 93.1, 94.6, 100.3 ps
+     - 83.7, 87.2, 92.1 ps (pass)
+   * - flat timing (func SS setup, FF hold)
+     - +11.4, +0.7 ps (pass)
+     - -14.7, +3.5 ps (setup missed)
+   * - scan shift, Vt mix (SLVT share), idle power
+     - pass, 11.1%, 3.5%
+     - pass, 10.8%, 3.5%
+   * - DRC, clocks, LVS, routing
+     - pass
+     - pass
+
+
+The slew misses and the flat-timing miss have one cause. The worst flat
+path runs from the top's ``sts_addr[1]_reg`` into ``u_sector3``'s status
+registers through two repeaters of the ECO, and the second drives the
+routed wire to the partition:
+
+::
+
+     1   45.1  129.8   31.4  859.8 v wire10450/Y (BUFx3_ASAP7_75t_SL)
+     1    9.9   47.5  172.4 1032.2 v wire10507/Y (BUFx3_ASAP7_75t_SL)
+
+Sign-off, which times the partition by its views, reads +17.3 ps at
+``u_sector3/sts_addr[1]``; flat timing reads -14.7 ps at
+``u_sector3/sts_data[1]_reg/D`` on the same layout. The 32 ps between them
+has not been traced. No further pass was run: a pass reroutes every net
+of the top (about 30 minutes) and a sign-off run takes an hour.

@@ -14,33 +14,42 @@ AHB-Lite register file and the regional clock gates.
 <img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs after routing and its ECO">
 
 **Status: not signed off.** The partition `rrs_sector` is signed off:
-its whole run gives `SIGNOFF PASS rrs_sector` on `rrs_sector-route-4`,
-with its IR analysis fed at the top's landings (0.51% and 0.61%). The top
-`massicot_rrs` is routed, repaired by its ECO stage on the routed database
-and streamed to GDS (`massicot_rrs-eco-2`). Its whole sign-off run in both
-modes passes DRC, LVS, routing, clocks, power and the bench, and meets
-setup (+16.6 ps) and hold (+4.8 ps) at every corner. It ended `SIGNOFF FAIL
-massicot_rrs` (26 passed; failed: slack; open: ir, electrical) because
-`signoff/pending` still held a row for slack while nothing failed under it.
-With that row removed, the slack check alone passes on the same layout
-(42 of 42), and no whole run has been repeated since. Three targets are
-missed and listed in `signoff/pending`:
+its whole run gives `SIGNOFF PASS rrs_sector` (26 passed) on
+`rrs_sector-route-4`, with its IR analysis fed at the 378 landings per rail
+that the top gives every partition (0.42% and 0.61%). The top
+`massicot_rrs` was rebuilt from its floorplan with a denser supply mesh
+and a slew margin, routed, repaired by three ECO passes on the routed
+database and streamed to GDS (`massicot_rrs-route-4`). Its whole sign-off
+run in both modes ends `SIGNOFF OPEN massicot_rrs` (27 passed; open: ir,
+electrical): DRC, LVS, routing, clocks, power, the bench, gate-level
+simulation and mutants pass, and it meets setup (+3.1 ps) and hold
+(+6.6 ps) at every corner. Two sign-off classes are missed and listed in
+`signoff/pending`, and one of the project's own checks fails:
 
-- static IR drop of the top, 3.30% (VDD) and 3.58% (VSS) against 2%;
-- slew on 33 pins of the top at SS, the worst 509.5 ps against 320 ps;
-- block skew of `core_clk` at FF, 100.3 ps against 100 ps (93.1 and
-  94.6 ps at SS and TT).
+- static IR drop of the top, 2.23% (VDD) and 2.49% (VSS) against 2%, after
+  three grids (3.30% and 3.58% on `massicot_rrs-eco-2`). Only the four
+  partitions' terminals exceed 2%; the top's own cells and the ring macros
+  read at most 9.4 mV (1.3%);
+- slew on 10 pins of the top at SS, the worst 494 ps against 320 ps (33
+  pins, worst 509.5 ps, on `massicot_rrs-eco-2`);
+- flat timing across both levels: setup -14.7 ps at SS in `func` on 27
+  paths from the top into `u_sector3`'s status registers, which sign-off's
+  timing through the partition's views reads as met (+17.3 ps at
+  `u_sector3/sts_addr[1]`).
 
-Flat timing across both levels, scan shift through every chain, Vt mix
-and idle power pass on the same databases. RTL is frozen at commit
-`8d3ba51`. The top's figures come from `massicot_rrs-eco-2`, built by the
-flow scripts of commit `a8947e9` on the partition's views of
-`rrs_sector-route-4`, and the partition's from `4e67680` to `d676fa2` with
-the sign-off configuration of `2a5b39d`. The bench, mutant and coverage
-figures come from a clean-clone run of `make ci` on commit `4b34c91`, and
-the top's bench and mutants with the test-mode checks from the sign-off
-run on `massicot_rrs-eco-2`. Release 1.0 has not been made: no `make
-signoff` from a clean checkout has been run.
+The clock tree now passes at every corner (block skew 83.7, 87.2 and 92.1
+ps at SS, TT and FF; at most 575.6 ps of insertion), and scan shift
+through every chain, Vt mix and idle power pass on the same databases. RTL
+is frozen at commit `8d3ba51`. The top's figures come from
+`massicot_rrs-route-4`, built by the flow scripts of commit `5b0c027` on
+the partition's views of `rrs_sector-route-4` (its first ECO pass ran under
+`make` at `8d2633b`, its second and third by `flow/stages/eco_pass.tcl` as
+the committed stage runs them), and the partition's from `4e67680` to
+`d676fa2`, reproduced byte for byte by the scripts of `83cacc0`. The bench,
+mutant and coverage figures come from a clean-clone run of `make ci` on
+commit `4b34c91`, and the top's bench and mutants from the sign-off run on
+`massicot_rrs-route-4`. Release 1.0 has not been made: no `make signoff`
+from a clean checkout has been run.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
@@ -60,30 +69,30 @@ load.
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent, and the two former survivors are below) | sign-off `bench,mutants` with the test-mode checks |
+| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4` |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -4.6 ps | `rrs_sector-place-4` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
 | setup, partition routed (worst mode and corner) | >= 0 | +11.4 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | hold, partition routed (worst mode and corner) | >= 0 | +10.9 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
-| workload power, top with its four partitions | stated | 157.8 mW | sign-off on `massicot_rrs-eco-2` |
-| static IR drop, top | < 2% per rail | 3.30% VDD, 3.58% VSS fed by 20 um pads on a 50 um grid per rail (missed); 10.6% and 9.1% on `massicot_rrs-route-2` with the old grid | sign-off `ir` on `massicot_rrs-eco-2` |
-| static IR drop, partition | <= 1% per rail | 0.51% VDD, 0.61% VSS, fed at the top's 198 landings per rail | sign-off `ir` in the whole run on `rrs_sector-route-4` with the configuration of commit `2a5b39d` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too; route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-eco-2` |
-| setup, top routed (worst mode and corner) | >= 0 | +16.6 ps (func, SS); -58.9 ps before the ECO on `massicot_rrs-route-3` | sign-off on `massicot_rrs-eco-2` |
-| hold, top routed (worst mode and corner) | >= 0 | +4.8 ps (FF); -1.8 ps before the ECO | sign-off on `massicot_rrs-eco-2` |
-| slew, top routed | <= 320 ps | 33 pins over at SS, worst 509.5 ps (missed); 43 pins, worst 618 ps, before the ECO | sign-off `electrical` on `massicot_rrs-eco-2` |
-| flat timing across both levels | >= 0 | func setup +11.4 ps at SS, hold +0.7 ps at FF; shift +6,543 ps and +12.0 ps | `flat-timing` on the sign-off runs of `massicot_rrs-eco-2` and `rrs_sector-route-4` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 568.6 ps at SS (`u_sector3`); other partitions 511.6 to 549.2 ps, top registers 475.5 to 533.1 ps, ring macros 536.9 to 540.4 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 93.1 ps at SS, 94.6 at TT, 100.3 at FF (missed at FF) | `clock-tree` on the same runs |
-| lnk_clk insertion / skew | < 350 / < 80 ps | at most 165.5 ps / 10.4 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.5% (11.23 of 324.13 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-eco-2` and `rrs_sector-route-4` |
-| SLVT share | < 32% per level | 5.9% partition, 11.1% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-eco-2` |
+| workload power, top with its four partitions | stated | 158.1 mW | sign-off on `massicot_rrs-route-4` |
+| static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-4` |
+| static IR drop, partition | <= 1% per rail | 0.42% VDD, 0.61% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh | sign-off `ir` in the whole run on `rrs_sector-route-4` with the landings of `massicot_rrs-route-4` (`SIGNOFF PASS`) |
+| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-4` |
+| setup, top routed (worst mode and corner) | >= 0 | +3.1 ps (func, SS, at `res2_data[18]`); -102.1 ps after two of the ECO's three passes | sign-off on `massicot_rrs-route-4` |
+| hold, top routed (worst mode and corner) | >= 0 | +6.6 ps (FF) | sign-off on `massicot_rrs-route-4` |
+| slew, top routed | <= 320 ps | 10 pins over at SS, worst 494 ps (missed); 33 pins, worst 509.5 ps, on `massicot_rrs-eco-2` | sign-off `electrical` on `massicot_rrs-route-4` |
+| flat timing across both levels | >= 0 | func setup -14.7 ps at SS on 27 paths into `u_sector3` (missed), hold +3.5 ps at FF; shift +6,539.7 ps and +10.0 ps; on `massicot_rrs-eco-2` +11.4 and +0.7 ps | `flat-timing` on the sign-off runs of `massicot_rrs-route-4` and `rrs_sector-route-4` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 575.6 ps at SS (`u_sector3`); other partitions 508.0 to 543.9 ps, top registers 492.0 to 556.5 ps, ring macros 506.7 to 532.7 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 83.7 ps at SS, 87.2 at TT, 92.1 at FF; 100.3 at FF on `massicot_rrs-eco-2` | `clock-tree` on the same runs |
+| lnk_clk insertion / skew | < 350 / < 80 ps | at most 171.9 ps / 10.4 ps | `clock-tree` on the same runs |
+| idle power, standard cells | < 15% of full load | 3.5% (11.22 of 324.48 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-4` and `rrs_sector-route-4` |
+| SLVT share | < 32% per level | 5.9% partition, 10.8% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-4` |
 | partition utilization | 58% start | 57.9% of the core after placement | `floorplan-figures` on the placed partition |
 | top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top |
-| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-eco-2` |
-| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-eco-2` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-4` |
+| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-4` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 57,069 | sign-off `size` |
 
 ## What is closed and what is open
@@ -93,24 +102,31 @@ Closed:
 - The partition `rrs_sector`: routed, GDS, views per corner, and a whole
   sign-off run that passes (`rrs_sector-route-4`), run again with its IR
   analysis fed at the top's landings on its straps: `SIGNOFF PASS
-  rrs_sector` (27 passed), IR 0.51% and 0.61%.
-- The top `massicot_rrs`: routed on the new floorplan and clock tree with
-  no router violation, repaired on the routed database by its ECO stage,
-  GDS, and a whole sign-off run in both modes (`massicot_rrs-eco-2`) that
-  passes setup, hold, DRC, clocks (slew and port-register skew), LVS,
-  routing, power and the bench among others; its misses are listed below.
-  The clock tree was judged after the tree and at global routing, and the
-  grid by IR trials, before detailed routing
-  (`runs/massicot_rrs-clock-tree.rst`, `runs/massicot_rrs-ir.rst`).
+  rrs_sector` (26 passed), IR 0.42% and 0.61%. Its ECO, finish and view
+  stages, run again from its routed database by the present scripts in a
+  scratch build, gave the same databases and netlist byte for byte, the
+  same GDS geometry, and views that differ only in dates and the order of
+  two arcs.
+- The top `massicot_rrs`: routed on the 5.4 um mesh with no router
+  violation, repaired on the routed database by three ECO passes, GDS, and
+  a whole sign-off run in both modes (`massicot_rrs-route-4`) that ends
+  `SIGNOFF OPEN` and passes setup, hold, DRC, clocks, LVS, routing, power
+  and the bench among others; its misses are listed below
+  (`runs/massicot_rrs-route.rst`).
+- The clock tree: insertion under 590 ps and block skew under 100 ps at
+  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-4`); the FF
+  miss of `massicot_rrs-eco-2` (100.3 ps) is gone with the new tree.
 - The top's ECO stage: the router's stops on DRT-1231 are passed by
   routing each round in a session of its own, the repair uses the flow's
-  dont-use list, and `u_sector3`'s clock padding is SLVT
-  (`runs/massicot_rrs-route.rst`). Flat timing now passes in both modes.
-- Hand-off views of both levels (`make handoff`): GDS, the abstract (the
-  top's with its L and notch obstructed), Liberty and SPEF per corner, the
-  netlist and both modes' constraints; the clock table per region with
-  the trunk latency (`make clock-tree`) and the idle-power figure, both in
-  the specification.
+  dont-use list, `u_sector3`'s clock padding is SLVT, and further passes
+  repair from the routed database's own extraction, the last by resizing
+  only.
+- Hand-off views of both levels (`make handoff`, run on
+  `massicot_rrs-route-4`): GDS, the abstract (the top's with its L and
+  notch obstructed; both abstract checks pass), Liberty and SPEF per
+  corner, the netlist and both modes' constraints; the clock table per
+  region with the trunk latency (`make clock-tree`) and the idle-power
+  figure, both in the specification.
 - Pins over the east arm stand on M7, above every layer of the partitions,
   and the floorplan check fails any pin over a hardened block on a layer
   that its abstract occupies.
@@ -159,27 +175,32 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- The top's static IR drop: 3.30% (VDD) and 3.58% (VSS) against 2%, on
-  the grid of `massicot_rrs-route-3`, which the ECO does not change. The
-  corner square's own cells stay within 2% on VDD. Most of the rest lies
-  between the line along which the solver feeds each partition's current
-  and the nearest landing, in the seven-row stacks that the DRC fix
-  imposes, and on the ground side of the corner square, farthest from the
-  ground pads (`runs/massicot_rrs-ir.rst`). Two grids were routed and
-  measured; a third needs a new floorplan run of the top.
-- Slew on the routed top: 33 pins over 320 ps at SS (worst 509.5 ps), on
-  long nets that fan out to the ring sample muxes and on long-wire
-  buffers. The ECO's `repair_design` judged its new buffers from estimates
-  before the router redid every net. A run with a 50% slew margin in the
-  repair is the next attempt (`runs/massicot_rrs-route.rst`).
-- The clock tree's block skew at FF: 100.3 ps against 100 ps. SLVT padding
-  took `u_sector3` from 590.9 to 568.6 ps at SS but gains less at FF,
-  where it still sets the late end (388.7 ps) against the pair B enable
-  flop at the root (288.4 ps).
-- The ECO stage's router redoes every net of the top: each round takes
-  about 45 minutes at 8 threads, and its first round stops on DRT-1231 at
-  `status_bank[3905]_reg/SE`, which the second round passes after that
-  net's wires are stripped.
+- The top's static IR drop: 2.23% (VDD) and 2.49% (VSS) against 2% on
+  `massicot_rrs-route-4`, after three grids (10.6%/9.1%, 3.30%/3.58%,
+  2.23%/2.49%). Every point over 2% is a partition's terminal on the line
+  through its centre along which the solver feeds that partition's whole
+  current; the drop there lies on the partition's M5 strap from that line
+  to the nearest landing and in the seven-row stacks that the DRC fix
+  imposes. The top's own cells and the ring macros read at most 9.4 mV.
+  With the partition's own 0.61% on VSS, the two levels add up to 3.10%
+  on VSS against the statement of work's 3% (2.65% on VDD)
+  (`runs/massicot_rrs-ir.rst`).
+- Slew on the routed top: 10 pins over 320 ps at SS (worst 494 ps at
+  `wire10516/A`), on repeaters that the ECO's repair placed from estimates
+  before the router redid every net. The flow now repairs to 250 ps before
+  routing; three attempts have missed (`massicot_rrs-eco-2`, a trial with
+  a 50% margin, `massicot_rrs-route-4`).
+- Flat timing (the project's check): setup -14.7 ps at SS in `func` on 27
+  paths from the top's status address into `u_sector3`'s status
+  registers. Sign-off, which times the partition by its views, reads
+  +17.3 ps at `u_sector3/sts_addr[1]`; the 32 ps between the two readings
+  has not been traced. Not yet repaired.
+- The ECO stage's router redoes every net of the top: each pass takes
+  about 30 minutes at 14 threads, and a repair made from estimates can
+  turn into a long wire once routed. The second and third passes of
+  `massicot_rrs-route-4` were run by `flow/stages/eco_pass.tcl` on the
+  first pass's routed database, as the committed stage runs them, but the
+  whole stage has not been run again in one go.
 - Release 1.0: no clean-checkout `make signoff` has been run, so neither
   level has a `signoff run --release` verdict.
 - The link data inputs take 1,838 hold buffers at the top: the link port
@@ -217,7 +238,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 `build/` holds every result and is never committed. Layout stages run at a
 fixed thread count for each level (`LAYOUT_THREADS_rrs_sector` = 7,
-`LAYOUT_THREADS_massicot_rrs` = 8), the counts that made the recorded
+`LAYOUT_THREADS_massicot_rrs` = 14), the counts that made the recorded
 databases, because the detailed router's result depends on it. Other
 tools take `NUM_THREADS` (4 by default). `massicot_rrs-route-2` was routed
 at 10 threads and repaired at 9.
