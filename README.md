@@ -53,12 +53,12 @@ from a clean checkout has been run.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
-`a8947e9` with the present `flow/ci.mk` and `.ci/run` passed in 17 minutes
-(1009 s) on the 15-core machine, while a layout run of about 7 threads
-shared it and the load average stood between 8 and 19. The partition's
-synthesis and global placement took 924 s of that. With the parts one after
-another, a clean clone of `bce7b24` took 34 minutes (2058 s) under a similar
-load.
+`f1f7177` through `.ci/run`, with an empty `HOME`, passed in 15 minutes
+(893 s) on the 15-core machine with no other job running (load average
+2.3 at its end); the partition's synthesis and global placement took 792 s
+of that. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
+run of about 7 threads, and with the parts one after another a clean clone
+of `bce7b24` took 34 minutes (2058 s).
 
 ## Targets and results
 
