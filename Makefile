@@ -216,7 +216,7 @@ $(foreach b,$(BLOCKS),$(eval $(call level_rules,$(b))))
 # Each corner is written in a session of its own: with several corners
 # loaded, every view gets the slow corner's clock-to-output.
 $(SECTOR_DIR)/views.stamp: $(SECTOR_DIR)/final.odb $(FLOW_DIR)/stages/views.tcl $(FLOW_DIR)/lib/common.tcl \
-    $(FLOW_DIR)/lib/clock_latency.tcl \
+    $(FLOW_DIR)/lib/clock_latency.tcl $(FLOW_DIR)/lib/model_checks.tcl $(FLOW_DIR)/lib/model_checks.py \
     $(call func_sdc,rrs_sector) $(LIBS_TT) $(LIBS_FF) FORCE
 	$(call stamp)
 $(SECTOR_DIR)/rrs_sector_%.lib: $(SECTOR_DIR)/views.stamp
@@ -225,20 +225,42 @@ $(SECTOR_DIR)/rrs_sector.lef $(SECTOR_LATENCY): $(SECTOR_DIR)/rrs_sector_SS.lib
 views-rrs_sector: $(SECTOR_VIEWS) $(SECTOR_LATENCY)
 
 # SIGN-OFF
-# Both levels to GDS, then the command on each, the partition first since
-# the top's levels check reads its run, and then the project's own checks,
-# of which flat timing and the clock tree read the runs' netlists and
-# parasitics. No verdict stops the others, and the target fails if any
-# fails.
-SIGNOFF_THREADS ?= 8
-OWN_CHECKS := scan-shift-rrs_sector scan-shift-massicot_rrs flat-timing clock-tree idle-power vt-mix floorplan-figures
-signoff: finish-rrs_sector views-rrs_sector finish-massicot_rrs
-	@status=0; \
-	for level in rrs_sector massicot_rrs; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+# Both levels to GDS, the command on each, and the project's own checks.
+# The partition's run and its scan shift go on beside the top's layout,
+# which reads neither; the top's run follows the partition's, since its
+# levels check reads that run, and the top's own checks then run side by
+# side, of which flat timing and the clock tree read the runs' netlists and
+# parasitics. Each own check and the partition's run log to build/signoff_logs.
+# No verdict stops the others, and the target fails if any fails.
+# SIGNOFF_ARGS goes to both runs (--record writes their figures to
+# runs/signoff.csv, --release applies the release bars).
+SIGNOFF_THREADS ?= 12
+PARTITION_SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+TOP_CHECKS := scan-shift-massicot_rrs flat-timing clock-tree idle-power vt-mix floorplan-figures
+signoff: finish-rrs_sector views-rrs_sector
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
+	{ signoff run signoff/rrs_sector.toml -j $(PARTITION_SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/rrs_sector.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/rrs_sector.status; \
+	  $(MAKE) --no-print-directory scan-shift-rrs_sector > $(SIGNOFF_LOGS)/scan-shift-rrs_sector.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/scan-shift-rrs_sector.status; } & \
+	partition=$$!; status=0; \
+	$(MAKE) --no-print-directory finish-massicot_rrs || { echo "finish-massicot_rrs failed"; status=1; }; \
+	wait $$partition; \
+	cat $(SIGNOFF_LOGS)/rrs_sector.log; \
+	for name in rrs_sector scan-shift-rrs_sector; do \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { echo "$$name failed"; status=1; }; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	signoff run signoff/massicot_rrs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(TOP_CHECKS); do \
+	  { $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$check.status; } & \
+	done; \
+	wait; \
+	for check in scan-shift-rrs_sector $(TOP_CHECKS); do \
+	  echo "== $$check (log: $(SIGNOFF_LOGS)/$$check.log)"; tail -n 12 $(SIGNOFF_LOGS)/$$check.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$check.status 2>/dev/null)" = 0 ] || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -251,7 +273,7 @@ TOP_DIR := $(BUILD)/massicot_rrs
 TOP_VIEWS := $(TOP_DIR)/massicot_rrs.lef \
   $(foreach c,$(CORNERS),$(TOP_DIR)/massicot_rrs_$(c).lib $(TOP_DIR)/massicot_rrs_$(c).spef)
 $(TOP_DIR)/views.stamp: $(TOP_DIR)/final.odb $(FLOW_DIR)/stages/top_views.tcl $(FLOW_DIR)/stages/abstract_notch.py \
-    $(FLOW_DIR)/lib/common.tcl $(call func_sdc,massicot_rrs) $(LIBS_TT) $(LIBS_FF) \
+    $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/model_checks.tcl $(FLOW_DIR)/lib/model_checks.py $(call func_sdc,massicot_rrs) $(LIBS_TT) $(LIBS_FF) \
     $(massicot_rrs_MACRO_LIBS_TT) $(massicot_rrs_MACRO_LIBS_FF) FORCE
 	$(call stamp)
 $(TOP_DIR)/massicot_rrs_%.lib: $(TOP_DIR)/views.stamp

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/model_checks.tcl
 
 set block_dir $::env(BLOCK_DIR)
 set block_name $::env(BLOCK)
@@ -54,3 +55,8 @@ set_propagated_clock [all_clocks]
 # Source latency belongs to the chip, so the model carries only the block's own.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $block_dir/${block_name}_$corner.lib
+
+# CHECK ARCS
+# The model's setup and hold arcs get the SDC's derates, which
+# write_timing_model leaves out (flow/lib/model_checks.tcl).
+derate_model_checks $block_dir/${block_name}_$corner.lib

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/clock_latency.tcl
+source $::env(FLOW_DIR)/lib/model_checks.tcl
 
 set block_dir $::env(BLOCK_DIR)
 set corner $::env(VIEW_CORNER)
@@ -43,3 +44,9 @@ if {$corner eq "SS"} {
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $block_dir/$::env(BLOCK).lef
 }
+
+# CHECK ARCS
+# The model's setup and hold arcs get the SDC's derates, which
+# write_timing_model leaves out (flow/lib/model_checks.tcl). Last, since it
+# removes the derates.
+derate_model_checks $block_dir/$::env(BLOCK)_$corner.lib
