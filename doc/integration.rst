@@ -644,7 +644,17 @@ The session extracts the final database, writes the SPEF and reads it back,
 then reads the functional constraints with the clock tree built, so every
 clock is propagated. The constraints' driving cells are dropped, since
 ``write_timing_model`` would count them into every arc from an input.
-Source latency is set to zero and ``test_mode`` is held low. The platform
+Source latency is set to zero and ``test_mode`` is held low.
+``write_timing_model`` sets the constraints' derates aside while it writes,
+so the stage then computes every setup and hold arc again from the same
+paths with the 5% derates (``flow/lib/model_checks.tcl``), checks that the
+figure without them is the model's own within 0.5 ps, and writes the
+derated one into the model; the library's first line says so and lists any
+arc kept nominal (the partition's two hold arcs from ``scan_en`` to
+``lnk_clk``, whose paths its constraints make false for hold). Delay arcs
+stay nominal: the level above derates them with its own cell-delay derates.
+The arcs are scalar, taken with no slew at the input pin and an ideal edge
+at the clock pin. The platform
 has a single extraction rule set, so the three SPEF files of a level differ
 only in their date line.
 

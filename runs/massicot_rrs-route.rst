@@ -527,3 +527,94 @@ Sign-off, which times the partition by its views, reads +17.3 ps at
 ``u_sector3/sts_data[1]_reg/D`` on the same layout. The 32 ps between them
 has not been traced. No further pass was run: a pass reroutes every net
 of the top (about 30 minutes) and a sign-off run takes an hour.
+
+Flat timing and the partition's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32 ps is the partition's share of the path. Sign-off times
+``u_sector3`` by its SS view, whose setup arc from ``sts_addr[1]`` (fall)
+reads:
+
+::
+
+                      -188.0 1056.8   library setup time
+                            1056.8   data required time
+                            -1039.5   data arrival time
+                              17.3   slack (MET)
+
+The partition alone, in OpenROAD with its final database, its SPEF and its
+functional constraints (driving cells dropped, source latency zero, the
+input launched at 0 with no input slew, as the view is written), reads the
+same arc as data from the pin to ``sts_data[1]_reg/D`` less the register's
+clock delay plus its setup time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition alone
+     - data
+     - clock
+     - setup
+     - arc
+   * - with the constraints' 5% derates
+     - 352.8 ps
+     - 164.1 ps
+     - 24.8 ps
+     - 213.5 ps
+   * - without derates
+     - 335.9 ps
+     - 172.7 ps
+     - 24.8 ps
+     - 188.0 ps (the view's 188.03)
+
+OpenSTA's ``write_timing_model`` sets the constraints' derating factors
+aside while it writes a model (``MakeTimingModel::saveSdc`` moves them out
+and ``restoreSdc`` back), so every arc of the views is nominal. At the top,
+the constraints' cell-delay derates reach the views' delay arcs (clock to
+output, input to output) but not their setup and hold arcs, and the part
+of each path into a partition went without the on-chip variation that
+flat timing, which reads the partition's cells, gives it.
+
+The views stage now recomputes every setup and hold arc with and without
+the derates after writing the model (``flow/lib/model_checks.tcl``): for
+each rise and fall at each input with a check arc, every path to the
+registers of the arc's clock, the data delay from the pin less the clock
+delay plus the check (recovery and removal as setup and hold, as the model
+writes them). ``flow/lib/model_checks.py`` sets each arc to its derated
+figure, and stops where the nominal figure is not the view's own within
+0.5 ps, or where an arc has no path. On ``rrs_sector-route-4``, 1,182 of
+the 1,184 arcs at each corner have both figures and every nominal figure
+equals the view's; the two hold arcs from ``scan_en`` to ``lnk_clk`` keep
+theirs, since the partition's constraints make paths from ``core_clk`` to
+``lnk_clk`` false for hold, and the library's header and the stage's log
+list them. With a view whose first setup value had been raised by 1 ps,
+the script stopped: ``sts_addr[1] setup rise to core_clk: the table's
+nominal 180.88 ps is not the view's 181.88 ps``.
+
+.. list-table:: Check arcs of ``rrs_sector-route-4``'s views, derated less nominal
+   :header-rows: 1
+
+   * - corner
+     - setup arcs (594)
+     - hold arcs (588)
+   * - SS
+     - +6.4 to +30.7 ps, mean +12.8
+     - +8.6 to +16.6 ps, mean +12.5
+   * - TT
+     - +4.8 to +23.2 ps, mean +9.5
+     - +6.3 to +12.4 ps, mean +9.2
+   * - FF
+     - +3.9 to +20.1 ps, mean +7.6
+     - +5.0 to +9.9 ps, mean +7.3
+
+The partition's LEF and latency file come out unchanged. Timed again with
+the new views in OpenSTA, as sign-off times it (its libraries, database,
+SPEF and constraints), ``massicot_rrs-route-4`` reads setup -8.1 ps at
+``u_sector3/sts_addr[1]`` (func, SS; flat -14.7 ps) and hold +2.8 ps at FF
+(flat +3.5 ps). The 6.6 ps left between the two at SS stands in the
+views' form: a scalar arc, taken with no slew at the input pin and an
+ideal edge at the clock pin, while the top drives ``sts_addr[1]`` with
+49.9 ps and ``core_clk`` with 28.7 ps. The views change every top stage
+from scan insertion on, so the top was built again from its netlist
+against them (``massicot_rrs-route-5``).
+

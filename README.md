@@ -192,9 +192,17 @@ Open (each sign-off miss has a row in `signoff/pending`):
   a 50% margin, `massicot_rrs-route-4`).
 - Flat timing (the project's check): setup -14.7 ps at SS in `func` on 27
   paths from the top's status address into `u_sector3`'s status
-  registers. Sign-off, which times the partition by its views, reads
-  +17.3 ps at `u_sector3/sts_addr[1]`; the 32 ps between the two readings
-  has not been traced. Not yet repaired.
+  registers. Sign-off, which times the partition by its views, read
+  +17.3 ps at `u_sector3/sts_addr[1]`. The difference is traced: OpenSTA's
+  `write_timing_model` sets the constraints' 5% derates aside, so the
+  views' setup and hold arcs were nominal (188.0 ps for that arc, 213.5 ps
+  with the derates). Since commit `026031a` the views stage writes every
+  check arc with the derates (`flow/lib/model_checks.tcl`; setup +6.4 to
+  +30.7 ps and hold +8.6 to +16.6 ps at SS), and timed with those views
+  `massicot_rrs-route-4` reads setup -8.1 ps at that pin and hold +2.8 ps
+  at FF. The views change every top stage from scan insertion on, so the
+  top is being built again against them (`massicot_rrs-route-5`,
+  `runs/massicot_rrs-route.rst`).
 - The ECO stage's router redoes every net of the top: each pass takes
   about 30 minutes at 14 threads, and a repair made from estimates can
   turn into a long wire once routed. The second and third passes of
@@ -226,7 +234,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the test command: function checks, mutants and coverage of both levels, the partition through global placement, early sign-off of both levels, the floorplan check, the four-state reset check and the bench tests that read inside the design |
 | `make finish-rrs_sector`, `make views-rrs_sector` | the partition to GDS, then its abstract and a Liberty model and SPEF per corner |
 | `make finish-massicot_rrs` | the top to GDS, on the partition's views |
-| `make signoff` | both levels to GDS and `signoff` on each |
+| `make signoff` | both levels to GDS, `signoff` on each and the project's own checks; the partition's run and scan shift go on beside the top's layout, the top's own checks side by side after its run, with logs in `build/signoff_logs`; `SIGNOFF_ARGS=--record` or `--release` reaches both runs |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and constraints under `build/handoff` |
 | `make scan-shift-rrs_sector`, `make scan-shift-massicot_rrs` | shift through every chain on the final netlists |
 | `make flat-timing`, `make clock-tree` | flat timing in both modes at SS and FF, and insertion and skew per region at every corner, on the sign-off runs' netlists and parasitics |
@@ -255,3 +263,7 @@ at 10 threads and repaired at 9.
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending list, design descriptions |
 | `doc/` | specification, interface, constraints notes, design review |
 | `runs/` | runs table, run records and layout pictures |
+
+The project has no test-input files: the benches make their stimulus in
+SystemVerilog (`$urandom` under the simulator's seed, and the tables of the
+directed tests), so there is no `tests/cases` or `tests/fixtures` folder.
