@@ -282,6 +282,21 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router, every pass)
      - 22,266 after the tree
      - 2,872 after the tree
+   * - ``massicot_rrs-route-5``
+     - ``massicot_rrs``
+     - ``-route-4``'s floorplan and scripts from scan insertion on, against
+       the partition's views with derated check arcs (commit ``026031a``,
+       ``make signoff``); routed, ECO in three passes in one stage run
+       (150 minutes), GDS; whole sign-off run in
+       ``massicot_rrs-route.rst``
+     - place +64.1, tree +29.8, global route -8.4 after repair; after the
+       ECO's passes -50.4, -75.0, -0.1 (``core_clk``, own extraction)
+     - 
+     - tree +13.7; after the ECO +5.5
+     - 0 at global routing
+     - 0 (router, every pass)
+     - 22,506 after the tree
+     - 2,892 after the tree
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
@@ -290,6 +305,6 @@ Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
 partition of ``rrs_sector-route-4``, ``massicot_rrs_route2.png`` the
 routed top of ``massicot_rrs-route-2`` after the ECO stage and
-``massicot_rrs_final.png`` that of ``massicot_rrs-route-4``. ``massicot_rrs-ir.rst``
+``massicot_rrs_final.png`` that of ``massicot_rrs-route-5``. ``massicot_rrs-ir.rst``
 holds the IR analysis and the grid's DRC fix. ``signoff.csv`` holds the figures of
 the recorded sign-off runs of the partition and of ``massicot_rrs-eco-2``.

@@ -16,40 +16,42 @@ AHB-Lite register file and the regional clock gates.
 **Status: not signed off.** The partition `rrs_sector` is signed off:
 its whole run gives `SIGNOFF PASS rrs_sector` (26 passed) on
 `rrs_sector-route-4`, with its IR analysis fed at the 378 landings per rail
-that the top gives every partition (0.42% and 0.61%). The top
-`massicot_rrs` was rebuilt from its floorplan with a denser supply mesh
-and a slew margin, routed, repaired by three ECO passes on the routed
-database and streamed to GDS (`massicot_rrs-route-4`). Its whole sign-off
-run in both modes ends `SIGNOFF OPEN massicot_rrs` (27 passed; open: ir,
-electrical): DRC, LVS, routing, clocks, power, the bench, gate-level
-simulation and mutants pass, and it meets setup (+3.1 ps) and hold
-(+6.6 ps) at every corner. Two sign-off classes are missed and listed in
-`signoff/pending`, and one of the project's own checks fails:
+that the top gives every partition (0.42% and 0.61%); run again by `make
+signoff` at commit `026031a`, it gives the same verdict and figures. Its
+timing views now carry the constraints' 5% derates on their setup and hold
+arcs, which `write_timing_model` had left out (the cause of the 32 ps by
+which flat timing read worse than sign-off on `massicot_rrs-route-4`). The
+top `massicot_rrs` was built again against those views from scan insertion
+on, with the scripts of `026031a` in one `make signoff` run, routed,
+repaired by the ECO stage's three passes in one go (150 minutes) and
+streamed to GDS (`massicot_rrs-route-5`). Its whole sign-off run misses:
 
+- setup by 8.3 ps at one of 184 output endpoints, `res2_data[28]` (func,
+  SS), `u_sector2`'s residual output across the east arm; hold is met
+  (+5.5 ps at FF). On `massicot_rrs-route-4`, timed with the old views,
+  sign-off read +3.1 ps;
 - static IR drop of the top, 2.23% (VDD) and 2.49% (VSS) against 2%, after
   three grids (3.30% and 3.58% on `massicot_rrs-eco-2`). Only the four
   partitions' terminals exceed 2%; the top's own cells and the ring macros
   read at most 9.4 mV (1.3%);
-- slew on 10 pins of the top at SS, the worst 494 ps against 320 ps (33
-  pins, worst 509.5 ps, on `massicot_rrs-eco-2`);
-- flat timing across both levels: setup -14.7 ps at SS in `func` on 27
-  paths from the top into `u_sector3`'s status registers, which sign-off's
-  timing through the partition's views reads as met (+17.3 ps at
-  `u_sector3/sts_addr[1]`).
+- slew on 19 pins of the top at SS, the worst 673.8 ps against 320 ps (10
+  pins, worst 494 ps, on `massicot_rrs-route-4`).
 
-The clock tree now passes at every corner (block skew 83.7, 87.2 and 92.1
-ps at SS, TT and FF; at most 575.6 ps of insertion), and scan shift
-through every chain, Vt mix and idle power pass on the same databases. RTL
-is frozen at commit `8d3ba51`. The top's figures come from
-`massicot_rrs-route-4`, built by the flow scripts of commit `5b0c027` on
-the partition's views of `rrs_sector-route-4` (its first ECO pass ran under
-`make` at `8d2633b`, its second and third by `flow/stages/eco_pass.tcl` as
-the committed stage runs them), and the partition's from `4e67680` to
-`d676fa2`, reproduced byte for byte by the scripts of `83cacc0`. The bench,
-mutant and coverage figures come from a clean-clone run of `make ci` on
-commit `4b34c91`, and the top's bench and mutants from the sign-off run on
-`massicot_rrs-route-4`. Release 1.0 has not been made: no `make signoff`
-from a clean checkout has been run.
+Each has a row in `signoff/pending`. The bench, gate-level simulation,
+mutants, LVS, routing, clocks and power pass. At this commit the run's DRC
+and the project's own checks on `massicot_rrs-route-5` (flat timing, clock
+tree, scan shift, Vt mix, idle power, floorplan figures) had not finished;
+the targets table below gives `massicot_rrs-route-4`'s figures for them.
+RTL is frozen at commit `8d3ba51`. The partition's figures come from
+`4e67680` to `d676fa2`, reproduced byte for byte by the scripts of
+`83cacc0`; the top's from `026031a`. The bench, mutant and coverage
+figures come from a clean-clone run of `make ci` on commit `4b34c91`.
+Release 1.0 has not been made: no `make signoff` from a clean checkout
+has been run. Measured here, one needs about 100 minutes for the
+partition to GDS at 7 threads, 4 hours and 15 minutes for the top (102
+minutes to routing, 150 for the ECO stage), 50 minutes for the top's
+sign-off run and 15 for the own checks: about 7 hours in all, beyond a
+working session's six.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
@@ -77,12 +79,12 @@ of `bce7b24` took 34 minutes (2058 s).
 | hold, partition routed (worst mode and corner) | >= 0 | +10.9 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
 | workload power, top with its four partitions | stated | 158.1 mW | sign-off on `massicot_rrs-route-4` |
-| static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-4` |
+| static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-5` (the same on `massicot_rrs-route-4`) |
 | static IR drop, partition | <= 1% per rail | 0.42% VDD, 0.61% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh | sign-off `ir` in the whole run on `rrs_sector-route-4` with the landings of `massicot_rrs-route-4` (`SIGNOFF PASS`) |
 | DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-4` |
-| setup, top routed (worst mode and corner) | >= 0 | +3.1 ps (func, SS, at `res2_data[18]`); -102.1 ps after two of the ECO's three passes | sign-off on `massicot_rrs-route-4` |
-| hold, top routed (worst mode and corner) | >= 0 | +6.6 ps (FF) | sign-off on `massicot_rrs-route-4` |
-| slew, top routed | <= 320 ps | 10 pins over at SS, worst 494 ps (missed); 33 pins, worst 509.5 ps, on `massicot_rrs-eco-2` | sign-off `electrical` on `massicot_rrs-route-4` |
+| setup, top routed (worst mode and corner) | >= 0 | -8.3 ps (func, SS, at `res2_data[28]`; missed, 1 of 184 output endpoints); +3.1 ps on `massicot_rrs-route-4`, timed with the views' nominal check arcs | sign-off on `massicot_rrs-route-5` |
+| hold, top routed (worst mode and corner) | >= 0 | +5.5 ps (FF); +6.6 ps on `massicot_rrs-route-4` | sign-off on `massicot_rrs-route-5` |
+| slew, top routed | <= 320 ps | 19 pins over at SS, worst 673.8 ps (missed); 10 pins, worst 494 ps, on `massicot_rrs-route-4`; 33 pins, worst 509.5 ps, on `massicot_rrs-eco-2` | sign-off `electrical` on `massicot_rrs-route-5` |
 | flat timing across both levels | >= 0 | func setup -14.7 ps at SS on 27 paths into `u_sector3` (missed), hold +3.5 ps at FF; shift +6,539.7 ps and +10.0 ps; on `massicot_rrs-eco-2` +11.4 and +0.7 ps | `flat-timing` on the sign-off runs of `massicot_rrs-route-4` and `rrs_sector-route-4` |
 | core_clk insertion, every flop and SRAM pin | < 590 ps | at most 575.6 ps at SS (`u_sector3`); other partitions 508.0 to 543.9 ps, top registers 492.0 to 556.5 ps, ring macros 506.7 to 532.7 ps | `clock-tree` on the same runs |
 | core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 83.7 ps at SS, 87.2 at TT, 92.1 at FF; 100.3 at FF on `massicot_rrs-eco-2` | `clock-tree` on the same runs |
@@ -109,10 +111,13 @@ Closed:
   two arcs.
 - The top `massicot_rrs`: routed on the 5.4 um mesh with no router
   violation, repaired on the routed database by three ECO passes, GDS, and
-  a whole sign-off run in both modes (`massicot_rrs-route-4`) that ends
-  `SIGNOFF OPEN` and passes setup, hold, DRC, clocks, LVS, routing, power
-  and the bench among others; its misses are listed below
-  (`runs/massicot_rrs-route.rst`).
+  a whole sign-off run in both modes (`massicot_rrs-route-5`) that passes
+  hold, clocks, LVS, routing, power and the bench among others; its misses
+  are listed below (`runs/massicot_rrs-route.rst`).
+- The partition's timing views carry the constraints' derates on their
+  setup and hold arcs (`flow/lib/model_checks.tcl`), each figure checked
+  against the model's own nominal one; the check stops on a view whose
+  value is off by 1 ps.
 - The clock tree: insertion under 590 ps and block skew under 100 ps at
   SS, TT and FF (`make clock-tree` on `massicot_rrs-route-4`); the FF
   miss of `massicot_rrs-eco-2` (100.3 ps) is gone with the new tree.
@@ -122,7 +127,7 @@ Closed:
   repair from the routed database's own extraction, the last by resizing
   only.
 - Hand-off views of both levels (`make handoff`, run on
-  `massicot_rrs-route-4`): GDS, the abstract (the top's with its L and
+  `massicot_rrs-route-4`; not yet run again on `massicot_rrs-route-5`): GDS, the abstract (the top's with its L and
   notch obstructed; both abstract checks pass), Liberty and SPEF per
   corner, the netlist and both modes' constraints; the clock table per
   region with the trunk latency (`make clock-tree`) and the idle-power
@@ -185,11 +190,16 @@ Open (each sign-off miss has a row in `signoff/pending`):
   With the partition's own 0.61% on VSS, the two levels add up to 3.10%
   on VSS against the statement of work's 3% (2.65% on VDD)
   (`runs/massicot_rrs-ir.rst`).
-- Slew on the routed top: 10 pins over 320 ps at SS (worst 494 ps at
-  `wire10516/A`), on repeaters that the ECO's repair placed from estimates
-  before the router redid every net. The flow now repairs to 250 ps before
-  routing; three attempts have missed (`massicot_rrs-eco-2`, a trial with
-  a 50% margin, `massicot_rrs-route-4`).
+- Setup on the routed top: -8.3 ps at `res2_data[28]` on
+  `massicot_rrs-route-5`, the first top built against the derated views.
+  The ECO's third pass, which only resizes, left `core_clk` at -0.1 ps in
+  the flow's own extraction. Not yet repaired.
+- Slew on the routed top: 19 pins over 320 ps at SS on
+  `massicot_rrs-route-5` (worst 673.8 ps at `wire10851/A`; 10 pins, worst
+  494 ps, on `massicot_rrs-route-4`), on repeaters that the ECO's repair
+  placed from estimates before the router redid every net. The flow
+  repairs to 250 ps before routing; three attempts have missed
+  (`massicot_rrs-eco-2`, a trial with a 50% margin, `massicot_rrs-route-4`).
 - Flat timing (the project's check): setup -14.7 ps at SS in `func` on 27
   paths from the top's status address into `u_sector3`'s status
   registers. Sign-off, which times the partition by its views, read
@@ -203,12 +213,18 @@ Open (each sign-off miss has a row in `signoff/pending`):
   at FF. The views change every top stage from scan insertion on, so the
   top is being built again against them (`massicot_rrs-route-5`,
   `runs/massicot_rrs-route.rst`).
-- The ECO stage's router redoes every net of the top: each pass takes
-  about 30 minutes at 14 threads, and a repair made from estimates can
-  turn into a long wire once routed. The second and third passes of
-  `massicot_rrs-route-4` were run by `flow/stages/eco_pass.tcl` on the
-  first pass's routed database, as the committed stage runs them, but the
-  whole stage has not been run again in one go.
+- The ECO stage's router redoes every net of the top: on
+  `massicot_rrs-route-5` the stage took 150 minutes at 14 threads in one
+  go (its first pass routed in its third round, after two stops on
+  DRT-1231), and a repair made from estimates can turn into a long wire
+  once routed: the second pass took setup from -50.4 to -75.0 ps, the
+  third back to -0.1 ps.
+- The flow's constraints give the resets an input delay at the
+  registers' mean clock arrival so that every input is timed there; with
+  the reset bounds' `-ignore_clock_latency` that arrival stays in, so the
+  flow reads the reset paths short of their bound (-98.2 ps after the
+  tree, -50.8 ps after the ECO) where sign-off, which has no input delay on the resets,
+  passes them, and the repair spends effort on them.
 - Release 1.0: no clean-checkout `make signoff` has been run, so neither
   level has a `signoff run --release` verdict.
 - The link data inputs take 1,838 hold buffers at the top: the link port
