@@ -618,3 +618,72 @@ ideal edge at the clock pin, while the top drives ``sts_addr[1]`` with
 from scan insertion on, so the top was built again from its netlist
 against them (``massicot_rrs-route-5``).
 
+``massicot_rrs-route-5``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at commit ``026031a`` ran the partition's sign-off and
+scan shift beside the top's layout (``SIGNOFF PASS rrs_sector``, the same
+figures as before; 4 chains pass) and built the top again from scan
+insertion on, with ``massicot_rrs-route-4``'s floorplan and scripts,
+against the new views. The ECO stage ran its three passes in one go for
+the first time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``massicot_rrs-route-4``
+     - ``massicot_rrs-route-5``
+   * - placement, ``core_clk`` setup
+     - +79.2 ps
+     - +64.1 ps
+   * - tree and repair, setup / hold
+     - +47.8 / +13.5 ps
+     - +29.8 / +13.7 ps (3,515 hold buffers; 22,506 cells)
+   * - global route after repair, overflow
+     - -11.8 ps, 2 (M6)
+     - -8.4 ps, 0
+   * - detailed route
+     - 49 minutes, 0 violations
+     - 48 minutes, 0 violations
+   * - ECO before its first pass (own extraction)
+     - -86.1 ps, hold -9.0 ps, 111 misses
+     - -95.0 ps, hold -8.2 ps, 105 misses
+   * - after pass 1 (estimates)
+     - -90.3 ps
+     - -50.4 ps (routed in round 3, after two stops on DRT-1231)
+   * - after pass 2 (extracted)
+     - -107.6 ps
+     - -75.0 ps
+   * - after pass 3 (resizing only)
+     - -2.2 ps
+     - -0.1 ps at ``core_clk`` (53 cells resized, 1 hold buffer)
+   * - ECO stage
+     - three sessions, about 110 minutes
+     - one stage run, 150 minutes
+
+The flow's "all groups" figure after the ECO, -50.8 ps, is a reset path
+(``lnk_rst_n3`` to ``ring_epoch[3]_reg/D``): the flow's constraints give
+the resets an input delay at the registers' mean clock arrival, which the
+reset bounds' ``-ignore_clock_latency`` leaves in, so the flow reads them
+about 550 ps late where sign-off, with no input delay on the resets,
+passes them. The repair works on those paths as well.
+
+Sign-off (whole run with ``--record``, 12 threads):
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 153 s
+            fail slew/func/SS: 19 pins over; worst wire10851/A 0.6738 ns (at most 0.32), wire6686/A 0.5564 ns (at most 0.32)
+            fail slew/func/TT: 13 pins over; worst wire10851/A 0.616 ns (at most 0.32), wire6686/A 0.5106 ns (at most 0.32)
+            fail slew/func/FF: 11 pins over; worst wire10851/A 0.585 ns (at most 0.32), wire6686/A 0.4876 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed, 155 s
+            fail output_setup/func/SS: -0.008327 ns (at least 0), u_sector2/res_data[28] to res2_data[28]; 1 of 184 endpoints miss, by 0.008327 ns in all
+    OPEN  ir           0 of 2 items passed, 783 s
+            fail drop/VDD: 2.2323 % (at most 2), 15.6 mV at u_sector2 (189.192, 59.4)
+            fail drop/VSS: 2.4926 % (at most 2), 17.4 mV at u_sector1 (70.2, 318.6)
+
+Hold is +5.5 ps at FF in both modes. The setup miss is at the same
+residual outputs of ``u_sector2`` that bound every ECO pass; the run
+started before the slack row was added to ``signoff/pending``.
+

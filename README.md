@@ -37,11 +37,18 @@ streamed to GDS (`massicot_rrs-route-5`). Its whole sign-off run misses:
 - slew on 19 pins of the top at SS, the worst 673.8 ps against 320 ps (10
   pins, worst 494 ps, on `massicot_rrs-route-4`).
 
-Each has a row in `signoff/pending`. The bench, gate-level simulation,
-mutants, LVS, routing, clocks and power pass. At this commit the run's DRC
-and the project's own checks on `massicot_rrs-route-5` (flat timing, clock
-tree, scan shift, Vt mix, idle power, floorplan figures) had not finished;
-the targets table below gives `massicot_rrs-route-4`'s figures for them.
+The run ends `SIGNOFF FAIL massicot_rrs` (26 passed; failed: slack;
+open: ir, electrical), since it started before the slack row was added to
+`signoff/pending`; each miss now has a row there. DRC, the bench,
+gate-level simulation, mutants, LVS, routing, clocks and power (158.1 mW)
+pass. Of the project's own checks on the same databases, the clock tree
+(block skew 63.4, 69.3 and 75.6 ps at SS, TT and FF, insertion at most
+556.8 ps), scan shift through all 18 chains, Vt mix, idle power (3.5%)
+and the floorplan figures pass; flat timing fails: setup -27.7 ps at SS
+in `func` on 55 endpoints, the worst from `cfg_valid_reg` into
+`u_sector3` behind an ECO repeater that drives 55.4 fF at 205.8 ps of
+slew, where the views' scalar arcs, taken with no input slew, read
+better.
 RTL is frozen at commit `8d3ba51`. The partition's figures come from
 `4e67680` to `d676fa2`, reproduced byte for byte by the scripts of
 `83cacc0`; the top's from `026031a`. The bench, mutant and coverage
