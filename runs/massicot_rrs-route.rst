@@ -683,7 +683,53 @@ Sign-off (whole run with ``--record``, 12 threads):
             fail drop/VDD: 2.2323 % (at most 2), 15.6 mV at u_sector2 (189.192, 59.4)
             fail drop/VSS: 2.4926 % (at most 2), 17.4 mV at u_sector1 (70.2, 318.6)
 
-Hold is +5.5 ps at FF in both modes. The setup miss is at the same
-residual outputs of ``u_sector2`` that bound every ECO pass; the run
-started before the slack row was added to ``signoff/pending``.
+    PASS  drc          3 of 3 items passed, 2323 s
+    SIGNOFF FAIL massicot_rrs (not signed off): 26 passed; failed: slack; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold is +5.5 ps at FF in both modes and workload power 158.1 mW. The
+setup miss is at the same residual outputs of ``u_sector2`` that bound
+every ECO pass; the run read ``signoff/pending`` before its slack row was
+added. The whole target took 5 hours 10 minutes: the top's layout 4 hours
+15 minutes (102 minutes to routing, 150 for the ECO stage), its sign-off
+run 50 minutes, the own checks 15, with the partition's run (24 minutes)
+and scan shift beside the layout.
+
+The project's own checks, run by the same target on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``massicot_rrs-route-4``
+     - ``massicot_rrs-route-5``
+   * - flat timing, func SS setup / FF hold
+     - -14.7 / +3.5 ps (setup missed)
+     - -27.7 ps on 55 endpoints / +4.8 ps (setup missed)
+   * - clock tree, block skew SS / TT / FF
+     - 83.7 / 87.2 / 92.1 ps
+     - 63.4 / 69.3 / 75.6 ps
+   * - insertion, worst
+     - 575.6 ps
+     - 556.8 ps
+   * - scan shift (18 chains), Vt mix (SLVT), idle power
+     - pass, 10.8%, 3.5%
+     - pass, 10.8%, 3.5%
+
+The worst flat path runs from ``cfg_valid_reg`` into ``u_sector3``
+behind an ECO repeater:
+
+::
+
+     1   55.4  205.8   39.9  793.1 ^ wire10847/Y (BUFx3_ASAP7_75t_SL)
+     2    1.4   28.7  220.0 1013.1 ^ u_sector3/input70/Y (BUFx2_ASAP7_75t_L)
+                             -27.7   slack (VIOLATED)
+
+The views' check arcs now carry the derates, but they are scalar and
+taken with no slew at the input pin, so a pin that an ECO repeater drives
+through a long wire at a slew of hundreds of picoseconds reads better
+through the views than flat. The slew misses, the flat miss and the setup
+miss have that one cause: repeaters placed from estimates that then drive
+long routed wires. What remains to try is margin on the residual, status
+and configuration paths before routing, and a repair that upsizes those
+repeaters on the routed database; neither was run.
 

@@ -62,10 +62,10 @@ working session's six.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
-`f1f7177` through `.ci/run`, with an empty `HOME`, passed in 15 minutes
-(893 s) on the 15-core machine with no other job running (load average
-2.3 at its end); the partition's synthesis and global placement took 792 s
-of that. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
+`72dc831` through `.ci/run`, with an empty `HOME` and an emptied
+environment, passed in 13 minutes (774 s) on the 15-core machine with no
+other job running (load average 2.4 at its end); one of `f1f7177` took 893
+s. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
 run of about 7 threads, and with the parts one after another a clean clone
 of `bce7b24` took 34 minutes (2058 s).
 
@@ -78,30 +78,30 @@ of `bce7b24` took 34 minutes (2058 s).
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4` |
+| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-5` |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -4.6 ps | `rrs_sector-place-4` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
 | setup, partition routed (worst mode and corner) | >= 0 | +11.4 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | hold, partition routed (worst mode and corner) | >= 0 | +10.9 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
-| workload power, top with its four partitions | stated | 158.1 mW | sign-off on `massicot_rrs-route-4` |
+| workload power, top with its four partitions | stated | 158.1 mW | sign-off on `massicot_rrs-route-5` (158.1 mW on `massicot_rrs-route-4`) |
 | static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-5` (the same on `massicot_rrs-route-4`) |
 | static IR drop, partition | <= 1% per rail | 0.42% VDD, 0.61% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh | sign-off `ir` in the whole run on `rrs_sector-route-4` with the landings of `massicot_rrs-route-4` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-4` |
+| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-5` (and `massicot_rrs-route-4`) |
 | setup, top routed (worst mode and corner) | >= 0 | -8.3 ps (func, SS, at `res2_data[28]`; missed, 1 of 184 output endpoints); +3.1 ps on `massicot_rrs-route-4`, timed with the views' nominal check arcs | sign-off on `massicot_rrs-route-5` |
 | hold, top routed (worst mode and corner) | >= 0 | +5.5 ps (FF); +6.6 ps on `massicot_rrs-route-4` | sign-off on `massicot_rrs-route-5` |
 | slew, top routed | <= 320 ps | 19 pins over at SS, worst 673.8 ps (missed); 10 pins, worst 494 ps, on `massicot_rrs-route-4`; 33 pins, worst 509.5 ps, on `massicot_rrs-eco-2` | sign-off `electrical` on `massicot_rrs-route-5` |
-| flat timing across both levels | >= 0 | func setup -14.7 ps at SS on 27 paths into `u_sector3` (missed), hold +3.5 ps at FF; shift +6,539.7 ps and +10.0 ps; on `massicot_rrs-eco-2` +11.4 and +0.7 ps | `flat-timing` on the sign-off runs of `massicot_rrs-route-4` and `rrs_sector-route-4` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 575.6 ps at SS (`u_sector3`); other partitions 508.0 to 543.9 ps, top registers 492.0 to 556.5 ps, ring macros 506.7 to 532.7 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 83.7 ps at SS, 87.2 at TT, 92.1 at FF; 100.3 at FF on `massicot_rrs-eco-2` | `clock-tree` on the same runs |
-| lnk_clk insertion / skew | < 350 / < 80 ps | at most 171.9 ps / 10.4 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.5% (11.22 of 324.48 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-4` and `rrs_sector-route-4` |
-| SLVT share | < 32% per level | 5.9% partition, 10.8% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-4` |
+| flat timing across both levels | >= 0 | func setup -27.7 ps at SS on 55 endpoints, the worst into `u_sector3` (missed), hold +4.8 ps at FF; shift +6,473.6 ps and +10.4 ps; on `massicot_rrs-route-4` -14.7 and +3.5 ps | `flat-timing` on the sign-off runs of `massicot_rrs-route-5` and `rrs_sector-route-4` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 556.8 ps at SS (`u_sector3`); other partitions 506.8 to 549.3 ps, top registers 493.4 to 547.6 ps, ring macros 506.1 to 533.2 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 63.4 ps at SS, 69.3 at TT, 75.6 at FF (83.7, 87.2, 92.1 on `massicot_rrs-route-4`) | `clock-tree` on the same runs |
+| lnk_clk insertion / skew | < 350 / < 80 ps | at most 177.7 ps / 10.4 ps | `clock-tree` on the same runs |
+| idle power, standard cells | < 15% of full load | 3.5% (11.25 of 324.50 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-5` and `rrs_sector-route-4` |
+| SLVT share | < 32% per level | 5.9% partition, 10.8% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-5` |
 | partition utilization | 58% start | 57.9% of the core after placement | `floorplan-figures` on the placed partition |
 | top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top |
-| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-4` |
-| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-4` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-5` |
+| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-5` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 57,069 | sign-off `size` |
 
 ## What is closed and what is open
@@ -126,8 +126,8 @@ Closed:
   against the model's own nominal one; the check stops on a view whose
   value is off by 1 ps.
 - The clock tree: insertion under 590 ps and block skew under 100 ps at
-  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-4`); the FF
-  miss of `massicot_rrs-eco-2` (100.3 ps) is gone with the new tree.
+  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-5`: 63.4, 69.3
+  and 75.6 ps; on `massicot_rrs-route-4` 83.7, 87.2 and 92.1 ps).
 - The top's ECO stage: the router's stops on DRT-1231 are passed by
   routing each round in a session of its own, the repair uses the flow's
   dont-use list, `u_sector3`'s clock padding is SLVT, and further passes
@@ -138,7 +138,9 @@ Closed:
   notch obstructed; both abstract checks pass), Liberty and SPEF per
   corner, the netlist and both modes' constraints; the clock table per
   region with the trunk latency (`make clock-tree`) and the idle-power
-  figure, both in the specification.
+  figure, both in the specification, which gives them for
+  `massicot_rrs-route-4` (route-5's clock figures stand in the targets
+  table above).
 - Pins over the east arm stand on M7, above every layer of the partitions,
   and the floorplan check fails any pin over a hardened block on a layer
   that its abstract occupies.
