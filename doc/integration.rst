@@ -24,6 +24,16 @@ through the ECO stage in three passes, placed on the partition's views of
 ``rrs_sector-route-4``. Its whole run gives ``SIGNOFF OPEN massicot_rrs``
 (27 passed; open: ir, electrical), see Known limits and open items.
 
+Since then the partition's timing views carry the constraints' derates on
+their setup and hold arcs (see Timing models and parasitics), and the top
+has been built again against them as ``massicot_rrs-route-5``, which is
+what the flow now makes. Its whole run gives ``SIGNOFF FAIL massicot_rrs``
+(26 passed; failed: slack, -8.3 ps at ``res2_data[28]``, now listed as
+open; open: ir, electrical, 19 slew pins), and its own checks are in
+``runs/massicot_rrs-route.rst`` of the repository and the README. The
+figures in these notes are still those of ``massicot_rrs-route-4`` unless
+they name ``massicot_rrs-route-5``.
+
 Outline
 -------
 

@@ -527,7 +527,11 @@ the clock port, and skew is the spread of that arrival over the region's
 sinks. The sinks are flop clock pins and the ring macros' clock pins. The
 limits are 590 ps of ``core_clk`` insertion at every sink, 80 ps of skew
 within a partition and 100 ps across the block, and 350 ps of insertion
-and 80 ps of skew for each ``lnk_clk``. No figure misses.
+and 80 ps of skew for each ``lnk_clk``. No figure misses. On
+``massicot_rrs-route-5``, the top built again against the partition's
+views with derated check arcs, the same check passes with a block skew of
+63.4, 69.3 and 75.6 ps at SS, TT and FF and at most 556.8 ps of insertion;
+the tables below are ``massicot_rrs-route-4``'s.
 
 .. list-table:: core_clk insertion and skew (ps)
    :header-rows: 1
