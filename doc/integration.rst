@@ -13,8 +13,10 @@ plan in *Massicot-RRS specification*.
 The top has been rebuilt with a 5.4 um supply mesh as
 ``massicot_rrs-route-4``, and ``make handoff`` has been run on it: both
 abstracts pass their check, and the hand-off views that these notes index
-are those of ``massicot_rrs-route-4`` with ``rrs_sector-route-4``. Every
-figure below names the run that made it; those that still name
+were first those of ``massicot_rrs-route-4`` with ``rrs_sector-route-4``;
+``make handoff`` has since been run on ``massicot_rrs-route-5`` (see below),
+and the index names the run of each file. Every figure below names the
+run that made it; those that still name
 ``massicot_rrs-eco-2`` were not measured again.
 
 The partition is signed off. Its whole sign-off run on ``rrs_sector-route-4``
@@ -603,8 +605,9 @@ from ``massicot_rrs-route-4``.
      - ``rrs_sector-route-4``
    * - ``rrs_sector``
      - ``rrs_sector_SS.lib``, ``rrs_sector_TT.lib``, ``rrs_sector_FF.lib``
-     - views stage on ``final.odb``, one corner a session
-     - ``rrs_sector-route-4``
+     - views stage on ``final.odb``, one corner a session, check arcs with
+       the derates
+     - ``rrs_sector-route-4``, views stage of commit ``026031a``
    * - ``rrs_sector``
      - ``rrs_sector_SS.spef``, ``rrs_sector_TT.spef``, ``rrs_sector_FF.spef``
      - views stage, extraction of ``final.odb``
@@ -617,29 +620,29 @@ from ``massicot_rrs-route-4``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed with the
        standard-cell GDS and the partition's ``final.gds``
-     - ``massicot_rrs-route-4``
+     - ``massicot_rrs-route-5``
    * - ``massicot_rrs``
      - ``final.v``
      - finish stage, written from the database after the ECO stage
        (``final.odb``)
-     - ``massicot_rrs-route-4``
+     - ``massicot_rrs-route-5``
    * - ``massicot_rrs``
      - ``massicot_rrs.lef``
      - top views stage (``flow/stages/top_views.tcl``) at SS on
        ``final.odb``, outline and notch drawn by
        ``flow/stages/abstract_notch.py``
-     - ``massicot_rrs-route-4``
+     - ``massicot_rrs-route-5``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.lib``, ``massicot_rrs_TT.lib``,
        ``massicot_rrs_FF.lib``
      - top views stage on ``final.odb``, one corner a session, with the
        partition's model of the same corner
-     - ``massicot_rrs-route-4`` on the views of ``rrs_sector-route-4``
+     - ``massicot_rrs-route-5`` on the views of ``rrs_sector-route-4``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.spef``, ``massicot_rrs_TT.spef``,
        ``massicot_rrs_FF.spef``
      - top views stage, extraction of ``final.odb``
-     - ``massicot_rrs-route-4``
+     - ``massicot_rrs-route-5``
    * - ``massicot_rrs``
      - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
      - ``flow/constraints`` as committed
@@ -676,7 +679,7 @@ either, since the slave ignores it. Every other data input has a setup
 arc, all but the five resets a hold arc as well, and every output has a
 clock-to-output arc.
 
-.. list-table:: The top's models on ``massicot_rrs-route-4`` (rise, 1.44 fF load)
+.. list-table:: The top's models on ``massicot_rrs-route-5`` (rise, 1.44 fF load; check arcs with the derates)
    :header-rows: 1
 
    * - corner
@@ -685,20 +688,23 @@ clock-to-output arc.
      - ``lnk0_rx_data[0]`` setup to ``lnk_clk0``
      - ``core_clk`` clock tree path, min / max
    * - SS
-     - 586,813 bytes
-     - 784.7 ps
-     - 118.7 ps
-     - 446.3 / 346.3 ps
+     - 586,763 bytes
+     - 766.3 ps
+     - 134.1 ps
+     - 447.9 / 329.1 ps
    * - TT
-     - 584,746 bytes
-     - 617.4 ps
-     - 80.8 ps
-     - 337.8 / 283.8 ps
+     - 585,100 bytes
+     - 599.7 ps
+     - 92.1 ps
+     - 338.9 / 268.2 ps
    * - FF
-     - 584,170 bytes
-     - 524.8 ps
-     - 59.3 ps
-     - 275.9 / 249.9 ps
+     - 584,240 bytes
+     - 507.6 ps
+     - 68.2 ps
+     - 276.6 / 235.1 ps
+
+On ``massicot_rrs-route-4``, with nominal check arcs, the same figures
+were 784.7, 118.7 and 446.3 / 346.3 ps at SS.
 
 Each of the three has 790 pins and 1,422 timing groups. Note that the top's
 clock tree path figures do not give its insertion. OpenSTA takes the
@@ -737,9 +743,10 @@ not understand. A pin moved onto the notch's west edge, a pin moved onto
 the bounding box's east edge and a notch dropped from M7 each make it fail.
 On the top's abstract of ``massicot_rrs-route-3`` it reports the pins below
 and the notch obstructed on all ten routing layers. The abstract of
-``massicot_rrs-eco-2`` has the same pins and obstructions. On that of
-``massicot_rrs-route-4``, ``make handoff`` reports ``ABSTRACT PASS`` with
-788 signal pins on 3 edges and 1 notch rectangle. The partition's
+``massicot_rrs-eco-2`` has the same pins and obstructions. On those of
+``massicot_rrs-route-4`` and ``massicot_rrs-route-5``, ``make handoff``
+reports ``ABSTRACT PASS`` with 788 signal pins on 3 edges and 1 notch
+rectangle. The partition's
 abstract has its 428 signal pins on M4 along its west edge.
 
 .. list-table:: Signal pins of the top's abstract

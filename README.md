@@ -134,7 +134,8 @@ Closed:
   repair from the routed database's own extraction, the last by resizing
   only.
 - Hand-off views of both levels (`make handoff`, run on
-  `massicot_rrs-route-4`; not yet run again on `massicot_rrs-route-5`): GDS, the abstract (the top's with its L and
+  `massicot_rrs-route-5`, the top's models with derated check arcs as
+  well): GDS, the abstract (the top's with its L and
   notch obstructed; both abstract checks pass), Liberty and SPEF per
   corner, the netlist and both modes' constraints; the clock table per
   region with the trunk latency (`make clock-tree`) and the idle-power
