@@ -57,8 +57,9 @@ Release 1.0 has not been made: no `make signoff` from a clean checkout
 has been run. Measured here, one needs about 100 minutes for the
 partition to GDS at 7 threads, 4 hours and 15 minutes for the top (102
 minutes to routing, 150 for the ECO stage), 50 minutes for the top's
-sign-off run and 15 for the own checks: about 7 hours in all, beyond a
-working session's six.
+sign-off run and 15 for the own checks, with the partition's sign-off
+run and scan shift beside the top's layout: about 7 hours in all on this
+machine.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
