@@ -114,7 +114,13 @@ named.
    * - 14
      - Sector 2 and 3 ports overfilled a 12 um channel mouth.
      - minor
-     - Spread along the south edge under their partitions on M5 and M7.
+     - Spread along the south edge under their partitions on M5 and M7
+       up to ``massicot_rrs-route-5``, where their nets crossed the
+       partitions and left its setup and slew misses. From
+       ``massicot_rrs-route-6`` on they stand in the mouth of the channel
+       west of their partition, which its pins face: at ASAP7's pitches a
+       10.8 um mouth holds the 165 pins of a sector on M3 and M7, two
+       tracks apart on each.
      - floorplan check
    * - 15
      - The partition's M5 straps between top landings were in neither IR
@@ -232,7 +238,9 @@ findings, and a row for moving the partitions' gates back to the root.
        pin over a hardened block on a layer that the block's abstract
        occupies (seen failing on 166 pins of the route-2 floorplan).
      - floorplan check on the new floorplan: pass; sign-off routing on
-       ``massicot_rrs-route-3``: pass
+       ``massicot_rrs-route-3``: pass. From ``massicot_rrs-route-6`` the
+       pins stand in the channel mouths, under no partition (floorplan
+       check: pass)
    * - R5
      - With the partitions' gates back at the root, an enable launched at
        full insertion (about 470 ps) is captured at a root gate whose clock

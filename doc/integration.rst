@@ -77,9 +77,13 @@ Each signal pin of the top lies on the die edge and is 0.192 um long. The
 corner pins are spread evenly along the corner square's west edge in the
 order of their names. A north-arm sector's pins stand on the west edge at
 the height of the partition pin that each serves. An east-arm sector's
-pins are spread along the south edge under its partition, in the order of
-the partition pins that they serve. The east arm's partitions reach the
-south edge and use M5 there, so their pins stand on M7.
+pins stand on the south edge in the mouth of the 10.8 um channel west of
+its partition, which that partition's pins face: two of every three on M3,
+the rest on M7, each layer's pins spread evenly between 0.54 um from either
+side of the channel, the highest partition pin westmost. No east-arm pin
+lies under a partition. Up to ``massicot_rrs-route-5`` these pins stood on
+M7 under their partition, and their nets crossed it; the run records give
+why that changed.
 
 .. list-table:: Pin map
    :header-rows: 1
@@ -99,13 +103,15 @@ south edge and use M5 there, so their pins stand on M7.
        sectors 0 and 1, each beside its partition
      - 165 per sector
    * - east arm, south edge
-     - M7
-     - the same pins for sectors 2 and 3, each under its partition
+     - M3 (110), M7 (55)
+     - the same pins for sectors 2 and 3, each in the channel mouth west
+       of its partition (x from 119.34 to 129.06 um for sector 2, from
+       248.94 to 258.66 um for sector 3)
      - 165 per sector
 
-In the routed top of ``massicot_rrs-route-4`` every south pin is on M7.
 The floorplan check fails any pin that lies over a hardened block on a
-layer that the block's abstract occupies.
+layer that the block's abstract occupies, and any pin on a layer other
+than its edge's.
 
 The slave ignores ``ahb_htrans[0]``, because it accepts a transfer when
 ``HTRANS[1]`` is set, which NONSEQ and SEQ share.
@@ -209,7 +215,7 @@ of the link clocks' 50 ppm tolerance.
    * - ``lnk_clk2``, ``lnk_clk3``
      - 1999.9 ps
      - 60 / 8 ps
-     - east arm, south edge, M7
+     - east arm, south edge in the channel mouth, M7
      - sector converter
      - as above
    * - ``hclk``

@@ -789,10 +789,18 @@ Sizes are derived from the trial synthesis (see the run records):
 Every partition pin is on its west edge, on M4, in three groups from south
 to north: top-facing pins (ring, transmit reference, ``cfg``, ``sts``,
 clock gating, ``core_clk``, ``core_rst_n``), scan, and link and residual
-pins with ``lnk_clk`` and ``lnk_rst_n``. Top pins follow the plan: clocks,
-resets, AHB and test on the corner square's west edge, sectors 0 and 1 on
-the north arm's west edge beside their partitions, and sectors 2 and 3 along
-the south edge under theirs.
+pins with ``lnk_clk`` and ``lnk_rst_n``. Top pins: clocks, resets, AHB and
+test on the corner square's west edge, sectors 0 and 1 on the north arm's
+west edge beside their partitions, and sectors 2 and 3 on the south edge in
+the mouth of the channel west of each partition, which its pins face, on M3
+(two of every three) and M7. The plan put sectors 2 and 3 under their
+partitions, since a 12 um mouth seemed to hold too few pin sites; at
+ASAP7's pitches the 9.72 um between the clearances of a 10.8 um mouth hold 136 M3 sites two tracks apart and 76
+on M7, and the 165 pins of a sector fit. Under the partitions their nets
+crossed the partition on M6 or along its open edge strips, which left the
+setup and slew misses of ``massicot_rrs-route-5`` (see the run records).
+The partitions' open edge strips on M2 to M5 are closed by routing
+obstructions at the top.
 
 The ring macros stand in two columns of two (R0 below, MX above) in the
 corner square, pair A toward the north arm and pair B toward the east arm,

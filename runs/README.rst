@@ -334,6 +334,20 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 
      - 
      - 
+   * - ``massicot_rrs-route-6``
+     - ``massicot_rrs``
+     - the east arm's pins moved from under their partitions into the
+       channel mouths on M3 and M7, and the partitions' open edge strips
+       closed (``massicot_rrs-route.rst``); other scripts as at
+       ``a1129dd``; global route reached, routing under way
+     - place +117.9, tree +33.0, global route +54.6 before repair and
+       +34.4 after
+     - 
+     - tree +12.2
+     - 0 at global routing
+     - 
+     - 23,208 after the tree
+     - 2,932 after the tree
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,

@@ -981,3 +981,55 @@ ties section):
      # TIES
      repair_tie_fanout -separation 5 [get_lib_pins TIELOx1_ASAP7_75t_$::env(MAIN_VT)/L]
      repair_tie_fanout -separation 5 [get_lib_pins TIEHIx1_ASAP7_75t_$::env(MAIN_VT)/H]
+
+Pins in the channel mouths (``massicot_rrs-route-6``)
+------------------------------------------------------
+
+The strips trial showed that the east arm's own traffic over its
+partitions, not the strips, is what needs to go: the south-edge pins under
+``u_sector2`` and ``u_sector3`` put every link and residual net of those
+sectors across its own partition, on M6 or along the open strips. The
+partition's pins all face the channel west of it, and at ASAP7's pitches
+that channel's 10.8 um mouth on the south edge holds a sector's 165 pins:
+between 0.54 um clearances from either side, 136 M3 sites two tracks apart
+and 76 M7 sites two tracks apart. The floorplan (``flow/massicot_rrs/
+floorplan.tcl``, section PINS) now puts two of every three of them on M3
+and the rest on M7, evenly over the mouth, the highest partition pin
+westmost, so that a net runs west from its partition pin and then south
+down the channel without crossing another's run; ``lnk_clk2`` and
+``lnk_clk3`` land on M7 at the mouth's east end. No east-arm pin lies
+under a partition. The strips are closed as in the strips trial, now in
+the flow (section PARTITION EDGE STRIPS). Every other script is as at
+commit ``a1129dd``; the floorplan check passes (788 pins).
+
+Judged at global route, at 14 threads as every top run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``massicot_rrs-route-5``
+     - ``massicot_rrs-route-6``
+   * - ``core_clk`` after placement
+     - +64.1 ps
+     - +117.9 ps
+   * - after the tree
+     - +29.8 ps, hold +13.7 ps
+     - +33.0 ps, hold +12.2 ps
+   * - hold buffers placed by the tree stage
+     - 3,515 (22,506 cells)
+     - 4,259 (23,208 cells)
+   * - global route: overflow, wire length
+     - 0, 414,360 um
+     - 0, 361,117 um
+   * - M6 and M7 demand
+     - 107,336 and 94,948
+     - 82,105 and 45,239
+   * - ``core_clk`` at global route, before and after its repair
+     - -8.4 ps, -8.4 ps
+     - +54.6 ps, +34.4 ps
+
+The stages to global route took 34 minutes (59 on ``-route-5``). The 744
+more hold buffers are the price of the shorter link and residual nets,
+whose wires no longer delay the link inputs into the partitions; their
+breakdown is read on the routed database.

@@ -67,7 +67,7 @@ if {$block_name eq "rrs_sector"} {
 # PIN SIDES
 # The partition has every pin on its west edge. At the top, the corner
 # square's pins and the north arm's sectors face west, and the east arm's
-# sectors face south, under their partitions.
+# sectors face south, in the channel mouths west of their partitions.
 proc pin_edge {box} {
   set edges {}
   if {[$box xMin] == [$::die xMin]} { lappend edges west }

@@ -270,25 +270,103 @@ foreach name $corner {
   incr index
 }
 
-# East-arm pins spread along the south edge under their partition,
-# alternating between the vertical layers, in the order of the partition
-# pins they serve.
+# East-arm pins stand on the south edge in the mouth of the channel west of
+# their partition, which the partition's pins face, so that their nets run
+# down that channel and none crosses a partition. On massicot_rrs-route-5
+# they stood under their partition on M7, and their nets crossed it on M6
+# or along its open edge strips (runs/massicot_rrs-route.rst). The mouth
+# takes them on two layers, the lower in a share of south_pattern, spaced
+# evenly between mouth_clearance from either side of the channel. The
+# highest partition pin gets the westmost site, so that a net's run west
+# from its pin and then south crosses no other net's run on the same side.
+set channel_um [expr {[um [lindex [[$block findInst [lindex $east_arm 0]] getLocation] 0]] - $side}]
 foreach inst_name $east_arm {
-  set pins [lsort -real -index 0 [dict get $south $inst_name]]
-  set x0 [expr {[um [lindex [[$block findInst $inst_name] getLocation] 0]] + $core_margin}]
-  set span [expr {$side - 2 * $core_margin}]
-  set coarse [um [[$tech findLayer [lindex $south_layers end]] getPitch]]
-  set step [expr {$coarse / 2 * floor($span / [llength $pins] / ($coarse / 2))}]
-  if {$step < $coarse / 2} {
-    utl::error FLW 507 "[llength $pins] pins do not fit under $inst_name"
-  }
+  set pins [lsort -real -decreasing -index 0 [dict get $south $inst_name]]
+  set x_east [expr {[um [lindex [[$block findInst $inst_name] getLocation] 0]] - $mouth_clearance}]
+  set x_west [expr {$x_east + 2 * $mouth_clearance - $channel_um}]
+  set per_layer [dict create]
   set index 0
   foreach entry $pins {
-    set layer [$tech findLayer [lindex $south_layers [expr {$index % [llength $south_layers]}]]]
-    set x [on_track $layer [expr {$x0 + $index * $step}]]
-    set half [expr {[um [$layer getWidth]] / 2}]
-    add_pin [lindex $entry 1] $layer [expr {$x - $half}] 0 [expr {$x + $half}] $pin_length
+    dict lappend per_layer [lindex $south_pattern [expr {$index % [llength $south_pattern]}]] $entry
     incr index
+  }
+  dict for {layer_name entries} $per_layer {
+    set layer [$tech findLayer $layer_name]
+    set pitch [um [$layer getPitch]]
+    set count [llength $entries]
+    set step [expr {$count > 1 ? ($x_east - $x_west) / ($count - 1) : 0.0}]
+    set half [expr {[um [$layer getWidth]] / 2}]
+    set last ""
+    set k 0
+    foreach entry $entries {
+      set x [on_track $layer [expr {$x_west + $k * $step}]]
+      if {$last ne "" && $x - $last < 2 * $pitch - 1e-6} {
+        utl::error FLW 507 [format "%d pins on %s do not fit the channel mouth west of %s" $count $layer_name $inst_name]
+      }
+      add_pin [lindex $entry 1] $layer [expr {$x - $half}] 0 [expr {$x + $half}] $pin_length
+      set last $x
+      incr k
+    }
+    puts [format "%s: %d pins on %s from x %.3f to %.3f um" $inst_name $count $layer_name $x_west $x_east]
+  }
+}
+
+# PARTITION EDGE STRIPS
+# The partition's abstract obstructs M1 to M5 over its core only, and
+# strips about 1 um wide along its south, north and east edges, where it
+# has no pin, stay open. On massicot_rrs-route-5 the router ran nets along
+# them on M2 to M5 (5.5 mm after the first route, 7.6 mm after the ECO),
+# thin wires over long crossings, so they are closed here, before anything
+# is routed. The south and north strips start 1 um in from the west edge,
+# clear of the partition's lowest and highest pins there.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $partition_cell} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 520 "[$inst getName] is placed [$inst getOrient]; the strips assume R0"
+  }
+  lassign [$inst getOrigin] ox oy
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach layer_name {M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    set obs {}
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+        if {$obs eq {}} {
+          set obs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          lassign $obs a b c d
+          set obs [list [expr {min($a, [$box xMin])}] [expr {min($b, [$box yMin])}] \
+            [expr {max($c, [$box xMax])}] [expr {max($d, [$box yMax])}]]
+        }
+      }
+    }
+    if {$obs eq {}} {
+      utl::error FLW 521 "$partition_cell has no obstruction on $layer_name"
+    }
+    lassign $obs x1 y1 x2 y2
+    if {$x1 > 0} {
+      utl::error FLW 522 "$partition_cell's $layer_name obstruction leaves its west edge open, where its pins are"
+    }
+    set west [dbu 1.0]
+    set strips {}
+    if {$y1 > 0} {
+      lappend strips [list $west 0 $width $y1]
+    }
+    if {$y2 < $height} {
+      lappend strips [list $west $y2 $width $height]
+    }
+    if {$x2 < $width} {
+      lappend strips [list $x2 $y1 $width $y2]
+    }
+    foreach strip $strips {
+      lassign $strip sx1 sy1 sx2 sy2
+      odb::dbObstruction_create $block $layer [expr {$ox + $sx1}] [expr {$oy + $sy1}] \
+        [expr {$ox + $sx2}] [expr {$oy + $sy2}]
+    }
   }
 }
 

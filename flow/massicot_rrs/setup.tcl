@@ -37,9 +37,12 @@ set clock_layers M4-M7
 # PINS
 set corner_pins {core_clk hclk core_rst_n hresetn ahb_* scan_* test_mode}
 set west_layer M4
-# The east arm's partitions reach the south edge, so their pins there stand
-# on M7, above every layer that a partition uses.
-set south_layers {M7}
+# The east arm's pins stand on the south edge in the mouth of the channel
+# west of their partition, on M3 and M7 (two of every three on M3), and
+# mouth_clearance from either side of the channel.
+set south_layers {M3 M7}
+set south_pattern {M3 M3 M7}
+set mouth_clearance 0.54
 set pin_length 0.192
 
 # POWER GRID

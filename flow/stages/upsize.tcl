@@ -24,6 +24,9 @@ set block_dir $::env(BLOCK_DIR)
 set hook $::env(FLOW_DIR)/$::env(BLOCK)/upsize.tcl
 if {![file exists $hook]} {
   file copy -force $block_dir/eco.odb $block_dir/upsize.odb
+  # The copy keeps eco.odb's date, which would leave upsize.odb older than
+  # its stamp, so that make ran this stage again on every call.
+  file mtime $block_dir/upsize.odb [clock seconds]
   puts "No upsizing hook: eco.odb passes on unchanged"
   exit
 }
@@ -35,6 +38,9 @@ source $hook
 # A hook may switch the stage off (upsize_enabled 0): eco.odb then passes on.
 if {[info exists upsize_enabled] && !$upsize_enabled} {
   file copy -force $block_dir/eco.odb $block_dir/upsize.odb
+  # The copy keeps eco.odb's date, which would leave upsize.odb older than
+  # its stamp, so that make ran this stage again on every call.
+  file mtime $block_dir/upsize.odb [clock seconds]
   puts "Upsizing switched off by $hook: eco.odb passes on unchanged"
   exit
 }

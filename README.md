@@ -55,6 +55,14 @@ in `func` on 55 endpoints, the worst from `cfg_valid_reg` into
 `u_sector3` behind an ECO repeater that drives 55.4 fF at 205.8 ps of
 slew, where the views' scalar arcs, taken with no input slew, read
 better.
+Since then the top's floorplan has changed: the east arm's pins stand on
+the south edge in the mouths of the channels west of their partitions,
+on M3 and M7, instead of under the partitions, and the partitions' open
+edge strips are closed by routing obstructions. The flow at this commit
+builds that floorplan (`massicot_rrs-route-6`, being routed: at global
+route, setup +54.6 ps before repair against -8.4 ps on
+`massicot_rrs-route-5`, with no overflow and 13% less wire); every top
+figure above is still `massicot_rrs-route-5`'s.
 RTL is frozen at commit `8d3ba51`. The partition's figures come from
 `4e67680` to `d676fa2`, reproduced byte for byte by the scripts of
 `83cacc0`; the top's from `026031a`. The bench, mutant and coverage
