@@ -14,8 +14,9 @@ The top has been rebuilt with a 5.4 um supply mesh as
 ``massicot_rrs-route-4``, and ``make handoff`` has been run on it: both
 abstracts pass their check, and the hand-off views that these notes index
 were first those of ``massicot_rrs-route-4`` with ``rrs_sector-route-4``;
-``make handoff`` has since been run on ``massicot_rrs-route-5`` (see below),
-and the index names the run of each file. Every figure below names the
+``make handoff`` has since been run on ``massicot_rrs-route-5`` and then on
+``massicot_rrs-route-6`` (see below), and the index names the run of each
+file. Every figure below names the
 run that made it; those that still name
 ``massicot_rrs-eco-2`` were not measured again.
 
@@ -34,7 +35,15 @@ what the flow now makes. Its whole run gives ``SIGNOFF FAIL massicot_rrs``
 open; open: ir, electrical, 19 slew pins), and its own checks are in
 ``runs/massicot_rrs-route.rst`` of the repository and the README. The
 figures in these notes are still those of ``massicot_rrs-route-4`` unless
-they name ``massicot_rrs-route-5``.
+they name a later run.
+
+The top has then been built again from its floorplan on as
+``massicot_rrs-route-6``, with the east arm's pins in the channel mouths
+(see Pins), which is what the flow now makes. Its whole run meets setup
+(+11.0 ps at SS) and hold (+5.1 ps at FF) and leaves ir (2.23% and
+2.49%) and electrical (one pin, 347.8 ps) open; its figures and own
+checks are in ``runs/massicot_rrs-route.rst`` of the repository and the
+README. The hand-off views below are those of ``massicot_rrs-route-6``.
 
 Outline
 -------
@@ -626,29 +635,29 @@ from ``massicot_rrs-route-4``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed with the
        standard-cell GDS and the partition's ``final.gds``
-     - ``massicot_rrs-route-5``
+     - ``massicot_rrs-route-6``
    * - ``massicot_rrs``
      - ``final.v``
      - finish stage, written from the database after the ECO stage
        (``final.odb``)
-     - ``massicot_rrs-route-5``
+     - ``massicot_rrs-route-6``
    * - ``massicot_rrs``
      - ``massicot_rrs.lef``
      - top views stage (``flow/stages/top_views.tcl``) at SS on
        ``final.odb``, outline and notch drawn by
        ``flow/stages/abstract_notch.py``
-     - ``massicot_rrs-route-5``
+     - ``massicot_rrs-route-6``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.lib``, ``massicot_rrs_TT.lib``,
        ``massicot_rrs_FF.lib``
      - top views stage on ``final.odb``, one corner a session, with the
        partition's model of the same corner
-     - ``massicot_rrs-route-5`` on the views of ``rrs_sector-route-4``
+     - ``massicot_rrs-route-6`` on the views of ``rrs_sector-route-4``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.spef``, ``massicot_rrs_TT.spef``,
        ``massicot_rrs_FF.spef``
      - top views stage, extraction of ``final.odb``
-     - ``massicot_rrs-route-5``
+     - ``massicot_rrs-route-6``
    * - ``massicot_rrs``
      - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
      - ``flow/constraints`` as committed
@@ -752,7 +761,10 @@ and the notch obstructed on all ten routing layers. The abstract of
 ``massicot_rrs-eco-2`` has the same pins and obstructions. On those of
 ``massicot_rrs-route-4`` and ``massicot_rrs-route-5``, ``make handoff``
 reports ``ABSTRACT PASS`` with 788 signal pins on 3 edges and 1 notch
-rectangle. The partition's
+rectangle; on that of ``massicot_rrs-route-6``, with the east arm's pins
+in the channel mouths, 788 signal pins on 6 edges (the check names an edge
+by its span between the outline's corners and by layer) and 1 notch
+rectangle, as below. The partition's
 abstract has its 428 signal pins on M4 along its west edge.
 
 .. list-table:: Signal pins of the top's abstract
@@ -770,10 +782,14 @@ abstract has its 428 signal pins on M4 along its west edge.
      - x = 0, y from 118.8 to 378
      - M4
      - 330
-   * - east arm, south edge
+   * - south edge, ``u_sector2``'s channel mouth
+     - y = 0, x from 0 to 129.6
+     - M3, M7
+     - 110, 55
+   * - south edge, ``u_sector3``'s channel mouth
      - y = 0, x from 129.6 to 378
-     - M7
-     - 330
+     - M3, M7
+     - 110, 55
 
 Note these gaps in the set:
 

@@ -338,16 +338,18 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - ``massicot_rrs``
      - the east arm's pins moved from under their partitions into the
        channel mouths on M3 and M7, and the partitions' open edge strips
-       closed (``massicot_rrs-route.rst``); other scripts as at
-       ``a1129dd``; global route reached, routing under way
+       closed (``massicot_rrs-route.rst``); scripts of ``204cfd2``;
+       routed, ECO in three passes (103 minutes), GDS; whole sign-off run
+       in ``massicot_rrs-route.rst``
      - place +117.9, tree +33.0, global route +54.6 before repair and
-       +34.4 after
+       +34.4 after; after the ECO's passes -21.2, -26.9, +11.0
+       (``core_clk``, own extraction); sign-off +11.0
      - 
-     - tree +12.2
+     - tree +12.2; after the ECO +5.1; sign-off +5.1
      - 0 at global routing
-     - 
+     - 0 (router, every pass)
      - 23,208 after the tree
-     - 2,932 after the tree
+     - 2,932 after the tree; 2,974.3 signed off
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
@@ -356,6 +358,6 @@ Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
 partition of ``rrs_sector-route-4``, ``massicot_rrs_route2.png`` the
 routed top of ``massicot_rrs-route-2`` after the ECO stage and
-``massicot_rrs_final.png`` that of ``massicot_rrs-route-5``. ``massicot_rrs-ir.rst``
+``massicot_rrs_final.png`` that of ``massicot_rrs-route-6``. ``massicot_rrs-ir.rst``
 holds the IR analysis and the grid's DRC fix. ``signoff.csv`` holds the figures of
 the recorded sign-off runs of the partition and of ``massicot_rrs-eco-2``.

@@ -1033,3 +1033,117 @@ The stages to global route took 34 minutes (59 on ``-route-5``). The 744
 more hold buffers are the price of the shorter link and residual nets,
 whose wires no longer delay the link inputs into the partitions; their
 breakdown is read on the routed database.
+
+Routing, the ECO and sign-off of ``massicot_rrs-route-6``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing ended with no violation (7,734 after the first pass, 0
+after the seventh) in 36 minutes. The ECO stage ran its three passes in
+103 minutes (150 on ``-route-5``), each timed from an extraction of its
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage, own extraction
+     - ``core_clk`` setup
+     - hold
+     - slew and capacitance misses
+     - nets routed again
+   * - after routing
+     - +34.8 ps
+     - -2.4 ps
+     - 17
+     - 216
+   * - after pass 1
+     - -21.2 ps (``u_sector3/ring_epoch``)
+     - +5.0 ps
+     - 29
+     - 129
+   * - after pass 2
+     - -26.9 ps (``u_sector3/cfg_addr[1]``)
+     - +5.1 ps
+     - 4
+     - 27 (resizing only)
+   * - after pass 3
+     - +11.0 ps
+     - +5.1 ps
+     - 
+     - 
+
+The flow's worst setup figure in each of these extractions is lower
+(-75.5, -80.4, -39.1 and -14.5 ps): paths from ``core_rst_n`` through the
+reset synchronizers' test bypass, which only the flow sees, since it
+leaves ``test_mode`` free. Because of them every pass finds something to
+repair and all three passes run.
+
+The whole sign-off run on the final database (``signoff run
+signoff/massicot_rrs.toml -j 12 --record``, 43 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - ``massicot_rrs-route-5``
+     - ``massicot_rrs-route-6``
+   * - setup (func, SS)
+     - -8.3 ps at ``res2_data[28]``
+     - +11.0 ps, ``cfg_addr[1]_reg`` to ``u_sector3/cfg_addr[1]``
+   * - output setup (func, SS)
+     - -8.3 ps
+     - +142.6 ps
+   * - hold (func, FF)
+     - +5.5 ps
+     - +5.1 ps, ring 2's macro ``wdata_in[56]``
+   * - slew over 320 ps
+     - 19 pins, worst 673.8 ps
+     - 1 pin, ``place4694/A`` 347.8 ps at SS
+   * - static IR drop
+     - 2.23% VDD, 2.49% VSS
+     - 2.23% VDD, 2.49% VSS (same grid)
+   * - wire length, cell area
+     - 362.8 mm, 2,978.8 um2
+     - 316.0 mm, 2,974.3 um2
+   * - power (workload)
+     - 158.1 mW
+     - 157.9 mW
+   * - DRC, LVS, routing, clocks
+     - pass
+     - pass
+   * - verdict
+     - FAIL (slack; open: ir, electrical)
+     - FAIL (slack; open: ir, electrical)
+
+Its verdict failed on the ``slack`` row of ``signoff/pending`` alone,
+under which nothing failed any more; the row is removed, and the
+``electrical`` row now gives the one pin left. That pin ends a 319 um net
+from a BUFx12f in the channel west of ``u_sector2`` across that
+partition into ``u_sector3``'s channel, routed with 120 um of M6, 104 um
+of M7 and 85 um of M3 for a span of 155 um. The crossing nets of
+``u_sector3`` spread evenly over the whole height of ``u_sector2`` on M6
+(263 of them at its middle, 8 to 20 in every 6 um band of 93 tracks),
+so M6 is not full there; why the router sends some of them up and down
+on M7 and M3 instead of straight along M6 was not traced. The ECO's third
+pass only resizes, so the detour that its second pass's routing made on
+this net stayed.
+
+The hold buffers of the final database by the endpoints they serve
+(``flow/check/hold_buffers.tcl``): 2,694 before partition pins, 1,012
+before scan inputs, 352 before other registers, 236 before ring macro
+pins and 58 before both registers and scan inputs or macros, 4,352 in
+all (3,515 after the tree on ``-route-5``). The 588 more before partition
+pins than on ``-route-5`` come with the link nets' shorter wires.
+
+The project's own checks on the same databases (``make`` of each, with
+the partition's sign-off run of ``rrs_sector-route-4``): the clock tree
+passes (block skew 58.4, 63.3 and 73.2 ps at SS, TT and FF; insertion
+494.4 to 552.8 ps at SS; ``lnk_clk`` at most 163.3 ps with 10.4 ps of
+skew), scan shift passes through all 18 chains (30,385 flops), Vt mix
+passes (10.4% SLVT at the top), idle power passes (3.5%, 11.25 of
+324.17 mW), and the floorplan figures pass. Flat timing fails in ``func``
+at SS: -30.0 ps on 27 endpoints inside ``u_sector3``
+(``g_slot[0].u_slot.cfg_gain[*]``), all behind the net from ``wire11216``
+(BUFx4f, 52.6 fF) to ``u_sector3/cfg_addr[1]``, routed over 339 um (120
+um of M6, 174 um of M7, 27 um of M3, 13 um of M4) for a span of 134 um;
+inside the partition the first buffer after the pin takes 251.6 ps. Hold
+passes (+5.0 ps at FF), and ``shift`` passes at both corners.

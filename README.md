@@ -22,58 +22,51 @@ streamed again from the same database), it gives the same verdict and
 figures. Its
 timing views now carry the constraints' 5% derates on their setup and hold
 arcs, which `write_timing_model` had left out (the cause of the 32 ps by
-which flat timing read worse than sign-off on `massicot_rrs-route-4`). The
-top `massicot_rrs` was built again against those views from scan insertion
-on, with the scripts of `026031a` in one `make signoff` run, routed,
-repaired by the ECO stage's three passes in one go (150 minutes) and
-streamed to GDS (`massicot_rrs-route-5`). Its whole sign-off run misses:
+which flat timing read worse than sign-off on `massicot_rrs-route-4`).
+The top `massicot_rrs` was built again from its floorplan on with the
+scripts of commit `204cfd2` (`massicot_rrs-route-6`): the east arm's pins
+stand on the south edge in the mouths of the channels west of their
+partitions, on M3 and M7, instead of under the partitions, and the
+partitions' open edge strips are closed by routing obstructions, so that
+no link or residual net crosses a partition any more. Routed, repaired by
+the ECO stage's three passes (103 minutes) and streamed to GDS, its whole
+sign-off run meets setup (+11.0 ps at SS, at `u_sector3/cfg_addr[1]`;
+-8.3 ps on `massicot_rrs-route-5`) and hold (+5.1 ps at FF), with 316 mm
+of wire for 363, and misses:
 
-- setup by 8.3 ps at one of 184 output endpoints, `res2_data[28]` (func,
-  SS), `u_sector2`'s residual output across the east arm; hold is met
-  (+5.5 ps at FF). On `massicot_rrs-route-4`, timed with the old views,
-  sign-off read +3.1 ps;
-- static IR drop of the top, 2.23% (VDD) and 2.49% (VSS) against 2%, after
-  three grids (3.30% and 3.58% on `massicot_rrs-eco-2`). Only the four
-  partitions' terminals exceed 2%; the top's own cells and the ring macros
-  read at most 9.4 mV (1.3%);
-- slew on 19 pins of the top at SS, the worst 673.8 ps against 320 ps (10
-  pins, worst 494 ps, on `massicot_rrs-route-4`).
+- static IR drop of the top, 2.23% (VDD) and 2.49% (VSS) against 2%, the
+  same grid and figures as on `massicot_rrs-route-5`, after three grids
+  (3.30% and 3.58% on `massicot_rrs-eco-2`). Only the four partitions'
+  terminals exceed 2%; the top's own cells and the ring macros read at
+  most 9.4 mV (1.3%);
+- slew on one pin of the top, `place4694/A`, 347.8 ps at SS against
+  320 ps (19 pins, worst 673.8 ps, on `massicot_rrs-route-5`).
 
-The run ends `SIGNOFF FAIL massicot_rrs` (26 passed; failed: slack;
-open: ir, electrical), since it started before the slack row was added to
-`signoff/pending`; each miss now has a row there. A driver-upsizing stage
-on the routed database, run twice on `massicot_rrs-route-5` (the record
-names the scripts of each), cut the slew misses to 7 pins but made setup
-worse through the nets it routed again; it is switched off, and the final
-database is the ECO stage's, with the same netlist. DRC, the bench,
-gate-level simulation, mutants, LVS, routing, clocks and power (158.1 mW)
-pass. Of the project's own checks on the same databases, the clock tree
-(block skew 63.4, 69.3 and 75.6 ps at SS, TT and FF, insertion at most
-556.8 ps), scan shift through all 18 chains, Vt mix, idle power (3.5%)
-and the floorplan figures pass; flat timing fails: setup -27.7 ps at SS
-in `func` on 55 endpoints, the worst from `cfg_valid_reg` into
-`u_sector3` behind an ECO repeater that drives 55.4 fF at 205.8 ps of
-slew, where the views' scalar arcs, taken with no input slew, read
-better.
-Since then the top's floorplan has changed: the east arm's pins stand on
-the south edge in the mouths of the channels west of their partitions,
-on M3 and M7, instead of under the partitions, and the partitions' open
-edge strips are closed by routing obstructions. The flow at this commit
-builds that floorplan (`massicot_rrs-route-6`, being routed: at global
-route, setup +54.6 ps before repair against -8.4 ps on
-`massicot_rrs-route-5`, with no overflow and 13% less wire); every top
-figure above is still `massicot_rrs-route-5`'s.
+That run (with `--record`) ended `SIGNOFF FAIL massicot_rrs` (26 passed;
+failed: slack; open: ir, electrical) only because `signoff/pending` still
+held the slack row of `massicot_rrs-route-5`, under which nothing failed;
+the row is removed and the electrical row gives the one pin left.
+DRC, the bench, gate-level simulation, mutants, LVS,
+routing, clocks and power (157.9 mW) pass. Of the project's own checks on
+the same databases, the clock tree (block skew 58.4, 63.3 and 73.2 ps at
+SS, TT and FF, insertion at most 552.8 ps), scan shift through all 18
+chains, Vt mix (10.4% SLVT), idle power (3.5%) and the floorplan figures
+pass; flat timing fails: setup -30.0 ps at SS in `func` on 27 endpoints
+inside `u_sector3`, all behind one crossing net from `wire11216`, routed
+over 339 um for a span of 134 um, where the views' scalar arcs, taken
+with no input slew, read +11.0 ps.
 RTL is frozen at commit `8d3ba51`. The partition's figures come from
 `4e67680` to `d676fa2`, reproduced byte for byte by the scripts of
-`83cacc0`; the top's from `026031a`. The bench, mutant and coverage
+`83cacc0`; the top's from `204cfd2` (`massicot_rrs-route-6`). The bench, mutant and coverage
 figures come from a clean-clone run of `make ci` on commit `4b34c91`.
 Release 1.0 has not been made: no `make signoff` from a clean checkout
 has been run. Measured here, one needs about 100 minutes for the
-partition to GDS at 7 threads, 4 hours and 15 minutes for the top (102
-minutes to routing, 150 for the ECO stage), 50 minutes for the top's
-sign-off run and 15 for the own checks, with the partition's sign-off
-run and scan shift beside the top's layout: about 7 hours in all on this
-machine.
+partition to GDS at 7 threads, 2 hours and 55 minutes for the top on
+`massicot_rrs-route-6` (70 minutes to routing, 103 for the ECO stage;
+4 hours and 15 minutes on `massicot_rrs-route-5`), 43 minutes for the
+top's sign-off run and 15 for the own checks, with the partition's
+sign-off run and scan shift beside the top's layout: about 5 hours and
+35 minutes in all on this machine.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
@@ -93,30 +86,30 @@ of `bce7b24` took 34 minutes (2058 s).
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-5` |
+| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-6` |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -4.6 ps | `rrs_sector-place-4` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
 | setup, partition routed (worst mode and corner) | >= 0 | +11.4 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | hold, partition routed (worst mode and corner) | >= 0 | +10.9 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
-| workload power, top with its four partitions | stated | 158.1 mW | sign-off on `massicot_rrs-route-5` (158.1 mW on `massicot_rrs-route-4`) |
-| static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-5` (the same on `massicot_rrs-route-4`) |
+| workload power, top with its four partitions | stated | 157.9 mW | sign-off on `massicot_rrs-route-6` (158.1 mW on `massicot_rrs-route-5`) |
+| static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-6` (the same on `massicot_rrs-route-5` and `-route-4`) |
 | static IR drop, partition | <= 1% per rail | 0.42% VDD, 0.61% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh | sign-off `ir` in the whole run on `rrs_sector-route-4` with the landings of `massicot_rrs-route-4` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-5` (and `massicot_rrs-route-4`) |
-| setup, top routed (worst mode and corner) | >= 0 | -8.3 ps (func, SS, at `res2_data[28]`; missed, 1 of 184 output endpoints); +3.1 ps on `massicot_rrs-route-4`, timed with the views' nominal check arcs | sign-off on `massicot_rrs-route-5` |
-| hold, top routed (worst mode and corner) | >= 0 | +5.5 ps (FF); +6.6 ps on `massicot_rrs-route-4` | sign-off on `massicot_rrs-route-5` |
-| slew, top routed | <= 320 ps | 19 pins over at SS, worst 673.8 ps (missed); 10 pins, worst 494 ps, on `massicot_rrs-route-4`; 33 pins, worst 509.5 ps, on `massicot_rrs-eco-2` | sign-off `electrical` on `massicot_rrs-route-5` |
-| flat timing across both levels | >= 0 | func setup -27.7 ps at SS on 55 endpoints, the worst into `u_sector3` (missed), hold +4.8 ps at FF; shift +6,473.6 ps and +10.4 ps; on `massicot_rrs-route-4` -14.7 and +3.5 ps | `flat-timing` on the sign-off runs of `massicot_rrs-route-5` and `rrs_sector-route-4` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 556.8 ps at SS (`u_sector3`); other partitions 506.8 to 549.3 ps, top registers 493.4 to 547.6 ps, ring macros 506.1 to 533.2 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 63.4 ps at SS, 69.3 at TT, 75.6 at FF (83.7, 87.2, 92.1 on `massicot_rrs-route-4`) | `clock-tree` on the same runs |
-| lnk_clk insertion / skew | < 350 / < 80 ps | at most 177.7 ps / 10.4 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.5% (11.25 of 324.50 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-5` and `rrs_sector-route-4` |
-| SLVT share | < 32% per level | 5.9% partition, 10.8% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-5` |
+| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-6` (and `-route-5`, `-route-4`) |
+| setup, top routed (worst mode and corner) | >= 0 | +11.0 ps (func, SS, `cfg_addr[1]_reg` to `u_sector3/cfg_addr[1]`); outputs +142.6 ps; -8.3 ps at `res2_data[28]` on `massicot_rrs-route-5` | sign-off on `massicot_rrs-route-6` |
+| hold, top routed (worst mode and corner) | >= 0 | +5.1 ps (FF, ring 2's macro `wdata_in[56]`); +5.5 ps on `massicot_rrs-route-5` | sign-off on `massicot_rrs-route-6` |
+| slew, top routed | <= 320 ps | 1 pin over, `place4694/A` 347.8 ps at SS (missed); 19 pins, worst 673.8 ps, on `massicot_rrs-route-5`; 10 pins, worst 494 ps, on `massicot_rrs-route-4` | sign-off `electrical` on `massicot_rrs-route-6` |
+| flat timing across both levels | >= 0 | func setup -30.0 ps at SS on 27 endpoints inside `u_sector3` (missed), hold +5.0 ps at FF; shift +6,511.7 ps and +11.2 ps; on `massicot_rrs-route-5` -27.7 ps on 55 endpoints and +4.8 ps | `flat-timing` on the sign-off runs of `massicot_rrs-route-6` and `rrs_sector-route-4` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 552.8 ps at SS (top registers, 494.4 to 552.8 ps); partitions 503.2 to 547.0 ps, ring macros 528.6 to 536.7 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 58.4 ps at SS, 63.3 at TT, 73.2 at FF (63.4, 69.3, 75.6 on `massicot_rrs-route-5`) | `clock-tree` on the same runs |
+| lnk_clk insertion / skew | < 350 / < 80 ps | at most 163.3 ps / 10.4 ps | `clock-tree` on the same runs |
+| idle power, standard cells | < 15% of full load | 3.5% (11.25 of 324.17 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-6` and `rrs_sector-route-4` |
+| SLVT share | < 32% per level | 5.9% partition, 10.4% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-6` |
 | partition utilization | 58% start | 57.9% of the core after placement | `floorplan-figures` on the placed partition |
 | top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top |
-| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-5` |
-| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-5` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-6` |
+| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-6` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 57,069 | sign-off `size` |
 
 ## What is closed and what is open
@@ -133,33 +126,36 @@ Closed:
   two arcs.
 - The top `massicot_rrs`: routed on the 5.4 um mesh with no router
   violation, repaired on the routed database by three ECO passes, GDS, and
-  a whole sign-off run in both modes (`massicot_rrs-route-5`) that passes
-  hold, clocks, LVS, routing, power and the bench among others; its misses
-  are listed below (`runs/massicot_rrs-route.rst`).
+  a whole sign-off run in both modes (`massicot_rrs-route-6`) that passes
+  setup, hold, clocks, LVS, routing, power and the bench among others; its
+  misses are listed below (`runs/massicot_rrs-route.rst`).
+- Setup at the top (sign-off +11.0 ps on `massicot_rrs-route-6`): the east
+  arm's pins stand in the channel mouths, so that no link or residual net
+  crosses a partition, and the partitions' open edge strips are closed.
 - The partition's timing views carry the constraints' derates on their
   setup and hold arcs (`flow/lib/model_checks.tcl`), each figure checked
   against the model's own nominal one; the check stops on a view whose
   value is off by 1 ps.
 - The clock tree: insertion under 590 ps and block skew under 100 ps at
-  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-5`: 63.4, 69.3
-  and 75.6 ps; on `massicot_rrs-route-4` 83.7, 87.2 and 92.1 ps).
+  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-6`: 58.4, 63.3
+  and 73.2 ps; on `massicot_rrs-route-5` 63.4, 69.3 and 75.6 ps).
 - The top's ECO stage: the router's stops on DRT-1231 are passed by
   routing each round in a session of its own, the repair uses the flow's
   dont-use list, `u_sector3`'s clock padding is SLVT, and further passes
   repair from the routed database's own extraction, the last by resizing
   only.
 - Hand-off views of both levels (`make handoff`, run on
-  `massicot_rrs-route-5`, the top's models with derated check arcs as
+  `massicot_rrs-route-6`, the top's models with derated check arcs as
   well): GDS, the abstract (the top's with its L and
   notch obstructed; both abstract checks pass), Liberty and SPEF per
   corner, the netlist and both modes' constraints; the clock table per
   region with the trunk latency (`make clock-tree`) and the idle-power
   figure, both in the specification, which gives them for
-  `massicot_rrs-route-4` (route-5's clock figures stand in the targets
+  `massicot_rrs-route-4` (route-6's clock figures stand in the targets
   table above).
-- Pins over the east arm stand on M7, above every layer of the partitions,
-  and the floorplan check fails any pin over a hardened block on a layer
-  that its abstract occupies.
+- No top pin stands over a partition: the east arm's pins are in the
+  channel mouths on M3 and M7, and the floorplan check fails any pin over
+  a hardened block on a layer that its abstract occupies.
 - Specification, interface reference and design review (`doc/`).
 - RTL of both levels at full size, with `SLOTS_PER_SECTOR` = 1, frozen.
 - Bit-exact reference model, two self-checking testbenches that pass every
@@ -206,7 +202,7 @@ Closed:
 Open (each sign-off miss has a row in `signoff/pending`):
 
 - The top's static IR drop: 2.23% (VDD) and 2.49% (VSS) against 2% on
-  `massicot_rrs-route-4`, after three grids (10.6%/9.1%, 3.30%/3.58%,
+  `massicot_rrs-route-6` (the same on `-route-5` and `-route-4`), after three grids (10.6%/9.1%, 3.30%/3.58%,
   2.23%/2.49%). Every point over 2% is a partition's terminal on the line
   through its centre along which the solver feeds that partition's whole
   current; the drop there lies on the partition's M5 strap from that line
@@ -215,52 +211,41 @@ Open (each sign-off miss has a row in `signoff/pending`):
   With the partition's own 0.61% on VSS, the two levels add up to 3.10%
   on VSS against the statement of work's 3% (2.65% on VDD)
   (`runs/massicot_rrs-ir.rst`).
-- Setup on the routed top: -8.3 ps at `res2_data[28]` on
-  `massicot_rrs-route-5`, the first top built against the derated views.
-  The ECO's third pass, which only resizes, left `core_clk` at -0.1 ps in
-  the flow's own extraction. A driver-upsizing stage on the routed
-  database (`flow/stages/upsize.tcl`) was run twice on that database and
-  made it worse: -37.1 ps at `res2_data[30]` in sign-off, and -109.2 ps at
-  `res3_data[14]` in the flow's extraction with the partitions' open edge
-  strips blocked. It is switched off for the top, so the final database
-  is the ECO stage's again (its netlist the same, byte for byte, as
-  `massicot_rrs-route-5`'s) (`runs/massicot_rrs-route.rst`).
-- Slew on the routed top: 19 pins over 320 ps at SS on
-  `massicot_rrs-route-5` (worst 673.8 ps at `wire10851/A`; 10 pins, worst
-  494 ps, on `massicot_rrs-route-4`), on repeaters that the ECO's repair
-  placed from estimates before the router redid every net; their routed
-  wires run 200 to 380 um for crossings of 125 um. The flow repairs to
-  250 ps before routing; four attempts have missed (`massicot_rrs-eco-2`,
-  a trial with a 50% margin, `massicot_rrs-route-4`, and the upsizing
-  stage, whose first run left 7 pins, worst 450 ps, at the cost of setup).
-- The cause that the upsizing runs found: the partition's abstract
-  obstructs M1 to M5 over its core only, and the strips about 1 um wide
-  along its south, north and east edges, where it has no pin, stay open.
-  The router runs nets along them on M2 to M5 (7.6 mm of wire, 206 nets
-  more than 5 um, after the first run), and the top's south-edge pins
-  under `u_sector2` and `u_sector3` can be reached only along them or
-  over the partition. Not yet fixed: closing the strips from the
-  floorplan alone, tried up to global route, overflowed M6 over
-  `u_sector2` (116 gcells; setup -243.1 ps before repair against -8.4 ps),
-  so the next floorplan must also take traffic off `u_sector2` or free
-  M6 over the partitions (`massicot_rrs-strips-trial`).
-- Flat timing (the project's check): setup -27.7 ps at SS in `func` on
-  55 endpoints on `massicot_rrs-route-5`, the worst from the top's
-  `cfg_valid_reg` into `u_sector3` behind an ECO repeater (`wire10847`)
-  that drives 55.4 fF at 205.8 ps of slew; hold passes (+4.8 ps at FF).
-  OpenSTA's `write_timing_model` sets the constraints' 5% derates aside,
-  so the views' setup and hold arcs had been nominal; since commit
-  `026031a` the views stage writes every check arc with the derates
-  (`flow/lib/model_checks.tcl`). The arcs are still scalar, taken with no
-  slew at the input pin, so sign-off reads a pin driven through a long
-  wire better than flat timing does (-14.7 ps on `massicot_rrs-route-4`,
-  `runs/massicot_rrs-route.rst`).
+- Slew on the routed top: one pin over 320 ps, `place4694/A` at 347.8 ps
+  (SS) on `massicot_rrs-route-6` (19 pins, worst 673.8 ps, on
+  `massicot_rrs-route-5`). It ends a 319 um net from a BUFx12f in the
+  channel west of `u_sector2` across that partition to `u_sector3`'s
+  channel, routed with 120 um of M6, 104 um of M7 and 85 um of M3 for a
+  span of 155 um; the ECO's third pass only resizes, so the detour that
+  its second pass's routing made stayed. Five attempts have missed
+  (`massicot_rrs-eco-2`, a trial with a 50% margin, `massicot_rrs-route-4`,
+  the driver-upsizing stage on `massicot_rrs-route-5`, and route-6's
+  floorplan).
+- Flat timing (the project's check): setup -30.0 ps at SS in `func` on
+  27 endpoints inside `u_sector3` on `massicot_rrs-route-6` (-27.7 ps on
+  55 endpoints on `massicot_rrs-route-5`), all behind one crossing net
+  from `wire11216` (BUFx4f, 52.6 fF) to `u_sector3/cfg_addr[1]`, routed
+  over 339 um (120 um of M6 and 174 um of M7) for a span of 134 um; hold
+  passes (+5.0 ps at FF). Sign-off reads that pin at +11.0 ps: the views'
+  check arcs carry the derates (since commit `026031a`) but are scalar,
+  taken with no slew at the input pin, so sign-off reads a pin driven
+  through a long wire better than flat timing does.
+- Why the router sends some of `u_sector3`'s crossing nets up and down on
+  M7 and M3 over and beside `u_sector2` is not traced: M6 is not full
+  there (263 crossings at its middle, 8 to 20 in every 6 um band of 93
+  tracks). Both misses above come from such detours
+  (`runs/massicot_rrs-route.rst`).
+- The driver-upsizing stage on the routed database
+  (`flow/stages/upsize.tcl`) stays switched off for the top: run twice on
+  `massicot_rrs-route-5` it made setup worse through the nets it routed
+  again (`runs/massicot_rrs-route.rst`).
 - The ECO stage's router redoes every net of the top: on
-  `massicot_rrs-route-5` the stage took 150 minutes at 14 threads in one
-  go (its first pass routed in its third round, after two stops on
-  DRT-1231), and a repair made from estimates can turn into a long wire
-  once routed: the second pass took setup from -50.4 to -75.0 ps, the
-  third back to -0.1 ps.
+  `massicot_rrs-route-6` the stage took 103 minutes at 14 threads (150 on
+  `massicot_rrs-route-5`), and a repair made from estimates can turn into
+  a long wire once routed: its second pass took setup from +34.8 ps
+  (`core_clk`, own extraction) to -21.2 ps, the third from -26.9 back to
+  +11.0 ps. The flow's reset paths, which only the flow sees, keep every
+  pass busy, so all three always run.
 - The flow's constraints give the resets an input delay at the
   registers' mean clock arrival so that every input is timed there; with
   the reset bounds' `-ignore_clock_latency` that arrival stays in, so the
@@ -268,9 +253,10 @@ Open (each sign-off miss has a row in `signoff/pending`):
   tree, -50.8 ps after the ECO) where sign-off, which has no input delay on the resets,
   passes them, and the repair spends effort on them.
 - Release 1.0: no clean-checkout `make signoff` has been run, so neither
-  level has a `signoff run --release` verdict. Measured here, one takes
-  about 7 hours, more than a working session on this machine allows
-  beside the time to record its result; the ECO stage's 150 minutes are
+  level has a `signoff run --release` verdict. Measured here, one now
+  takes about 5 hours and 35 minutes (7 hours with `massicot_rrs-route-5`'s
+  floorplan), close to what a working session on this machine allows
+  beside the time to record its result; the ECO stage's 103 minutes are
   the part to shorten.
 - The link data inputs take 1,838 hold buffers at the top: the link port
   budgets count from the clock's arrival at the partitions' `lnk_clk` pins,
