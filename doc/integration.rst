@@ -40,8 +40,9 @@ they name a later run.
 The top has then been built again from its floorplan on as
 ``massicot_rrs-route-6``, with the east arm's pins in the channel mouths
 (see Pins), which is what the flow now makes. Its whole run meets setup
-(+11.0 ps at SS) and hold (+5.1 ps at FF) and leaves ir (2.23% and
-2.49%) and electrical (one pin, 347.8 ps) open; its figures and own
+(+11.0 ps at SS) and hold (+5.1 ps at FF) and ends ``SIGNOFF OPEN
+massicot_rrs`` (28 passed; open: ir, 2.23% and 2.49%, and electrical, one
+pin at 347.8 ps); its figures and own
 checks are in ``runs/massicot_rrs-route.rst`` of the repository and the
 README. The hand-off views below are those of ``massicot_rrs-route-6``.
 

@@ -1116,7 +1116,11 @@ signoff/massicot_rrs.toml -j 12 --record``, 43 minutes):
 
 Its verdict failed on the ``slack`` row of ``signoff/pending`` alone,
 under which nothing failed any more; the row is removed, and the
-``electrical`` row now gives the one pin left. That pin ends a 319 um net
+``electrical`` row now gives the one pin left. A second whole run on the
+same databases with that list (``--out build/signoff/massicot_rrs-run2``,
+without ``--record``, 57 minutes beside the own checks and a CI run)
+ended ``SIGNOFF OPEN massicot_rrs`` (28 passed, ``record`` among them;
+open: ir, electrical), with the same figures. That pin ends a 319 um net
 from a BUFx12f in the channel west of ``u_sector2`` across that
 partition into ``u_sector3``'s channel, routed with 120 um of M6, 104 um
 of M7 and 85 um of M3 for a span of 155 um. The crossing nets of

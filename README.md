@@ -45,8 +45,11 @@ of wire for 363, and misses:
 That run (with `--record`) ended `SIGNOFF FAIL massicot_rrs` (26 passed;
 failed: slack; open: ir, electrical) only because `signoff/pending` still
 held the slack row of `massicot_rrs-route-5`, under which nothing failed;
-the row is removed and the electrical row gives the one pin left.
-DRC, the bench, gate-level simulation, mutants, LVS,
+the row is removed and the electrical row gives the one pin left. A
+second whole run on the same databases with that list (`signoff run
+signoff/massicot_rrs.toml -j 12 --out build/signoff/massicot_rrs-run2`)
+ends `SIGNOFF OPEN massicot_rrs` (28 passed, record included; open: ir,
+electrical). DRC, the bench, gate-level simulation, mutants, LVS,
 routing, clocks and power (157.9 mW) pass. Of the project's own checks on
 the same databases, the clock tree (block skew 58.4, 63.3 and 73.2 ps at
 SS, TT and FF, insertion at most 552.8 ps), scan shift through all 18
