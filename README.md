@@ -76,7 +76,9 @@ a table of each part's result, time and log. A clean-clone run of commit
 `72dc831` through `.ci/run`, with an empty `HOME` and an emptied
 environment, passed in 13 minutes (774 s) on the 15-core machine with no
 other job running (load average 2.4 at its end); one of `f1f7177` took 893
-s, and one of `aa026f6` 807 s (load average 2.3 at its end). Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
+s, and one of `aa026f6` 807 s (load average 2.3 at its end). Clean
+clones of `204cfd2` and `a5b7ef1` passed in 1133 s and 1115 s, each
+beside a layout or sign-off run of 12 to 14 threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
 run of about 7 threads, and with the parts one after another a clean clone
 of `bce7b24` took 34 minutes (2058 s).
 
