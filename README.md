@@ -235,10 +235,13 @@ Open (each sign-off miss has a row in `signoff/pending`):
   check arcs carry the derates (since commit `026031a`) but are scalar,
   taken with no slew at the input pin, so sign-off reads a pin driven
   through a long wire better than flat timing does.
-- Why the router sends some of `u_sector3`'s crossing nets up and down on
-  M7 and M3 over and beside `u_sector2` is not traced: M6 is not full
-  there (263 crossings at its middle, 8 to 20 in every 6 um band of 93
-  tracks). Both misses above come from such detours
+- Both misses above come from crossing nets of `u_sector3` that go up
+  and down on M7 and M3 over and beside `u_sector2`. The detours are in
+  the global route: its gcell grid counts about 37% of M6 over each
+  partition as blocked (beyond what it counts over the corner square,
+  whose grid has the same M8 stacks), so with the 0.2 adjustment M6 over
+  `u_sector2` reads full, while the routed design uses about 15% of its
+  tracks there. The source of that blockage is not yet found
   (`runs/massicot_rrs-route.rst`).
 - The driver-upsizing stage on the routed database
   (`flow/stages/upsize.tcl`) stays switched off for the top: run twice on
