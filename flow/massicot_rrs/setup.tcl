@@ -145,3 +145,43 @@ foreach flavour {L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# GLOBAL-ROUTING CAPACITY OVER THE PARTITIONS
+# The global router takes half of a layer's capacity over a block's
+# obstructions on the layer below, to leave room for wide vias up from it.
+# The partition's abstract obstructs all of M5, so over every partition M6
+# lost 3.5 to 3.9 of its 8.9 tracks a gcell on top of the 0.2 adjustment,
+# though no via ever goes up from the partition's M5: the grid's stacks to
+# its straps are in place before routing and counted by themselves.
+# Scratch global routes of massicot_rrs-route-6's tree database without
+# signal nets read 5.48 to 5.91 tracks of M6 blocked over the partitions
+# and 2.00 over the corner square with the partition's abstract as built,
+# and 2.00 everywhere with its M5 obstruction left out of a copy of the
+# abstract; leaving out its supply pins changed nothing. With M6 over
+# u_sector2 read as nearly full, u_sector3's crossing nets went over it in
+# staircases of M6 and M7 guides (on massicot_rrs-route-6, 339 um of wire
+# for a 134 um span to u_sector3/cfg_addr[1], 25 M6 and 8 M7 guides), and
+# the one slew miss and the flat-timing miss sat behind two such nets.
+# Every global route of this level therefore reads the partition as a
+# plain cell: its obstructions block M1 to M5 over it as before, M6 keeps
+# its capacity, and the same global route on that database gave that net
+# one M6 guide, 341.6 mm of wire for 361.1 and no overflow. The master is a
+# block again as soon as the command returns, so every database and every
+# other command sees it as built.
+if {[info commands ::global_route] ne "" && [info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    set master [[ord::get_db] findMaster $::partition_cell]
+    if {$master eq "NULL" || ![$master isBlock]} {
+      utl::error FLW 530 "no block master $::partition_cell for the global route"
+    }
+    set type [$master getType]
+    $master setType CORE
+    set failed [catch {uplevel 1 [list ::grt_global_route {*}$args]} result options]
+    $master setType $type
+    if {![$master isBlock]} {
+      utl::error FLW 531 "$::partition_cell is no block after the global route"
+    }
+    return -options $options $result
+  }
+}
