@@ -241,7 +241,14 @@ Open (each sign-off miss has a row in `signoff/pending`):
   partition as blocked (beyond what it counts over the corner square,
   whose grid has the same M8 stacks), so with the 0.2 adjustment M6 over
   `u_sector2` reads full, while the routed design uses about 15% of its
-  tracks there. The source of that blockage is not yet found
+  tracks there. The source is the partition's M5 obstruction: the global
+  router halves a layer's capacity over a block's obstruction on the
+  layer below, and scratch routes with a copy of the abstract without
+  that obstruction read no blockage. From commit `a88ade4` every global
+  route of the top reads the partition as a plain cell; the top built
+  with it (`massicot_rrs-route-7`) routed globally without overflow on
+  341.7 mm of wire (361.1) with straight M6 guides for both nets, and
+  its routing and sign-off are not yet recorded
   (`runs/massicot_rrs-route.rst`).
 - The driver-upsizing stage on the routed database
   (`flow/stages/upsize.tcl`) stays switched off for the top: run twice on
