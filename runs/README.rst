@@ -350,6 +350,23 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router, every pass)
      - 23,208 after the tree
      - 2,932 after the tree; 2,974.3 signed off
+   * - ``massicot_rrs-route-7``
+     - ``massicot_rrs``
+     - ``-route-6``'s floorplan; every global route reads the partition as
+       a plain cell, so that M6 over the partitions keeps its capacity
+       (``massicot_rrs-route.rst``); scripts of ``a88ade4``; routed, ECO
+       in three passes (92 minutes), GDS; whole sign-off run in
+       ``massicot_rrs-route.rst``
+     - place +117.9, tree +33.0 (both as ``-route-6``), global route
+       +50.5 before repair and +45.9 after; routed +78.5, after the ECO's
+       passes +78.6, +78.6, +78.6 (``core_clk``, own extraction);
+       sign-off SIGNOFF_SETUP
+     - 
+     - tree +12.2; routed -2.8; after the ECO +5.2; sign-off SIGNOFF_HOLD
+     - 0 at global routing (341.7 mm of wire)
+     - 0 (router, every pass)
+     - 23,208 after the tree
+     - 2,932 after the tree; SIGNOFF_AREA signed off
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
@@ -358,6 +375,6 @@ Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
 partition of ``rrs_sector-route-4``, ``massicot_rrs_route2.png`` the
 routed top of ``massicot_rrs-route-2`` after the ECO stage and
-``massicot_rrs_final.png`` that of ``massicot_rrs-route-6``. ``massicot_rrs-ir.rst``
+``massicot_rrs_final.png`` that of ``massicot_rrs-route-7``. ``massicot_rrs-ir.rst``
 holds the IR analysis and the grid's DRC fix. ``signoff.csv`` holds the figures of
 the recorded sign-off runs of the partition and of ``massicot_rrs-eco-2``.
