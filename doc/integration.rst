@@ -14,9 +14,9 @@ The top has been rebuilt with a 5.4 um supply mesh as
 ``massicot_rrs-route-4``, and ``make handoff`` has been run on it: both
 abstracts pass their check, and the hand-off views that these notes index
 were first those of ``massicot_rrs-route-4`` with ``rrs_sector-route-4``;
-``make handoff`` has since been run on ``massicot_rrs-route-5`` and then on
-``massicot_rrs-route-6`` (see below), and the index names the run of each
-file. Every figure below names the
+``make handoff`` has since been run on ``massicot_rrs-route-5``, on
+``massicot_rrs-route-6`` and then on ``massicot_rrs-route-7`` (see below),
+and the index names the run of each file. Every figure below names the
 run that made it; those that still name
 ``massicot_rrs-eco-2`` were not measured again.
 
@@ -44,7 +44,16 @@ The top has then been built again from its floorplan on as
 massicot_rrs`` (28 passed; open: ir, 2.23% and 2.49%, and electrical, one
 pin at 347.8 ps); its figures and own
 checks are in ``runs/massicot_rrs-route.rst`` of the repository and the
-README. The hand-off views below are those of ``massicot_rrs-route-6``.
+README.
+
+The top has then been built again from its floorplan on as
+``massicot_rrs-route-7``, on the same floorplan, with every global route
+reading the partition as a plain cell so that M6 over the partitions
+keeps its capacity, which is what the flow now makes. Its whole run ends
+``SIGNOFF OPEN massicot_rrs`` (28 passed; open: ir, 2.23% and 2.49%):
+setup +78.6 ps at SS, hold +5.2 ps at FF, no pin over the slew limit,
+and flat timing passes. The hand-off views below are those of
+``massicot_rrs-route-7``.
 
 Outline
 -------
@@ -534,7 +543,7 @@ Known limits and open items
 ---------------------------
 
 Each miss below has a row in sign-off's pending list. The runs are those
-of record (``massicot_rrs-route-4`` with ``rrs_sector-route-4``).
+of record (``massicot_rrs-route-7`` with ``rrs_sector-route-4``).
 
 .. list-table::
    :header-rows: 1
@@ -547,26 +556,21 @@ of record (``massicot_rrs-route-4`` with ``rrs_sector-route-4``).
      - 2.23% (``VDD``, 15.6 mV at ``u_sector2``) and 2.49% (``VSS``,
        17.4 mV at ``u_sector1``)
      - 2%
-     - sign-off ``ir`` on ``massicot_rrs-route-4``
-   * - top signal slew
-     - 10 pins at SS (6 at TT, 6 at FF), worst 494 ps at
-       ``wire10516/A``
-     - 320 ps
-     - sign-off ``electrical`` on ``massicot_rrs-route-4``
+     - sign-off ``ir`` on ``massicot_rrs-route-7`` (the same on
+       ``massicot_rrs-route-4`` to ``-route-6``)
 
-The ``core_clk`` skew across the block, which missed its 100 ps by 0.3 ps
-at FF on ``massicot_rrs-eco-2``, is 92.1 ps at FF (83.7 ps at SS, 87.2 ps
-at TT) in ``clock-tree`` on ``massicot_rrs-route-4`` and
-``rrs_sector-route-4``.
-
-Sign-off ``slack`` on ``massicot_rrs-route-4`` meets setup by 3.1 ps at SS
-(``res2_data[18]``) and hold by 6.6 ps at FF. ``flat-timing`` on
-``massicot_rrs-route-4`` and ``rrs_sector-route-4`` fails ``func`` setup
-at SS by 14.7 ps, on 27 endpoints into ``u_sector3``'s status registers,
-and meets ``func`` hold by 3.5 ps at FF; ``shift`` passes, with setup
-at +6539.7 ps at SS and hold at +10.0 ps at FF. Sign-off ``drc`` on
-``massicot_rrs-route-4`` passes, with no marker class beyond a stock block's
-on 289 of the 1,444 windows.
+Sign-off ``slack`` on ``massicot_rrs-route-7`` meets setup by 78.6 ps at
+SS (``u_sector1/cfg_addr[3]``) and hold by 5.2 ps at FF (ring 2's macro
+``wdata_in[53]``); ``electrical`` passes with no pin over 320 ps (worst
+239 ps at SS; 10 pins, worst 494 ps, on ``massicot_rrs-route-4``, and
+one at 347.8 ps on ``massicot_rrs-route-6``). ``flat-timing`` on
+``massicot_rrs-route-7`` and ``rrs_sector-route-4`` passes: ``func``
+setup +11.4 ps at SS and hold +2.7 ps at FF, ``shift`` +6,502.4 ps and
++10.4 ps (on ``massicot_rrs-route-4`` ``func`` setup failed by 14.7 ps,
+on ``-route-6`` by 30.0 ps, into ``u_sector3``). ``clock-tree`` on the
+same runs gives block skew of 64.9, 73.8 and 82.8 ps at SS, TT and FF
+against 100 ps. Sign-off ``drc`` on ``massicot_rrs-route-7`` passes, with
+no marker class beyond a stock block's on 289 of the 1,444 windows.
 
 Other open points:
 
@@ -636,29 +640,29 @@ from ``massicot_rrs-route-4``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed with the
        standard-cell GDS and the partition's ``final.gds``
-     - ``massicot_rrs-route-6``
+     - ``massicot_rrs-route-7``
    * - ``massicot_rrs``
      - ``final.v``
      - finish stage, written from the database after the ECO stage
        (``final.odb``)
-     - ``massicot_rrs-route-6``
+     - ``massicot_rrs-route-7``
    * - ``massicot_rrs``
      - ``massicot_rrs.lef``
      - top views stage (``flow/stages/top_views.tcl``) at SS on
        ``final.odb``, outline and notch drawn by
        ``flow/stages/abstract_notch.py``
-     - ``massicot_rrs-route-6``
+     - ``massicot_rrs-route-7``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.lib``, ``massicot_rrs_TT.lib``,
        ``massicot_rrs_FF.lib``
      - top views stage on ``final.odb``, one corner a session, with the
        partition's model of the same corner
-     - ``massicot_rrs-route-6`` on the views of ``rrs_sector-route-4``
+     - ``massicot_rrs-route-7`` on the views of ``rrs_sector-route-4``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.spef``, ``massicot_rrs_TT.spef``,
        ``massicot_rrs_FF.spef``
      - top views stage, extraction of ``final.odb``
-     - ``massicot_rrs-route-6``
+     - ``massicot_rrs-route-7``
    * - ``massicot_rrs``
      - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
      - ``flow/constraints`` as committed
@@ -762,10 +766,10 @@ and the notch obstructed on all ten routing layers. The abstract of
 ``massicot_rrs-eco-2`` has the same pins and obstructions. On those of
 ``massicot_rrs-route-4`` and ``massicot_rrs-route-5``, ``make handoff``
 reports ``ABSTRACT PASS`` with 788 signal pins on 3 edges and 1 notch
-rectangle; on that of ``massicot_rrs-route-6``, with the east arm's pins
-in the channel mouths, 788 signal pins on 6 edges (the check names an edge
-by its span between the outline's corners and by layer) and 1 notch
-rectangle, as below. The partition's
+rectangle; on those of ``massicot_rrs-route-6`` and
+``massicot_rrs-route-7``, with the east arm's pins in the channel mouths,
+788 signal pins on 6 edges (the check names an edge by its span between
+the outline's corners and by layer) and 1 notch rectangle, as below. The partition's
 abstract has its 428 signal pins on M4 along its west edge.
 
 .. list-table:: Signal pins of the top's abstract

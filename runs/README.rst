@@ -360,13 +360,13 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - place +117.9, tree +33.0 (both as ``-route-6``), global route
        +50.5 before repair and +45.9 after; routed +78.5, after the ECO's
        passes +78.6, +78.6, +78.6 (``core_clk``, own extraction);
-       sign-off SIGNOFF_SETUP
+       sign-off +78.6
      - 
-     - tree +12.2; routed -2.8; after the ECO +5.2; sign-off SIGNOFF_HOLD
+     - tree +12.2; routed -2.8; after the ECO +5.2; sign-off +5.2
      - 0 at global routing (341.7 mm of wire)
      - 0 (router, every pass)
      - 23,208 after the tree
-     - 2,932 after the tree; SIGNOFF_AREA signed off
+     - 2,932 after the tree; 2,946.7 signed off
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,

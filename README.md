@@ -24,52 +24,40 @@ timing views now carry the constraints' 5% derates on their setup and hold
 arcs, which `write_timing_model` had left out (the cause of the 32 ps by
 which flat timing read worse than sign-off on `massicot_rrs-route-4`).
 The top `massicot_rrs` was built again from its floorplan on with the
-scripts of commit `204cfd2` (`massicot_rrs-route-6`): the east arm's pins
-stand on the south edge in the mouths of the channels west of their
-partitions, on M3 and M7, instead of under the partitions, and the
-partitions' open edge strips are closed by routing obstructions, so that
-no link or residual net crosses a partition any more. Routed, repaired by
-the ECO stage's three passes (103 minutes) and streamed to GDS, its whole
-sign-off run meets setup (+11.0 ps at SS, at `u_sector3/cfg_addr[1]`;
--8.3 ps on `massicot_rrs-route-5`) and hold (+5.1 ps at FF), with 316 mm
-of wire for 363, and misses:
-
-- static IR drop of the top, 2.23% (VDD) and 2.49% (VSS) against 2%, the
-  same grid and figures as on `massicot_rrs-route-5`, after three grids
-  (3.30% and 3.58% on `massicot_rrs-eco-2`). Only the four partitions'
-  terminals exceed 2%; the top's own cells and the ring macros read at
-  most 9.4 mV (1.3%);
-- slew on one pin of the top, `place4694/A`, 347.8 ps at SS against
-  320 ps (19 pins, worst 673.8 ps, on `massicot_rrs-route-5`).
-
-That run (with `--record`) ended `SIGNOFF FAIL massicot_rrs` (26 passed;
-failed: slack; open: ir, electrical) only because `signoff/pending` still
-held the slack row of `massicot_rrs-route-5`, under which nothing failed;
-the row is removed and the electrical row gives the one pin left. A
-second whole run on the same databases with that list (`signoff run
-signoff/massicot_rrs.toml -j 12 --out build/signoff/massicot_rrs-run2`)
-ends `SIGNOFF OPEN massicot_rrs` (28 passed, record included; open: ir,
-electrical). DRC, the bench, gate-level simulation, mutants, LVS,
-routing, clocks and power (157.9 mW) pass. Of the project's own checks on
-the same databases, the clock tree (block skew 58.4, 63.3 and 73.2 ps at
-SS, TT and FF, insertion at most 552.8 ps), scan shift through all 18
-chains, Vt mix (10.4% SLVT), idle power (3.5%) and the floorplan figures
-pass; flat timing fails: setup -30.0 ps at SS in `func` on 27 endpoints
-inside `u_sector3`, all behind one crossing net from `wire11216`, routed
-over 339 um for a span of 134 um, where the views' scalar arcs, taken
-with no input slew, read +11.0 ps.
+scripts of commit `a88ade4` (`massicot_rrs-route-7`): on the floorplan of
+`massicot_rrs-route-6` (the east arm's pins in the channel mouths west of
+their partitions, the partitions' open edge strips closed), every global
+route of the top now reads the partition as a plain cell, because the
+global router halved M6's capacity over the partition's M5 obstruction
+and sent `u_sector3`'s crossing nets over `u_sector2` in staircases of M6
+and M7. Routed, repaired by the ECO stage's three passes (92 minutes) and
+streamed to GDS, its whole sign-off run (with `--record`) ends `SIGNOFF
+OPEN massicot_rrs` (28 passed; open: ir): setup +78.6 ps at SS (+11.0 ps
+on `massicot_rrs-route-6`), hold +5.2 ps at FF, no pin over the slew
+limit (worst 239 ps; one pin at 347.8 ps on `-route-6`), DRC, LVS,
+routing, clocks, power (157.8 mW), the bench, gate-level simulation and
+mutants pass, with 301 mm of wire for 316. The one miss is the static IR
+drop of the top, 2.23% (VDD) and 2.49% (VSS) against 2%, the same grid
+and figures as on the three runs before (3.30% and 3.58% on
+`massicot_rrs-eco-2`): only the four partitions' terminals exceed 2%, and
+the top's own cells and the ring macros read at most 9.4 mV (1.3%).
+Of the project's own checks on the same databases, flat timing (func
+setup +11.4 ps at SS, hold +2.7 ps at FF), the clock tree (block skew
+64.9, 73.8 and 82.8 ps at SS, TT and FF, insertion at most 558.9 ps),
+scan shift through all 18 chains, Vt mix (10.4% SLVT), idle power (3.5%),
+the floorplan figures and the floorplan check pass.
 RTL is frozen at commit `8d3ba51`. The partition's figures come from
 `4e67680` to `d676fa2`, reproduced byte for byte by the scripts of
-`83cacc0`; the top's from `204cfd2` (`massicot_rrs-route-6`). The bench, mutant and coverage
+`83cacc0`; the top's from `a88ade4` (`massicot_rrs-route-7`). The bench, mutant and coverage
 figures come from a clean-clone run of `make ci` on commit `4b34c91`.
 Release 1.0 has not been made: no `make signoff` from a clean checkout
 has been run. Measured here, one needs about 100 minutes for the
-partition to GDS at 7 threads, 2 hours and 55 minutes for the top on
-`massicot_rrs-route-6` (70 minutes to routing, 103 for the ECO stage;
-4 hours and 15 minutes on `massicot_rrs-route-5`), 43 minutes for the
-top's sign-off run and 15 for the own checks, with the partition's
-sign-off run and scan shift beside the top's layout: about 5 hours and
-35 minutes in all on this machine.
+partition to GDS at 7 threads, 2 hours and 42 minutes for the top on
+`massicot_rrs-route-7` from its floorplan (23 minutes to the tree, 43
+for detailed routing, 92 for the ECO stage), 43 minutes for the top's
+sign-off run and 15 for the own checks, with the partition's sign-off
+run and scan shift beside the top's layout: about 5 hours and 20 minutes
+in all on this machine.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
@@ -77,8 +65,8 @@ a table of each part's result, time and log. A clean-clone run of commit
 environment, passed in 13 minutes (774 s) on the 15-core machine with no
 other job running (load average 2.4 at its end); one of `f1f7177` took 893
 s, and one of `aa026f6` 807 s (load average 2.3 at its end). Clean
-clones of `204cfd2` and `a5b7ef1` passed in 1133 s and 1115 s, each
-beside a layout or sign-off run of 12 to 14 threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
+clones of `204cfd2`, `a5b7ef1` and `966d4e2` passed in 1133 s, 1115 s
+and 1181 s, each beside a layout or sign-off run of 12 to 14 threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
 run of about 7 threads, and with the parts one after another a clean clone
 of `bce7b24` took 34 minutes (2058 s).
 
@@ -91,30 +79,30 @@ of `bce7b24` took 34 minutes (2058 s).
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-6` |
+| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-7` |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -4.6 ps | `rrs_sector-place-4` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
 | setup, partition routed (worst mode and corner) | >= 0 | +11.4 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | hold, partition routed (worst mode and corner) | >= 0 | +10.9 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
 | workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
-| workload power, top with its four partitions | stated | 157.9 mW | sign-off on `massicot_rrs-route-6` (158.1 mW on `massicot_rrs-route-5`) |
-| static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-6` (the same on `massicot_rrs-route-5` and `-route-4`) |
+| workload power, top with its four partitions | stated | 157.8 mW | sign-off on `massicot_rrs-route-7` (157.9 mW on `massicot_rrs-route-6`) |
+| static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-7` (the same on `massicot_rrs-route-6`, `-route-5` and `-route-4`) |
 | static IR drop, partition | <= 1% per rail | 0.42% VDD, 0.61% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh | sign-off `ir` in the whole run on `rrs_sector-route-4` with the landings of `massicot_rrs-route-4` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-6` (and `-route-5`, `-route-4`) |
-| setup, top routed (worst mode and corner) | >= 0 | +11.0 ps (func, SS, `cfg_addr[1]_reg` to `u_sector3/cfg_addr[1]`); outputs +142.6 ps; -8.3 ps at `res2_data[28]` on `massicot_rrs-route-5` | sign-off on `massicot_rrs-route-6` |
-| hold, top routed (worst mode and corner) | >= 0 | +5.1 ps (FF, ring 2's macro `wdata_in[56]`); +5.5 ps on `massicot_rrs-route-5` | sign-off on `massicot_rrs-route-6` |
-| slew, top routed | <= 320 ps | 1 pin over, `place4694/A` 347.8 ps at SS (missed); 19 pins, worst 673.8 ps, on `massicot_rrs-route-5`; 10 pins, worst 494 ps, on `massicot_rrs-route-4` | sign-off `electrical` on `massicot_rrs-route-6` |
-| flat timing across both levels | >= 0 | func setup -30.0 ps at SS on 27 endpoints inside `u_sector3` (missed), hold +5.0 ps at FF; shift +6,511.7 ps and +11.2 ps; on `massicot_rrs-route-5` -27.7 ps on 55 endpoints and +4.8 ps | `flat-timing` on the sign-off runs of `massicot_rrs-route-6` and `rrs_sector-route-4` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 552.8 ps at SS (top registers, 494.4 to 552.8 ps); partitions 503.2 to 547.0 ps, ring macros 528.6 to 536.7 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 58.4 ps at SS, 63.3 at TT, 73.2 at FF (63.4, 69.3, 75.6 on `massicot_rrs-route-5`) | `clock-tree` on the same runs |
-| lnk_clk insertion / skew | < 350 / < 80 ps | at most 163.3 ps / 10.4 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.5% (11.25 of 324.17 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-6` and `rrs_sector-route-4` |
-| SLVT share | < 32% per level | 5.9% partition, 10.4% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-6` |
+| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-7` (and `-route-6`, `-route-5`, `-route-4`) |
+| setup, top routed (worst mode and corner) | >= 0 | +78.6 ps (func, SS, `cfg_addr[3]_reg` to `u_sector1/cfg_addr[3]`); outputs +129.5 ps; +11.0 ps on `massicot_rrs-route-6`, -8.3 ps on `massicot_rrs-route-5` | sign-off on `massicot_rrs-route-7` |
+| hold, top routed (worst mode and corner) | >= 0 | +5.2 ps (FF, ring 2's macro `wdata_in[53]`); +5.1 ps on `massicot_rrs-route-6` | sign-off on `massicot_rrs-route-7` |
+| slew, top routed | <= 320 ps | no pin over, worst 239 ps at SS (`place4563/A`); 1 pin over (347.8 ps) on `massicot_rrs-route-6`, 19 on `massicot_rrs-route-5` | sign-off `electrical` on `massicot_rrs-route-7` |
+| flat timing across both levels | >= 0 | func setup +11.4 ps at SS, hold +2.7 ps at FF; shift +6,502.4 ps and +10.4 ps; -30.0 ps on 27 endpoints inside `u_sector3` on `massicot_rrs-route-6` | `flat-timing` on the sign-off runs of `massicot_rrs-route-7` and `rrs_sector-route-4` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 558.9 ps at SS (`u_sector1`); partitions 502.1 to 558.9 ps, top registers 494.0 to 555.3 ps, ring macros 529.7 to 536.3 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 64.9 ps at SS, 73.8 at TT, 82.8 at FF (58.4, 63.3, 73.2 on `massicot_rrs-route-6`) | `clock-tree` on the same runs |
+| lnk_clk insertion / skew | < 350 / < 80 ps | at most 168.4 ps / 10.4 ps | `clock-tree` on the same runs |
+| idle power, standard cells | < 15% of full load | 3.5% (11.24 of 324.06 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-7` and `rrs_sector-route-4` |
+| SLVT share | < 32% per level | 5.9% partition, 10.4% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-7` |
 | partition utilization | 58% start | 57.9% of the core after placement | `floorplan-figures` on the placed partition |
 | top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top |
-| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-6` |
-| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-6` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-7` |
+| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-7` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 57,069 | sign-off `size` |
 
 ## What is closed and what is open
@@ -131,32 +119,48 @@ Closed:
   two arcs.
 - The top `massicot_rrs`: routed on the 5.4 um mesh with no router
   violation, repaired on the routed database by three ECO passes, GDS, and
-  a whole sign-off run in both modes (`massicot_rrs-route-6`) that passes
-  setup, hold, clocks, LVS, routing, power and the bench among others; its
-  misses are listed below (`runs/massicot_rrs-route.rst`).
-- Setup at the top (sign-off +11.0 ps on `massicot_rrs-route-6`): the east
+  a whole sign-off run in both modes (`massicot_rrs-route-7`) that ends
+  `SIGNOFF OPEN` with the static IR drop as its only open item; it passes
+  setup, hold, electrical, DRC, clocks, LVS, routing, power and the bench
+  among others (`runs/massicot_rrs-route.rst`).
+- Setup at the top (sign-off +78.6 ps on `massicot_rrs-route-7`): the east
   arm's pins stand in the channel mouths, so that no link or residual net
   crosses a partition, and the partitions' open edge strips are closed.
+- Slew at the top (no pin over 320 ps on `massicot_rrs-route-7`, worst
+  239 ps; after five attempts that left 1 to 19 pins over) and flat timing
+  across both levels (func setup +11.4 ps at SS, hold +2.7 ps at FF;
+  -30.0 ps on `massicot_rrs-route-6`): both misses sat behind crossing
+  nets of `u_sector3` that the global route had sent over `u_sector2` in
+  staircases of M6 and M7 guides (339 um for a span of 134 um). The global
+  router halves a layer's capacity over a block's obstruction on the
+  layer below, for wide vias up from it; over the partition's M5
+  obstruction that cost M6 3.5 to 3.9 of its 8.9 tracks a gcell, though
+  no via goes up from the partition's M5. Scratch routes with a copy of
+  the abstract without that obstruction read no such loss. From commit
+  `a88ade4` every global route of the top reads the partition as a plain
+  cell (its obstructions still block M1 to M5 over it), which took the
+  global route from 361.1 to 341.7 mm of wire with one M6 guide each for
+  those nets.
 - The partition's timing views carry the constraints' derates on their
   setup and hold arcs (`flow/lib/model_checks.tcl`), each figure checked
   against the model's own nominal one; the check stops on a view whose
   value is off by 1 ps.
 - The clock tree: insertion under 590 ps and block skew under 100 ps at
-  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-6`: 58.4, 63.3
-  and 73.2 ps; on `massicot_rrs-route-5` 63.4, 69.3 and 75.6 ps).
+  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-7`: 64.9, 73.8
+  and 82.8 ps; on `massicot_rrs-route-6` 58.4, 63.3 and 73.2 ps).
 - The top's ECO stage: the router's stops on DRT-1231 are passed by
   routing each round in a session of its own, the repair uses the flow's
   dont-use list, `u_sector3`'s clock padding is SLVT, and further passes
   repair from the routed database's own extraction, the last by resizing
   only.
 - Hand-off views of both levels (`make handoff`, run on
-  `massicot_rrs-route-6`, the top's models with derated check arcs as
+  `massicot_rrs-route-7`, the top's models with derated check arcs as
   well): GDS, the abstract (the top's with its L and
   notch obstructed; both abstract checks pass), Liberty and SPEF per
   corner, the netlist and both modes' constraints; the clock table per
   region with the trunk latency (`make clock-tree`) and the idle-power
   figure, both in the specification, which gives them for
-  `massicot_rrs-route-4` (route-6's clock figures stand in the targets
+  `massicot_rrs-route-4` (route-7's clock figures stand in the targets
   table above).
 - No top pin stands over a partition: the east arm's pins are in the
   channel mouths on M3 and M7, and the floorplan check fails any pin over
@@ -207,7 +211,7 @@ Closed:
 Open (each sign-off miss has a row in `signoff/pending`):
 
 - The top's static IR drop: 2.23% (VDD) and 2.49% (VSS) against 2% on
-  `massicot_rrs-route-6` (the same on `-route-5` and `-route-4`), after three grids (10.6%/9.1%, 3.30%/3.58%,
+  `massicot_rrs-route-7` (the same on `-route-6`, `-route-5` and `-route-4`), after three grids (10.6%/9.1%, 3.30%/3.58%,
   2.23%/2.49%). Every point over 2% is a partition's terminal on the line
   through its centre along which the solver feeds that partition's whole
   current; the drop there lies on the partition's M5 strap from that line
@@ -216,51 +220,19 @@ Open (each sign-off miss has a row in `signoff/pending`):
   With the partition's own 0.61% on VSS, the two levels add up to 3.10%
   on VSS against the statement of work's 3% (2.65% on VDD)
   (`runs/massicot_rrs-ir.rst`).
-- Slew on the routed top: one pin over 320 ps, `place4694/A` at 347.8 ps
-  (SS) on `massicot_rrs-route-6` (19 pins, worst 673.8 ps, on
-  `massicot_rrs-route-5`). It ends a 319 um net from a BUFx12f in the
-  channel west of `u_sector2` across that partition to `u_sector3`'s
-  channel, routed with 120 um of M6, 104 um of M7 and 85 um of M3 for a
-  span of 155 um; the ECO's third pass only resizes, so the detour that
-  its second pass's routing made stayed. Five attempts have missed
-  (`massicot_rrs-eco-2`, a trial with a 50% margin, `massicot_rrs-route-4`,
-  the driver-upsizing stage on `massicot_rrs-route-5`, and route-6's
-  floorplan).
-- Flat timing (the project's check): setup -30.0 ps at SS in `func` on
-  27 endpoints inside `u_sector3` on `massicot_rrs-route-6` (-27.7 ps on
-  55 endpoints on `massicot_rrs-route-5`), all behind one crossing net
-  from `wire11216` (BUFx4f, 52.6 fF) to `u_sector3/cfg_addr[1]`, routed
-  over 339 um (120 um of M6 and 174 um of M7) for a span of 134 um; hold
-  passes (+5.0 ps at FF). Sign-off reads that pin at +11.0 ps: the views'
-  check arcs carry the derates (since commit `026031a`) but are scalar,
-  taken with no slew at the input pin, so sign-off reads a pin driven
-  through a long wire better than flat timing does.
-- Both misses above come from crossing nets of `u_sector3` that go up
-  and down on M7 and M3 over and beside `u_sector2`. The detours are in
-  the global route: its gcell grid counts about 37% of M6 over each
-  partition as blocked (beyond what it counts over the corner square,
-  whose grid has the same M8 stacks), so with the 0.2 adjustment M6 over
-  `u_sector2` reads full, while the routed design uses about 15% of its
-  tracks there. The source is the partition's M5 obstruction: the global
-  router halves a layer's capacity over a block's obstruction on the
-  layer below, and scratch routes with a copy of the abstract without
-  that obstruction read no blockage. From commit `a88ade4` every global
-  route of the top reads the partition as a plain cell; the top built
-  with it (`massicot_rrs-route-7`) routed globally without overflow on
-  341.7 mm of wire (361.1) with straight M6 guides for both nets, and
-  its routing and sign-off are not yet recorded
-  (`runs/massicot_rrs-route.rst`).
 - The driver-upsizing stage on the routed database
   (`flow/stages/upsize.tcl`) stays switched off for the top: run twice on
   `massicot_rrs-route-5` it made setup worse through the nets it routed
   again (`runs/massicot_rrs-route.rst`).
 - The ECO stage's router redoes every net of the top: on
-  `massicot_rrs-route-6` the stage took 103 minutes at 14 threads (150 on
-  `massicot_rrs-route-5`), and a repair made from estimates can turn into
-  a long wire once routed: its second pass took setup from +34.8 ps
-  (`core_clk`, own extraction) to -21.2 ps, the third from -26.9 back to
-  +11.0 ps. The flow's reset paths, which only the flow sees, keep every
-  pass busy, so all three always run.
+  `massicot_rrs-route-7` the stage took 92 minutes at 14 threads (103 on
+  `massicot_rrs-route-6`), and a repair made from estimates can turn into
+  a long wire once routed (on `massicot_rrs-route-6` its second pass took
+  setup from +34.8 ps, `core_clk` from its own extraction, to -21.2 ps; on
+  `-route-7` no pass lost setup). The flow's reset paths through the
+  synchronizers' test bypass, which only the flow times, keep its figure
+  over all groups negative (-97.2 ps on `-route-7`), so all three passes
+  always run.
 - The flow's constraints give the resets an input delay at the
   registers' mean clock arrival so that every input is timed there; with
   the reset bounds' `-ignore_clock_latency` that arrival stays in, so the
@@ -269,9 +241,9 @@ Open (each sign-off miss has a row in `signoff/pending`):
   passes them, and the repair spends effort on them.
 - Release 1.0: no clean-checkout `make signoff` has been run, so neither
   level has a `signoff run --release` verdict. Measured here, one now
-  takes about 5 hours and 35 minutes (7 hours with `massicot_rrs-route-5`'s
+  takes about 5 hours and 20 minutes (7 hours with `massicot_rrs-route-5`'s
   floorplan), close to what a working session on this machine allows
-  beside the time to record its result; the ECO stage's 103 minutes are
+  beside the time to record its result; the ECO stage's 92 minutes are
   the part to shorten.
 - The link data inputs take 1,838 hold buffers at the top: the link port
   budgets count from the clock's arrival at the partitions' `lnk_clk` pins,
