@@ -123,7 +123,10 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 synth-$(1): $(BUILD)/$(1)/synth.v
 
 # SCAN FLOP SWAP
-$(BUILD)/$(1)/scan.stamp: $(BUILD)/$(1)/synth.v $(FLOW_DIR)/stages/scan.tcl $(FLOW_DIR)/lib/common.tcl $(LIBS_SS) $($(1)_VIEWS) FORCE
+# The later stages read every corner: the TT and FF copies are unpacked here
+# too (order-only, so they stay out of the stamp).
+$(BUILD)/$(1)/scan.stamp: $(BUILD)/$(1)/synth.v $(FLOW_DIR)/stages/scan.tcl $(FLOW_DIR)/lib/common.tcl $(LIBS_SS) $($(1)_VIEWS) FORCE \
+    | $(LIBS_TT) $(LIBS_FF)
 	$$(call stamp,$(VT_LIST))
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.stamp
 	$(call level_env,$(1),flow) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/scan.tcl,scan)
