@@ -367,6 +367,23 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router, every pass)
      - 23,208 after the tree
      - 2,932 after the tree; 2,946.7 signed off
+   * - ``release-1.0``
+     - both
+     - ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+       ``993ef1b`` (``massicot_rrs-route.rst``, section "Release 1.0 from a
+       clean checkout"): both levels from synthesis to GDS, both sign-off
+       runs under the release bars and the own checks; ``SIGNOFF PASS
+       rrs_sector``, ``SIGNOFF FAIL massicot_rrs`` (ir), every recorded
+       figure equal
+     - partition sign-off +11.4; top global route +50.5 before repair,
+       routed +78.5, sign-off +78.6 (as ``rrs_sector-route-4`` and
+       ``massicot_rrs-route-7``)
+     - 
+     - partition +10.9, top +5.2 (sign-off)
+     - 0 at global routing (341.7 mm of wire)
+     - 0 (router, every pass)
+     - 
+     - 8,217.9 partition, 2,946.7 top (signed off)
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,

@@ -13,7 +13,20 @@ AHB-Lite register file and the regional clock gates.
 
 <img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs after routing and its ECO">
 
-**Status: not signed off.** The partition `rrs_sector` is signed off:
+**Status: not signed off. Release 1.0 is commit `993ef1b`.** From a clean
+checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release`
+rebuilt both levels and ran both sign-off runs under the release bars
+with the project's own checks (`release-1.0`, 2026-12-27, about 4 hours
+and 11 minutes): `SIGNOFF PASS rrs_sector` (27 passed, its figures equal
+to the record's, 22 of 22), and `SIGNOFF FAIL massicot_rrs` (29 passed;
+failed: ir), since under the release bars an open item fails; the top's
+figures equal the record's of `massicot_rrs-route-7` (20 of 20), and
+flat timing, the clock tree, scan shift at both levels, idle power, Vt
+mix and the floorplan figures pass with the same figures as on
+`massicot_rrs-route-7`. So the block is not signed off: the top's static
+IR drop (2.23% VDD, 2.49% VSS against 2%) is open.
+
+The partition `rrs_sector` is signed off:
 its whole run gives `SIGNOFF PASS rrs_sector` (26 passed) on
 `rrs_sector-route-4`, with its IR analysis fed at the 378 landings per rail
 that the top gives every partition (0.42% and 0.61%); run again by `make
@@ -50,14 +63,22 @@ RTL is frozen at commit `8d3ba51`. The partition's figures come from
 `4e67680` to `d676fa2`, reproduced byte for byte by the scripts of
 `83cacc0`; the top's from `a88ade4` (`massicot_rrs-route-7`). The bench, mutant and coverage
 figures come from a clean-clone run of `make ci` on commit `4b34c91`.
-Release 1.0 has not been made: no `make signoff` from a clean checkout
-has been run. Measured here, one needs about 100 minutes for the
-partition to GDS at 7 threads, 2 hours and 42 minutes for the top on
-`massicot_rrs-route-7` from its floorplan (23 minutes to the tree, 43
-for detailed routing, 92 for the ECO stage), 43 minutes for the top's
-sign-off run and 15 for the own checks, with the partition's sign-off
-run and scan shift beside the top's layout: about 5 hours and 20 minutes
-in all on this machine.
+The release run `release-1.0` (`runs/massicot_rrs-route.rst`, section
+"Release 1.0 from a clean checkout") made every layout figure of this
+README again from commit `993ef1b`, and each equals the figure given
+here. Its times on this machine: 81 minutes for the partition to GDS and
+its three views at 7 threads, 2 hours and 7 minutes for the top from
+synthesis at 14 threads (23 minutes to the tree, 29 for detailed
+routing, 72 for the ECO stage's three passes), 36 minutes for the top's
+sign-off run and 6 for the own checks, with the partition's sign-off
+run (27 minutes) and scan shift beside the top's layout. A first start
+of it on commit `f28ea07` stopped at the partition's tree stage, since
+no rule unpacked the FF and TT Liberty copies before it (fixed in
+`993ef1b`); a second start passed `--release --record`, which `signoff`
+refuses (a release compares figures with the record), so the
+partition's run ended in `SIGNOFF ERROR` while the top was being
+placed, and `make signoff` was started again with `--release` alone in
+the same build, keeping the stages that were already built.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
@@ -66,7 +87,9 @@ environment, passed in 13 minutes (774 s) on the 15-core machine with no
 other job running (load average 2.4 at its end); one of `f1f7177` took 893
 s, and one of `aa026f6` 807 s (load average 2.3 at its end). Clean
 clones of `204cfd2`, `a5b7ef1` and `966d4e2` passed in 1133 s, 1115 s
-and 1181 s, each beside a layout or sign-off run of 12 to 14 threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
+and 1181 s, each beside a layout or sign-off run of 12 to 14 threads, and
+one of `f28ea07` in 934 s beside the release run's partition synthesis
+and placement at 7 threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
 run of about 7 threads, and with the parts one after another a clean clone
 of `bce7b24` took 34 minutes (2058 s).
 
@@ -239,12 +262,11 @@ Open (each sign-off miss has a row in `signoff/pending`):
   flow reads the reset paths short of their bound (-98.2 ps after the
   tree, -50.8 ps after the ECO) where sign-off, which has no input delay on the resets,
   passes them, and the repair spends effort on them.
-- Release 1.0: no clean-checkout `make signoff` has been run, so neither
-  level has a `signoff run --release` verdict. Measured here, one now
-  takes about 5 hours and 20 minutes (7 hours with `massicot_rrs-route-5`'s
-  floorplan), close to what a working session on this machine allows
-  beside the time to record its result; the ECO stage's 92 minutes are
-  the part to shorten.
+- Release 1.0 (`993ef1b`) is not a signed-off release: under the
+  release bars the top ends `SIGNOFF FAIL massicot_rrs` on the static IR
+  drop alone; the partition ends `SIGNOFF PASS rrs_sector`. The clean
+  build and sign-off took about 4 hours and 11 minutes on this machine,
+  72 minutes of it in the top's ECO stage.
 - The link data inputs take 1,838 hold buffers at the top: the link port
   budgets count from the clock's arrival at the partitions' `lnk_clk` pins,
   while the flops behind them clock about 100 ps later.
@@ -268,7 +290,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the test command: function checks, mutants and coverage of both levels, the partition through global placement, early sign-off of both levels, the floorplan check, the four-state reset check and the bench tests that read inside the design |
 | `make finish-rrs_sector`, `make views-rrs_sector` | the partition to GDS, then its abstract and a Liberty model and SPEF per corner |
 | `make finish-massicot_rrs` | the top to GDS, on the partition's views |
-| `make signoff` | both levels to GDS, `signoff` on each and the project's own checks; the partition's run and scan shift go on beside the top's layout, the top's own checks side by side after its run, with logs in `build/signoff_logs`; `SIGNOFF_ARGS=--record` or `--release` reaches both runs |
+| `make signoff` | both levels to GDS, `signoff` on each and the project's own checks; the partition's run and scan shift go on beside the top's layout, the top's own checks side by side after its run, with logs in `build/signoff_logs`; `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` reaches both runs (`signoff` refuses the two together) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and constraints under `build/handoff` |
 | `make scan-shift-rrs_sector`, `make scan-shift-massicot_rrs` | shift through every chain on the final netlists |
 | `make flat-timing`, `make clock-tree` | flat timing in both modes at SS and FF, and insertion and skew per region at every corner, on the sign-off runs' netlists and parasitics |
