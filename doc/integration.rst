@@ -55,6 +55,15 @@ setup +78.6 ps at SS, hold +5.2 ps at FF, no pin over the slew limit,
 and flat timing passes. The hand-off views below are those of
 ``massicot_rrs-route-7``.
 
+Release 1.0 is commit ``993ef1b``. ``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout of it (``release-1.0``) built both levels again with
+the same figures (the record check of each run: 22 of 22 and 20 of 20)
+and ended ``SIGNOFF PASS rrs_sector`` and ``SIGNOFF FAIL massicot_rrs``,
+the static IR drop being the top's one failed item under the release
+bars. ``make handoff`` then wrote every file of the index below from that
+build in 381 s, and both abstract checks passed (the top's 788 signal
+pins on 6 edges and its notch).
+
 Outline
 -------
 
@@ -597,9 +606,9 @@ Hand-off files
 databases, checks both abstracts against their die outlines and copies the
 files below under ``build/handoff/rrs_sector`` and
 ``build/handoff/massicot_rrs``. It runs no sign-off. The runs in the table
-are the final databases now in the build tree. The top's views alone are
-written by ``make views-massicot_rrs``, and those in the build tree come
-from ``massicot_rrs-route-4``.
+are those from which the files were last written and checked; the build
+of ``release-1.0`` made the same databases again. The top's views alone
+are written by ``make views-massicot_rrs``.
 
 .. list-table::
    :header-rows: 1
