@@ -606,9 +606,10 @@ Hand-off files
 databases, checks both abstracts against their die outlines and copies the
 files below under ``build/handoff/rrs_sector`` and
 ``build/handoff/massicot_rrs``. It runs no sign-off. The runs in the table
-are those from which the files were last written and checked; the build
-of ``release-1.0`` made the same databases again. The top's views alone
-are written by ``make views-massicot_rrs``.
+are those from which the files were first written and checked; the build
+of ``release-1.0`` made databases with the same sign-off figures again,
+and the files were last written from it. The top's views alone are
+written by ``make views-massicot_rrs``.
 
 .. list-table::
    :header-rows: 1
