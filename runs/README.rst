@@ -384,6 +384,21 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router, every pass)
      - 
      - 8,217.9 partition, 2,946.7 top (signed off)
+   * - ``massicot_rrs-reset-trial``
+     - ``massicot_rrs``
+     - trial, not in the flow: the flow's constraints time the resets
+       from the clock's edge at the port (``massicot_rrs-route.rst``);
+       built from the floorplan of ``release-1.0``'s build; two ECO passes;
+       whole sign-off run without ``--record``
+     - place +117.9, tree +33.0, global route +50.2 before repair and
+       +43.4 after; routed +52.5, after the ECO +52.0; sign-off +52.0
+       (its ``record`` check fails on it against +78.6)
+     - 
+     - tree +12.2; routed -3.0; sign-off +5.1
+     - 0 at global routing (341.7 mm of wire)
+     - 0 (router, every pass)
+     - 
+     - 2,941.5 signed off
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,

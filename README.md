@@ -262,7 +262,12 @@ Open (each sign-off miss has a row in `signoff/pending`):
   the reset bounds' `-ignore_clock_latency` that arrival stays in, so the
   flow reads the reset paths short of their bound (-98.2 ps after the
   tree, -50.8 ps after the ECO) where sign-off, which has no input delay on the resets,
-  passes them, and the repair spends effort on them.
+  passes them, and the repair spends effort on them. A trial that times the resets from the clock's edge
+  at the port (`massicot_rrs-reset-trial`, `runs/massicot_rrs-route.rst`)
+  built the top from its floorplan in 73 minutes instead of 127, with two
+  ECO passes, and signed off with the same items passing and setup +52.0
+  ps instead of +78.6 (sign-off's `record` check fails on that
+  difference); it is not in the flow until a recorded run of it stands.
 - Release 1.0 (`993ef1b`) is not a signed-off release: under the
   release bars the top ends `SIGNOFF FAIL massicot_rrs` on the static IR
   drop alone; the partition ends `SIGNOFF PASS rrs_sector`. The clean
