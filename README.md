@@ -90,7 +90,8 @@ clones of `204cfd2`, `a5b7ef1` and `966d4e2` passed in 1133 s, 1115 s
 and 1181 s, each beside a layout or sign-off run of 12 to 14 threads, and
 one of `f28ea07` in 934 s beside the release run's partition synthesis
 and placement at 7 threads, and one of `e151526` in 900 s beside a top
-layout run at 14 threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
+layout run at 14 threads. On a quiet machine a clean clone of `a99b173`
+passed in 691 s (load average 2.8 at its end). Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
 run of about 7 threads, and with the parts one after another a clean clone
 of `bce7b24` took 34 minutes (2058 s).
 
