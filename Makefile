@@ -99,7 +99,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all clean FORCE $(foreach b,$(BLOCKS),synth-$(b) scan-$(b) floorplan-$(b) gplace-$(b) place-$(b) \
   stitch-$(b) cts-$(b) groute-$(b) route-$(b) eco-$(b) upsize-$(b) finish-$(b)) \
-  views-rrs_sector views-massicot_rrs ci-place-rrs_sector pictures times signoff handoff
+  views-rrs_sector views-massicot_rrs ci-place-rrs_sector pictures drop-map times signoff handoff
 all: finish-massicot_rrs
 FORCE:
 
@@ -326,10 +326,18 @@ define picture_rule
 $(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/$(2).odb $(FLOW_DIR)/stages/pictures.tcl $(FLOW_DIR)/stages/pictures.py
 	BLOCK_DIR=$(BUILD)/$(1) PICTURE_STAGE=$(2) $$(call run,$(OPENROAD) $(FLOW_DIR)/stages/pictures.tcl,$(2)_def)
 	PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_PNG=$$@ PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)" \
+	  PICTURE_MODE=$(if $(filter final,$(2)),route,floorplan) \
 	  $$(call run,klayout -zz -r $(FLOW_DIR)/stages/pictures.py,$(2)_picture)
 endef
 $(foreach b,$(BLOCKS),$(foreach s,floorplan place final,$(eval $(call picture_rule,$(b),$(s)))))
 pictures: $(foreach b,$(BLOCKS),$(BUILD)/$(b)/floorplan.png $(BUILD)/$(b)/place.png)
+
+# The top's static drop per rail, from the voltage files of its last
+# sign-off run; DROP_RUN names that run in the picture's comment.
+DROP_RUN ?= massicot_rrs
+drop-map: build/signoff/massicot_rrs/ir/VDD.voltage.csv build/signoff/massicot_rrs/ir/VSS.voltage.csv \
+    $(FLOW_DIR)/stages/drop_map.py
+	python3 $(FLOW_DIR)/stages/drop_map.py $(word 1,$^) $(word 2,$^) $(BUILD)/massicot_rrs/drop.png $(DROP_RUN)
 
 clean:
 	rm -rf $(foreach b,$(BLOCKS),$(BUILD)/$(b)) $(BUILD)/lib

@@ -5,7 +5,10 @@
 # below the mesh's first strap, so with the 5.4 um mesh they lack the
 # lowest row that the north arm's get. The partition is fed at the points
 # that every instance has, and the points that some instance lacks are
-# counted.
+# counted. A point is where the straps cross, not where a stack stands:
+# with three-column stacks pdngen leaves out the north arm's lowest VDD
+# and highest VSS rows, where the M8 strap overruns a partition strap's
+# end (PDN-0195), and both are among the points that the east arm lacks.
 set layer_name M5
 
 read_db $::env(ODB)

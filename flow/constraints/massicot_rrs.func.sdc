@@ -132,7 +132,10 @@ set_false_path -hold -from $reset_ports
 # test pins and resets count from the core clock as well. The bounds above
 # still hold the resets, and sign-off reads none of this.
 if {$purpose ne "signoff"} {
-  set_input_delay {*}$core 0 [get_ports {scan_en test_mode core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
+  set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+  # The resets count from the clock's edge at the port, so that under the
+  # bound's -ignore_clock_latency the flow reads them as sign-off does.
+  set_input_delay -clock core_clk 0 $reset_ports
   # test_mode and scan_en are static in both modes, and sign-off sets their
   # values by case analysis. Left free here so that shift paths are
   # repaired, they would also be timed as data themselves, into the clock

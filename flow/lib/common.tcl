@@ -137,16 +137,25 @@ proc check_supplies {args} {
 
 # POWER GRID
 
-# Pitch of M5 straps fed every landing um from above, from the drop along a
-# strap between two landings, dv = (p * pitch / v) * r * landing^2 / 8, where
-# p is the power density and r the strap's resistance per um.
-proc strap_pitch {density volts drop_share sheet_ohms width landing step} {
+# The partition's own drop along an M5 strap between two landings, with the
+# strap's share of the block's current spread evenly along it, is at most
+# drop_share of the supply when the pitch is at most pitch_max. The pitch
+# must be a whole number of steps and within that bound. The drop is
+# dv = (p * pitch / v) * r * landing^2 / 8, where p is the power density and
+# r the strap's resistance per um.
+proc check_strap_pitch {pitch density volts drop_share sheet_ohms width landing step} {
   set current_per_um [expr {$density / $volts}]
   set ohms_per_um [expr {$sheet_ohms / $width}]
   set pitch_max [expr {8 * $drop_share * $volts / ($current_per_um * $ohms_per_um * $landing ** 2)}]
-  set pitch [expr {$step * floor($pitch_max / $step)}]
-  puts [format "M5 strap pitch %.2f um (at most %.2f um)" $pitch $pitch_max]
-  return $pitch
+  set drop [expr {$current_per_um * $pitch * $ohms_per_um * $landing ** 2 / 8}]
+  puts [format "M5 strap pitch %.2f um (at most %.2f um): %.3f mV between landings %.2f um apart" \
+    $pitch $pitch_max [expr {1000 * $drop}] $landing]
+  if {$pitch > $pitch_max} {
+    utl::error FLW 310 [format "M5 strap pitch %.2f um is over the %.2f um that the drop share allows" $pitch $pitch_max]
+  }
+  if {abs($pitch / $step - round($pitch / $step)) > 1e-6} {
+    utl::error FLW 311 [format "M5 strap pitch %.2f um is not a whole number of %.2f um steps" $pitch $step]
+  }
 }
 
 # MACROS

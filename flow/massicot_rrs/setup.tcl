@@ -58,10 +58,14 @@ set pin_length 0.192
 # straps, lies midway between the two straps of a pair, 1 um apart as M8's
 # wide-metal spacing asks; pairs stand 1.2 um apart. The top's own M5
 # straps stand at half the partition's pitch, because its rails carry the
-# denser load of the buffers along the core's edges.
+# denser load of the buffers along the core's edges. They and the ring
+# macros' straps keep 0.12 um, narrower than the partition's 0.216 um: the
+# top's own cells and the ring macros read at most 9.4 mV on route-7, and a
+# 0.216 um pair would block about 47 of the 225 M5 tracks in each 10.8 um
+# channel instead of 33.
 set rail_width 0.018
-set strap_width $sector::strap_width
-set strap_spacing $sector::strap_spacing
+set strap_width 0.12
+set strap_spacing 0.072
 set strap_pitch 3.24
 set mesh_width 1.6
 set mesh_pitch 5.4
@@ -71,7 +75,9 @@ set mesh_offset 3.02   ;# first strap's centre above the core's edge
 set ring_strap_pitch 2.16
 # Stacks from M8 down to M5 take V6 cuts at a 78 nm pitch and at most
 # seven rows, so that their M6 landings stay within M6's 640 nm limit on
-# vertical width.
+# vertical width. Across an M5 strap they take as many columns as its
+# width holds: one on the top's 0.12 um straps, three on the partition's
+# 0.216 um straps, where the current of a partition's terminal comes in.
 set stack_args {-cut_pitch {0.078 0.078} -max_rows 7}
 
 # PLACEMENT

@@ -83,8 +83,8 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_$::env(MAIN_VT)
 
 # POWER GRID
-set strap_pitch [strap_pitch $power_density $supply_volts $strap_drop_share $m5_sheet_ohms \
-  $strap_width $landing_pitch $side_step]
+check_strap_pitch $strap_pitch $power_density $supply_volts $strap_drop_share $m5_sheet_ohms \
+  $strap_width $landing_pitch $side_step
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -26,15 +26,27 @@ set pin_group_gap_tracks 24
 
 # POWER GRID
 # M1 and M2 rails on every row boundary and M5 straps, which are also the
-# block's supply pins. The top lands on them from M8 at most 20 um apart.
+# block's supply pins. The top lands on them from M8 every 5.4 um.
+#
+# The strap width and pitch come from the path between the top's feed and
+# the landings: the top's IR analysis takes a partition's whole current in
+# along one line through its centre, and each VDD strap carries its share
+# (about 2.33 mA) along M5 to the nearest landing and down the M5 to M8
+# stack there. At 0.12 um with one cut column per stack that path took the
+# top to 2.23% (VDD) and 2.49% (VSS) against 2% (massicot_rrs-route-7).
+# Straps of 0.216 um (a width of M5's width table; M5 takes no width in
+# between) at the same 6.48 um pitch carry three cut columns in every
+# stack, which brings strap and stack resistance to about 0.46 of that.
 set rail_width 0.018
-set strap_width 0.12
+set strap_width 0.216
 set strap_spacing 0.072
-set landing_pitch 19.44
-# The strap pitch follows from the drop along an M5 strap between two
-# landings at an assumed power density. Half of the 1% budget goes to the
-# straps, the rest to rails, vias and the top.
-set power_density 1.6e-6   ;# W/um2
+set strap_pitch 6.48
+# The partition's own drop along a strap between two landings, at the
+# built power density, checks the pitch against half of the partition's 1%
+# budget (the rest goes to rails and vias). It has no term for the path
+# from the top's feed to the landings, so it does not size the strap.
+set landing_pitch 5.4
+set power_density 2.16e-6  ;# W/um2: rrs_sector-route-4's 29.4 mW over its 13,605 um2 core
 set supply_volts 0.7
 set strap_drop_share 0.005
 set m5_sheet_ohms 0.463    ;# the platform's 19.3 ohm/um at 0.024 um
