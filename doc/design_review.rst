@@ -250,3 +250,90 @@ findings, and a row for moving the partitions' gates back to the root.
        path has most of a cycle less the difference in insertion.
      - enable-path slack in the clock-tree record (+249 ps setup at SS,
        +122 ps hold at FF, in ``func`` and ``shift``)
+
+Revision at release 1.0
+-----------------------
+
+Release 1.0 left the top's static drop at 2.23% (``VDD``) and 2.49%
+(``VSS``) against 2%, every point over 2% at a partition's terminal. The
+revised power plan was read with the requirements, the IR record, the grid
+scripts and the kit's rules. The rows below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The fix was sized on ``VDD``, but ``VSS`` reads more at the same
+       straps and stacks (17.4 against 14.2 mV at ``u_sector1``), since its
+       nearest ground pad is 27.5 um from the terminal and the supply pad
+       8 um. A fix that brings ``VDD`` to 8 mV leaves ``VSS`` at about
+       14.4 mV, over 2%.
+     - serious
+     - Sized on ``VSS`` at ``u_sector1``: at least 4.8 mV out of the straps
+       and stacks, so their resistance falls to 60% or less. The built
+       grid takes them to 0.47.
+     - IR copies on the new floorplan (``VSS`` at ``u_sector1`` 9.97 mV,
+       segments in the IR record); sign-off ``ir`` per rail on
+       ``massicot_rrs-route-8``: ``VSS`` 10.0 mV at ``u_sector1``'s
+       terminal, sign-off 1.22% and 1.48%, ``SIGNOFF PASS massicot_rrs``
+   * - S2
+     - The partition's strap formula asked for no change: with an assumed
+       1.6 W/mm2 and 19.44 um landings it gave today's 6.48 um pitch, and
+       with the real 5.4 um landings it allows 145 um, because it has no
+       term for the path from the terminal to the landings or for the
+       stacks.
+     - serious
+     - Width and columns are sized on the terminal path (0.216 um straps,
+       three-column stacks). The formula takes the built 2.16 W/mm2 and
+       5.4 um landings and now only checks the pitch against the
+       partition's own half percent (FLW-0310, FLW-0311).
+     - the partition's own ``ir`` fed at the new landings on
+       ``rrs_sector-route-5``: 0.32% (``VDD``) and 0.40% (``VSS``), with
+       ``SIGNOFF PASS rrs_sector``
+   * - M1
+     - The plan's split of the drop was off: each strap carries about
+       2.33 mA, not 1.9, and a seven-row stack is about 4.0 ohm, so the
+       earlier match to the total came from two errors that cancel.
+     - medium
+     - The plan and the record give the corrected figures as an estimate,
+       and the split now comes from zero-resistance runs: on release 1.0's
+       grid 5.8 mV in the stacks and 8.4 mV in the straps at ``VSS`` of
+       ``u_sector1``.
+     - IR record, section on the fourth grid
+   * - M2
+     - Not every wider strap or added cut is legal: M5 takes only widths of
+       its table (0.216 um, not 0.24), two columns do not fit on 0.12 um,
+       nine rows break M6.W.2, and the strap pitch moves in 2.16 um steps.
+     - medium
+     - 0.216 um straps at the same pitch with three columns, seven rows.
+     - the flow's KLayout deck on windows of the new stacks before routing
+       (no marker beyond those stock blocks show); sign-off ``drc`` on
+       ``rrs_sector-route-5`` (36 of 144 windows) and
+       ``massicot_rrs-route-8`` (289 of 1,444): no class beyond a stock
+       block's
+   * - M3
+     - The top's M5 straps and ring grids took the partition's strap width,
+       so a wider partition strap would block about 47 of 225 M5 tracks in
+       each 10.8 um channel instead of 33.
+     - medium
+     - The top sets its own 0.12 um width.
+     - the top's global route on ``massicot_rrs-route-8``: no overflow,
+       M5 at 15.9% use (15.8% on ``massicot_rrs-route-7``)
+   * - M4
+     - The plan rejected moving a landing onto the analysis' feed line as
+       tuning to the model, but its own fix mostly serves the same figure:
+       in the chip a partition's 42 mA per rail spreads over 378 landings,
+       so halving the strap and stack resistance saves about 0.3 mV at the
+       cells against about 7 mV at the terminal.
+     - medium
+     - The records state that the change closes sign-off's terminal
+       figure and give the drop at the cells beside it (the mesh and pad
+       segments, one stack's share and the partition's own run); no
+       landing moves.
+     - IR record and the specification's power plan

@@ -64,6 +64,16 @@ bars. ``make handoff`` then wrote every file of the index below from that
 build in 381 s, and both abstract checks passed (the top's 788 signal
 pins on 6 edges and its notch).
 
+Both levels have since been built again on a fourth power grid (see
+Supply): the partition as ``rrs_sector-route-5``, whose M5 straps and
+supply pins are 0.216 um wide, and the top as ``massicot_rrs-route-8`` on
+its views, with three-column stacks onto those straps. Their whole runs
+give ``SIGNOFF PASS rrs_sector`` and ``SIGNOFF PASS massicot_rrs`` (static
+IR drop 1.22% and 1.48% at the top, 0.32% and 0.40% in the partition),
+and ``make handoff`` wrote every file of the index below from that build.
+These are the runs of record; no release holds them yet. Figures below
+that name an earlier run were not measured again.
+
 Outline
 -------
 
@@ -165,13 +175,23 @@ strap's centre lies 3.02 um from the core's edge. The partitions stand on
 a 10.8 um grid, with a pair centred on each, so each partition is landed
 by each rail every 5.4 um (the east arm's two lack the lowest row, on the
 core's south edge). The
-stacks from M8 down to M5 take at most seven rows of V6 cuts at a 78 nm
-pitch.
+stacks from M8 down to M5 take at most seven rows of cuts at a 78 nm
+pitch, and three columns on a partition's strap (one on the top's own).
 
-Below the mesh, a partition has its rails on M1 and M2 and its straps on M5
-at a 6.48 um pitch, and those straps are its supply pins. The corner
-square has M5 straps at a 3.24 um pitch, and the ring macros get M5
-straps at a 2.16 um pitch.
+Below the mesh, a partition has its rails on M1 and M2 and its straps on M5,
+and those straps are its supply pins: 18 of each rail, 0.216 um wide,
+running from y = 1.07 to 117.73 um in the partition's coordinates, ``VSS``
+at x = 4.212 to 4.428 um and ``VDD`` at x = 4.500 to 4.716 um, both
+repeated every 6.48 um (release 1.0 had 0.12 um straps with their centres
+at 4.32 and 4.512 um). The top lands on them where its M8 straps cross,
+``VSS`` at y = 4.1 um and ``VDD`` at y = 6.7 um plus multiples of 5.4 um in
+the partition's coordinates, 21 rows of each and 378 landings per rail;
+``signoff/rrs_sector.landings.toml`` lists them (``make landing-sources``
+writes it from the top's database). A partition placed on another grid
+must land each rail at most 2.7 um from any point of its straps, with
+stacks of three columns. The corner square has 0.12 um M5 straps at a
+3.24 um pitch, and the ring macros get 0.12 um M5 straps at a 2.16 um
+pitch.
 
 We assume the chip's bump plan gives each rail a 50 um grid of 20 um square
 pads, with the ground grid offset from the supply's by half a pitch in both
@@ -182,10 +202,12 @@ pad feeds the M9 straps of its rail that run under it, along their whole
 length under the pad. A pad over the notch lands on no strap. The reasons
 for this pitch are in *Massicot-RRS specification*, section Power plan.
 
-The static drop budget is 3%, split as 2% for the top and 1% inside a
-partition, with 2 mW assumed for each ring macro. The partition's strap
-pitch keeps the drop between landings within half a percent at an assumed
-1.6 W/mm2.
+The static drop budget is 3%, split as 2% for the top (1.8% at a
+partition's terminal) and 1% inside a partition, with 2 mW assumed for
+each ring macro. The partition's strap width and the stacks' three columns
+are sized on the path from the terminal at which the top's analysis feeds
+a partition to its landings; the strap pitch keeps the drop between
+landings within half a percent at the built 2.16 W/mm2.
 
 .. list-table:: Power and IR figures
    :header-rows: 1
@@ -205,11 +227,24 @@ pitch keeps the drop between landings within half a percent at an assumed
        ``massicot_rrs-route-4`` and ``rrs_sector-route-4``
    * - static IR drop, partition, fed at the top's 378 landings per rail
        on its M5 straps
-     - 0.42% (``VDD``) and 0.61% (``VSS``), within its 1%
-     - sign-off on ``rrs_sector-route-4``
+     - 0.32% (``VDD``) and 0.40% (``VSS``), within its 1% (0.42% and
+       0.61% with 0.12 um straps on ``rrs_sector-route-4``)
+     - sign-off on ``rrs_sector-route-5``
+   * - static IR drop, top, fed by the pads above
+     - 1.22% (``VDD``, 8.55 mV at ``u_sector2``'s terminal) and 1.48%
+       (``VSS``, 10.4 mV at the corner square's west edge; 10.0 mV at
+       ``u_sector1``'s terminal), within 2% (2.23% and 2.49% on
+       ``massicot_rrs-route-7``)
+     - sign-off on ``massicot_rrs-route-8``
+   * - workload power, top with its four partitions, on the fourth grid
+     - 157.9 mW
+     - sign-off on ``massicot_rrs-route-8``
+   * - idle power of the standard cells, on the fourth grid
+     - 3.5% of full load (11.274 of 324.236 mW)
+     - ``idle-power`` on ``massicot_rrs-route-8`` and
+       ``rrs_sector-route-5``
 
-The top misses its 2% share, and the miss is listed under Known limits
-and open items.
+Both levels meet their shares.
 
 Clocks
 ------
@@ -551,44 +586,37 @@ on ``massicot_rrs-route-4``.
 Known limits and open items
 ---------------------------
 
-Each miss below has a row in sign-off's pending list. The runs are those
-of record (``massicot_rrs-route-7`` with ``rrs_sector-route-4``).
+Sign-off's pending list is empty: both levels pass their whole runs on
+``massicot_rrs-route-8`` with ``rrs_sector-route-5``. The top's static IR
+drop, open on every run up to ``massicot_rrs-route-7`` (2.23% and 2.49%),
+reads 1.22% and 1.48% on ``massicot_rrs-route-8``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - limit
-     - run
-   * - top static IR drop, fed by the pads of Supply
-     - 2.23% (``VDD``, 15.6 mV at ``u_sector2``) and 2.49% (``VSS``,
-       17.4 mV at ``u_sector1``)
-     - 2%
-     - sign-off ``ir`` on ``massicot_rrs-route-7`` (the same on
-       ``massicot_rrs-route-4`` to ``-route-6``)
-
-Sign-off ``slack`` on ``massicot_rrs-route-7`` meets setup by 78.6 ps at
-SS (``u_sector1/cfg_addr[3]``) and hold by 5.2 ps at FF (ring 2's macro
-``wdata_in[53]``); ``electrical`` passes with no pin over 320 ps (worst
-239 ps at SS; 10 pins, worst 494 ps, on ``massicot_rrs-route-4``, and
-one at 347.8 ps on ``massicot_rrs-route-6``). ``flat-timing`` on
-``massicot_rrs-route-7`` and ``rrs_sector-route-4`` passes: ``func``
-setup +11.4 ps at SS and hold +2.7 ps at FF, ``shift`` +6,502.4 ps and
-+10.4 ps (on ``massicot_rrs-route-4`` ``func`` setup failed by 14.7 ps,
-on ``-route-6`` by 30.0 ps, into ``u_sector3``). ``clock-tree`` on the
-same runs gives block skew of 64.9, 73.8 and 82.8 ps at SS, TT and FF
-against 100 ps. Sign-off ``drc`` on ``massicot_rrs-route-7`` passes, with
-no marker class beyond a stock block's on 289 of the 1,444 windows.
+Sign-off ``slack`` on ``massicot_rrs-route-8`` meets setup by 61.1 ps at
+SS (``u_sector1/sts_addr[3]``; 78.6 ps on ``massicot_rrs-route-7``) and
+hold by 5.5 ps at FF (ring 2's macro ``wdata_in[53]``); ``electrical``
+passes with no pin over 320 ps (worst 246 ps at SS; 10 pins, worst
+494 ps, on ``massicot_rrs-route-4``, and one at 347.8 ps on
+``massicot_rrs-route-6``). ``flat-timing`` on ``massicot_rrs-route-8``
+and ``rrs_sector-route-5`` passes: ``func`` setup +5.2 ps at SS and hold
++5.3 ps at FF, ``shift`` +6,496.1 ps and +10.3 ps (on
+``massicot_rrs-route-4`` ``func`` setup failed by 14.7 ps, on ``-route-6``
+by 30.0 ps, into ``u_sector3``). ``clock-tree`` on the same runs gives
+block skew of 65.9, 69.8 and 79.1 ps at SS, TT and FF against 100 ps.
+Sign-off ``drc`` on ``massicot_rrs-route-8`` passes, with no marker class
+beyond a stock block's on 289 of the 1,444 windows. No release holds
+these runs yet (release 1.0, ``993ef1b``, has the grid before).
 
 Other open points:
 
 - An ECO on the partition with 15 ps more hold margin on the ring inputs
   added 24 hold buffers, but its reroute stopped on a pin without access
-  (DRT-1231), so the partition of record stays ``rrs_sector-route-4``.
+  (DRT-1231), and it was not taken into the flow. The partition's ECO
+  stage now routes again three named nets of ``rrs_sector-route-5`` (the
+  two of a corner-spacing marker and the net of a pin where the router
+  stopped), and no cell.
 - The partition's sign-off DRC drew 36 of the die's 144 windows.
 - A partition holds 57,069 cells (sign-off ``size`` on
-  ``rrs_sector-route-4``), against 56,000 locked and 28,000 planned.
+  ``rrs_sector-route-5``), against 56,000 locked and 28,000 planned.
 
 Known behaviour that software must respect, beyond the start order of the
 gain loop and the reset values covered under Programming:
@@ -605,10 +633,9 @@ Hand-off files
 ``make handoff`` writes the views of both levels from their final
 databases, checks both abstracts against their die outlines and copies the
 files below under ``build/handoff/rrs_sector`` and
-``build/handoff/massicot_rrs``. It runs no sign-off. The runs in the table
-are those from which the files were first written and checked; the build
-of ``release-1.0`` made databases with the same sign-off figures again,
-and the files were last written from it. The top's views alone are
+``build/handoff/massicot_rrs``. It runs no sign-off. The files were
+written and checked from the runs in the table, ``rrs_sector-route-5`` and
+``massicot_rrs-route-8`` on the fourth grid. The top's views alone are
 written by ``make views-massicot_rrs``.
 
 .. list-table::
@@ -622,26 +649,26 @@ written by ``make views-massicot_rrs``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed by KLayout with
        the ASAP7 standard-cell GDS
-     - ``rrs_sector-route-4``
+     - ``rrs_sector-route-5``
    * - ``rrs_sector``
      - ``final.v``
      - finish stage, written from the database after the ECO stage
        (``final.odb``)
-     - ``rrs_sector-route-4``
+     - ``rrs_sector-route-5``
    * - ``rrs_sector``
      - ``rrs_sector.lef``
      - views stage (``flow/stages/views.tcl``) at SS on ``final.odb``, with
        the occupied layers bloated
-     - ``rrs_sector-route-4``
+     - ``rrs_sector-route-5``
    * - ``rrs_sector``
      - ``rrs_sector_SS.lib``, ``rrs_sector_TT.lib``, ``rrs_sector_FF.lib``
      - views stage on ``final.odb``, one corner a session, check arcs with
        the derates
-     - ``rrs_sector-route-4``, views stage of commit ``026031a``
+     - ``rrs_sector-route-5``
    * - ``rrs_sector``
      - ``rrs_sector_SS.spef``, ``rrs_sector_TT.spef``, ``rrs_sector_FF.spef``
      - views stage, extraction of ``final.odb``
-     - ``rrs_sector-route-4``
+     - ``rrs_sector-route-5``
    * - ``rrs_sector``
      - ``rrs_sector.func.sdc``, ``rrs_sector.shift.sdc``
      - ``flow/constraints`` as committed
@@ -650,29 +677,29 @@ written by ``make views-massicot_rrs``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed with the
        standard-cell GDS and the partition's ``final.gds``
-     - ``massicot_rrs-route-7``
+     - ``massicot_rrs-route-8``
    * - ``massicot_rrs``
      - ``final.v``
      - finish stage, written from the database after the ECO stage
        (``final.odb``)
-     - ``massicot_rrs-route-7``
+     - ``massicot_rrs-route-8``
    * - ``massicot_rrs``
      - ``massicot_rrs.lef``
      - top views stage (``flow/stages/top_views.tcl``) at SS on
        ``final.odb``, outline and notch drawn by
        ``flow/stages/abstract_notch.py``
-     - ``massicot_rrs-route-7``
+     - ``massicot_rrs-route-8``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.lib``, ``massicot_rrs_TT.lib``,
        ``massicot_rrs_FF.lib``
      - top views stage on ``final.odb``, one corner a session, with the
        partition's model of the same corner
-     - ``massicot_rrs-route-7`` on the views of ``rrs_sector-route-4``
+     - ``massicot_rrs-route-8`` on the views of ``rrs_sector-route-5``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.spef``, ``massicot_rrs_TT.spef``,
        ``massicot_rrs_FF.spef``
      - top views stage, extraction of ``final.odb``
-     - ``massicot_rrs-route-7``
+     - ``massicot_rrs-route-8``
    * - ``massicot_rrs``
      - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
      - ``flow/constraints`` as committed

@@ -828,24 +828,90 @@ Power plan
 ----------
 
 Inside a partition the rails are on M1 and M2 and the straps on M5, which
-are also its supply pins. The strap pitch of 6.48 um keeps the strap drop
-between landings within half a percent at an assumed 1.6 W/mm2. The top has
-a mesh on M8 and M9, a pair of 1.6 um straps (one of each rail, 1 um apart)
-every 5.4 um, stacked down to the partitions' M5 straps, to the corner
-square's own M5 straps at a 3.24 um pitch and to M5 straps every 2.16 um
-over the ring macros. M8 and M9 carry no signal. The partitions stand on a
-10.8 um grid, so every partition is landed by each rail every 5.4 um; the
-east arm's two, on the core's south edge, lack the lowest landing row,
-and the partition's own IR run is fed at the 378 points per rail that all
-four share. The mesh was 10.8 um until ``massicot_rrs-eco-2``, which read
-3.30% and 3.58% of drop; the 5.4 um mesh of ``massicot_rrs-route-4`` reads
-2.23% and 2.49%, over 2% only at the partitions' terminals. The stacks from M8 to M5
-take at most seven rows of cuts at a 78 nm pitch, which keeps their M6
-landings within M6's 640 nm limit on vertical width and their V6 cuts 45 nm
-apart.
+are also its supply pins: 0.216 um wide, a pair (one of each rail, 0.072 um
+apart) every 6.48 um. The top has a mesh on M8 and M9, a pair of 1.6 um
+straps (one of each rail, 1 um apart) every 5.4 um, stacked down to the
+partitions' M5 straps, to the corner square's own M5 straps at a 3.24 um
+pitch and to M5 straps every 2.16 um over the ring macros; the top's and
+the ring macros' M5 straps are 0.12 um wide. M8 and M9 carry no signal.
+The partitions stand on a 10.8 um grid, so every partition is landed by
+each rail every 5.4 um, and the partition's own IR run is fed at the 378
+points per rail that all four share (the east arm's two, on the core's
+south edge, lack the lowest landing row). The stacks from M8 to M5 take at
+most seven rows of cuts at a 78 nm pitch, which keeps their M6 landings
+within M6's 640 nm limit on vertical width and their V6 cuts 45 nm apart;
+across a strap they take as many columns as it holds, three on a
+partition's strap and one on the top's.
 
-The 3% static drop is shared as 2% for the top and 1% inside a partition,
-with 2 mW for each ring macro. The supply enters through bumps. We assume
+The top's IR analysis takes a partition's whole current in at one
+terminal, along a line through the partition's centre, from which each
+strap carries its share along M5 to the nearest landing and down that
+landing's stack. The strap width and the stack's columns are sized on
+that path; the strap drop between landings in the partition's own run is
+0.16 mV at 2.16 W/mm2 (the built density), far within the half percent
+that the strap pitch is checked against. The drop at a partition's
+terminal per rail by segment, in mV, from copies of sign-off's IR run on
+the top's floorplan with layers set to zero resistance one group after
+another (``massicot_rrs-ir`` record, section on the fourth grid); before
+is the grid of release 1.0 (0.12 um straps, one column), whose figures
+equal sign-off's on ``massicot_rrs-route-7``:
+
+.. list-table:: Drop at the worst terminal of each rail (mV; 14 mV is 2%)
+   :header-rows: 1
+
+   * - rail, terminal
+     - pads, M9
+     - M8 mesh
+     - M5 to M8 stacks
+     - partition's M5 to its landings
+     - total
+   * - ``VSS``, ``u_sector1``, before
+     - 2.80
+     - 0.50
+     - 5.78
+     - 8.35
+     - 17.43
+   * - ``VSS``, ``u_sector1``, now
+     - 2.85
+     - 0.50
+     - 1.97
+     - 4.64
+     - 9.97
+   * - ``VDD``, ``u_sector3``, before
+     - 2.01
+     - 0.27
+     - 5.76
+     - 7.58
+     - 15.62
+   * - ``VDD``, ``u_sector3``, now
+     - 2.05
+     - 0.28
+     - 1.98
+     - 4.21
+     - 8.53
+
+The budget at a terminal is 1.8% (12.6 mV) per rail, with the partition's
+own run, fed at the landings, within 1%. Sign-off on the routed top
+(``massicot_rrs-route-8``) reads 1.22% on ``VDD`` (8.55 mV at
+``u_sector2``'s terminal) and 1.48% on ``VSS`` (10.4 mV at a clock buffer
+on the corner square's west edge, farthest from the ground pads; 10.0 mV,
+1.43%, at ``u_sector1``'s terminal), and the partition's own run on
+``rrs_sector-route-5``, fed at the 378 landings per rail, 0.32% and
+0.40%. Both pass.
+
+The terminal figure is where the analysis puts a partition's current, not
+where the partition's cells take it. In the chip each rail's 42 mA of a
+partition spreads over its 378 landings, about 0.11 mA a stack, so the
+cells see the mesh and pad segments (up to 3.4 mV), about 0.15 mV in one
+stack (0.45 mV before) and the partition's own drop (2.78 mV on ``VSS``
+on ``rrs_sector-route-5``, 4.29 mV on ``rrs_sector-route-4``). The wider
+straps and extra columns close sign-off's terminal figure, about 7.4 mV
+lower at ``u_sector1``, and lower the drop at the cells by about 1 mV
+(6.3 against 7.3 mV on ``VSS``, a sum of separate runs), most of it
+inside the partition.
+
+The 3% static drop is shared as 2% for the top (1.8% at a partition's
+terminal) and 1% inside a partition, with 2 mW for each ring macro. The supply enters through bumps. We assume
 the chip's bump plan gives each rail a 50 um grid of 20 um square pads, the
 ground grid offset from the supply's by half a pitch in both directions, so
 that the nearest bumps of the two rails are 35 um apart: a fine-pitch

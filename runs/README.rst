@@ -399,14 +399,54 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router, every pass)
      - 
      - 2,941.5 signed off
+   * - ``rrs_sector-route-5``
+     - ``rrs_sector``
+     - the fourth grid: 0.216 um M5 straps (``massicot_rrs-ir.rst``,
+       ``rrs_sector-route.rst``); from the floorplan on, scripts of
+       ``32073c7``, 7 threads; the ECO stage routes again the two nets of
+       a corner-spacing marker that sign-off's first run found, and the
+       net of a pin where the router stopped; whole sign-off run with
+       ``--record``: ``SIGNOFF PASS rrs_sector``
+     - place -4.6, tree +2.1 (as ``-route-4``); global route -28.0 before
+       repair, -8.6 after; routed +61.4; after the ECO +5.2 (own
+       extraction); sign-off +5.2
+     - global route -109 after repair
+     - tree +12.7; after the ECO +10.9; sign-off +9.8
+     - 0 at global routing
+     - 0 (router); sign-off ``routing`` 1 corner spacing before the ECO,
+       0 after
+     - 
+     - 8,218.8 signed off
+   * - ``massicot_rrs-route-8``
+     - ``massicot_rrs``
+     - the fourth grid: three-column stacks onto the partitions' straps,
+       the top's own straps at 0.12 um, the flow's reset input delays at
+       ``core_clk``'s port edge; from synthesis on the views of
+       ``rrs_sector-route-5``, scripts of ``32073c7``, 14 threads; two
+       routed ECO passes; whole sign-off run with ``--record``:
+       ``SIGNOFF PASS massicot_rrs`` (``massicot_rrs-route.rst``)
+     - place +132.0, tree +47.8, global route +54.6 before repair and
+       +51.3 after; routed +62.1, after the ECO +61.1 (own extraction);
+       sign-off +61.1
+     - 
+     - tree +14.3; routed -0.0; after the ECO +5.5; sign-off +5.5
+     - 0 at global routing (342.3 mm of wire)
+     - 0 (router, every pass)
+     - 
+     - 2,949.0 signed off
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
 ``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. The pictures ``rrs_sector_place.png`` and
 ``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-3``
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
-partition of ``rrs_sector-route-4``, ``massicot_rrs_route2.png`` the
-routed top of ``massicot_rrs-route-2`` after the ECO stage and
-``massicot_rrs_final.png`` that of ``massicot_rrs-route-7``. ``massicot_rrs-ir.rst``
-holds the IR analysis and the grid's DRC fix. ``signoff.csv`` holds the figures of
-the recorded sign-off runs of the partition and of ``massicot_rrs-eco-2``.
+partition of ``rrs_sector-route-5`` and ``massicot_rrs_final.png`` that of
+``massicot_rrs-route-8``, both drawn with their signal routing (the top's
+M8 and M9 hidden), ``massicot_rrs_route2.png`` the routed top of
+``massicot_rrs-route-2`` after the ECO stage. ``massicot_rrs_drop.png`` is
+the top's static drop per rail from the sign-off run of
+``massicot_rrs-route-8`` and ``massicot_rrs_drop_release-1.0.png`` that of
+``release-1.0`` (``make drop-map``, ``flow/stages/drop_map.py``).
+``massicot_rrs-ir.rst`` holds the IR analysis, the grid's DRC fix and the
+fourth grid. ``signoff.csv`` holds the figures of the recorded sign-off
+runs, now those of ``rrs_sector-route-5`` and ``massicot_rrs-route-8``.

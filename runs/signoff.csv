@@ -4,19 +4,19 @@ massicot_rrs,bench_rearm_behind_min_samples,4.5
 massicot_rrs,bench_residual_msps,1000.05
 massicot_rrs,bench_tracking_residual_power_s0,2142.2
 massicot_rrs,bench_tracking_residual_power_s2,3508
-massicot_rrs,cell_area_um2,2946.69
+massicot_rrs,cell_area_um2,2948.99
 massicot_rrs,core_area_um2,141256
 massicot_rrs,die_area_um2,142884
 massicot_rrs,excepted_endpoints,4132
 massicot_rrs,exceptions,20
-massicot_rrs,hold_slack_ns,0.005172
+massicot_rrs,hold_slack_ns,0.005503
 massicot_rrs,max_delays_ns,14.9412
 massicot_rrs,period_ns,0.94118
-massicot_rrs,power_mw,157.803
-massicot_rrs,setup_slack_ns,0.078586
+massicot_rrs,power_mw,157.907
+massicot_rrs,setup_slack_ns,0.061074
 massicot_rrs,synth_cells,16979
 massicot_rrs,timed_endpoints,15825
-massicot_rrs,wire_length_um,301327
+massicot_rrs,wire_length_um,301792
 rrs_sector,bench_latency_jump_cycles,21
 rrs_sector,bench_latency_jump_even_cycles,21
 rrs_sector,bench_latency_phase_cycles,13
@@ -24,16 +24,16 @@ rrs_sector,bench_latency_step_cycles,21
 rrs_sector,bench_rearm_lag_max_samples,4
 rrs_sector,bench_rearm_lag_min_samples,4
 rrs_sector,bench_residual_msps,1000.05
-rrs_sector,cell_area_um2,8217.94
+rrs_sector,cell_area_um2,8218.85
 rrs_sector,core_area_um2,13604.9
 rrs_sector,die_area_um2,14113.4
 rrs_sector,excepted_endpoints,3700
 rrs_sector,exceptions,16
-rrs_sector,hold_slack_ns,0.01088
+rrs_sector,hold_slack_ns,0.009825
 rrs_sector,max_delays_ns,21.4624
 rrs_sector,period_ns,0.94118
-rrs_sector,power_mw,29.3816
-rrs_sector,setup_slack_ns,0.011354
+rrs_sector,power_mw,29.4064
+rrs_sector,setup_slack_ns,0.005237
 rrs_sector,synth_cells,57069
 rrs_sector,timed_endpoints,27629
-rrs_sector,wire_length_um,223888
+rrs_sector,wire_length_um,224657

@@ -11,74 +11,62 @@ of 1.0625 GHz, as one partition (`rrs_sector`) hardened once and placed four
 times, and a top (`massicot_rrs`) with the crossbar, four ring SRAMs, the
 AHB-Lite register file and the regional clock gates.
 
-<img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs after routing and its ECO">
+<img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs-route-8: placement and signal routing on M2 to M7, with M8 and M9 hidden"> <img src="runs/massicot_rrs_drop.png" width="480" alt="static drop per rail of massicot_rrs-route-8 from sign-off's voltage files">
 
-**Status: not signed off. Release 1.0 is commit `993ef1b`.** From a clean
-checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release`
-rebuilt both levels and ran both sign-off runs under the release bars
-with the project's own checks (`release-1.0`, 2026-12-27, about 4 hours
-and 11 minutes): `SIGNOFF PASS rrs_sector` (27 passed, its figures equal
-to the record's, 22 of 22), and `SIGNOFF FAIL massicot_rrs` (29 passed;
-failed: ir), since under the release bars an open item fails; the top's
-figures equal the record's of `massicot_rrs-route-7` (20 of 20), and
-flat timing, the clock tree, scan shift at both levels, idle power, Vt
-mix and the floorplan figures pass with the same figures as on
-`massicot_rrs-route-7`. So the block is not signed off: the top's static
-IR drop (2.23% VDD, 2.49% VSS against 2%) is open.
+The top of `massicot_rrs-route-8` with its signal routing (M8 and M9, which
+carry only the supply mesh, hidden), and its static drop per rail from
+sign-off's `ir` voltage files (`make drop-map`; a partition is one
+terminal in the top's analysis).
 
-The partition `rrs_sector` is signed off:
-its whole run gives `SIGNOFF PASS rrs_sector` (26 passed) on
-`rrs_sector-route-4`, with its IR analysis fed at the 378 landings per rail
-that the top gives every partition (0.42% and 0.61%); run again by `make
-signoff` at commits `026031a` and `3f2c80d` (the second time on a GDS
-streamed again from the same database), it gives the same verdict and
-figures. Its
-timing views now carry the constraints' 5% derates on their setup and hold
-arcs, which `write_timing_model` had left out (the cause of the 32 ps by
-which flat timing read worse than sign-off on `massicot_rrs-route-4`).
-The top `massicot_rrs` was built again from its floorplan on with the
-scripts of commit `a88ade4` (`massicot_rrs-route-7`): on the floorplan of
-`massicot_rrs-route-6` (the east arm's pins in the channel mouths west of
-their partitions, the partitions' open edge strips closed), every global
-route of the top now reads the partition as a plain cell, because the
-global router halved M6's capacity over the partition's M5 obstruction
-and sent `u_sector3`'s crossing nets over `u_sector2` in staircases of M6
-and M7. Routed, repaired by the ECO stage's three passes (92 minutes) and
-streamed to GDS, its whole sign-off run (with `--record`) ends `SIGNOFF
-OPEN massicot_rrs` (28 passed; open: ir): setup +78.6 ps at SS (+11.0 ps
-on `massicot_rrs-route-6`), hold +5.2 ps at FF, no pin over the slew
-limit (worst 239 ps; one pin at 347.8 ps on `-route-6`), DRC, LVS,
-routing, clocks, power (157.8 mW), the bench, gate-level simulation and
-mutants pass, with 301 mm of wire for 316. The one miss is the static IR
-drop of the top, 2.23% (VDD) and 2.49% (VSS) against 2%, the same grid
-and figures as on the three runs before (3.30% and 3.58% on
-`massicot_rrs-eco-2`): only the four partitions' terminals exceed 2%, and
-the top's own cells and the ring macros read at most 9.4 mV (1.3%).
-Of the project's own checks on the same databases, flat timing (func
-setup +11.4 ps at SS, hold +2.7 ps at FF), the clock tree (block skew
-64.9, 73.8 and 82.8 ps at SS, TT and FF, insertion at most 558.9 ps),
-scan shift through all 18 chains, Vt mix (10.4% SLVT), idle power (3.5%),
-the floorplan figures and the floorplan check pass.
-RTL is frozen at commit `8d3ba51`. The partition's figures come from
-`4e67680` to `d676fa2`, reproduced byte for byte by the scripts of
-`83cacc0`; the top's from `a88ade4` (`massicot_rrs-route-7`). The bench, mutant and coverage
-figures come from a clean-clone run of `make ci` on commit `4b34c91`.
-The release run `release-1.0` (`runs/massicot_rrs-route.rst`, section
-"Release 1.0 from a clean checkout") made every layout figure of this
-README again from commit `993ef1b`, and each equals the figure given
-here. Its times on this machine: 81 minutes for the partition to GDS and
-its three views at 7 threads, 2 hours and 7 minutes for the top from
-synthesis at 14 threads (23 minutes to the tree, 29 for detailed
-routing, 72 for the ECO stage's three passes), 36 minutes for the top's
-sign-off run and 6 for the own checks, with the partition's sign-off
-run (27 minutes) and scan shift beside the top's layout. A first start
-of it on commit `f28ea07` stopped at the partition's tree stage, since
-no rule unpacked the FF and TT Liberty copies before it (fixed in
-`993ef1b`); a second start passed `--release --record`, which `signoff`
-refuses (a release compares figures with the record), so the
-partition's run ended in `SIGNOFF ERROR` while the top was being
-placed, and `make signoff` was started again with `--release` alone in
-the same build, keeping the stages that were already built.
+**Status: both levels pass sign-off on the builds of record; no release
+holds them yet.** On the scripts of commit `32073c7` (the fourth power
+grid: the partition's M5 straps at 0.216 um with three-column stacks onto
+them, and the flow's reset bounds read from the clock's port edge), the
+partition `rrs_sector-route-5` gives `SIGNOFF PASS rrs_sector` (26
+passed; setup +5.2 ps, hold +9.8 ps, its own IR drop 0.32% and 0.40% fed
+at the top's 378 landings per rail) and the top `massicot_rrs-route-8`
+gives `SIGNOFF PASS massicot_rrs` (29 passed; setup +61.1 ps at SS, hold
++5.5 ps at FF, no pin over the slew limit, DRC and LVS pass, static IR
+drop 1.22% on VDD and 1.48% on VSS against 2%), both whole runs in both
+modes with `--record`. On the same databases the project's own checks
+(flat timing, the clock tree at every corner, scan shift through every
+chain at both levels, idle power, Vt mix, the floorplan figures and the
+floorplan check) give the figures in the table below. The top's IR row
+has left `signoff/pending`, which is now empty.
+
+Release 1.0 (commit `993ef1b`, `release-1.0`, 2026-12-27) stays the last
+release: from a clean checkout, `make signoff SIGNOFF_ARGS=--release`
+gave `SIGNOFF PASS rrs_sector` and `SIGNOFF FAIL massicot_rrs` on the
+static IR drop alone (2.23% and 2.49%), in about 4 hours and 11 minutes.
+No release 1.1 has been made: it needs the same command on a clean
+checkout of a commit at or after this README's, with `build/` empty, and
+both verdicts `SIGNOFF PASS` with figures equal to the record's; that run
+was not started.
+
+The fourth grid is recorded in `runs/massicot_rrs-ir.rst` (budget, the
+drop per rail by segment before and after, the deck on the new stacks,
+routing cost, the drop that the cells see), `runs/rrs_sector-route.rst`
+and `runs/massicot_rrs-route.rst`. On the top's floorplan, copies of
+sign-off's IR run read `VSS` at `u_sector1`'s terminal as 2.80 mV in the
+pads and M9, 0.50 in M8, 5.78 in the M5 to M8 stacks and 8.35 in the
+partition's M5 with release 1.0's grid, and 2.85, 0.50, 1.97 and 4.64 mV
+with the new one; the routed top read 10.00 mV there. The partition's
+first sign-off run on the new grid failed `routing` on one corner-spacing
+marker on M3 that the router had not counted; the partition's ECO stage
+now routes those two nets (and the net of a pin where the router stopped
+on DRT-1231) again, and the whole run above is on that layout.
+
+Figures and commits: RTL is frozen at commit `8d3ba51`. The layout and
+sign-off figures of both levels come from the scripts of `32073c7`, run
+on 2026-12-27: the partition from its floorplan (the synthesis and scan
+netlists of `rrs_sector-route-4`, unchanged) and the top from synthesis.
+The partition took 55 minutes to GDS and views at 7 threads, plus 19 for
+its ECO stage; the top took 68 minutes from floorplan to GDS at 14
+threads (20.7 minutes of detailed routing, 33 of ECO in two routed
+passes, against 72 in three for `release-1.0`), its sign-off run 21
+minutes at 12 threads, the partition's 18 minutes at 4. The bench,
+mutant and coverage figures come from a clean-clone run of `make ci` on
+commit `4b34c91` and the sign-off runs above.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
@@ -104,57 +92,71 @@ of `bce7b24` took 34 minutes (2058 s).
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-7` |
+| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-8` |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -4.6 ps | `rrs_sector-place-4` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
-| setup, partition routed (worst mode and corner) | >= 0 | +11.4 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
-| hold, partition routed (worst mode and corner) | >= 0 | +10.9 ps | sign-off on `rrs_sector-route-4` after the ECO stage |
-| workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-4` |
-| workload power, top with its four partitions | stated | 157.8 mW | sign-off on `massicot_rrs-route-7` (157.9 mW on `massicot_rrs-route-6`) |
-| static IR drop, top | < 2% per rail | 2.23% VDD, 2.49% VSS fed by 20 um pads on a 50 um grid per rail, with the 5.4 um mesh (missed; only the partitions' terminals over 2%); 3.30% and 3.58% with the 10.8 um mesh on `massicot_rrs-eco-2`; 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-7` (the same on `massicot_rrs-route-6`, `-route-5` and `-route-4`) |
-| static IR drop, partition | <= 1% per rail | 0.42% VDD, 0.61% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh | sign-off `ir` in the whole run on `rrs_sector-route-4` with the landings of `massicot_rrs-route-4` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-7` (and `-route-6`, `-route-5`, `-route-4`) |
-| setup, top routed (worst mode and corner) | >= 0 | +78.6 ps (func, SS, `cfg_addr[3]_reg` to `u_sector1/cfg_addr[3]`); outputs +129.5 ps; +11.0 ps on `massicot_rrs-route-6`, -8.3 ps on `massicot_rrs-route-5` | sign-off on `massicot_rrs-route-7` |
-| hold, top routed (worst mode and corner) | >= 0 | +5.2 ps (FF, ring 2's macro `wdata_in[53]`); +5.1 ps on `massicot_rrs-route-6` | sign-off on `massicot_rrs-route-7` |
-| slew, top routed | <= 320 ps | no pin over, worst 239 ps at SS (`place4563/A`); 1 pin over (347.8 ps) on `massicot_rrs-route-6`, 19 on `massicot_rrs-route-5` | sign-off `electrical` on `massicot_rrs-route-7` |
-| flat timing across both levels | >= 0 | func setup +11.4 ps at SS, hold +2.7 ps at FF; shift +6,502.4 ps and +10.4 ps; -30.0 ps on 27 endpoints inside `u_sector3` on `massicot_rrs-route-6` | `flat-timing` on the sign-off runs of `massicot_rrs-route-7` and `rrs_sector-route-4` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 558.9 ps at SS (`u_sector1`); partitions 502.1 to 558.9 ps, top registers 494.0 to 555.3 ps, ring macros 529.7 to 536.3 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 25.9 ps / 64.9 ps at SS, 73.8 at TT, 82.8 at FF (58.4, 63.3, 73.2 on `massicot_rrs-route-6`) | `clock-tree` on the same runs |
-| lnk_clk insertion / skew | < 350 / < 80 ps | at most 168.4 ps / 10.4 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.5% (11.24 of 324.06 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-7` and `rrs_sector-route-4` |
-| SLVT share | < 32% per level | 5.9% partition, 10.4% top | `vt-mix` on `rrs_sector-route-4` and `massicot_rrs-route-7` |
+| setup, partition routed (worst mode and corner) | >= 0 | +5.2 ps (func, SS, inside the slot); +11.4 ps on `rrs_sector-route-4` | sign-off on `rrs_sector-route-5` after the ECO stage |
+| hold, partition routed (worst mode and corner) | >= 0 | +9.8 ps (FF); +10.9 ps on `rrs_sector-route-4` | sign-off on `rrs_sector-route-5` after the ECO stage |
+| workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-5` (the same on `rrs_sector-route-4`) |
+| workload power, top with its four partitions | stated | 157.9 mW | sign-off on `massicot_rrs-route-8` (157.8 mW on `massicot_rrs-route-7`) |
+| static IR drop, top | < 2% per rail | 1.22% VDD (8.55 mV at `u_sector2`'s terminal), 1.48% VSS (10.4 mV at the corner square's west edge; 10.0 mV at `u_sector1`'s terminal, within its 12.6 mV), fed by 20 um pads on a 50 um grid per rail; 2.23% and 2.49% with 0.12 um partition straps on `massicot_rrs-route-7` to `-route-4`, 3.30% and 3.58% with the 10.8 um mesh, 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-8` |
+| static IR drop, partition | <= 1% per rail | 0.32% VDD, 0.40% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh (0.42% and 0.61% with 0.12 um straps on `rrs_sector-route-4`) | sign-off `ir` in the whole run on `rrs_sector-route-5` with the landings of `massicot_rrs-route-8` (`SIGNOFF PASS`) |
+| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-8` (and `-route-7` to `-route-4`) |
+| setup, top routed (worst mode and corner) | >= 0 | +61.1 ps (func, SS, `sts_addr[3]_reg` to `u_sector1/sts_addr[3]`); outputs +136.3 ps; +78.6 ps on `massicot_rrs-route-7`, +11.0 ps on `-route-6`, -8.3 ps on `-route-5` | sign-off on `massicot_rrs-route-8` |
+| hold, top routed (worst mode and corner) | >= 0 | +5.5 ps (FF, ring 2's macro `wdata_in[53]`); +5.2 ps on `massicot_rrs-route-7` | sign-off on `massicot_rrs-route-8` |
+| slew, top routed | <= 320 ps | no pin over, worst 246 ps at SS (`place5062/A`); 239 ps on `massicot_rrs-route-7`, 1 pin over (347.8 ps) on `-route-6`, 19 on `-route-5` | sign-off `electrical` on `massicot_rrs-route-8` |
+| flat timing across both levels | >= 0 | func setup +5.2 ps at SS, hold +5.3 ps at FF; shift +6,496.1 ps and +10.3 ps; +11.4 and +2.7 ps on `massicot_rrs-route-7`, -30.0 ps on 27 endpoints inside `u_sector3` on `-route-6` | `flat-timing` on the sign-off runs of `massicot_rrs-route-8` and `rrs_sector-route-5` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 559.8 ps at SS (top registers); partitions 495.8 to 554.0 ps, top registers 493.8 to 559.8 ps, ring macros 529.9 to 536.7 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 26.1 ps / 65.9 ps at SS, 69.8 at TT, 79.1 at FF (64.9, 73.8, 82.8 on `massicot_rrs-route-7`) | `clock-tree` on the same runs |
+| lnk_clk insertion / skew | < 350 / < 80 ps | at most 167.2 ps / 10.2 ps | `clock-tree` on the same runs |
+| idle power, standard cells | < 15% of full load | 3.5% (11.274 of 324.236 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-8` and `rrs_sector-route-5` |
+| SLVT share | < 32% per level | 5.9% partition, 9.9% top | `vt-mix` on `rrs_sector-route-5` and `massicot_rrs-route-8` |
 | partition utilization | 58% start | 57.9% of the core after placement | `floorplan-figures` on the placed partition |
-| top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top |
-| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-7` |
-| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-4`, `scan-shift-massicot_rrs` on `massicot_rrs-route-7` |
+| top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top of `massicot_rrs-route-8` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-8` |
+| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-5`, `scan-shift-massicot_rrs` on `massicot_rrs-route-8` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 57,069 | sign-off `size` |
 
 ## What is closed and what is open
 
 Closed:
 
-- The partition `rrs_sector`: routed, GDS, views per corner, and a whole
-  sign-off run that passes (`rrs_sector-route-4`), run again with its IR
-  analysis fed at the top's landings on its straps: `SIGNOFF PASS
-  rrs_sector` (26 passed), IR 0.42% and 0.61%. Its ECO, finish and view
-  stages, run again from its routed database by the present scripts in a
-  scratch build, gave the same databases and netlist byte for byte, the
-  same GDS geometry, and views that differ only in dates and the order of
-  two arcs.
-- The top `massicot_rrs`: routed on the 5.4 um mesh with no router
-  violation, repaired on the routed database by three ECO passes, GDS, and
-  a whole sign-off run in both modes (`massicot_rrs-route-7`) that ends
-  `SIGNOFF OPEN` with the static IR drop as its only open item; it passes
-  setup, hold, electrical, DRC, clocks, LVS, routing, power and the bench
-  among others (`runs/massicot_rrs-route.rst`).
-- Setup at the top (sign-off +78.6 ps on `massicot_rrs-route-7`): the east
+- The partition `rrs_sector` on the fourth grid (`rrs_sector-route-5`):
+  routed, repaired by its ECO stage (two nets of a corner-spacing marker
+  that the router had not counted, routed again), GDS, views per corner,
+  and a whole sign-off run in both modes that passes (`SIGNOFF PASS
+  rrs_sector`, 26 passed, with `--record`), its IR analysis fed at the
+  top's landings on its straps (0.32% and 0.40%).
+- The top `massicot_rrs` on the fourth grid (`massicot_rrs-route-8`):
+  routed with no router violation, repaired on the routed database by two
+  routed ECO passes, GDS, and a whole sign-off run in both modes that
+  passes (`SIGNOFF PASS massicot_rrs`, 29 passed, with `--record`): setup,
+  hold, electrical, DRC, clocks, LVS, routing, power, the bench, mutants
+  and the static IR drop (1.22% and 1.48%) among others
+  (`runs/massicot_rrs-route.rst`).
+- The top's static IR drop, after four grids (10.6%/9.1%, 3.30%/3.58%,
+  2.23%/2.49%, now 1.22%/1.48%): the partition's M5 straps went from 0.12
+  to 0.216 um and the stacks onto them from one cut column to three,
+  sized against `VSS` at `u_sector1`, which fell from 17.4 to 10.0 mV; the
+  top's own straps keep 0.12 um. The records give the drop per rail by
+  segment before and after, the deck on the new stacks, the routing cost
+  (M7 tracks blocked over a partition 4.3% to 8.2%, no overflow at either
+  level) and the drop that the partition's cells see beside the terminal
+  figure (`runs/massicot_rrs-ir.rst`).
+- The flow times the resets from `core_clk`'s edge at the port, as
+  sign-off reads them (tried as `massicot_rrs-reset-trial`): the top's ECO
+  stage stops after two routed passes (33 minutes instead of 72 on
+  `release-1.0`), and the top builds from floorplan to GDS in 68 minutes.
+- Setup at the top (sign-off +61.1 ps on `massicot_rrs-route-8`, +78.6 ps
+  on `massicot_rrs-route-7`): the east
   arm's pins stand in the channel mouths, so that no link or residual net
   crosses a partition, and the partitions' open edge strips are closed.
-- Slew at the top (no pin over 320 ps on `massicot_rrs-route-7`, worst
-  239 ps; after five attempts that left 1 to 19 pins over) and flat timing
-  across both levels (func setup +11.4 ps at SS, hold +2.7 ps at FF;
-  -30.0 ps on `massicot_rrs-route-6`): both misses sat behind crossing
+- Slew at the top (no pin over 320 ps on `massicot_rrs-route-8`, worst
+  246 ps, and on `-route-7`; after five attempts that left 1 to 19 pins
+  over) and flat timing across both levels (func setup +5.2 ps at SS, hold
+  +5.3 ps at FF on `massicot_rrs-route-8`; -30.0 ps on
+  `massicot_rrs-route-6`): both misses sat behind crossing
   nets of `u_sector3` that the global route had sent over `u_sector2` in
   staircases of M6 and M7 guides (339 um for a span of 134 um). The global
   router halves a layer's capacity over a block's obstruction on the
@@ -171,22 +173,22 @@ Closed:
   against the model's own nominal one; the check stops on a view whose
   value is off by 1 ps.
 - The clock tree: insertion under 590 ps and block skew under 100 ps at
-  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-7`: 64.9, 73.8
-  and 82.8 ps; on `massicot_rrs-route-6` 58.4, 63.3 and 73.2 ps).
+  SS, TT and FF (`make clock-tree` on `massicot_rrs-route-8`: 65.9, 69.8
+  and 79.1 ps; on `massicot_rrs-route-7` 64.9, 73.8 and 82.8 ps).
 - The top's ECO stage: the router's stops on DRT-1231 are passed by
   routing each round in a session of its own, the repair uses the flow's
   dont-use list, `u_sector3`'s clock padding is SLVT, and further passes
   repair from the routed database's own extraction, the last by resizing
   only.
 - Hand-off views of both levels (`make handoff`, run on
-  `massicot_rrs-route-7`, the top's models with derated check arcs as
-  well): GDS, the abstract (the top's with its L and
+  `massicot_rrs-route-8` with `rrs_sector-route-5`, the top's models with
+  derated check arcs as well): GDS, the abstract (the top's with its L and
   notch obstructed; both abstract checks pass), Liberty and SPEF per
   corner, the netlist and both modes' constraints; the clock table per
   region with the trunk latency (`make clock-tree`) and the idle-power
   figure, both in the specification, which gives them for
-  `massicot_rrs-route-4` (route-7's clock figures stand in the targets
-  table above).
+  `massicot_rrs-route-4` (route-8's clock and idle-power figures stand in
+  the targets table above).
 - No top pin stands over a partition: the east arm's pins are in the
   channel mouths on M3 and M7, and the floorplan check fails any pin over
   a hardened block on a layer that its abstract occupies.
@@ -233,47 +235,32 @@ Closed:
   the floorplan and scan check, the four-state reset check, the two
   mutant proofs and the two test-mode checks of the top bench.
 
-Open (each sign-off miss has a row in `signoff/pending`):
+Open (`signoff/pending` is empty: no sign-off item is open):
 
-- The top's static IR drop: 2.23% (VDD) and 2.49% (VSS) against 2% on
-  `massicot_rrs-route-7` (the same on `-route-6`, `-route-5` and `-route-4`), after three grids (10.6%/9.1%, 3.30%/3.58%,
-  2.23%/2.49%). Every point over 2% is a partition's terminal on the line
-  through its centre along which the solver feeds that partition's whole
-  current; the drop there lies on the partition's M5 strap from that line
-  to the nearest landing and in the seven-row stacks that the DRC fix
-  imposes. The top's own cells and the ring macros read at most 9.4 mV.
-  With the partition's own 0.61% on VSS, the two levels add up to 3.10%
-  on VSS against the statement of work's 3% (2.65% on VDD)
-  (`runs/massicot_rrs-ir.rst`).
+- Release 1.1: no release holds the fourth grid yet. It is `make signoff
+  SIGNOFF_ARGS=--release` on a clean checkout with `build/` empty, both
+  verdicts `SIGNOFF PASS` with figures equal to the record's; that run was
+  not started. Release 1.0 (`993ef1b`) stays buildable and ends `SIGNOFF
+  FAIL massicot_rrs` on the static IR drop alone.
+- The partition's setup at sign-off fell from +11.4 to +5.2 ps with the
+  new grid, on a path inside the slot. At global route, after that
+  stage's repair, it read -8.6 ps against -6.3 ps on `rrs_sector-route-4`
+  (TNS -109 against -140 ps), so the check that it be no worse there
+  holds for TNS and misses by 2.3 ps at the worst endpoint; the wider
+  straps' M2 to M5 stacks took 3.8% of M3's routing resource.
+- The partition's ECO hook names the nets it routes again
+  (`flow/rrs_sector/eco.tcl`): they are those of this build's marker, and
+  the stage stops if one of them is missing. A change upstream that moves
+  the marker leaves it to sign-off's `routing` check to find.
 - The driver-upsizing stage on the routed database
   (`flow/stages/upsize.tcl`) stays switched off for the top: run twice on
   `massicot_rrs-route-5` it made setup worse through the nets it routed
   again (`runs/massicot_rrs-route.rst`).
-- The ECO stage's router redoes every net of the top: on
-  `massicot_rrs-route-7` the stage took 92 minutes at 14 threads (103 on
-  `massicot_rrs-route-6`), and a repair made from estimates can turn into
-  a long wire once routed (on `massicot_rrs-route-6` its second pass took
-  setup from +34.8 ps, `core_clk` from its own extraction, to -21.2 ps; on
-  `-route-7` no pass lost setup). The flow's reset paths through the
-  synchronizers' test bypass, which only the flow times, keep its figure
-  over all groups negative (-97.2 ps on `-route-7`), so all three passes
-  always run.
-- The flow's constraints give the resets an input delay at the
-  registers' mean clock arrival so that every input is timed there; with
-  the reset bounds' `-ignore_clock_latency` that arrival stays in, so the
-  flow reads the reset paths short of their bound (-98.2 ps after the
-  tree, -50.8 ps after the ECO) where sign-off, which has no input delay on the resets,
-  passes them, and the repair spends effort on them. A trial that times the resets from the clock's edge
-  at the port (`massicot_rrs-reset-trial`, `runs/massicot_rrs-route.rst`)
-  built the top from its floorplan in 73 minutes instead of 127, with two
-  ECO passes, and signed off with the same items passing and setup +52.0
-  ps instead of +78.6 (sign-off's `record` check fails on that
-  difference); it is not in the flow until a recorded run of it stands.
-- Release 1.0 (`993ef1b`) is not a signed-off release: under the
-  release bars the top ends `SIGNOFF FAIL massicot_rrs` on the static IR
-  drop alone; the partition ends `SIGNOFF PASS rrs_sector`. The clean
-  build and sign-off took about 4 hours and 11 minutes on this machine,
-  72 minutes of it in the top's ECO stage.
+- The ECO stage's router redoes every net of the top: 33 minutes at 14
+  threads for two routed passes on `massicot_rrs-route-8`, and a repair
+  made from estimates can turn into a long wire once routed (on
+  `massicot_rrs-route-6` its second pass took setup from +34.8 ps to
+  -21.2 ps; on `-route-7` and `-route-8` no pass lost setup).
 - The link data inputs take 1,838 hold buffers at the top: the link port
   budgets count from the clock's arrival at the partitions' `lnk_clk` pins,
   while the flops behind them clock about 100 ps later.
@@ -302,6 +289,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make scan-shift-rrs_sector`, `make scan-shift-massicot_rrs` | shift through every chain on the final netlists |
 | `make flat-timing`, `make clock-tree` | flat timing in both modes at SS and FF, and insertion and skew per region at every corner, on the sign-off runs' netlists and parasitics |
 | `make idle-power`, `make vt-mix`, `make floorplan-figures` | the targets that `signoff` does not measure |
+| `make drop-map` | the top's static drop per rail as a picture, from the voltage files of its last sign-off run (`DROP_RUN` names the run in the picture's comment) |
 | `make bump-sources`, `make landing-sources` | the IR feed points from the top's final database: the top's 20 um pads on a 50 um grid per rail, fed along the M9 straps under them, into `signoff/massicot_rrs.bumps.toml`, and the top's landings on the partition's straps into `signoff/rrs_sector.landings.toml` |
 | `make xcheck` | four-state simulation of the top in Icarus after reset |
 | `make proofs` | SymbiYosys proofs of the top's `valid[1]` and crossbar-reset mutants with `test_mode` low, each against a patched copy of the RTL under `build/formal`; any result but a pass fails |
