@@ -40,8 +40,9 @@ gave `SIGNOFF PASS rrs_sector` and `SIGNOFF FAIL massicot_rrs` on the
 static IR drop alone (2.23% and 2.49%), in about 4 hours and 11 minutes.
 No release 1.1 has been made: it needs the same command on a clean
 checkout of a commit at or after this README's, with `build/` empty, and
-both verdicts `SIGNOFF PASS` with figures equal to the record's; that run
-was not started.
+both verdicts `SIGNOFF PASS` with figures equal to the record's. That
+run was started on a clean clone of `16a0a49` on 2026-12-27 at 23:47 UTC,
+beside the CI run below; its result is not recorded in this commit.
 
 The fourth grid is recorded in `runs/massicot_rrs-ir.rst` (budget, the
 drop per rail by segment before and after, the deck on the new stacks,
@@ -79,7 +80,10 @@ and 1181 s, each beside a layout or sign-off run of 12 to 14 threads, and
 one of `f28ea07` in 934 s beside the release run's partition synthesis
 and placement at 7 threads, and one of `e151526` in 900 s beside a top
 layout run at 14 threads. On a quiet machine a clean clone of `a99b173`
-passed in 691 s (load average 2.8 at its end). Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
+passed in 691 s (load average 2.8 at its end). A clean clone of
+`16a0a49`, the commit of the fourth grid's records, passed in 534 s
+(load average 3.8 at its end) beside the release run's partition
+synthesis and placement at 7 threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
 run of about 7 threads, and with the parts one after another a clean clone
 of `bce7b24` took 34 minutes (2058 s).
 
@@ -239,8 +243,8 @@ Open (`signoff/pending` is empty: no sign-off item is open):
 
 - Release 1.1: no release holds the fourth grid yet. It is `make signoff
   SIGNOFF_ARGS=--release` on a clean checkout with `build/` empty, both
-  verdicts `SIGNOFF PASS` with figures equal to the record's; that run was
-  not started. Release 1.0 (`993ef1b`) stays buildable and ends `SIGNOFF
+  verdicts `SIGNOFF PASS` with figures equal to the record's; a run of it
+  on `16a0a49` was started and its result is not recorded here. Release 1.0 (`993ef1b`) stays buildable and ends `SIGNOFF
   FAIL massicot_rrs` on the static IR drop alone.
 - The partition's setup at sign-off fell from +11.4 to +5.2 ps with the
   new grid, on a path inside the slot. At global route, after that
