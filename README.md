@@ -61,8 +61,8 @@ Figures and commits: RTL is frozen at commit `8d3ba51`. The layout and
 sign-off figures of both levels come from the scripts of `32073c7`, run
 on 2026-12-27: the partition from its floorplan (the synthesis and scan
 netlists of `rrs_sector-route-4`, unchanged) and the top from synthesis.
-The partition took 55 minutes to GDS and views at 7 threads, plus 19 for
-its ECO stage; the top took 68 minutes from floorplan to GDS at 14
+The partition's stages from floorplan to GDS and views add up to about
+70 minutes at 7 threads (32 of detailed routing, 19 of ECO); the top took 68 minutes from floorplan to GDS at 14
 threads (20.7 minutes of detailed routing, 33 of ECO in two routed
 passes, against 72 in three for `release-1.0`), its sign-off run 21
 minutes at 12 threads, the partition's 18 minutes at 4. The bench,
