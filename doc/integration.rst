@@ -10,6 +10,11 @@ hardened partition ``rrs_sector`` four times (``u_sector0`` to
 defined in *Massicot-RRS interface*, and the datapath, clocking and power
 plan in *Massicot-RRS specification*.
 
+Both levels are now signed off on the runs of record,
+``rrs_sector-route-5`` and ``massicot_rrs-route-8`` (the last paragraph
+before Outline); no release holds them yet. The paragraphs from here to
+there tell the earlier runs in order.
+
 The top has been rebuilt with a 5.4 um supply mesh as
 ``massicot_rrs-route-4``, and ``make handoff`` has been run on it: both
 abstracts pass their check, and the hand-off views that these notes index
@@ -20,12 +25,12 @@ and the index names the run of each file. Every figure below names the
 run that made it; those that still name
 ``massicot_rrs-eco-2`` were not measured again.
 
-The partition is signed off. Its whole sign-off run on ``rrs_sector-route-4``
-gives ``SIGNOFF PASS rrs_sector``. The top is not signed off. Its database
-of record is ``massicot_rrs-route-4``, routed on the 5.4 um mesh and taken
+At that point the partition was signed off: its whole sign-off run on
+``rrs_sector-route-4`` gave ``SIGNOFF PASS rrs_sector``. The top was not.
+Its database of record was ``massicot_rrs-route-4``, routed on the 5.4 um mesh and taken
 through the ECO stage in three passes, placed on the partition's views of
-``rrs_sector-route-4``. Its whole run gives ``SIGNOFF OPEN massicot_rrs``
-(27 passed; open: ir, electrical), see Known limits and open items.
+``rrs_sector-route-4``. Its whole run gave ``SIGNOFF OPEN massicot_rrs``
+(27 passed; open: ir, electrical).
 
 Since then the partition's timing views carry the constraints' derates on
 their setup and hold arcs (see Timing models and parasitics), and the top
