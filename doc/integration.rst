@@ -12,7 +12,7 @@ plan in *Massicot-RRS specification*.
 
 Both levels are now signed off on the runs of record,
 ``rrs_sector-route-5`` and ``massicot_rrs-route-8`` (the last paragraph
-before Outline); no release holds them yet. The paragraphs from here to
+before Outline), and release 1.1 (commit ``16a0a49``) holds them. The paragraphs from here to
 there tell the earlier runs in order.
 
 The top has been rebuilt with a 5.4 um supply mesh as
@@ -76,7 +76,11 @@ its views, with three-column stacks onto those straps. Their whole runs
 give ``SIGNOFF PASS rrs_sector`` and ``SIGNOFF PASS massicot_rrs`` (static
 IR drop 1.22% and 1.48% at the top, 0.32% and 0.40% in the partition),
 and ``make handoff`` wrote every file of the index below from that build.
-These are the runs of record; no release holds them yet. Figures below
+These are the runs of record. Release 1.1 is commit ``16a0a49``: ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout of it
+(``release-1.1``) built both levels again with the same figures (record
+checks 22 of 22 and 20 of 20) and ended ``SIGNOFF PASS rrs_sector`` and
+``SIGNOFF PASS massicot_rrs``. Figures below
 that name an earlier run were not measured again.
 
 Outline
@@ -608,8 +612,9 @@ and ``rrs_sector-route-5`` passes: ``func`` setup +5.2 ps at SS and hold
 by 30.0 ps, into ``u_sector3``). ``clock-tree`` on the same runs gives
 block skew of 65.9, 69.8 and 79.1 ps at SS, TT and FF against 100 ps.
 Sign-off ``drc`` on ``massicot_rrs-route-8`` passes, with no marker class
-beyond a stock block's on 289 of the 1,444 windows. No release holds
-these runs yet (release 1.0, ``993ef1b``, has the grid before).
+beyond a stock block's on 289 of the 1,444 windows. Release 1.1
+(``16a0a49``) made these runs again from a clean checkout (release 1.0,
+``993ef1b``, has the grid before).
 
 Other open points:
 

@@ -434,6 +434,22 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router, every pass)
      - 
      - 2,949.0 signed off
+   * - ``release-1.1``
+     - both
+     - ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+       ``16a0a49`` (``massicot_rrs-route.rst``, section "Release 1.1 from
+       a clean checkout"): both levels from synthesis to GDS, both sign-off
+       runs under the release bars and the own checks, 10,419 s;
+       ``SIGNOFF PASS rrs_sector`` and ``SIGNOFF PASS massicot_rrs``, every
+       recorded figure equal
+     - partition sign-off +5.2, top sign-off +61.1 (as
+       ``rrs_sector-route-5`` and ``massicot_rrs-route-8``)
+     - 
+     - partition +9.8, top +5.5 (sign-off)
+     - 0 at global routing
+     - 0 (router, every pass)
+     - 
+     - 8,218.8 partition, 2,949.0 top (signed off)
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,

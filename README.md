@@ -18,31 +18,35 @@ carry only the supply mesh, hidden), and its static drop per rail from
 sign-off's `ir` voltage files (`make drop-map`; a partition is one
 terminal in the top's analysis).
 
-**Status: both levels pass sign-off on the builds of record; no release
-holds them yet.** On the scripts of commit `32073c7` (the fourth power
+**Status: signed off. Release 1.1 is commit `16a0a49`.** From a clean
+checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release`
+rebuilt both levels and ran both sign-off runs under the release bars
+with the project's own checks (`release-1.1`, 2026-12-27 to 28, 10,419 s,
+2 hours and 54 minutes on this 15-core machine): `SIGNOFF PASS
+rrs_sector` (27 passed, its figures equal to the record's, 22 of 22) and
+`SIGNOFF PASS massicot_rrs` (30 passed, 20 of 20 equal), and scan shift
+at both levels, flat timing, the clock tree, idle power, Vt mix and the
+floorplan figures pass with the figures below. The run is recorded in
+`runs/massicot_rrs-route.rst` ("Release 1.1 from a clean checkout").
+
+The builds of record, on the scripts of commit `32073c7` (the fourth power
 grid: the partition's M5 straps at 0.216 um with three-column stacks onto
-them, and the flow's reset bounds read from the clock's port edge), the
-partition `rrs_sector-route-5` gives `SIGNOFF PASS rrs_sector` (26
-passed; setup +5.2 ps, hold +9.8 ps, its own IR drop 0.32% and 0.40% fed
-at the top's 378 landings per rail) and the top `massicot_rrs-route-8`
-gives `SIGNOFF PASS massicot_rrs` (29 passed; setup +61.1 ps at SS, hold
+them, and the flow's reset bounds read from the clock's port edge), are
+the partition `rrs_sector-route-5`, `SIGNOFF PASS rrs_sector` (26 passed;
+setup +5.2 ps, hold +9.8 ps, its own IR drop 0.32% and 0.40% fed at the
+top's 378 landings per rail), and the top `massicot_rrs-route-8`,
+`SIGNOFF PASS massicot_rrs` (29 passed; setup +61.1 ps at SS, hold
 +5.5 ps at FF, no pin over the slew limit, DRC and LVS pass, static IR
 drop 1.22% on VDD and 1.48% on VSS against 2%), both whole runs in both
-modes with `--record`. On the same databases the project's own checks
-(flat timing, the clock tree at every corner, scan shift through every
-chain at both levels, idle power, Vt mix, the floorplan figures and the
-floorplan check) give the figures in the table below. The top's IR row
-has left `signoff/pending`, which is now empty.
+modes with `--record`; release 1.1 made each of those figures again. On
+the same databases the project's own checks (flat timing, the clock tree
+at every corner, scan shift through every chain at both levels, idle
+power, Vt mix, the floorplan figures and the floorplan check) give the
+figures in the table below. `signoff/pending` is empty.
 
-Release 1.0 (commit `993ef1b`, `release-1.0`, 2026-12-27) stays the last
-release: from a clean checkout, `make signoff SIGNOFF_ARGS=--release`
-gave `SIGNOFF PASS rrs_sector` and `SIGNOFF FAIL massicot_rrs` on the
-static IR drop alone (2.23% and 2.49%), in about 4 hours and 11 minutes.
-No release 1.1 has been made: it needs the same command on a clean
-checkout of a commit at or after this README's, with `build/` empty, and
-both verdicts `SIGNOFF PASS` with figures equal to the record's. That
-run was started on a clean clone of `16a0a49` on 2026-12-27 at 23:47 UTC,
-beside the CI run below; its result is not recorded in this commit.
+Release 1.0 (commit `993ef1b`, `release-1.0`) stays buildable from its
+commit; under the release bars it ends `SIGNOFF PASS rrs_sector` and
+`SIGNOFF FAIL massicot_rrs` on the static IR drop alone (2.23% and 2.49%).
 
 The fourth grid is recorded in `runs/massicot_rrs-ir.rst` (budget, the
 drop per rail by segment before and after, the deck on the new stacks,
@@ -81,9 +85,9 @@ one of `f28ea07` in 934 s beside the release run's partition synthesis
 and placement at 7 threads, and one of `e151526` in 900 s beside a top
 layout run at 14 threads. On a quiet machine a clean clone of `a99b173`
 passed in 691 s (load average 2.8 at its end). A clean clone of
-`16a0a49`, the commit of the fourth grid's records, passed in 534 s
-(load average 3.8 at its end) beside the release run's partition
-synthesis and placement at 7 threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
+`16a0a49`, release 1.1, passed in 534 s (load average 3.8 at its end)
+beside the release run's partition synthesis and placement at 7
+threads. Earlier, a clean clone of `a8947e9` took 1009 s beside a layout
 run of about 7 threads, and with the parts one after another a clean clone
 of `bce7b24` took 34 minutes (2058 s).
 
@@ -126,6 +130,9 @@ of `bce7b24` took 34 minutes (2058 s).
 
 Closed:
 
+- Release 1.1 (`16a0a49`): `make signoff SIGNOFF_ARGS=--release` from a
+  clean checkout ends `SIGNOFF PASS rrs_sector` and `SIGNOFF PASS
+  massicot_rrs`, every recorded figure equal, and every own check passes.
 - The partition `rrs_sector` on the fourth grid (`rrs_sector-route-5`):
   routed, repaired by its ECO stage (two nets of a corner-spacing marker
   that the router had not counted, routed again), GDS, views per corner,
@@ -239,13 +246,9 @@ Closed:
   the floorplan and scan check, the four-state reset check, the two
   mutant proofs and the two test-mode checks of the top bench.
 
-Open (`signoff/pending` is empty: no sign-off item is open):
+Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
+`16a0a49`, passes both levels from a clean checkout):
 
-- Release 1.1: no release holds the fourth grid yet. It is `make signoff
-  SIGNOFF_ARGS=--release` on a clean checkout with `build/` empty, both
-  verdicts `SIGNOFF PASS` with figures equal to the record's; a run of it
-  on `16a0a49` was started and its result is not recorded here. Release 1.0 (`993ef1b`) stays buildable and ends `SIGNOFF
-  FAIL massicot_rrs` on the static IR drop alone.
 - The partition's setup at sign-off fell from +11.4 to +5.2 ps with the
   new grid, on a path inside the slot. At global route, after that
   stage's repair, it read -8.6 ps against -6.3 ps on `rrs_sector-route-4`
