@@ -217,6 +217,7 @@ module massicot_rrs
     .capture_term (capture_term),
     .gate_force   (gate_force),
     .pair_mask    (pair_mask),
+    .ring_epoch   (ring_epoch),
     .sector_clk   (sector_clk),
     .pair_clk     (pair_clk)
   );

@@ -12,6 +12,7 @@ module rrs_gate_control
   input  logic                                   capture_term,
   input  logic [SECTORS+RING_PAIRS-1:0]          gate_force,
   input  logic [RING_PAIRS-1:0][SECTORS-1:0]     pair_mask,
+  input  logic [RINGS-1:0]                       ring_epoch,
 
   output logic [SECTORS-1:0]                     sector_clk,
   output logic [RING_PAIRS-1:0]                  pair_clk
@@ -76,12 +77,57 @@ module rrs_gate_control
   assign engine_q = commit_term | capture_term;
   assign sector_term = gate_force[SECTORS-1:0] | busy_q | link_q;
 
+  // RE-ARM WAKE
+  // A slot sees an epoch change only on its partition's clock, so a change
+  // opens the reading partition for eight cycles. Otherwise two toggles
+  // while the gate is closed would cancel. The gates also stay open for
+  // eight cycles after a commit or capture, because the slot takes its
+  // re-arm snapshot in the three cycles after a request.
+  logic [RINGS-1:0]        epoch_last;
+  logic [SECTORS-1:0]      epoch_change;
+  logic [SECTORS-1:0][2:0] epoch_wake;
+  logic [2:0]              engine_wake;
+
+  always_ff @(posedge clk) begin
+    epoch_last <= ring_epoch;
+  end
+
+  always_comb begin
+    epoch_change = '0;
+    for (int k = 0; k < RINGS; k++) begin
+      epoch_change[k % SECTORS] = epoch_change[k % SECTORS] | (ring_epoch[k] != epoch_last[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_wake <= '0;
+    end else if (engine_q) begin
+      engine_wake <= 3'd7;
+    end else if (engine_wake != 3'd0) begin
+      engine_wake <= engine_wake - 3'd1;
+    end
+  end
+
+  for (genvar n = 0; n < SECTORS; n++) begin : gen_epoch_wake
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        epoch_wake[n] <= '0;
+      end else if (epoch_change[n]) begin
+        epoch_wake[n] <= 3'd7;
+      end else if (epoch_wake[n] != 3'd0) begin
+        epoch_wake[n] <= epoch_wake[n] - 3'd1;
+      end
+    end
+  end
+
   // GATES
   // Each enable is captured one cycle ahead beside its gate, so the ICG sees
   // a flop output and the partition arm crossing stays a full-cycle path.
   for (genvar n = 0; n < SECTORS; n++) begin : gen_sector_gate
     always_ff @(posedge clk) begin
-      sector_enable[n] <= !rst_n | engine_q | sector_term[n];
+      sector_enable[n] <= !rst_n | engine_q | (engine_wake != 3'd0) | sector_term[n] | epoch_change[n]
+                        | (epoch_wake[n] != 3'd0);
     end
 
     rrs_clock_gate u_gate (

@@ -87,6 +87,8 @@ module rrs_slot (
   logic        pending;
   logic        armed;
   logic        complete;
+  logic [1:0]  request_hold;
+  logic        snapshot;
   logic [31:0] wtime_request;
 
   always_ff @(posedge clk) begin
@@ -101,17 +103,25 @@ module rrs_slot (
 
   assign request = cfg_rearm || ring_epoch != epoch_seen || (link_reset_seen && !rx_link_reset) || long_stop;
   assign kill = request || !cfg_enable;
-  assign complete = pending && !request && cfg_enable && rx_valid && wtime_seen != wtime_request;
+  assign complete = pending && !snapshot && cfg_enable && rx_valid && wtime_seen != wtime_request;
+
+  // After a map change the crossbar still hands the ring one sample of the
+  // old stream, which wtime_seen shows three cycles after the epoch
+  // arrives, so the request's wtime follows wtime_seen for three more
+  // cycles and the re-arm can't complete before.
+  assign snapshot = request || request_hold != 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
       armed <= 1'b0;
+      request_hold <= '0;
     end else begin
       pending <= request || (pending && !complete && cfg_enable);
       armed <= !kill && (armed || complete);
+      request_hold <= request ? 2'd3 : request_hold - 2'(request_hold != 2'd0);
     end
-    if (request) begin
+    if (snapshot) begin
       wtime_request <= wtime_seen;
     end
   end
@@ -347,6 +357,8 @@ module rrs_slot (
     .lower_written (lower_written_last),
     .wtime_low     (wtime_less_one[7:0]),
     .flush         (complete || resync_start),
+    .ring_written  (wtime_in != wtime_seen),
+    .written_word  (wtime_in[7:1]),
     .ring_raddr    (ring_raddr),
     .ring_ren      (ring_ren),
     .ring_rdata    (ring_rdata),

@@ -9,6 +9,8 @@ module rrs_slot_fetch (
   input  logic [2:0]         lower_written,   // the lower samples of those words were written
   input  logic [7:0]         wtime_low,       // write time less one, low bits, as the window check sees it
   input  logic               flush,           // the position jumped: nothing held may be reused
+  input  logic               ring_written,    // the ring wrote written_word, as wtime_low shows next cycle
+  input  logic [6:0]         written_word,
   output logic [6:0]         ring_raddr,
   output logic               ring_ren,
   input  logic [63:0]        ring_rdata,
@@ -67,9 +69,16 @@ module rrs_slot_fetch (
   // far ahead of the writer the window has run, and are not read either.
   //
   // A flush stays pending until a sample that saw it has been decided, so
-  // that no entry read before the flush is used after it. A window that
-  // moves on clears every entry it passes, and no ring address can come
-  // round again while an entry still holds it.
+  // that no entry read before the flush is used after it.
+  //
+  // An entry is dropped in the cycle in which the window check first sees
+  // its word written again, whether the writer came round a lap or jumped
+  // there at a transmit restart. A read that the same write may have
+  // missed was issued at least two cycles before, so its entry is already
+  // in the held set, and a later read finds the new word. Writes made while
+  // the partition's clock is stopped are not seen, but the receive stream
+  // is idle then and its next start resyncs or re-arms the slot, which
+  // flushes.
   logic [7:0] held;
   logic [3:0] tag [8];
   logic       flush_pending;
@@ -89,6 +98,7 @@ module rrs_slot_fetch (
   logic [7:0] lower_unwritten;
   logic [7:0] writer_distance [8];
   logic       flush_now;
+  logic [7:0] overwritten;
   logic [6:0] last_word;          // word 0 of last cycle's window
   logic [7:0] last_wtime_low;
   logic       writer_still;
@@ -127,8 +137,9 @@ module rrs_slot_fetch (
     held_now = '0;
     stale_now = '0;
     if (!flush_now) begin
-      held_now = (claimed && claimed_flush ? 8'd0 : held) | (claimed ? kept_slots : 8'd0);
-      stale_now = ((claimed && claimed_flush ? 8'd0 : stale) | (claimed ? stale_slots : 8'd0)) & lower_unwritten;
+      held_now = (claimed && claimed_flush ? 8'd0 : held & ~overwritten) | (claimed ? kept_slots : 8'd0);
+      stale_now = ((claimed && claimed_flush ? 8'd0 : stale & ~overwritten) | (claimed ? stale_slots : 8'd0))
+                & lower_unwritten;
     end
   end
 
@@ -166,6 +177,9 @@ module rrs_slot_fetch (
       end
     end
     claimed_flush <= flush_now;
+    for (int e = 0; e < 8; e++) begin
+      overwritten[e] <= ring_written && written_word[2:0] == 3'(e) && tag[e] == written_word[6:3];
+    end
     last_word <= word[0];
     last_wtime_low <= wtime_low;
     for (int i = 0; i < 3; i++) begin
