@@ -45,7 +45,8 @@ they name a later run.
 The top has then been built again from its floorplan on as
 ``massicot_rrs-route-6``, with the east arm's pins in the channel mouths
 (see Pins), which is what the flow now makes. Its whole run meets setup
-(+11.0 ps at SS) and hold (+5.1 ps at FF) and ends ``SIGNOFF OPEN
+(+11.0 ps at SS) and hold (+5.1 ps at FF at a ring macro pin, an estimate
+on the macro's typical-only model) and ends ``SIGNOFF OPEN
 massicot_rrs`` (28 passed; open: ir, 2.23% and 2.49%, and electrical, one
 pin at 347.8 ps); its figures and own
 checks are in ``runs/massicot_rrs-route.rst`` of the repository and the
@@ -56,7 +57,8 @@ The top has then been built again from its floorplan on as
 reading the partition as a plain cell so that M6 over the partitions
 keeps its capacity, which is what the flow now makes. Its whole run ends
 ``SIGNOFF OPEN massicot_rrs`` (28 passed; open: ir, 2.23% and 2.49%):
-setup +78.6 ps at SS, hold +5.2 ps at FF, no pin over the slew limit,
+setup +78.6 ps at SS, hold +5.2 ps at FF (at a ring macro pin, an
+estimate on the macro's typical-only model), no pin over the slew limit,
 and flat timing passes. The hand-off views below are those of
 ``massicot_rrs-route-7``.
 
@@ -344,8 +346,9 @@ Drivers, loads and port budgets
 The block was built with each input, clocks included, driven by
 ``BUFx4_ASAP7_75t_L`` and each output loaded with 4 fF (a BUFx4 input and
 about 20 um of wire). Cells and nets carry 5% early and late derates, and
-the ring macro, which has a typical view only, 10%. Setup is timed at SS
-(0.63 V, 100 C) and hold at FF.
+the ring macro, which has a typical view only (0.7 V, 25 C), 10% on its
+cell delays. That derate leaves the macro's setup and hold checks at their
+flat typical figures. Setup is timed at SS (0.63 V, 100 C) and hold at FF.
 
 Each budget counts from the mean clock arrival at the block's registers of
 that clock, not from the clock port. All minimums are 0, and the ``shift``
@@ -602,7 +605,8 @@ reads 1.22% and 1.48% on ``massicot_rrs-route-8``.
 
 Sign-off ``slack`` on ``massicot_rrs-route-8`` meets setup by 61.1 ps at
 SS (``u_sector1/sts_addr[3]``; 78.6 ps on ``massicot_rrs-route-7``) and
-hold by 5.5 ps at FF (ring 2's macro ``wdata_in[53]``); ``electrical``
+hold by 5.5 ps at FF (ring 2's macro ``wdata_in[53]``, an estimate on the
+macro's typical-only model); ``electrical``
 passes with no pin over 320 ps (worst 246 ps at SS; 10 pins, worst
 494 ps, on ``massicot_rrs-route-4``, and one at 347.8 ps on
 ``massicot_rrs-route-6``). ``flat-timing`` on ``massicot_rrs-route-8``
@@ -846,8 +850,10 @@ abstract has its 428 signal pins on M4 along its west edge.
 Note these gaps in the set:
 
 - The ring macro is the platform's ``fakeregfile_128x64``, which has a
-  typical view only. The streaming step allows its cells to be empty, so
-  the top's GDS carries no layout for the four ring memories.
+  typical view only. The setup and hold checks at its pins and the paths
+  from its read clock-to-output are to be run again on the real memory's
+  corner views. The streaming step allows its cells to be empty, so the
+  top's GDS carries no layout for the four ring memories.
 - The constraints source ``/opt/signoff/sdc.tcl``, which counts each port
   budget from the mean clock arrival at the registers. That file is not in
   the hand-off.

@@ -36,7 +36,8 @@ the partition `rrs_sector-route-5`, `SIGNOFF PASS rrs_sector` (26 passed;
 setup +5.2 ps, hold +9.8 ps, its own IR drop 0.32% and 0.40% fed at the
 top's 378 landings per rail), and the top `massicot_rrs-route-8`,
 `SIGNOFF PASS massicot_rrs` (29 passed; setup +61.1 ps at SS, hold
-+5.5 ps at FF, no pin over the slew limit, DRC and LVS pass, static IR
++5.5 ps at FF (at a ring macro pin, an estimate on the macro's
+typical-only model), no pin over the slew limit, DRC and LVS pass, static IR
 drop 1.22% on VDD and 1.48% on VSS against 2%), both whole runs in both
 modes with `--record`; release 1.1 made each of those figures again. On
 the same databases the project's own checks (flat timing, the clock tree
@@ -112,7 +113,7 @@ of `bce7b24` took 34 minutes (2058 s).
 | static IR drop, partition | <= 1% per rail | 0.32% VDD, 0.40% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh (0.42% and 0.61% with 0.12 um straps on `rrs_sector-route-4`) | sign-off `ir` in the whole run on `rrs_sector-route-5` with the landings of `massicot_rrs-route-8` (`SIGNOFF PASS`) |
 | DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-8` (and `-route-7` to `-route-4`) |
 | setup, top routed (worst mode and corner) | >= 0 | +61.1 ps (func, SS, `sts_addr[3]_reg` to `u_sector1/sts_addr[3]`); outputs +136.3 ps; +78.6 ps on `massicot_rrs-route-7`, +11.0 ps on `-route-6`, -8.3 ps on `-route-5` | sign-off on `massicot_rrs-route-8` |
-| hold, top routed (worst mode and corner) | >= 0 | +5.5 ps (FF, ring 2's macro `wdata_in[53]`); +5.2 ps on `massicot_rrs-route-7` | sign-off on `massicot_rrs-route-8` |
+| hold, top routed (worst mode and corner) | >= 0 | +5.5 ps (FF, ring 2's macro `wdata_in[53]`) and +5.2 ps at the same pin on `massicot_rrs-route-7`, both estimates on the macro's typical-only model | sign-off on `massicot_rrs-route-8` |
 | slew, top routed | <= 320 ps | no pin over, worst 246 ps at SS (`place5062/A`); 239 ps on `massicot_rrs-route-7`, 1 pin over (347.8 ps) on `-route-6`, 19 on `-route-5` | sign-off `electrical` on `massicot_rrs-route-8` |
 | flat timing across both levels | >= 0 | func setup +5.2 ps at SS, hold +5.3 ps at FF; shift +6,496.1 ps and +10.3 ps; +11.4 and +2.7 ps on `massicot_rrs-route-7`, -30.0 ps on 27 endpoints inside `u_sector3` on `-route-6` | `flat-timing` on the sign-off runs of `massicot_rrs-route-8` and `rrs_sector-route-5` |
 | core_clk insertion, every flop and SRAM pin | < 590 ps | at most 559.8 ps at SS (top registers); partitions 495.8 to 554.0 ps, top registers 493.8 to 559.8 ps, ring macros 529.9 to 536.7 ps | `clock-tree` on the same runs |
@@ -271,6 +272,12 @@ Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
 - The link data inputs take 1,838 hold buffers at the top: the link port
   budgets count from the clock's arrival at the partitions' `lnk_clk` pins,
   while the flops behind them clock about 100 ps later.
+- The ring memory is the platform's `fakeregfile_128x64`, whose only view
+  is typical (0.7 V, 25 C) with flat setup and hold tables, and the
+  constraints' 10% derate on it reaches its cell delays but not its
+  checks. The setup and hold checks at the ring macros' pins and the paths
+  from their read clock-to-output are to be run again on the real memory's
+  corner views.
 - The locked `cells` limits (56,000 and 24,000) are twice the requirements'
   28,000 and 12,000 per level; the partition at one slot needs 57,069.
 - Known weaknesses: the gain loop can be pulled to zero when the carrier
