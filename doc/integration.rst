@@ -411,6 +411,11 @@ overlap in any order, and shorter pulses than those below are not
 supported. At power-on the top bench starts the link clocks, then releases the
 link resets, then ``core_rst_n``, and last ``hresetn``.
 
+Every link clock runs throughout a core reset. A sector whose converter
+stops its clock holds ``lnk_rst_n{n}`` asserted from before the stop until
+8 link cycles after the clock runs again. *Massicot-RRS interface*, section
+Resets, gives the reason and what happens to the last word before a stop.
+
 .. list-table::
    :header-rows: 1
 
@@ -425,8 +430,8 @@ link resets, then ``core_rst_n``, and last ``hresetn``.
        opens all gates. The slave sets ``CONFIG_LOST`` and cancels a pending
        commit or capture.
      - link words are carried from the third link cycle. ``COMMIT`` and
-       ``CAPTURE`` are accepted once ``STATUS[3]`` has cleared, two ``hclk``
-       cycles after the release.
+       ``CAPTURE`` are accepted once ``STATUS[3]`` has cleared, at the
+       second or third rising ``hclk`` edge after the release.
    * - ``lnk_rst_n{n}``
      - 16 ns (8 link and 17 core cycles)
      - clears sector n's link time, streams and both FIFOs, and re-arms

@@ -170,8 +170,8 @@ any time and they take effect together at the next commit. Reset values are
      - ``STATUS``
      - RO
      - [0] commit pending, [1] capture pending, [2] ``CONFIG_LOST``
-       (set by a core reset, cleared when a commit completes), [3] core
-       in reset
+       (set while the core is in reset, cleared by ``hresetn`` and when a
+       commit completes), [3] core in reset
    * - 0x00C
      - ``COMMIT``
      - WO
@@ -295,8 +295,11 @@ Status words (``sts``)
    * - ``sts_addr``
      - word
    * - 0x10s + 0
-     - [0] enabled, [1] re-arm pending, [2] timing lock, [3] carrier lock,
-       [4] gain lock, [5] ``SLIP``, [6] ``CALIB_REQ``, [7] window valid
+     - [0] enabled, [1] re-arm pending (meaningless while [0] is 0),
+       [2] timing lock, [3] carrier lock, [4] gain lock, [5] ``SLIP``,
+       [6] ``CALIB_REQ``, [7] window valid (the check of the last receive
+       sample that used the position, 0 while the slot is disabled or not
+       armed)
    * - 0x10s + 1, 2
      - ``REARM_POS`` [15:0], [31:16]
    * - 0x10s + 3, 4
@@ -323,8 +326,14 @@ Status words (``sts``)
 
 Reading the low word of a pair latches its high word, so a pair is one
 value. Other addresses read 0. ``CALIB_REQ`` and the overflow flags are
-sticky and clear at the next apply; ``SLIP`` clears at re-arm. Sector word
-0x30 bit 4 is set by the core reset and cleared by an apply.
+sticky and clear at the next apply. ``SLIP`` clears when a re-arm
+completes. Sector word 0x30 bit 4 is set by the core reset and cleared by
+an apply.
+
+After a core reset, ``REARM_POS``, ``REARM_RXTIME`` and both start stamps
+read 0 until their first event, and a link reset clears its sector's start
+stamps. The capture bank reads 0 after a core reset until the first
+capture.
 
 Resets
 ------
@@ -350,8 +359,9 @@ Resets
      - clears sector n's link time and streams, both FIFOs of sector n
        (through a core-domain synchronizer); re-arms sector n's slots and
        every slot whose ring maps sector n
-     - sector n's link words are dropped; residuals of sector n stop once
-       its receive FIFO is cleared
+     - sector n's link words are dropped. Receive samples that have
+       already left its ingress still give their residuals, for about 20
+       core cycles after its FIFOs are cleared, and no later one does.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - clears register storage and pending flags; the running
@@ -365,10 +375,20 @@ After a release the first accepted cycle is:
 - ``lnk_rst_n{n}``: link words are dropped in the two link cycles after the
   release (the reset synchronizer) and carried from the third.
 - ``core_rst_n``: the same for link words of every sector, on the link-side
-  synchronizer; ``COMMIT`` and ``CAPTURE`` are accepted once ``STATUS[3]``
-  has cleared, two ``hclk`` cycles after the release.
+  synchronizer. ``COMMIT`` and ``CAPTURE`` are accepted once ``STATUS[3]``
+  has cleared. The release is asynchronous to ``hclk``, and ``STATUS[3]``
+  clears at the second or third rising ``hclk`` edge after it.
 
 Shorter reset pulses are not supported. Resets may overlap in any order.
+
+Every link clock runs throughout a core reset. A sector whose converter
+stops its clock holds ``lnk_rst_n{n}`` asserted from before the stop until
+8 link cycles after the clock runs again. A core reset clears the read side
+of a stopped link's FIFOs but not the write side, and a link reset released
+while its clock is stopped does the same, so old words would be read again
+as new ones. A link word reaches the FIFO at the link edge after the one
+that takes it, so the last word before a link clock stops is carried when
+the clock runs again.
 
 Where requests meet
 -------------------
@@ -419,14 +439,22 @@ Figures
      - with both streams running, the loaded position lies 2 to 8 samples
        behind ideal alignment; a re-arm on the first samples of a receive
        stream whose partition gate was closed can land up to 2 samples
-       ahead, because the gate's wake-up adds to the receive path
+       ahead, because the gate's wake-up adds to the receive path. Ideal
+       alignment is the time of the transmit sample that the transmitter's
+       link port took at the instant that the receive sample was taken at
+       its own link port, less ``DELAY``.
    * - sustained residual rate
      - 1.0 GS/s per sector with all four links at full rate
+   * - receive sample to residual
+     - ``res{n}_valid`` at the 21st core edge after its word leaves the
+       receive FIFO (the 22nd for the word's second sample), about 25 ns
+       from the link edge that took the word while the partition's gate is
+       open. A closed gate adds its wake-up.
 
-The three latencies are measured at the partition's ports with continuous
-receive and transmit traffic. Each counts core cycles from the edge that
-takes the apply word on ``cfg`` to the first residual that reflects the new
-setting. Two of those cycles are fixed (the apply into the running
+The three latencies from the apply are measured at the partition's ports
+with continuous receive and transmit traffic. Each counts core cycles from
+the edge that takes the apply word on ``cfg`` to the first residual that
+reflects the new setting. Two of those cycles are fixed (the apply into the running
 registers, and the running registers into the position or phase
 register), and the figures above give the rest.
 

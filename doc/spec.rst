@@ -64,9 +64,11 @@ Each partition has two ingress streams, receive (``lnk_rx_*``) and transmit
 Link time
   A 32-bit counter on ``lnk_clk`` that is 0 in the first link cycle after
   the partition's link reset is released internally and counts every link
-  cycle from then on, wrapping at ``2^32``. It is cleared by the link reset
-  only. One link cycle is two sample periods, so the sample time of the
-  first sample of a word is twice the word's link time.
+  cycle from then on, wrapping at ``2^32``, so the first word carried after
+  the release of ``lnk_rst_n``, taken at the third link edge, has link
+  time 0. It is cleared by the link reset only. One link cycle is two
+  sample periods, so the sample time of the first sample of a word is twice
+  the word's link time.
 
 Stream activity
   A stream is inactive out of reset. It becomes active with a link cycle in
@@ -300,7 +302,8 @@ then takes the position::
 
 and its position and receive time are kept as ``REARM_POS`` and
 ``REARM_RXTIME``. A re-arm requested while the transmitter is silent
-therefore waits for it to restart. ``SLIP`` clears at re-arm.
+therefore waits for it to restart. ``SLIP`` clears when a re-arm
+completes.
 
 Receive time is ``2 * stamp`` on the first sample of a receive start word
 and steps by one on every carried receive sample. When a receive start
@@ -309,9 +312,10 @@ arrives at an armed slot, the stop length is
 
 - If ``g < 2^16`` (the extrapolation limit, 65.5 us), the slot resyncs. It
   adds ``g * 2^24 + g * rate`` to the position and
-  ``g * (freq + ifreq)`` to the phase, both modulo their widths, a few
-  cycles later. The estimate is zero and the loops hold from the start
-  sample until the correction is added.
+  ``g * (freq + ifreq)`` to the phase, both modulo their widths. The
+  estimate is zero for the start sample and for the receive samples that
+  reach the slot in the next 10 core cycles, and the loops hold until both
+  corrections are added.
 - Otherwise a re-arm is requested and ``CALIB_REQ`` is set.
 
 The limit keeps the extrapolation error from the rate's resolution
@@ -415,8 +419,7 @@ alone never makes an event.
   (slots disabled, map 0, no force). A core reset synchronizer on ``hclk``
   shows it to the slave, which cancels a pending commit or capture, releases
   a waiting transfer and sets ``CONFIG_LOST``. While the core is in reset,
-  ``COMMIT`` and ``CAPTURE`` are refused with ERROR. ``CONFIG_LOST`` clears
-  when a commit completes.
+  ``COMMIT`` and ``CAPTURE`` are refused with ERROR.
 
 Clocks and resets
 -----------------
