@@ -240,7 +240,9 @@ non-fill receive sample.
 The power meter sums ``ri^2 + rq^2`` (unsigned) over windows of exactly
 ``2^N`` residuals, ``N`` from the ``METER`` register (0 to 15). At the end of
 each window ``POWER`` takes ``floor(sum / 2^N)``, ``POWER_SEQ`` steps by one
-and the sum restarts. A commit that changes ``N`` restarts the window.
+and the sum restarts. A commit that changes ``N`` restarts the window at the
+apply: residuals that reached the meter before it still count under the old
+``N``, and only an unfinished window is dropped.
 
 Tracking loops
 --------------

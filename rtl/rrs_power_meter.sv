@@ -35,7 +35,11 @@ module rrs_power_meter (
     .carry (rq_carry)
   );
 
+  // A new N and its restart travel with the residual that follows the apply, so the residuals
+  // already in the pipeline finish their windows under the old N.
   logic        valid_partial;
+  logic        restart_partial;
+  logic [3:0]  log2_partial;
   logic [31:0] ri_sum_q;
   logic [31:0] ri_carry_q;
   logic [31:0] rq_sum_q;
@@ -44,8 +48,12 @@ module rrs_power_meter (
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_partial <= 1'b0;
+      restart_partial <= 1'b0;
+      log2_partial <= '0;
     end else begin
       valid_partial <= res_valid;
+      restart_partial <= meter_restart;
+      log2_partial <= meter_log2;
     end
     ri_sum_q <= ri_sum;
     ri_carry_q <= ri_carry;
@@ -56,6 +64,7 @@ module rrs_power_meter (
   // ENERGY
   // ri^2 + rq^2 is at most 2^31, so the sum modulo 2^32 is exact.
   logic        valid_energy;
+  logic [3:0]  window_log2;
   logic [31:0] energy_total;
   logic [31:0] energy;
 
@@ -65,10 +74,12 @@ module rrs_power_meter (
   );
 
   always_ff @(posedge clk) begin
-    if (rst || meter_restart) begin
+    if (rst) begin
       valid_energy <= 1'b0;
+      window_log2 <= '0;
     end else begin
       valid_energy <= valid_partial;
+      window_log2 <= log2_partial;
     end
     energy <= energy_total;
   end
@@ -83,27 +94,27 @@ module rrs_power_meter (
   logic [3:0]  done_log2;
 
   assign total = sum + 47'(energy);
-  assign last_count = 15'((16'd1 << meter_log2) - 16'd1);
+  assign last_count = 15'((16'd1 << window_log2) - 16'd1);
 
+  // The restart lands on the edge that sums the last residual before the apply, so that residual
+  // can still close a window and only an unfinished one is dropped.
   always_ff @(posedge clk) begin
-    if (rst || meter_restart) begin
+    if (rst) begin
       sum <= '0;
       count <= '0;
       done <= 1'b0;
     end else begin
       done <= valid_energy && count == last_count;
-      if (valid_energy) begin
-        if (count == last_count) begin
-          sum <= '0;
-          count <= '0;
-        end else begin
-          sum <= total;
-          count <= count + 15'd1;
-        end
+      if (restart_partial || (valid_energy && count == last_count)) begin
+        sum <= '0;
+        count <= '0;
+      end else if (valid_energy) begin
+        sum <= total;
+        count <= count + 15'd1;
       end
     end
     done_sum <= total;
-    done_log2 <= meter_log2;
+    done_log2 <= window_log2;
   end
 
   // OUTPUT

@@ -1569,6 +1569,84 @@ module massicot_rrs_tb;
 `endif
   endtask
 
+  // METER CHANGE UNDER TRAFFIC
+  // Sector 0 receives alone with every slot off, so each residual is its receive sample. The ports do
+  // not show which residual follows an apply, so a change of N under traffic is replayed for every
+  // apply point within the commit, and the captured POWER and POWER_SEQ must fit one of them.
+  function automatic void meter_replay(int n, int from, int from_log2, logic [31:0] from_power,
+                                       logic [7:0] from_seq, int apply_at, int to_log2,
+                                       output logic [31:0] power, output logic [7:0] sequence_number);
+    rrs_meter_model meter;
+    meter = new();
+    meter.set_window(from_log2);
+    meter.power = from_power;
+    meter.sequence_number = from_seq;
+    for (int index = from; index < res_log[n].size(); index++) begin
+      if (index == apply_at) begin
+        meter.set_window(to_log2);
+      end
+      meter.add(res_log[n][index].data);
+    end
+    power = meter.power;
+    sequence_number = meter.sequence_number;
+  endfunction
+
+  task automatic test_meter_change();
+    int steps [2][2] = '{'{0, 3}, '{2, 5}};
+    int from;
+    int first;
+    int last;
+    int fits;
+    logic [31:0] from_power;
+    logic [7:0] from_seq;
+    logic [31:0] power;
+    logic [7:0] sequence_number;
+    logic [31:0] power_read;
+    logic [7:0] seq_read;
+    string near;
+    for (int round = 0; round < 2; round++) begin
+      // Old N, committed with the link idle
+      scoreboard::reg_write(meter_reg(0), 32'(steps[round][0]));
+      scoreboard::commit();
+      scoreboard::capture();
+      from = res_log[0].size();
+      from_power = scoreboard::sts_value(0, STS_POWER);
+      from_seq = sts[0][STS_POWER_SEQ][7:0];
+
+      // New N committed while residuals flow
+      scoreboard::traffic(0, VALID_ALL, VALID_NONE);
+      #1000.0;
+      scoreboard::reg_write(meter_reg(0), 32'(steps[round][1]));
+      first = res_log[0].size();
+      scoreboard::commit();
+      last = res_log[0].size();
+      #2000.0;
+      scoreboard::traffic(0, VALID_NONE, VALID_NONE);
+      #300.0;
+      scoreboard::capture();
+      power_read = scoreboard::sts_value(0, STS_POWER);
+      seq_read = sts[0][STS_POWER_SEQ][7:0];
+
+      fits = 0;
+      near = "";
+      for (int apply_at = first; apply_at <= last; apply_at++) begin
+        meter_replay(0, from, steps[round][0], from_power, from_seq, apply_at, steps[round][1], power, sequence_number);
+        if (power == power_read && sequence_number == seq_read) begin
+          $display("meter_change, N %0d to %0d: new windows from residual %0d of %0d, POWER %0d, POWER_SEQ %0d",
+                   steps[round][0], steps[round][1], apply_at, res_log[0].size(), power, sequence_number);
+          fits++;
+        end else if (power == power_read) begin
+          near = {near, $sformatf(" %0d (%0d)", apply_at, sequence_number)};
+        end
+      end
+      if (fits == 0) begin
+        fail($sformatf("sector 0, N %0d to %0d: POWER %0d and POWER_SEQ %0d fit no apply between residuals %0d and %0d; POWER alone fits an apply at residual (POWER_SEQ):%s",
+                       steps[round][0], steps[round][1], power_read, seq_read, first, last, near));
+      end
+    end
+    scoreboard::drain_and_check();
+  endtask
+
   // Minimum-length resets from a random state, with their edges swept across transfers
   task automatic recover();
     #200.0;
@@ -1678,6 +1756,7 @@ module massicot_rrs_tb;
       "gating": test_gating();
       "rearm": test_rearm();
       "meter_gate": test_meter_gate();
+      "meter_change": test_meter_change();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (behind_max >= behind_min) begin
