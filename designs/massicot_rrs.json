@@ -124,6 +124,7 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_ahb",
+      "+test=reset_ahb_queued",
       "+test=reset_min +seed=1",
       "+test=gating",
       "+test=rearm",

@@ -433,7 +433,8 @@ link resets, then ``core_rst_n``, and last ``hresetn``.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - clears the register storage and pending flags. The running
-       configuration stays, and a commit in progress skips its apply.
+       configuration stays: a commit requested before it never applies, and
+       a capture not yet started is dropped (one under way completes).
      - the first ``hclk`` edge after the release takes an address phase
 
 While ``core_rst_n`` is asserted, link words are dropped, ``res{n}_valid`` is

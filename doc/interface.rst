@@ -355,7 +355,9 @@ Resets
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - clears register storage and pending flags; the running
-       configuration stays, and a commit in progress skips its apply
+       configuration stays: a commit requested before it never applies,
+       and a capture not yet started is dropped (one under way completes,
+       and a read of ``STS`` waits for it)
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no transfer accepted
 
 After a release the first accepted cycle is:

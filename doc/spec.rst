@@ -411,8 +411,10 @@ synchronized toggle at the release of its own reset, so a reset of one side
 alone never makes an event.
 
 - ``hresetn`` alone clears the register storage and the pending flags. The
-  running configuration stays in the partitions and the top shadows, and a
-  commit in progress skips its apply.
+  running configuration stays in the partitions and the top shadows. A
+  commit requested before it never applies: one still waiting is dropped and
+  one under way skips its apply. A capture still waiting is dropped, and one
+  under way completes.
 - ``core_rst_n`` alone returns the partitions and shadows to reset values
   (slots disabled, map 0, no force). A core reset synchronizer on ``hclk``
   shows it to the slave, which cancels a pending commit or capture, releases

@@ -197,6 +197,7 @@ module massicot_rrs
     .rst_n           (core_sync_rst_n),
     .capture_request (capture_request),
     .capture_done    (capture_done),
+    .ahb_reset_level (ahb_reset_level),
     .commit_busy     (commit_busy),
     .commit_waiting  (commit_waiting),
     .busy            (capture_busy),

@@ -8,6 +8,7 @@ module rrs_capture_engine
   // HANDSHAKE
   input  logic                              capture_request,  // hclk toggle
   output logic                              capture_done,     // served request toggle
+  input  logic                              ahb_reset_level,  // hclk flop
   input  logic                              commit_busy,
   input  logic                              commit_waiting,
   output logic                              busy,
@@ -36,7 +37,9 @@ module rrs_capture_engine
 
   capture_state_t         state;
   logic                   request_level;
+  logic                   ahb_reset_seen;
   logic                   start;
+  logic                   drop;
   logic [1:0]             wait_count;
   logic [STS_ADDR_W-1:0]  read_addr;
   logic [STS_ADDR_W-1:0]  next_read_addr;
@@ -51,14 +54,24 @@ module rrs_capture_engine
     .sync_out (request_level)
   );
 
-  // A commit seen at the same cycle goes first.
-  assign start = (state == IDLE) & (request_level != capture_done) & !commit_busy & !commit_waiting;
+  rrs_sync u_ahb_reset_sync (
+    .clk      (clk),
+    .async_in (ahb_reset_level),
+    .sync_out (ahb_reset_seen)
+  );
+
+  // A commit seen at the same cycle goes first. An hclk reset clears the
+  // pending flag, so a request still waiting when it is seen is dropped; a
+  // capture already under way completes.
+  assign start = (state == IDLE) & (request_level != capture_done) & !commit_busy & !commit_waiting
+               & !ahb_reset_seen;
+  assign drop = (state == IDLE) & (request_level != capture_done) & ahb_reset_seen;
   assign busy = state != IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_done <= request_level;
-    end else if (state == DRAIN && wait_count == RETURN_LAST) begin
+    end else if ((state == DRAIN && wait_count == RETURN_LAST) || drop) begin
       capture_done <= !capture_done;
     end
   end

@@ -51,6 +51,7 @@ module rrs_commit_engine
   logic                               request_level;
   logic                               ahb_reset_seen;
   logic                               start;
+  logic                               drop;
   logic                               abort_seen;
   logic                               apply_now;
   logic [2:0]                         wait_count;
@@ -76,8 +77,13 @@ module rrs_commit_engine
     .sync_out (ahb_reset_seen)
   );
 
+  // A request still waiting while an hclk reset is seen was made before it:
+  // the toggle moves at least one hclk cycle clear of the reset level, and
+  // both cross through like synchronizers. The reset has cleared the storage
+  // and the pending flag, so the request is served without a copy.
   assign commit_waiting = request_level != commit_done;
-  assign start = (state == IDLE) & commit_waiting & !capture_busy;
+  assign start = (state == IDLE) & commit_waiting & !capture_busy & !ahb_reset_seen;
+  assign drop = (state == IDLE) & commit_waiting & ahb_reset_seen;
   assign busy = state != IDLE;
 
   // The acknowledge returns the served request toggle. It follows the request
@@ -85,7 +91,7 @@ module rrs_commit_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_done <= request_level;
-    end else if (state == APPLY) begin
+    end else if (state == APPLY || drop) begin
       commit_done <= !commit_done;
     end
   end
@@ -139,8 +145,8 @@ module rrs_commit_engine
   end
 
   // ABORT ON AHB RESET
-  // A reset of hclk during the copy clears the storage under it, so the
-  // commit is dropped if the reset was seen at any point up to the apply.
+  // A reset of hclk during the copy clears the storage under it, so a running
+  // commit skips its apply if the reset was seen at any point up to the apply.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       abort_seen <= 1'b0;

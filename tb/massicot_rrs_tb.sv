@@ -1290,6 +1290,92 @@ module massicot_rrs_tb;
     scoreboard::drain_and_check();
   endtask
 
+  // HRESETN BEHIND QUEUED REQUESTS
+  // A COMMIT that waits behind a running capture, and a CAPTURE that waits behind a running commit,
+  // both requested just before a minimum hresetn: neither may run once the reset has cleared the
+  // storage and the pending flags.
+  task automatic test_reset_ahb_queued();
+    ahb_op_t op;
+    ahb_result_t result;
+    int ids [$];
+    logic [31:0] data;
+    scoreboard::choose_frozen(seed != 1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::all_traffic(VALID_GAPS, 5);
+    scoreboard::settle_armings(700.0);
+    #300.0;
+
+    // COMMIT behind a capture, hresetn from the first and from the second edge after it
+    for (int offset = 0; offset < 2; offset++) begin
+      ids.delete();
+      ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_CAPTURE)));
+      ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)));
+      foreach (ids[index]) begin
+        scoreboard::ahb_wait(ids[index], result);
+      end
+      repeat (offset) begin
+        @(posedge hclk);
+      end
+      scoreboard::bus_reset(2);
+
+      // The capture still reads, so the first read of STS waits for it.
+      op = ahb_op(0, sts_reg(0, 0));
+      op.min_waits = 1;
+      op.max_waits = -1;
+      scoreboard::ahb_wait(scoreboard::ahb_push(op), result);
+      scoreboard::store_reset();
+      scoreboard::configure_frozen();
+      #600.0;
+      scoreboard::reg_read_check(REG_STATUS, 32'd0, STATUS_COMMIT | STATUS_CAPTURE | STATUS_CONFIG_LOST);
+      scoreboard::capture();
+      for (int n = 0; n < sector_count; n++) begin
+        for (int s = 0; s < slot_count; s++) begin
+          if (!sts[n][16 * s + STS_FLAGS][FLAG_ENABLED]) begin
+            fail($sformatf("sector %0d slot %0d: disabled by the COMMIT that waited behind a capture across hresetn (edge %0d)",
+                           n, s, offset + 1));
+          end
+        end
+      end
+      scoreboard::take_armings();
+      for (int n = 0; n < sector_count; n++) begin
+        scoreboard::check_frozen_status(n, 1);
+      end
+      scoreboard::check_store();
+    end
+
+    // CAPTURE behind a commit: the bank keeps what the last capture took.
+    ids.delete();
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)));
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_CAPTURE)));
+    foreach (ids[index]) begin
+      scoreboard::ahb_wait(ids[index], result);
+    end
+    scoreboard::bus_reset(2);
+    scoreboard::store_reset();
+    scoreboard::configure_frozen();
+    #600.0;
+    scoreboard::reg_read_check(REG_STATUS, 32'd0, STATUS_COMMIT | STATUS_CAPTURE | STATUS_CONFIG_LOST);
+    for (int n = 0; n < sector_count; n++) begin
+      for (int pair = 0; pair < 32; pair++) begin
+        if (((pair >> 3) < SLOTS_PER_SECTOR && (pair & 7) < 6) || (pair >= 24 && pair < 28)) begin
+          scoreboard::ahb_read(sts_reg(n, pair), data);
+          if (data != {sts[n][2 * pair + 1], sts[n][2 * pair]}) begin
+            fail($sformatf("sector %0d: STS pair %0d reads %08h, expected %08h: the CAPTURE queued behind the commit ran after hresetn",
+                           n, pair, data, {sts[n][2 * pair + 1], sts[n][2 * pair]}));
+          end
+        end
+      end
+    end
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    scoreboard::check_store();
+    scoreboard::drain_and_check();
+  endtask
+
   // CLOCK GATING
   task automatic test_gating();
     scoreboard::choose_frozen(seed != 1);
@@ -1752,6 +1838,7 @@ module massicot_rrs_tb;
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
       "reset_ahb": test_reset_ahb();
+      "reset_ahb_queued": test_reset_ahb_queued();
       "reset_min": test_reset_min();
       "gating": test_gating();
       "rearm": test_rearm();
