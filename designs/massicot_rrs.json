@@ -124,10 +124,12 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_ahb",
+      "+test=reset_ahb_queued",
       "+test=reset_min +seed=1",
       "+test=gating",
       "+test=rearm",
-      "+test=frozen +seed=2"
+      "+test=frozen +seed=2",
+      "+test=meter_change"
     ]
   },
   "spec": "doc/spec.rst",

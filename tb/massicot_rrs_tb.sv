@@ -1290,6 +1290,92 @@ module massicot_rrs_tb;
     scoreboard::drain_and_check();
   endtask
 
+  // HRESETN BEHIND QUEUED REQUESTS
+  // A COMMIT that waits behind a running capture, and a CAPTURE that waits behind a running commit,
+  // both requested just before a minimum hresetn: neither may run once the reset has cleared the
+  // storage and the pending flags.
+  task automatic test_reset_ahb_queued();
+    ahb_op_t op;
+    ahb_result_t result;
+    int ids [$];
+    logic [31:0] data;
+    scoreboard::choose_frozen(seed != 1);
+    scoreboard::configure_frozen();
+    scoreboard::commit();
+    scoreboard::all_traffic(VALID_GAPS, 5);
+    scoreboard::settle_armings(700.0);
+    #300.0;
+
+    // COMMIT behind a capture, hresetn from the first and from the second edge after it
+    for (int offset = 0; offset < 2; offset++) begin
+      ids.delete();
+      ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_CAPTURE)));
+      ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)));
+      foreach (ids[index]) begin
+        scoreboard::ahb_wait(ids[index], result);
+      end
+      repeat (offset) begin
+        @(posedge hclk);
+      end
+      scoreboard::bus_reset(2);
+
+      // The capture still reads, so the first read of STS waits for it.
+      op = ahb_op(0, sts_reg(0, 0));
+      op.min_waits = 1;
+      op.max_waits = -1;
+      scoreboard::ahb_wait(scoreboard::ahb_push(op), result);
+      scoreboard::store_reset();
+      scoreboard::configure_frozen();
+      #600.0;
+      scoreboard::reg_read_check(REG_STATUS, 32'd0, STATUS_COMMIT | STATUS_CAPTURE | STATUS_CONFIG_LOST);
+      scoreboard::capture();
+      for (int n = 0; n < sector_count; n++) begin
+        for (int s = 0; s < slot_count; s++) begin
+          if (!sts[n][16 * s + STS_FLAGS][FLAG_ENABLED]) begin
+            fail($sformatf("sector %0d slot %0d: disabled by the COMMIT that waited behind a capture across hresetn (edge %0d)",
+                           n, s, offset + 1));
+          end
+        end
+      end
+      scoreboard::take_armings();
+      for (int n = 0; n < sector_count; n++) begin
+        scoreboard::check_frozen_status(n, 1);
+      end
+      scoreboard::check_store();
+    end
+
+    // CAPTURE behind a commit: the bank keeps what the last capture took.
+    ids.delete();
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_COMMIT)));
+    ids.push_back(scoreboard::ahb_push(ahb_op(1, REG_CAPTURE)));
+    foreach (ids[index]) begin
+      scoreboard::ahb_wait(ids[index], result);
+    end
+    scoreboard::bus_reset(2);
+    scoreboard::store_reset();
+    scoreboard::configure_frozen();
+    #600.0;
+    scoreboard::reg_read_check(REG_STATUS, 32'd0, STATUS_COMMIT | STATUS_CAPTURE | STATUS_CONFIG_LOST);
+    for (int n = 0; n < sector_count; n++) begin
+      for (int pair = 0; pair < 32; pair++) begin
+        if (((pair >> 3) < SLOTS_PER_SECTOR && (pair & 7) < 6) || (pair >= 24 && pair < 28)) begin
+          scoreboard::ahb_read(sts_reg(n, pair), data);
+          if (data != {sts[n][2 * pair + 1], sts[n][2 * pair]}) begin
+            fail($sformatf("sector %0d: STS pair %0d reads %08h, expected %08h: the CAPTURE queued behind the commit ran after hresetn",
+                           n, pair, data, {sts[n][2 * pair + 1], sts[n][2 * pair]}));
+          end
+        end
+      end
+    end
+    scoreboard::capture();
+    scoreboard::take_armings();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_frozen_status(n, 1);
+    end
+    scoreboard::check_store();
+    scoreboard::drain_and_check();
+  endtask
+
   // CLOCK GATING
   task automatic test_gating();
     scoreboard::choose_frozen(seed != 1);
@@ -1569,6 +1655,84 @@ module massicot_rrs_tb;
 `endif
   endtask
 
+  // METER CHANGE UNDER TRAFFIC
+  // Sector 0 receives alone with every slot off, so each residual is its receive sample. The ports do
+  // not show which residual follows an apply, so a change of N under traffic is replayed for every
+  // apply point within the commit, and the captured POWER and POWER_SEQ must fit one of them.
+  function automatic void meter_replay(int n, int from, int from_log2, logic [31:0] from_power,
+                                       logic [7:0] from_seq, int apply_at, int to_log2,
+                                       output logic [31:0] power, output logic [7:0] sequence_number);
+    rrs_meter_model meter;
+    meter = new();
+    meter.set_window(from_log2);
+    meter.power = from_power;
+    meter.sequence_number = from_seq;
+    for (int index = from; index < res_log[n].size(); index++) begin
+      if (index == apply_at) begin
+        meter.set_window(to_log2);
+      end
+      meter.add(res_log[n][index].data);
+    end
+    power = meter.power;
+    sequence_number = meter.sequence_number;
+  endfunction
+
+  task automatic test_meter_change();
+    int steps [2][2] = '{'{0, 3}, '{2, 5}};
+    int from;
+    int first;
+    int last;
+    int fits;
+    logic [31:0] from_power;
+    logic [7:0] from_seq;
+    logic [31:0] power;
+    logic [7:0] sequence_number;
+    logic [31:0] power_read;
+    logic [7:0] seq_read;
+    string near;
+    for (int round = 0; round < 2; round++) begin
+      // Old N, committed with the link idle
+      scoreboard::reg_write(meter_reg(0), 32'(steps[round][0]));
+      scoreboard::commit();
+      scoreboard::capture();
+      from = res_log[0].size();
+      from_power = scoreboard::sts_value(0, STS_POWER);
+      from_seq = sts[0][STS_POWER_SEQ][7:0];
+
+      // New N committed while residuals flow
+      scoreboard::traffic(0, VALID_ALL, VALID_NONE);
+      #1000.0;
+      scoreboard::reg_write(meter_reg(0), 32'(steps[round][1]));
+      first = res_log[0].size();
+      scoreboard::commit();
+      last = res_log[0].size();
+      #2000.0;
+      scoreboard::traffic(0, VALID_NONE, VALID_NONE);
+      #300.0;
+      scoreboard::capture();
+      power_read = scoreboard::sts_value(0, STS_POWER);
+      seq_read = sts[0][STS_POWER_SEQ][7:0];
+
+      fits = 0;
+      near = "";
+      for (int apply_at = first; apply_at <= last; apply_at++) begin
+        meter_replay(0, from, steps[round][0], from_power, from_seq, apply_at, steps[round][1], power, sequence_number);
+        if (power == power_read && sequence_number == seq_read) begin
+          $display("meter_change, N %0d to %0d: new windows from residual %0d of %0d, POWER %0d, POWER_SEQ %0d",
+                   steps[round][0], steps[round][1], apply_at, res_log[0].size(), power, sequence_number);
+          fits++;
+        end else if (power == power_read) begin
+          near = {near, $sformatf(" %0d (%0d)", apply_at, sequence_number)};
+        end
+      end
+      if (fits == 0) begin
+        fail($sformatf("sector 0, N %0d to %0d: POWER %0d and POWER_SEQ %0d fit no apply between residuals %0d and %0d; POWER alone fits an apply at residual (POWER_SEQ):%s",
+                       steps[round][0], steps[round][1], power_read, seq_read, first, last, near));
+      end
+    end
+    scoreboard::drain_and_check();
+  endtask
+
   // Minimum-length resets from a random state, with their edges swept across transfers
   task automatic recover();
     #200.0;
@@ -1674,10 +1838,12 @@ module massicot_rrs_tb;
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
       "reset_ahb": test_reset_ahb();
+      "reset_ahb_queued": test_reset_ahb_queued();
       "reset_min": test_reset_min();
       "gating": test_gating();
       "rearm": test_rearm();
       "meter_gate": test_meter_gate();
+      "meter_change": test_meter_change();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (behind_max >= behind_min) begin
