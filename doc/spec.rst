@@ -180,7 +180,9 @@ Window
 Fetch and stream buffer
   The slot reads the ring words that hold the window (two words when
   ``n-1`` is even, three when it is odd) into a stream buffer of 8 words
-  (16 samples). Words already held are not read again. The window stage is
+  (16 samples). Words already held are not read again, but an entry is
+  dropped in the cycle in which the window check first sees the ring write
+  its word again, after a lap or at a transmit restart. The window stage is
   a fixed number of cycles after the position stage, long enough for three
   reads through the memory, so the estimate's latency does not depend on
   whether the buffer held the words.
@@ -296,7 +298,10 @@ A re-arm is requested when:
 While a re-arm is pending the estimate is zero and the loops hold. It
 completes at the first carried receive sample for which the ring's
 ``wtime`` differs from its value when the request was made, that is, once
-the mapped transmitter has written a sample since the request. That sample
+the mapped transmitter has written a sample since the request. The slot
+takes that value over the three cycles after the request, so a sample of
+the old stream that the crossbar still holds at a map change does not count,
+and the re-arm can't complete in those cycles. That sample
 then takes the position::
 
     n = wtime - DELAY      f = FRAC      theta = 0
@@ -498,15 +503,19 @@ shadows, engines, gate control, the enable flops and the synchronizers of
 
 A partition's enable is::
 
-    test_mode | reset | force | busy_q | link_q | engine_q
+    test_mode | reset | force | busy_q | link_q | engine_q | wake
 
 ``busy_q`` is ``cg_busy`` captured in a flop beside the gate. ``link_q`` is
 the synchronized ``lnk_active``, masked once it has stayed high for 256
 cycles while ``busy_q`` stayed low (a link whose clock stopped). The mask
 clears when ``lnk_active`` falls, and for 256 cycles in every 4096 so that a
 restarted link is found. ``engine_q`` is high while the commit or capture
-engine runs. A ring pair's enable is ``test_mode | reset | force`` or the OR
-of the partition enables selected by the pair's mask: the sectors that read
+engine runs. ``wake`` holds a partition open for eight cycles after
+``engine_q`` falls and after each toggle of the epoch of a ring that it
+reads, so that every toggle reaches the slot and the slot takes its re-arm
+snapshot on a running clock. A ring pair's enable is
+``test_mode | reset | force | engine_q`` or the OR of ``force | busy_q |
+link_q`` over the sectors selected by the pair's mask: the sectors that read
 the pair's rings and the sectors that the map writes into them. Gates are
 open while the core reset is asserted.
 
