@@ -148,9 +148,19 @@ package massicot_rrs_scoreboard_pkg;
     endfunction
 
     static function bit word_valid(int sector, int stream);
+      bit valid;
       case (link_ctl[sector].valid_mode[stream])
         VALID_ALL: return 1;
         VALID_GAPS: return $urandom_range(0, 99) >= link_ctl[sector].gap_percent[stream];
+        VALID_BURST: begin
+          valid = link_ctl[sector].burst_count[stream] < link_ctl[sector].burst_words[stream];
+          link_ctl[sector].burst_count[stream]++;
+          if (link_ctl[sector].burst_count[stream]
+              >= link_ctl[sector].burst_words[stream] + link_ctl[sector].burst_idle[stream]) begin
+            link_ctl[sector].burst_count[stream] = 0;
+          end
+          return valid;
+        end
         default: return 0;
       endcase
     endfunction
@@ -161,6 +171,9 @@ package massicot_rrs_scoreboard_pkg;
       for (int stream = 0; stream < 2; stream++) begin
         link_ctl[sector].valid_mode[stream] = VALID_NONE;
         link_ctl[sector].gap_percent[stream] = 0;
+        link_ctl[sector].burst_words[stream] = 0;
+        link_ctl[sector].burst_idle[stream] = 0;
+        link_ctl[sector].burst_count[stream] = 0;
         link_ctl[sector].data_mode[stream] = DATA_RANDOM;
       end
       for (int tone = 0; tone < TONES; tone++) begin

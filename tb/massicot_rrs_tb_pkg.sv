@@ -186,7 +186,8 @@ package massicot_rrs_tb_pkg;
   typedef enum int {
     VALID_NONE,
     VALID_ALL,
-    VALID_GAPS
+    VALID_GAPS,
+    VALID_BURST
   } valid_mode_t;
 
   typedef enum int {
@@ -202,6 +203,9 @@ package massicot_rrs_tb_pkg;
     bit          clock_on;
     valid_mode_t valid_mode [2];   // receive, transmit
     int          gap_percent [2];
+    int          burst_words [2];  // valid words of each burst
+    int          burst_idle [2];   // link cycles with valid low after it
+    int          burst_count [2];  // link cycles into the current burst
     data_mode_t  data_mode [2];
     // transmit reference as a sum of tones (amplitude in LSB, frequency in GHz)
     real         tone_amp [TONES];
