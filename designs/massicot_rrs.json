@@ -127,7 +127,8 @@
       "+test=reset_min +seed=1",
       "+test=gating",
       "+test=rearm",
-      "+test=frozen +seed=2"
+      "+test=frozen +seed=2",
+      "+test=restart_lap"
     ]
   },
   "spec": "doc/spec.rst",

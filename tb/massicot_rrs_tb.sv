@@ -503,6 +503,102 @@ module massicot_rrs_tb;
     end
   endtask
 
+  // Transmit runs that start again just under a ring lap after the last sample of the run before,
+  // so that their first windows fall on ring words that the old run wrote last. Sector 0 reads its
+  // own transmitter at the shortest delay, sector 1 its own at a longer one and sector 2 sector 3's.
+  // Every residual is judged against the samples of the run that its window lies in.
+  task automatic test_restart_lap();
+    localparam int RUNS = 5;
+    localparam int RUN_WORDS = 300;
+    localparam int IDLE_CYCLES = 250;
+    int          sectors [3] = '{0, 1, 2};
+    int          sources [3] = '{0, 1, 3};
+    int          delays [3] = '{8, 12, 10};
+    logic [23:0] fracs [3] = '{24'h00_0000, 24'h80_0000, 24'h33_3333};
+    logic [15:0] gains [3] = '{16'd16384, 16'h3000, 16'h5000};
+    logic [31:0] freqs [3] = '{32'h0000_0000, 32'h0100_0000, 32'hFF00_0000};
+    arming_t arming;
+    sample_t sample;
+    rrs_cplx_t estimate;
+    bit zero_ok;
+    logic [31:0] map;
+    logic [31:0] first;
+    logic [31:0] rxtime;
+    logic [15:0] flags;
+    int n;
+    int source;
+    int distance;
+    int judged;
+
+    // Slots and map, committed with every link idle
+    map = 0;
+    foreach (sectors[index]) begin
+      map[2 * sectors[index] +: 2] = 2'(sources[index]);
+      scoreboard::slot_write(sectors[index], 0, 4'hF, delays[index], fracs[index], gains[index], freqs[index]);
+    end
+    scoreboard::reg_write(REG_GATE_FORCE, 32'h3F);
+    scoreboard::reg_write(REG_RING_MAP, map);
+    scoreboard::commit();
+
+    // Runs of 300 words, each followed by 250 idle link cycles
+    foreach (sectors[index]) begin
+      source = sources[index];
+      link_ctl[source].burst_words[1] = RUN_WORDS;
+      link_ctl[source].burst_idle[1] = IDLE_CYCLES;
+      link_ctl[source].burst_count[1] = 0;
+      link_ctl[source].valid_mode[1] = VALID_BURST;
+      link_ctl[sectors[index]].valid_mode[0] = VALID_ALL;
+    end
+    scoreboard::settle_armings(500.0);
+    #(RUNS * (RUN_WORDS + IDLE_CYCLES) * link_ctl[0].period_ns);
+
+    // The restarts request no re-arm; each gap leaves SLIP set.
+    scoreboard::capture();
+    scoreboard::take_armings();
+    foreach (sectors[index]) begin
+      flags = sts[sectors[index]][STS_FLAGS];
+      if (flags[FLAG_PENDING] || !flags[FLAG_ENABLED] || flags[FLAG_CALIB_REQ]) begin
+        fail($sformatf("sector %0d slot 0: flags %04h after the restarts, expected enabled and armed",
+                       sectors[index], flags));
+      end
+    end
+    scoreboard::drain_and_check();
+
+    // Each restart's first window lies wholly in the new run, under an exact nonzero estimate.
+    foreach (sectors[index]) begin
+      n = sectors[index];
+      source = sources[index];
+      arming = armings[n][$];
+      judged = 0;
+      for (int segment = 1; segment < tx_segments[source].size(); segment++) begin
+        first = tx_segments[source][segment].first;
+        distance = rrs_time_diff(first, tx_segments[source][segment - 1].last);
+        rxtime = arming.rxtime + (first + 32'd1 - arming.pos);
+        zero_ok = 1;
+        estimate = '0;
+        foreach (rx_log[n][entry]) begin
+          if (rx_log[n][entry].epoch == arming.epoch && rx_log[n][entry].stime == rxtime) begin
+            sample = rx_log[n][entry];
+            scoreboard::slot_estimate(n, 0, sample, estimate, zero_ok);
+            break;
+          end
+        end
+        $display("sector %0d, restart %0d of sector %0d: run from time %0d, %0d samples after the old run's last; first window at receive time %0d%s",
+                 n, segment, source, first, distance, rxtime, zero_ok ? ", not judged" : "");
+        if (distance < 244 || distance > 254) begin
+          fail($sformatf("sector %0d: run %0d started %0d samples after the last one, not just under a ring lap",
+                         source, segment, distance));
+        end
+        if (!zero_ok && (estimate.i != 0 || estimate.q != 0)) begin
+          judged++;
+        end
+      end
+      if (judged < RUNS - 1) begin
+        fail($sformatf("sector %0d: only %0d restarts reached a window judged against the new run", n, judged));
+      end
+    end
+  endtask
+
   // Every link at full rate, every sector cancelling with its loops running
   task automatic test_workload();
     realtime loops_at;
@@ -1677,6 +1773,7 @@ module massicot_rrs_tb;
       "reset_min": test_reset_min();
       "gating": test_gating();
       "rearm": test_rearm();
+      "restart_lap": test_restart_lap();
       "meter_gate": test_meter_gate();
       default: fail($sformatf("unknown test %s", test));
     endcase
