@@ -128,7 +128,8 @@
       "+test=gating",
       "+test=rearm",
       "+test=frozen +seed=2",
-      "+test=restart_lap"
+      "+test=restart_lap",
+      "+test=remap_running"
     ]
   },
   "spec": "doc/spec.rst",

@@ -599,6 +599,81 @@ module massicot_rrs_tb;
     end
   endtask
 
+  // Ring 0 moves from sector 1's running transmitter to sector 2's idle one, which starts 1 us later.
+  // The slot waits re-armed with a zero estimate until sector 2 writes, then takes its position from
+  // sector 2's times.
+  task automatic test_remap_running();
+    localparam int DELAY = 200;
+    arming_t previous;
+    logic [15:0] flags;
+    logic [31:0] rxtime;
+    realtime first_word_at;
+    bit found;
+    int matched;
+
+    // Sector 2's gate is held open, so that its transmit path has its running latency from the first
+    // word and the re-arm position meets the figure for running streams.
+    scoreboard::reg_write(REG_GATE_FORCE, 32'h4);
+    scoreboard::reg_write(REG_RING_MAP, 32'h1);
+    scoreboard::slot_write(0, 0, 4'hF, DELAY, 24'h5A_1234, 16'h3000, 32'h0123_4567);
+    scoreboard::commit();
+    scoreboard::traffic(0, VALID_ALL, VALID_NONE);
+    scoreboard::traffic(1, VALID_NONE, VALID_ALL);
+    scoreboard::settle_armings(600.0);
+    scoreboard::check_frozen_status(0, 1);
+
+    // Sector 2's link time starts again, so that its time base lies far from sector 1's.
+    link_reset(2, 16.0);
+    #300.0;
+    scoreboard::check_all($realtime - 200.0);
+    previous = armings[0][$];
+
+    // Remap with sector 1 running and sector 2 idle
+    scoreboard::reg_write(REG_RING_MAP, 32'h2);
+    scoreboard::commit();
+    #1000.0;
+    scoreboard::capture();
+    flags = sts[0][STS_FLAGS];
+    if (flags[6:0] != 7'h03) begin
+      fail($sformatf("sector 0 slot 0: flags %04h 1 us after the remap, expected enabled and re-arm pending alone",
+                     flags));
+    end
+    if (scoreboard::sts_value(0, STS_REARM_POS) != previous.pos
+        || scoreboard::sts_value(0, STS_REARM_RXTIME) != previous.rxtime) begin
+      fail($sformatf("sector 0 slot 0: re-armed before sector 2 wrote (REARM_POS %0d, REARM_RXTIME %0d)",
+                     $signed(scoreboard::sts_value(0, STS_REARM_POS)), scoreboard::sts_value(0, STS_REARM_RXTIME)));
+    end
+    scoreboard::check_all($realtime - 200.0);
+
+    // Sector 2 starts: the re-arm completes on its writes.
+    link_ctl[2].valid_mode[1] = VALID_ALL;
+    #600.0;
+    scoreboard::capture();
+    flags = sts[0][STS_FLAGS];
+    rxtime = scoreboard::sts_value(0, STS_REARM_RXTIME);
+    first_word_at = tx_segments[2][$].first_at;
+    found = 0;
+    foreach (rx_log[0][index]) begin
+      if (rx_log[0][index].epoch == link_state[0].epoch && rx_log[0][index].stime == rxtime
+          && rx_log[0][index].at >= first_word_at) begin
+        found = 1;
+      end
+    end
+    if (flags[FLAG_PENDING] || !found) begin
+      fail($sformatf("sector 0 slot 0: flags %04h, REARM_RXTIME %0d, expected a re-arm after sector 2's first word at %0.3f ns",
+                     flags, rxtime, first_word_at));
+      return;
+    end
+    scoreboard::take_armings();
+    scoreboard::check_frozen_status(0, 1);
+    matched = matched_nonzero[0];
+    #600.0;
+    scoreboard::drain_and_check();
+    if (matched_nonzero[0] - matched < 400) begin
+      fail($sformatf("sector 0: only %0d residuals with an estimate from sector 2", matched_nonzero[0] - matched));
+    end
+  endtask
+
   // Every link at full rate, every sector cancelling with its loops running
   task automatic test_workload();
     realtime loops_at;
@@ -1774,6 +1849,7 @@ module massicot_rrs_tb;
       "gating": test_gating();
       "rearm": test_rearm();
       "restart_lap": test_restart_lap();
+      "remap_running": test_remap_running();
       "meter_gate": test_meter_gate();
       default: fail($sformatf("unknown test %s", test));
     endcase
