@@ -129,7 +129,8 @@
       "+test=rearm",
       "+test=frozen +seed=2",
       "+test=restart_lap",
-      "+test=remap_running"
+      "+test=remap_running",
+      "+test=link_reset_gated"
     ]
   },
   "spec": "doc/spec.rst",

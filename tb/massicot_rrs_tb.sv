@@ -674,6 +674,75 @@ module massicot_rrs_tb;
     end
   endtask
 
+  // Two link resets of sector 2, the source of sector 0's ring, while sector 0's partition gate is
+  // closed. Each end requests a re-arm, so the slot waits re-armed and takes its position from sector
+  // 2's new time base once its receive stream comes back.
+  task automatic test_link_reset_gated();
+    localparam int DELAY = 48;
+    logic [15:0] flags;
+    logic [31:0] rxtime;
+    realtime restart_at;
+    real behind;
+    bit found;
+    int matched;
+
+    scoreboard::reg_write(REG_RING_MAP, 32'h2);
+    scoreboard::slot_write(0, 0, 4'hF, DELAY, 24'hC0_0FF0, 16'h2800, 32'hFFF0_1234);
+    scoreboard::commit();
+    scoreboard::traffic(0, VALID_ALL, VALID_NONE);
+    scoreboard::traffic(2, VALID_NONE, VALID_ALL);
+    scoreboard::settle_armings(2000.0);
+    scoreboard::check_frozen_status(0, 1);
+
+    // Receive stop: sector 0's streams end and its gate closes.
+    link_ctl[0].valid_mode[0] = VALID_NONE;
+    #2000.0;
+    scoreboard::check_all($realtime);
+
+    link_reset(2, 16.0);
+    #300.0;
+    link_reset(2, 16.0);
+    #1000.0;
+    scoreboard::capture();
+    flags = sts[0][STS_FLAGS];
+    if (!flags[FLAG_PENDING] || !flags[FLAG_ENABLED]) begin
+      fail($sformatf("sector 0 slot 0: flags %04h after two link resets of its ring's source, expected re-arm pending",
+                     flags));
+    end
+
+    // Receive restart: the re-arm lands on its first samples.
+    link_ctl[0].valid_mode[0] = VALID_ALL;
+    restart_at = $realtime;
+    #600.0;
+    scoreboard::capture();
+    flags = sts[0][STS_FLAGS];
+    rxtime = scoreboard::sts_value(0, STS_REARM_RXTIME);
+    found = 0;
+    foreach (rx_log[0][index]) begin
+      if (rx_log[0][index].epoch == link_state[0].epoch && rx_log[0][index].stime == rxtime
+          && rx_log[0][index].at >= restart_at) begin
+        found = 1;
+      end
+    end
+    if (flags[FLAG_PENDING] || !found) begin
+      fail($sformatf("sector 0 slot 0: flags %04h, REARM_RXTIME %0d, expected a re-arm on the receive stream restarted at %0.3f ns",
+                     flags, rxtime, restart_at));
+      return;
+    end
+    scoreboard::take_armings();
+    behind = armings[0][$].lag_ns / (link_ctl[2].period_ns / 2.0);
+    if (behind < -2.5 || behind > 8.5) begin
+      fail($sformatf("sector 0 slot 0: re-arm position %0.2f samples behind sector 2's new time base", behind));
+    end
+    scoreboard::check_frozen_status(0, 1);
+    matched = matched_nonzero[0];
+    #600.0;
+    scoreboard::drain_and_check();
+    if (matched_nonzero[0] - matched < 400) begin
+      fail($sformatf("sector 0: only %0d residuals with an estimate after the re-arm", matched_nonzero[0] - matched));
+    end
+  endtask
+
   // Every link at full rate, every sector cancelling with its loops running
   task automatic test_workload();
     realtime loops_at;
@@ -1850,6 +1919,7 @@ module massicot_rrs_tb;
       "rearm": test_rearm();
       "restart_lap": test_restart_lap();
       "remap_running": test_remap_running();
+      "link_reset_gated": test_link_reset_gated();
       "meter_gate": test_meter_gate();
       default: fail($sformatf("unknown test %s", test));
     endcase
