@@ -129,7 +129,10 @@
       "+test=gating",
       "+test=rearm",
       "+test=frozen +seed=2",
-      "+test=meter_change"
+      "+test=meter_change",
+      "+test=restart_lap",
+      "+test=remap_running",
+      "+test=link_reset_gated"
     ]
   },
   "spec": "doc/spec.rst",

@@ -503,6 +503,246 @@ module massicot_rrs_tb;
     end
   endtask
 
+  // Transmit runs that start again just under a ring lap after the last sample of the run before,
+  // so that their first windows fall on ring words that the old run wrote last. Sector 0 reads its
+  // own transmitter at the shortest delay, sector 1 its own at a longer one and sector 2 sector 3's.
+  // Every residual is judged against the samples of the run that its window lies in.
+  task automatic test_restart_lap();
+    localparam int RUNS = 5;
+    localparam int RUN_WORDS = 300;
+    localparam int IDLE_CYCLES = 250;
+    int          sectors [3] = '{0, 1, 2};
+    int          sources [3] = '{0, 1, 3};
+    int          delays [3] = '{8, 12, 10};
+    logic [23:0] fracs [3] = '{24'h00_0000, 24'h80_0000, 24'h33_3333};
+    logic [15:0] gains [3] = '{16'd16384, 16'h3000, 16'h5000};
+    logic [31:0] freqs [3] = '{32'h0000_0000, 32'h0100_0000, 32'hFF00_0000};
+    arming_t arming;
+    sample_t sample;
+    rrs_cplx_t estimate;
+    bit zero_ok;
+    logic [31:0] map;
+    logic [31:0] first;
+    logic [31:0] rxtime;
+    logic [15:0] flags;
+    int n;
+    int source;
+    int distance;
+    int judged;
+
+    // Slots and map, committed with every link idle
+    map = 0;
+    foreach (sectors[index]) begin
+      map[2 * sectors[index] +: 2] = 2'(sources[index]);
+      scoreboard::slot_write(sectors[index], 0, 4'hF, delays[index], fracs[index], gains[index], freqs[index]);
+    end
+    scoreboard::reg_write(REG_GATE_FORCE, 32'h3F);
+    scoreboard::reg_write(REG_RING_MAP, map);
+    scoreboard::commit();
+
+    // Runs of 300 words, each followed by 250 idle link cycles
+    foreach (sectors[index]) begin
+      source = sources[index];
+      link_ctl[source].burst_words[1] = RUN_WORDS;
+      link_ctl[source].burst_idle[1] = IDLE_CYCLES;
+      link_ctl[source].burst_count[1] = 0;
+      link_ctl[source].valid_mode[1] = VALID_BURST;
+      link_ctl[sectors[index]].valid_mode[0] = VALID_ALL;
+    end
+    scoreboard::settle_armings(500.0);
+    #(RUNS * (RUN_WORDS + IDLE_CYCLES) * link_ctl[0].period_ns);
+
+    // The restarts request no re-arm; each gap leaves SLIP set.
+    scoreboard::capture();
+    scoreboard::take_armings();
+    foreach (sectors[index]) begin
+      flags = sts[sectors[index]][STS_FLAGS];
+      if (flags[FLAG_PENDING] || !flags[FLAG_ENABLED] || flags[FLAG_CALIB_REQ]) begin
+        fail($sformatf("sector %0d slot 0: flags %04h after the restarts, expected enabled and armed",
+                       sectors[index], flags));
+      end
+    end
+    scoreboard::drain_and_check();
+
+    // Each restart's first window lies wholly in the new run, under an exact nonzero estimate.
+    foreach (sectors[index]) begin
+      n = sectors[index];
+      source = sources[index];
+      arming = armings[n][$];
+      judged = 0;
+      for (int segment = 1; segment < tx_segments[source].size(); segment++) begin
+        first = tx_segments[source][segment].first;
+        distance = rrs_time_diff(first, tx_segments[source][segment - 1].last);
+        rxtime = arming.rxtime + (first + 32'd1 - arming.pos);
+        zero_ok = 1;
+        estimate = '0;
+        foreach (rx_log[n][entry]) begin
+          if (rx_log[n][entry].epoch == arming.epoch && rx_log[n][entry].stime == rxtime) begin
+            sample = rx_log[n][entry];
+            scoreboard::slot_estimate(n, 0, sample, estimate, zero_ok);
+            break;
+          end
+        end
+        $display("sector %0d, restart %0d of sector %0d: run from time %0d, %0d samples after the old run's last; first window at receive time %0d%s",
+                 n, segment, source, first, distance, rxtime, zero_ok ? ", not judged" : "");
+        if (distance < 244 || distance > 254) begin
+          fail($sformatf("sector %0d: run %0d started %0d samples after the last one, not just under a ring lap",
+                         source, segment, distance));
+        end
+        if (!zero_ok && (estimate.i != 0 || estimate.q != 0)) begin
+          judged++;
+        end
+      end
+      if (judged < RUNS - 1) begin
+        fail($sformatf("sector %0d: only %0d restarts reached a window judged against the new run", n, judged));
+      end
+    end
+  endtask
+
+  // Ring 0 moves from sector 1's running transmitter to sector 2's idle one, which starts 1 us later.
+  // The slot waits re-armed with a zero estimate until sector 2 writes, then takes its position from
+  // sector 2's times.
+  task automatic test_remap_running();
+    localparam int DELAY = 200;
+    arming_t previous;
+    logic [15:0] flags;
+    logic [31:0] rxtime;
+    realtime first_word_at;
+    bit found;
+    int matched;
+
+    // Sector 2's gate is held open, so that its transmit path has its running latency from the first
+    // word and the re-arm position meets the figure for running streams.
+    scoreboard::reg_write(REG_GATE_FORCE, 32'h4);
+    scoreboard::reg_write(REG_RING_MAP, 32'h1);
+    scoreboard::slot_write(0, 0, 4'hF, DELAY, 24'h5A_1234, 16'h3000, 32'h0123_4567);
+    scoreboard::commit();
+    scoreboard::traffic(0, VALID_ALL, VALID_NONE);
+    scoreboard::traffic(1, VALID_NONE, VALID_ALL);
+    scoreboard::settle_armings(600.0);
+    scoreboard::check_frozen_status(0, 1);
+
+    // Sector 2's link time starts again, so that its time base lies far from sector 1's.
+    link_reset(2, 16.0);
+    #300.0;
+    scoreboard::check_all($realtime - 200.0);
+    previous = armings[0][$];
+
+    // Remap with sector 1 running and sector 2 idle
+    scoreboard::reg_write(REG_RING_MAP, 32'h2);
+    scoreboard::commit();
+    #1000.0;
+    scoreboard::capture();
+    flags = sts[0][STS_FLAGS];
+    if (flags[6:0] != 7'h03) begin
+      fail($sformatf("sector 0 slot 0: flags %04h 1 us after the remap, expected enabled and re-arm pending alone",
+                     flags));
+    end
+    if (scoreboard::sts_value(0, STS_REARM_POS) != previous.pos
+        || scoreboard::sts_value(0, STS_REARM_RXTIME) != previous.rxtime) begin
+      fail($sformatf("sector 0 slot 0: re-armed before sector 2 wrote (REARM_POS %0d, REARM_RXTIME %0d)",
+                     $signed(scoreboard::sts_value(0, STS_REARM_POS)), scoreboard::sts_value(0, STS_REARM_RXTIME)));
+    end
+    scoreboard::check_all($realtime - 200.0);
+
+    // Sector 2 starts: the re-arm completes on its writes.
+    link_ctl[2].valid_mode[1] = VALID_ALL;
+    #600.0;
+    scoreboard::capture();
+    flags = sts[0][STS_FLAGS];
+    rxtime = scoreboard::sts_value(0, STS_REARM_RXTIME);
+    first_word_at = tx_segments[2][$].first_at;
+    found = 0;
+    foreach (rx_log[0][index]) begin
+      if (rx_log[0][index].epoch == link_state[0].epoch && rx_log[0][index].stime == rxtime
+          && rx_log[0][index].at >= first_word_at) begin
+        found = 1;
+      end
+    end
+    if (flags[FLAG_PENDING] || !found) begin
+      fail($sformatf("sector 0 slot 0: flags %04h, REARM_RXTIME %0d, expected a re-arm after sector 2's first word at %0.3f ns",
+                     flags, rxtime, first_word_at));
+      return;
+    end
+    scoreboard::take_armings();
+    scoreboard::check_frozen_status(0, 1);
+    matched = matched_nonzero[0];
+    #600.0;
+    scoreboard::drain_and_check();
+    if (matched_nonzero[0] - matched < 400) begin
+      fail($sformatf("sector 0: only %0d residuals with an estimate from sector 2", matched_nonzero[0] - matched));
+    end
+  endtask
+
+  // Two link resets of sector 2, the source of sector 0's ring, while sector 0's partition gate is
+  // closed. Each end requests a re-arm, so the slot waits re-armed and takes its position from sector
+  // 2's new time base once its receive stream comes back.
+  task automatic test_link_reset_gated();
+    localparam int DELAY = 48;
+    logic [15:0] flags;
+    logic [31:0] rxtime;
+    realtime restart_at;
+    real behind;
+    bit found;
+    int matched;
+
+    scoreboard::reg_write(REG_RING_MAP, 32'h2);
+    scoreboard::slot_write(0, 0, 4'hF, DELAY, 24'hC0_0FF0, 16'h2800, 32'hFFF0_1234);
+    scoreboard::commit();
+    scoreboard::traffic(0, VALID_ALL, VALID_NONE);
+    scoreboard::traffic(2, VALID_NONE, VALID_ALL);
+    scoreboard::settle_armings(2000.0);
+    scoreboard::check_frozen_status(0, 1);
+
+    // Receive stop: sector 0's streams end and its gate closes.
+    link_ctl[0].valid_mode[0] = VALID_NONE;
+    #2000.0;
+    scoreboard::check_all($realtime);
+
+    link_reset(2, 16.0);
+    #300.0;
+    link_reset(2, 16.0);
+    #1000.0;
+    scoreboard::capture();
+    flags = sts[0][STS_FLAGS];
+    if (!flags[FLAG_PENDING] || !flags[FLAG_ENABLED]) begin
+      fail($sformatf("sector 0 slot 0: flags %04h after two link resets of its ring's source, expected re-arm pending",
+                     flags));
+    end
+
+    // Receive restart: the re-arm lands on its first samples.
+    link_ctl[0].valid_mode[0] = VALID_ALL;
+    restart_at = $realtime;
+    #600.0;
+    scoreboard::capture();
+    flags = sts[0][STS_FLAGS];
+    rxtime = scoreboard::sts_value(0, STS_REARM_RXTIME);
+    found = 0;
+    foreach (rx_log[0][index]) begin
+      if (rx_log[0][index].epoch == link_state[0].epoch && rx_log[0][index].stime == rxtime
+          && rx_log[0][index].at >= restart_at) begin
+        found = 1;
+      end
+    end
+    if (flags[FLAG_PENDING] || !found) begin
+      fail($sformatf("sector 0 slot 0: flags %04h, REARM_RXTIME %0d, expected a re-arm on the receive stream restarted at %0.3f ns",
+                     flags, rxtime, restart_at));
+      return;
+    end
+    scoreboard::take_armings();
+    behind = armings[0][$].lag_ns / (link_ctl[2].period_ns / 2.0);
+    if (behind < -2.5 || behind > 8.5) begin
+      fail($sformatf("sector 0 slot 0: re-arm position %0.2f samples behind sector 2's new time base", behind));
+    end
+    scoreboard::check_frozen_status(0, 1);
+    matched = matched_nonzero[0];
+    #600.0;
+    scoreboard::drain_and_check();
+    if (matched_nonzero[0] - matched < 400) begin
+      fail($sformatf("sector 0: only %0d residuals with an estimate after the re-arm", matched_nonzero[0] - matched));
+    end
+  endtask
+
   // Every link at full rate, every sector cancelling with its loops running
   task automatic test_workload();
     realtime loops_at;
@@ -1842,6 +2082,9 @@ module massicot_rrs_tb;
       "reset_min": test_reset_min();
       "gating": test_gating();
       "rearm": test_rearm();
+      "restart_lap": test_restart_lap();
+      "remap_running": test_remap_running();
+      "link_reset_gated": test_link_reset_gated();
       "meter_gate": test_meter_gate();
       "meter_change": test_meter_change();
       default: fail($sformatf("unknown test %s", test));
