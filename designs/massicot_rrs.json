@@ -119,20 +119,15 @@
       "+test=workload",
       "+test=frozen",
       "+test=tracking",
-      "+test=gaps",
-      "+test=ahb",
+      "+test=gaps,restart_lap",
+      "+test=ahb,meter_change",
       "+test=reset_core",
-      "+test=reset_link",
-      "+test=reset_ahb",
-      "+test=reset_ahb_queued",
+      "+test=reset_link,link_reset_gated",
+      "+test=reset_ahb,reset_ahb_queued",
       "+test=reset_min +seed=1",
       "+test=gating",
-      "+test=rearm",
-      "+test=frozen +seed=2",
-      "+test=meter_change",
-      "+test=restart_lap",
-      "+test=remap_running",
-      "+test=link_reset_gated"
+      "+test=rearm,remap_running",
+      "+test=frozen +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -292,6 +292,31 @@ module massicot_rrs_tb;
   endtask
 
   // START-UP
+  // Every reset asserted with the links quiet, then a power-on
+  task automatic power_cycle();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::link_defaults(n);
+    end
+    #500.0;
+    monitor_on = 0;
+    core_rst_n = 1'b0;
+    lnk_rst_n = '0;
+    #50.0;
+    power_on();
+  endtask
+
+  function automatic void split_tests(string list, ref string names[$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
   task automatic power_on();
     scoreboard::log_reset();
     scoreboard::checker_reset();
@@ -2051,7 +2076,10 @@ module massicot_rrs_tb;
   endtask
 
   // RUN CONTROL
+  // A run may name several tests, separated by commas, which follow one
+  // another after a full reset, since sign-off allows twelve runs.
   string   test;
+  string   test_names[$];
   int      seed;
   realtime limit_ns;
 
@@ -2068,27 +2096,34 @@ module massicot_rrs_tb;
     behind_min = 1.0e9;
     behind_max = -1.0e9;
     errors = 0;
-    power_on();
-    case (test)
-      "workload": test_workload();
-      "frozen": test_frozen();
-      "tracking": test_tracking();
-      "gaps": test_gaps();
-      "ahb": test_ahb();
-      "reset_core": test_reset_core();
-      "reset_link": test_reset_link();
-      "reset_ahb": test_reset_ahb();
-      "reset_ahb_queued": test_reset_ahb_queued();
-      "reset_min": test_reset_min();
-      "gating": test_gating();
-      "rearm": test_rearm();
-      "restart_lap": test_restart_lap();
-      "remap_running": test_remap_running();
-      "link_reset_gated": test_link_reset_gated();
-      "meter_gate": test_meter_gate();
-      "meter_change": test_meter_change();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    split_tests(test, test_names);
+    for (int t = 0; t < test_names.size(); t++) begin
+      if (t == 0) begin
+        power_on();
+      end else begin
+        power_cycle();
+      end
+      case (test_names[t])
+        "workload": test_workload();
+        "frozen": test_frozen();
+        "tracking": test_tracking();
+        "gaps": test_gaps();
+        "ahb": test_ahb();
+        "reset_core": test_reset_core();
+        "reset_link": test_reset_link();
+        "reset_ahb": test_reset_ahb();
+        "reset_ahb_queued": test_reset_ahb_queued();
+        "reset_min": test_reset_min();
+        "gating": test_gating();
+        "rearm": test_rearm();
+        "restart_lap": test_restart_lap();
+        "remap_running": test_remap_running();
+        "link_reset_gated": test_link_reset_gated();
+        "meter_gate": test_meter_gate();
+        "meter_change": test_meter_change();
+        default: fail($sformatf("unknown test %s", test_names[t]));
+      endcase
+    end
     if (behind_max >= behind_min) begin
       $display("FIGURE rearm_behind_min_samples %0.2f", behind_min);
       $display("FIGURE rearm_behind_max_samples %0.2f", behind_max);
