@@ -1,8 +1,8 @@
 # ROUTING REPAIR ON THE ROUTED PARTITION
 # The partition's ECO hook of rrs_sector-route-5, kept outside the build.
-# It ran as flow/rrs_sector/eco.tcl, sourced by the ECO stage
-# (flow/stages/eco.tcl) with route.odb open, up to commit 1b5bca3 (release
-# 1.1 is 16a0a49); the nets below exist only in that netlist.
+# It runs as flow/rrs_sector/eco.tcl at commit 16a0a49 (release 1.1),
+# sourced by the ECO stage (flow/stages/eco.tcl) with route.odb open; the
+# nets below exist only in that netlist.
 #
 # Sign-off's routing check on rrs_sector-route-5 marked one Corner Spacing
 # on M3 at (2.295, 42.057) um, between the M3 enclosure of a V2 via of

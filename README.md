@@ -256,10 +256,32 @@ Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
   (TNS -109 against -140 ps), so the check that it be no worse there
   holds for TNS and misses by 2.3 ps at the worst endpoint; the wider
   straps' M2 to M5 stacks took 3.8% of M3's routing resource.
-- The partition's ECO hook names the nets it routes again
-  (`flow/rrs_sector/eco.tcl`): they are those of this build's marker, and
-  the stage stops if one of them is missing. A change upstream that moves
-  the marker leaves it to sign-off's `routing` check to find.
+- The partition's ECO hook of `rrs_sector-route-5`, which routed again the
+  three nets of that netlist's corner-spacing marker, is kept outside the
+  build as `flow/retired/rrs_sector_route5_reroute.tcl`. It runs as
+  `flow/rrs_sector/eco.tcl` at commit `16a0a49` (release 1.1); the
+  netlist of the repaired RTL has none of its nets.
+- `test=reset_min +seed=2` fails (not in the bench's runs; seeds 1 and 3 to
+  12 pass): `sector 1: residual 05acfce4 for the sample 043ffff3 at time
+  747 ... expected 043ffff3`. The scoreboard is wrong, not the RTL. When a
+  slot re-arms on a receive sample taken before its ring's transmitter has
+  taken any sample (0.5 ns before it in that seed), `ideal_position()`
+  returns its -1e9 marker and `take_armings()` uses it unchecked as the
+  arming's lag, so the model calls the ring lapped and expects zero
+  estimates where the window is valid. The re-arm itself follows the
+  specification (n = wtime - DELAY = 522 - 224). The miss can hit any test
+  whose receive stream starts just before its ring source's transmit stream.
+- Probed weaknesses of the repaired RTL, none seen to fail: the stream
+  buffer does not see ring writes made while its partition's clock is
+  stopped, and relies on the resync or re-arm at the receive stream's next
+  start to flush it; an hresetn that reaches the commit engine within its
+  synchronizer's three cycles of an apply does not stop that apply (the
+  copy was made from intact storage); configuration writes after hresetn
+  do not wait for a dropped commit's copy, which never applies; and
+  `test=meter_change` can't see the apply edge from the ports, so it
+  accepts any apply point in the commit's window, and its second change
+  (N 2 to 5) only catches a lost window when one closes on a residual in
+  flight, as it does with seed 1.
 - The driver-upsizing stage on the routed database
   (`flow/stages/upsize.tcl`) stays switched off for the top: run twice on
   `massicot_rrs-route-5` it made setup worse through the nets it routed
