@@ -1,0 +1,73 @@
+RTL repair after release 1.1
+============================
+
+Five cases broke a rule of the specification or the interface reference
+with legal input at the top ports. Each was mended at its cause, each got a
+test in the top bench, and both levels were laid out and signed off again
+on the repaired RTL (``rrs_sector-route-6`` and ``massicot_rrs-route-9``).
+
+Causes and mends
+----------------
+
+- Stream buffer (``rrs_slot_fetch``). An entry was matched by its ring
+  word address alone and stayed held until its place was read again. While
+  a transmitter was silent the window ran past ``wtime``, and a new run
+  that started just under a lap after the old end wrote the same ring
+  words, which the window then took from the buffer with the previous
+  lap's contents. An entry is now dropped in the cycle in which the window
+  check first sees its word written again, whatever made the writer come
+  back to it (a lap or a jump at a transmit restart).
+- Power meter (``rrs_power_meter``). A new N took effect at the apply edge
+  and the restart a cycle later cleared the two residuals already in the
+  meter's pipeline. The new N and the restart now travel with the first
+  residual after the apply, so the residuals before it close their windows
+  under the old N.
+- Re-arm snapshot (``rrs_slot``). At a map change the crossbar still hands
+  the ring one sample of the old stream, and the slot took its request
+  snapshot of ``wtime`` before that write reached it, so the old stream
+  completed the re-arm. The snapshot now follows ``wtime`` for the three
+  cycles after any request and the re-arm can't complete in them.
+- Commit queued across hresetn (``rrs_commit_engine``,
+  ``rrs_capture_engine``). A commit that waited behind a capture saw no
+  abort and later applied the cleared storage. A request still waiting
+  while the synchronized hresetn is high is now acknowledged without a
+  copy, in both engines.
+- Epoch changes while gated (``rrs_gate_control``). The slot compares
+  ``ring_epoch`` on its partition's gated clock, so two toggles while the
+  gate was closed cancelled. Each toggle now opens the reading partition
+  for eight cycles, and the gates stay open for eight cycles after a
+  commit or capture, so that the snapshot is taken on a running clock.
+
+Tests
+-----
+
+Each test fails on the RTL of release 1.1 (commit ``d7c1c36``, whose RTL
+is that of ``16a0a49``) and passes on the repaired RTL. The bench allows
+twelve runs, so each new test follows an existing one in its run after a
+full reset. First error on the old RTL, with ``+verilator+seed+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first error on the old RTL
+   * - ``test=gaps,restart_lap``
+     - ``sector 0: residual fb6902d1 for the sample fb6902d1 at time 1506
+       (taken at 9526.634 ns), expected 28e975df``
+   * - ``test=ahb,meter_change``
+     - ``sector 0, N 0 to 3: POWER 150340620 and POWER_SEQ 249 fit no apply
+       between residuals 981 and 1040``
+   * - ``test=rearm,remap_running``
+     - ``sector 0 slot 0: flags 0021 1 us after the remap, expected
+       enabled and re-arm pending alone``
+   * - ``test=reset_ahb,reset_ahb_queued``
+     - ``sector 0 slot 0: disabled by the COMMIT that waited behind a
+       capture across hresetn (edge 1)``
+   * - ``test=reset_link,link_reset_gated``
+     - ``sector 0 slot 0: flags 0081 after two link resets of its ring's
+       source, expected re-arm pending``
+
+On the repaired RTL the twelve runs pass in 9.5 s together, and the new
+tests also pass alone with seeds 1 to 4. The existing partition bench
+passes unchanged, as do ``make probe-bench`` (``test=meter_gate``) and
+``make xcheck``.
