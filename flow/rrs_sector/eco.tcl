@@ -8,7 +8,7 @@ set eco_corners {SS FF}
 set eco_route_rounds 5
 set eco_enabled 1
 set eco_repair_design 1
-set eco_passes 2
+set eco_passes 1
 if {![info exists eco_pass]} {
   set eco_pass 1
 }
