@@ -1,7 +1,8 @@
 # TIMING AND DESIGN-RULE ECO ON A ROUTED LEVEL
 # Sourced by a level's ECO hook with route.odb open at SS and FF, after the
 # hook has set eco_enabled, eco_setup_margin, eco_hold_margin, eco_corners
-# and eco_repair_design. Timing is read from the
+# and eco_repair_design, and may define eco_edits, a proc of its own edits
+# made in the first pass ahead of the repair. Timing is read from the
 # flow's own extraction. Where slew or capacitance misses at either
 # corner, or setup at SS or hold at FF, the resizer repairs it, the new and
 # resized cells are legalized with every other cell held, the nets whose
@@ -101,7 +102,8 @@ set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vio
 utl::info FLW 901 [format "before the ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
   $setup_ws $hold_ws $drv_count]
 
-if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margin || $drv_count > 0)} {
+set level_edits [expr {$eco_pass == 1 && [llength [info procs eco_edits]] > 0}]
+if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margin || $drv_count > 0 || $level_edits)} {
   set block [ord::get_db_block]
   set before [net_pins]
   set masters [dict create]
@@ -110,6 +112,15 @@ if {$eco_enabled && ($setup_ws < $eco_setup_margin || $hold_ws < $eco_hold_margi
   }
   remove_fillers
   global_route -start_incremental
+
+  # A level's own edits go in first, and the repair judges the timing
+  # after them.
+  if {$level_edits} {
+    eco_edits
+    set setup_ws [worst_slack -max]
+    set hold_ws [worst_slack -min]
+    utl::info FLW 913 [format "after the level's edits: setup %.1f ps, hold %.1f ps" $setup_ws $hold_ws]
+  }
 
   if {$drv_count > 0 && $eco_repair_design && !$last_pass} {
     repair_design -verbose
