@@ -18,7 +18,19 @@ carry only the supply mesh, hidden), and its static drop per rail from
 sign-off's `ir` voltage files (`make drop-map`; a partition is one
 terminal in the top's analysis).
 
-**Status: signed off. Release 1.1 is commit `16a0a49`.** From a clean
+**Status: the RTL was repaired after release 1.1, and both levels are
+being laid out again on it; no layout of the repaired RTL is signed off
+yet.** Five cases that broke a rule of the specification or the interface
+reference at the top ports were mended at their causes (stream-buffer
+reuse after a transmit restart, the power meter's window at a change of
+N, the re-arm snapshot at a map change, a commit queued across hresetn,
+and ring epoch changes while a partition is gated), each with a bench test
+that fails on release 1.1's RTL and passes on the repaired RTL
+(`runs/rtl-repair.rst`). The repaired RTL is that of commit `9724757`. The
+figures in the rest of this section and in the targets table are those of
+release 1.1 and its builds of record, whose RTL has the five defects.
+
+Release 1.1 is commit `16a0a49`, signed off. From a clean
 checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release`
 rebuilt both levels and ran both sign-off runs under the release bars
 with the project's own checks (`release-1.1`, 2026-12-27 to 28, 10,419 s,
@@ -62,7 +74,7 @@ marker on M3 that the router had not counted; the partition's ECO stage
 now routes those two nets (and the net of a pin where the router stopped
 on DRT-1231) again, and the whole run above is on that layout.
 
-Figures and commits: RTL is frozen at commit `8d3ba51`. The layout and
+Figures and commits: release 1.1's RTL is that of commit `8d3ba51`. The layout and
 sign-off figures of both levels come from the scripts of `32073c7`, run
 on 2026-12-27: the partition from its floorplan (the synthesis and scan
 netlists of `rrs_sector-route-4`, unchanged) and the top from synthesis.
