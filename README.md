@@ -217,7 +217,16 @@ Closed:
   channel mouths on M3 and M7, and the floorplan check fails any pin over
   a hardened block on a layer that its abstract occupies.
 - Specification, interface reference and design review (`doc/`).
-- RTL of both levels at full size, with `SLOTS_PER_SECTOR` = 1, frozen.
+- RTL of both levels at full size, with `SLOTS_PER_SECTOR` = 1.
+- The five defects found at the top ports after release 1.1, mended in
+  the RTL with a test each (`test=restart_lap`, `meter_change`,
+  `remap_running`, `reset_ahb_queued` and `link_reset_gated`). Each fails
+  on release 1.1's RTL and passes on the repaired RTL
+  (`runs/rtl-repair.rst`). Sign-off allows twelve bench runs, so each new
+  test follows an existing one in its run after a full reset; the twelve
+  runs take 9.5 s together. A clean-clone run of `.ci/run` on `c546793`,
+  which has them, passed in 915 s beside the partition's detailed routing
+  at 7 threads.
 - Bit-exact reference model, two self-checking testbenches that pass every
   run, mutants and coverage in CI.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS
