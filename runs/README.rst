@@ -450,6 +450,22 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router, every pass)
      - 
      - 8,218.8 partition, 2,949.0 top (signed off)
+   * - ``rrs_sector-route-6``
+     - ``rrs_sector``
+     - the repaired RTL of ``9724757`` (``rtl-repair.rst``), synthesized
+       again; scripts of ``32073c7`` with the ECO hook of useful skew on
+       the derotator's ``y_i`` and ``sum_q[34..35]`` registers, 7 threads;
+       whole sign-off run with ``--record``: ``SIGNOFF PASS rrs_sector``
+       (``rrs_sector-route.rst``)
+     - place -15.4, tree -26.7, global route -49.4 before repair and
+       -49.9 after; routed -24.9 (own extraction), after the ECO +4.4;
+       sign-off +4.4
+     - 
+     - routed +10.5; after the ECO +9.2; sign-off +9.2
+     - 0 at global routing
+     - 0 (router, every pass)
+     - 61,238
+     - 8,350.3 (signed off)
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
@@ -465,4 +481,4 @@ the top's static drop per rail from the sign-off run of
 ``release-1.0`` (``make drop-map``, ``flow/stages/drop_map.py``).
 ``massicot_rrs-ir.rst`` holds the IR analysis, the grid's DRC fix and the
 fourth grid. ``signoff.csv`` holds the figures of the recorded sign-off
-runs, now those of ``rrs_sector-route-5`` and ``massicot_rrs-route-8``.
+runs, now those of ``rrs_sector-route-6`` and ``massicot_rrs-route-8``.

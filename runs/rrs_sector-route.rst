@@ -204,6 +204,104 @@ own drop fell from 0.42% and 0.61% to 0.32% and 0.40%. The two
 ``drop`` lines are the ``ir`` items of the run's ``report.json``; the last
 line is a selection of its figures line.
 
+Repaired RTL (``rrs_sector-route-6``)
+--------------------------------------
+
+The partition was synthesized again from the repaired RTL
+(``rtl-repair.rst``) and taken from the floorplan to GDS and views on the
+scripts of the fourth grid, at 7 threads. The retired reroute hook of
+``-route-5`` named nets that this netlist does not have, and the ECO
+stage now takes useful skew instead (``flow/rrs_sector/eco.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS / TNS (ps)
+     - hold WHS (ps)
+     - time (s)
+   * - synthesis
+     - 56,965 cells, 7,358.1 um2
+     - 
+     - 290
+   * - placement
+     - -15.4 / -326 (``-route-5``: -4.6 / -34)
+     - not timed
+     - 734 (global and detailed)
+   * - clock tree and hold repair
+     - -26.7 / -373 (``-route-5``: +2.1 / 0)
+     - +13.5
+     - 1,024
+   * - global route, before / after repair
+     - -49.4 / -5,902, then -49.9 / -1,039 (``-route-5``: -28.0, then
+       -8.6)
+     - +11.9
+     - 832
+   * - detailed route, own extraction
+     - -24.9 / -329 (20 endpoints)
+     - +10.5
+     - 3,758
+   * - ECO (useful skew), own extraction
+     - +4.4 / 0
+     - +9.2
+     - 4,166
+
+Every miss from placement on sat on two adders of the slot, the Farrow
+output sum from ``u_farrow_i.linear_carry_q[7]_reg`` into the
+derotator's ``y_i`` registers (24 levels of SLVT logic) and the k2 sum into
+``sum_q[34]``. The RTL of both is unchanged; the new netlist's mapping and
+placement made them longer. Global routing had no overflow (M2 45.0%, M3
+40.5%, M4 12.9%, M5 3.7%), and detailed routing ended with no violation.
+
+The first ECO stage, with the flow's repair alone, stopped in the
+resizer's rebuffering:
+
+::
+
+    [INFO FLW-0901] before the ECO: setup -24.9 ps, hold 10.5 ps, 0 slew and capacitance misses
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_068255_/Y' and net '_022836_' at grid (71535, 11115): found route to 1 pins, expected 3
+
+The paths out of the 20 capture registers had over 60 ps of setup to
+spare (``u_k1.a[18]`` +120 ps), and hold at their data pins 60 ps or
+more, so their capture edge was moved. Two BUFx2 in front of their clock
+pins on each of the five leaf nets delay it by about 38 ps at SS, and the
+scan inputs whose hold at FF fell under 8 ps took seven BUFx2 between
+them. The router's first ECO round stopped on DRT-1231 at
+``u_nco.theta[4]_reg/SE`` after 35 minutes, and the second, with that
+net's wires cleared, routed clean:
+
+::
+
+    [INFO FLW-0930] 20 registers on 5 clock nets take 10 skew buffers
+    [INFO FLW-0932] 7 buffers on scan inputs
+    [INFO FLW-0913] after the level's edits: setup 4.4 ps, hold 8.5 ps
+    [INFO FLW-0910] round 1 stopped on DRT-1231 at g_slot\[0\].u_slot.u_nco.theta\[4\]_reg/SE: net net6442 loses its wires
+    [INFO FLW-0903] after the ECO: setup 4.4 ps, hold 9.2 ps
+
+After the ECO the worst setup path is inside the loops (``k1_sum_q[4]`` to
+``ep[34]``), 228,342 um of wire, 61,238 cells and 8,347.1 um2.
+
+The whole sign-off run on that layout, with ``--record`` and the landings
+of ``massicot_rrs-route-8``:
+
+::
+
+    PASS  slack        36 of 36 items passed, 665 s
+    PASS  routing      5 of 5 items passed, 1602 s
+    PASS  ir           2 of 2 items passed, 1685 s
+    SIGNOFF PASS rrs_sector: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    setup_slack_ns=0.004411 hold_slack_ns=0.009162 power_mw=29.966 wire_length_um=2.2834e+05 cell_area_um2=8350.3
+
+Setup is +4.4 ps (``u_loops.k1_sum_q[4]_reg`` to ``u_loops.ep[34]_reg``),
+hold +9.2 ps at FF, the drop 0.32% on VDD and 0.36% on VSS, and scan shift
+passes through its 4 chains of 6,872 flops. The run's bench gives the
+correction path as 24 cycles (``bench_latency_jump_cycles``), 3 more
+than on ``-route-5``. The re-arm snapshot of this RTL follows ``wtime`` for
+three cycles after every request, a delay change's too, where only an
+epoch change needs it; the RTL after this layout holds it after epoch
+changes alone, which gives 21 cycles again in the partition bench, and has
+not been laid out.
+
 Not checked here
 ----------------
 

@@ -18,17 +18,37 @@ carry only the supply mesh, hidden), and its static drop per rail from
 sign-off's `ir` voltage files (`make drop-map`; a partition is one
 terminal in the top's analysis).
 
-**Status: the RTL was repaired after release 1.1, and both levels are
-being laid out again on it; no layout of the repaired RTL is signed off
-yet.** Five cases that broke a rule of the specification or the interface
+**Status: the RTL was repaired after release 1.1. Its partition
+`rrs_sector-route-6` is signed off (`SIGNOFF PASS rrs_sector`); its top
+`massicot_rrs-route-9` is not.** Five cases that broke a rule of the specification or the interface
 reference at the top ports were mended at their causes (stream-buffer
 reuse after a transmit restart, the power meter's window at a change of
 N, the re-arm snapshot at a map change, a commit queued across hresetn,
 and ring epoch changes while a partition is gated), each with a bench test
 that fails on release 1.1's RTL and passes on the repaired RTL
-(`runs/rtl-repair.rst`). The repaired RTL is that of commit `9724757`. The
-figures in the rest of this section and in the targets table are those of
-release 1.1 and its builds of record, whose RTL has the five defects.
+(`runs/rtl-repair.rst`). The repaired RTL is that of commit `9724757`;
+the table below gives its layouts. With that RTL the correction path
+(`test=latency`, odd-start jump) takes 24 cycles instead of 21, because
+the re-arm snapshot is held for three cycles after every request and not
+only after an epoch change. That is mended in the RTL after it, which
+gives 21 cycles again and has not been laid out. The figures in the rest
+of this section and in the targets table are those of release 1.1 and
+its builds of record, whose RTL has the five defects.
+
+| repaired RTL (`9724757`) | partition `rrs_sector-route-6` |
+|---|---|
+| sign-off | `SIGNOFF PASS rrs_sector`, 26 passed, `--record` |
+| setup at SS / hold at FF | +4.4 ps (`u_loops.k1_sum_q[4]` to `ep[34]`) / +9.2 ps |
+| static IR drop | 0.32% VDD, 0.36% VSS at the top's landings |
+| power, wire, area | 29.97 mW, 228,342 um, 8,350.3 um2 |
+| scan shift | 4 chains, 6,872 flops, pass |
+| correction path | 24 cycles (bench figure) |
+
+The partition's ECO stage now moves the capture edge of the derotator's
+`y_i` and `sum_q[34..35]` registers 38 ps later (two BUFx2 on their clock
+pins, BUFx2 on seven scan inputs for hold), since their input adders read
+-24.9 ps after routing with 60 ps to spare behind them
+(`runs/rrs_sector-route.rst`).
 
 Release 1.1 is commit `16a0a49`, signed off. From a clean
 checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release`
