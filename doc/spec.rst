@@ -298,10 +298,10 @@ A re-arm is requested when:
 While a re-arm is pending the estimate is zero and the loops hold. It
 completes at the first carried receive sample for which the ring's
 ``wtime`` differs from its value when the request was made, that is, once
-the mapped transmitter has written a sample since the request. The slot
-takes that value over the three cycles after the request, so a sample of
-the old stream that the crossbar still holds at a map change does not count,
-and the re-arm can't complete in those cycles. That sample
+the mapped transmitter has written a sample since the request. After an
+epoch change the slot takes that value over the three cycles that follow,
+so a sample of the old stream that the crossbar still holds at a map change
+does not count, and the re-arm can't complete in those cycles. That sample
 then takes the position::
 
     n = wtime - DELAY      f = FRAC      theta = 0
@@ -510,10 +510,9 @@ the synchronized ``lnk_active``, masked once it has stayed high for 256
 cycles while ``busy_q`` stayed low (a link whose clock stopped). The mask
 clears when ``lnk_active`` falls, and for 256 cycles in every 4096 so that a
 restarted link is found. ``engine_q`` is high while the commit or capture
-engine runs. ``wake`` holds a partition open for eight cycles after
-``engine_q`` falls and after each toggle of the epoch of a ring that it
-reads, so that every toggle reaches the slot and the slot takes its re-arm
-snapshot on a running clock. A ring pair's enable is
+engine runs. ``wake`` holds a partition open for eight cycles after each
+toggle of the epoch of a ring that it reads, so that every toggle reaches
+the slot and the slot takes its re-arm snapshot on a running clock. A ring pair's enable is
 ``test_mode | reset | force | engine_q`` or the OR of ``force | busy_q |
 link_q`` over the sectors selected by the pair's mask: the sectors that read
 the pair's rings and the sectors that the map writes into them. Gates are

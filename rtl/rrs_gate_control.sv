@@ -77,16 +77,14 @@ module rrs_gate_control
   assign engine_q = commit_term | capture_term;
   assign sector_term = gate_force[SECTORS-1:0] | busy_q | link_q;
 
-  // RE-ARM WAKE
+  // EPOCH WAKE
   // A slot sees an epoch change only on its partition's clock, so a change
   // opens the reading partition for eight cycles. Otherwise two toggles
-  // while the gate is closed would cancel. The gates also stay open for
-  // eight cycles after a commit or capture, because the slot takes its
-  // re-arm snapshot in the three cycles after a request.
+  // while the gate is closed would cancel, and the slot takes its re-arm
+  // snapshot in the three cycles after the change.
   logic [RINGS-1:0]        epoch_last;
   logic [SECTORS-1:0]      epoch_change;
   logic [SECTORS-1:0][2:0] epoch_wake;
-  logic [2:0]              engine_wake;
 
   always_ff @(posedge clk) begin
     epoch_last <= ring_epoch;
@@ -96,16 +94,6 @@ module rrs_gate_control
     epoch_change = '0;
     for (int k = 0; k < RINGS; k++) begin
       epoch_change[k % SECTORS] = epoch_change[k % SECTORS] | (ring_epoch[k] != epoch_last[k]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      engine_wake <= '0;
-    end else if (engine_q) begin
-      engine_wake <= 3'd7;
-    end else if (engine_wake != 3'd0) begin
-      engine_wake <= engine_wake - 3'd1;
     end
   end
 
@@ -126,8 +114,7 @@ module rrs_gate_control
   // a flop output and the partition arm crossing stays a full-cycle path.
   for (genvar n = 0; n < SECTORS; n++) begin : gen_sector_gate
     always_ff @(posedge clk) begin
-      sector_enable[n] <= !rst_n | engine_q | (engine_wake != 3'd0) | sector_term[n] | epoch_change[n]
-                        | (epoch_wake[n] != 3'd0);
+      sector_enable[n] <= !rst_n | engine_q | sector_term[n] | epoch_change[n] | (epoch_wake[n] != 3'd0);
     end
 
     rrs_clock_gate u_gate (

@@ -81,6 +81,7 @@ module rrs_slot (
   // RE-ARM REQUESTS
   logic        epoch_seen;
   logic        link_reset_seen;
+  logic        epoch_change;
   logic        long_stop;
   logic        request;
   logic        kill;
@@ -101,14 +102,17 @@ module rrs_slot (
     end
   end
 
-  assign request = cfg_rearm || ring_epoch != epoch_seen || (link_reset_seen && !rx_link_reset) || long_stop;
+  assign epoch_change = ring_epoch != epoch_seen;
+  assign request = cfg_rearm || epoch_change || (link_reset_seen && !rx_link_reset) || long_stop;
   assign kill = request || !cfg_enable;
   assign complete = pending && !snapshot && cfg_enable && rx_valid && wtime_seen != wtime_request;
 
   // After a map change the crossbar still hands the ring one sample of the
   // old stream, which wtime_seen shows three cycles after the epoch
-  // arrives, so the request's wtime follows wtime_seen for three more
-  // cycles and the re-arm can't complete before.
+  // arrives, so after an epoch change the request's wtime follows
+  // wtime_seen for three more cycles and the re-arm can't complete before.
+  // Other requests keep the snapshot of their own cycle, which leaves the
+  // correction path as it was.
   assign snapshot = request || request_hold != 2'd0;
 
   always_ff @(posedge clk) begin
@@ -119,7 +123,7 @@ module rrs_slot (
     end else begin
       pending <= request || (pending && !complete && cfg_enable);
       armed <= !kill && (armed || complete);
-      request_hold <= request ? 2'd3 : request_hold - 2'(request_hold != 2'd0);
+      request_hold <= epoch_change ? 2'd3 : request_hold - 2'(request_hold != 2'd0);
     end
     if (snapshot) begin
       wtime_request <= wtime_seen;

@@ -25,8 +25,8 @@ Causes and mends
 - Re-arm snapshot (``rrs_slot``). At a map change the crossbar still hands
   the ring one sample of the old stream, and the slot took its request
   snapshot of ``wtime`` before that write reached it, so the old stream
-  completed the re-arm. The snapshot now follows ``wtime`` for the three
-  cycles after any request and the re-arm can't complete in them.
+  completed the re-arm. After an epoch change the snapshot now follows
+  ``wtime`` for three more cycles and the re-arm can't complete in them.
 - Commit queued across hresetn (``rrs_commit_engine``,
   ``rrs_capture_engine``). A commit that waited behind a capture saw no
   abort and later applied the cleared storage. A request still waiting
@@ -35,8 +35,7 @@ Causes and mends
 - Epoch changes while gated (``rrs_gate_control``). The slot compares
   ``ring_epoch`` on its partition's gated clock, so two toggles while the
   gate was closed cancelled. Each toggle now opens the reading partition
-  for eight cycles, and the gates stay open for eight cycles after a
-  commit or capture, so that the snapshot is taken on a running clock.
+  for eight cycles, so that the snapshot is taken on a running clock.
 
 Tests
 -----
@@ -71,3 +70,20 @@ On the repaired RTL the twelve runs pass in 9.5 s together, and the new
 tests also pass alone with seeds 1 to 4. The existing partition bench
 passes unchanged, as do ``make probe-bench`` (``test=meter_gate``) and
 ``make xcheck``.
+
+Layouts
+-------
+
+The layouts were made on the RTL of commit ``9724757``, in which the
+snapshot was held for three cycles after every request and the gates
+stayed open for eight cycles after a commit or capture. Its partition
+``rrs_sector-route-6`` passes sign-off (``rrs_sector-route.rst``), but
+the run's bench gives the correction path as 24 cycles, 3 more than
+before, because a delay change's re-arm waited out the hold too. The RTL
+after it holds the snapshot after epoch changes alone and drops the
+commit and capture wake, which the epoch wake covers. The partition bench
+then gives 21 cycles again, and the twelve runs of each bench, the probe
+bench and the four-state check pass, but neither level has been laid
+out on it. The top ``massicot_rrs-route-9`` on ``rrs_sector-route-6``'s
+views was stopped in its ECO stage, after routing with no violation, and
+has no sign-off run.

@@ -18,9 +18,12 @@ carry only the supply mesh, hidden), and its static drop per rail from
 sign-off's `ir` voltage files (`make drop-map`; a partition is one
 terminal in the top's analysis).
 
-**Status: the RTL was repaired after release 1.1. Its partition
-`rrs_sector-route-6` is signed off (`SIGNOFF PASS rrs_sector`); its top
-`massicot_rrs-route-9` is not.** Five cases that broke a rule of the specification or the interface
+**Status: the RTL was repaired after release 1.1 and its last change has
+not been laid out. On the RTL of `9724757` the partition
+`rrs_sector-route-6` is signed off (`SIGNOFF PASS rrs_sector`); the top
+`massicot_rrs-route-9` was routed with no violation but stopped in its ECO
+stage, with no sign-off run. Release 1.1 (`16a0a49`) stays the last
+release signed off at both levels.** Five cases that broke a rule of the specification or the interface
 reference at the top ports were mended at their causes (stream-buffer
 reuse after a transmit restart, the power meter's window at a change of
 N, the re-arm snapshot at a map change, a commit queued across hresetn,
@@ -30,8 +33,11 @@ that fails on release 1.1's RTL and passes on the repaired RTL
 the table below gives its layouts. With that RTL the correction path
 (`test=latency`, odd-start jump) takes 24 cycles instead of 21, because
 the re-arm snapshot is held for three cycles after every request and not
-only after an epoch change. That is mended in the RTL after it, which
-gives 21 cycles again and has not been laid out. The figures in the rest
+only after an epoch change. The RTL after it holds the snapshot after
+epoch changes alone and drops the gates' eight-cycle wake after a commit
+or capture, which the epoch wake covers; the partition bench then gives
+21 cycles again, and every bench run, the probe bench and the four-state
+check pass, but neither level has been laid out on it. The figures in the rest
 of this section and in the targets table are those of release 1.1 and
 its builds of record, whose RTL has the five defects.
 
