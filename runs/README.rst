@@ -466,6 +466,19 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router, every pass)
      - 61,238
      - 8,350.3 (signed off)
+   * - ``massicot_rrs-route-9``
+     - ``massicot_rrs``
+     - the repaired RTL of ``9724757`` from synthesis on the views of
+       ``rrs_sector-route-6``, 14 threads; stopped in the ECO stage's
+       second routing round, no sign-off run (``rtl-repair.rst``)
+     - place +112.8, tree +13.5, global route +66.3 before repair and
+       +56.4 after; routed +78.2 (own extraction)
+     - 
+     - routed -4.6, 23 slew and capacitance misses before the ECO
+     - 0 at global routing (306.2 mm of wire routed)
+     - 0 (router)
+     - 
+     - 
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
