@@ -475,7 +475,7 @@ unless a row names sign-off. Area is standard-cell area without fill.
        +56.4 after; routed +78.2 (own extraction)
      - 
      - routed -4.6, 23 slew and capacitance misses before the ECO
-     - 0 at global routing (306.2 mm of wire routed)
+     - 0 at global routing (347.0 mm of wire; 306.2 mm routed)
      - 0 (router)
      - 
      - 
