@@ -14,43 +14,82 @@ if {![info exists eco_pass]} {
 }
 
 # USEFUL SKEW
-# The Farrow output sum into the derotator's y_i registers and the k2 sum
-# into sum_q[34] and sum_q[35] are the longest paths of the routed
-# partition (-24.9 and -19.2 ps at SS), while the paths out of those
-# registers have over 60 ps to spare. Two BUFx2 in front of their clock
-# pins take their capture edge about 38 ps later at SS. A scan input whose
-# hold at FF then falls under the margin gets BUFx2 of its own, up to
-# three.
-set skew_registers {
-  g_slot[0].u_slot.u_derotator.y_i[*]_reg
-  g_slot[0].u_slot.u_derotator.sum_q[34]_reg
-  g_slot[0].u_slot.u_derotator.sum_q[35]_reg
-}
+# Where a register's input misses setup after routing and the paths out of
+# it have room, its capture edge moves later: BUFx2 in front of its clock
+# pin, one for each 19 ps that it misses by (about 19 ps each at SS), at
+# most two. The registers are chosen from the routed database's own
+# timing: setup at the D pin below zero, setup at the output at least the
+# stages' delay plus skew_setup_room, and hold at the D pin at least
+# skew_hold_room. Registers on one clock leaf net that need the same depth
+# share the buffers. A scan input whose hold then falls under
+# skew_hold_margin gets BUFx2 of its own, up to three. On
+# rrs_sector-route-6 the derotator's y_i and sum_q[34..35] registers were
+# moved so, by 38 ps.
 set skew_cell BUFx2_ASAP7_75t_L
-set skew_depth 2
+set skew_stage_ps 19.0
+set skew_max_depth 2
+set skew_setup_room 12.0
+set skew_hold_room 30.0
 set skew_hold_margin 8
 
+proc skew_pin {cell name} {
+  return [get_pins -quiet -of_objects $cell -filter "name == $name"]
+}
+
 proc eco_edits {} {
-  set cells [get_cells $::skew_registers]
   set groups [dict create]
-  foreach cell $cells {
-    set pin [get_pins -of_objects $cell -filter "name == CLK"]
-    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  set chosen {}
+  foreach cell [all_registers -edge_triggered] {
+    set d [skew_pin $cell D]
+    set clk [skew_pin $cell CLK]
+    if {[llength $d] != 1 || [llength $clk] != 1} {
+      continue
+    }
+    set d_setup [get_property $d slack_max]
+    if {$d_setup >= 0} {
+      continue
+    }
+    set depth [expr {int(ceil(-$d_setup / $::skew_stage_ps))}]
+    set name [get_full_name $cell]
+    if {$depth > $::skew_max_depth} {
+      utl::warn FLW 933 [format "%s: setup %.1f ps needs more than %d skew buffers, left to repair" \
+        $name $d_setup $::skew_max_depth]
+      continue
+    }
+    set out_setup 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set out_setup [expr {min($out_setup, [get_property $pin slack_max])}]
+    }
+    set d_hold [get_property $d slack_min]
+    set shift [expr {$depth * $::skew_stage_ps}]
+    if {$out_setup < $shift + $::skew_setup_room || $d_hold < $::skew_hold_room} {
+      utl::info FLW 934 [format "%s: setup %.1f ps, out %.1f ps, hold %.1f ps: no room to skew" \
+        $name $d_setup $out_setup $d_hold]
+      continue
+    }
+    utl::info FLW 935 [format "%s: setup %.1f ps, out %.1f ps, hold %.1f ps: %d skew buffers" \
+      $name $d_setup $out_setup $d_hold $depth]
+    lappend chosen $cell
+    dict lappend groups [list [get_full_name [get_nets -of_objects $clk]] $depth] [get_full_name $clk]
   }
   set count 0
-  dict for {net pins} $groups {
-    for {set stage 0} {$stage < $::skew_depth} {incr stage} {
+  dict for {key pins} $groups {
+    lassign $key net depth
+    for {set stage 0} {$stage < $depth} {incr stage} {
       set driven [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
       insert_buffer -buffer_cell $::skew_cell -net $driven -load_pins $pins \
         -buffer_name skew_clock_$count -net_name skew_clock_net_$count
       incr count
     }
   }
-  utl::info FLW 930 "[llength $cells] registers on [dict size $groups] clock nets take $count skew buffers"
+  utl::info FLW 930 "[llength $chosen] registers on [dict size $groups] clock nets take $count skew buffers"
 
   set count 0
-  foreach cell $cells {
-    set pin [get_pins -of_objects $cell -filter "name == SI"]
+  foreach cell $chosen {
+    set pin [skew_pin $cell SI]
+    if {[llength $pin] != 1} {
+      continue
+    }
     for {set stage 0} {$stage < 3 && [get_property $pin slack_min] < $::skew_hold_margin} {incr stage} {
       insert_buffer -buffer_cell $::skew_cell -net [get_full_name [get_nets -of_objects $pin]] \
         -load_pins [list [get_full_name $pin]] -buffer_name skew_hold_$count -net_name skew_hold_net_$count
