@@ -17,23 +17,23 @@ massicot_rrs,setup_slack_ns,0.061074
 massicot_rrs,synth_cells,16979
 massicot_rrs,timed_endpoints,15825
 massicot_rrs,wire_length_um,301792
-rrs_sector,bench_latency_jump_cycles,24
-rrs_sector,bench_latency_jump_even_cycles,24
+rrs_sector,bench_latency_jump_cycles,21
+rrs_sector,bench_latency_jump_even_cycles,21
 rrs_sector,bench_latency_phase_cycles,13
-rrs_sector,bench_latency_step_cycles,24
+rrs_sector,bench_latency_step_cycles,21
 rrs_sector,bench_rearm_lag_max_samples,4
 rrs_sector,bench_rearm_lag_min_samples,4
 rrs_sector,bench_residual_msps,1000.05
-rrs_sector,cell_area_um2,8350.32
+rrs_sector,cell_area_um2,8287.81
 rrs_sector,core_area_um2,13604.9
 rrs_sector,die_area_um2,14113.4
 rrs_sector,excepted_endpoints,3722
 rrs_sector,exceptions,16
-rrs_sector,hold_slack_ns,0.009162
+rrs_sector,hold_slack_ns,0.011202
 rrs_sector,max_delays_ns,21.4624
 rrs_sector,period_ns,0.94118
-rrs_sector,power_mw,29.9663
-rrs_sector,setup_slack_ns,0.004411
-rrs_sector,synth_cells,56967
+rrs_sector,power_mw,29.7326
+rrs_sector,setup_slack_ns,0.012028
+rrs_sector,synth_cells,56880
 rrs_sector,timed_endpoints,27705
-rrs_sector,wire_length_um,228342
+rrs_sector,wire_length_um,225488

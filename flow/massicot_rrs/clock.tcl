@@ -505,3 +505,37 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 825 "$locked flops locked in place"
+
+# RESIZED FLOPS
+# The repair after the tree may resize a locked flop, and a larger flop can
+# then overlap its locked neighbour or a tap cell, which legalization
+# doesn't move: on the repaired RTL's first top, SDFHx1 to SDFHx3 on
+# gen_ring[1].u_ring.ring_wtime[22]_reg over a tap cell and two resized
+# flops over each other stopped the stage's placement check (DPL-0033).
+# The stage ends its placement with optimize_mirroring, so that step here
+# also frees each flop whose master the repair changed and legalizes again;
+# only those flops move, the rest stay where the tree found them.
+set locked_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] isSequential]} {
+    dict set locked_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+if {[llength [info commands stage_optimize_mirroring]] == 0} {
+  rename optimize_mirroring stage_optimize_mirroring
+}
+proc optimize_mirroring {args} {
+  stage_optimize_mirroring {*}$args
+  set freed 0
+  dict for {name master} $::locked_masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  utl::info FLW 826 "$freed resized flops freed for legalization"
+  if {$freed > 0} {
+    detailed_placement {*}$::detail_place_args
+  }
+}
