@@ -479,6 +479,22 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router)
      - 
      - 
+   * - ``rrs_sector-route-7``
+     - ``rrs_sector``
+     - the RTL of ``906dd7d`` from synthesis; scripts of ``39c1425``,
+       whose ECO hook chooses the registers to skew from the routed
+       timing, 7 threads; whole sign-off run with ``--record``:
+       ``SIGNOFF PASS rrs_sector``, correction path 21 cycles
+       (``rrs_sector-route.rst``)
+     - place -10.7, tree -8.9, global route -33.7 before repair and
+       -24.4 after; routed -2.3 (own extraction), after the ECO +13.0;
+       sign-off +12.0
+     - 
+     - routed +11.2; after the ECO +11.2; sign-off +11.2
+     - 0 at global routing
+     - 0 (router, every pass)
+     - 
+     - 8,287.8 (signed off)
 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,

@@ -302,6 +302,89 @@ epoch change needs it; the RTL after this layout holds it after epoch
 changes alone, which gives 21 cycles again in the partition bench, and has
 not been laid out.
 
+Last RTL (``rrs_sector-route-7``)
+---------------------------------
+
+The partition was synthesized again from the RTL of commit ``906dd7d``
+(the re-arm snapshot held after epoch changes alone, no gate wake after a
+commit or capture) and taken from synthesis to GDS and views at 7 threads
+on the scripts of ``39c1425``, whose ECO hook chooses the registers to
+skew from the routed database's own timing instead of naming them
+(``flow/rrs_sector/eco.tcl``; ``-route-6``'s hook is kept as
+``flow/retired/rrs_sector_route6_skew.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS / TNS (ps)
+     - hold WHS (ps)
+     - time (s)
+   * - synthesis
+     - 56,880 cells, 7,346.7 um2
+     - 
+     - 243
+   * - placement
+     - -10.7 / -58 (``-route-6``: -15.4 / -326)
+     - not timed
+     - 748 (global and detailed)
+   * - clock tree and hold repair
+     - -8.9 / -9 (``-route-6``: -26.7 / -373)
+     - +12.6
+     - 922
+   * - global route, before / after repair
+     - -33.7 / -2,416, then -24.4 / -130 (``-route-6``: -49.4, then
+       -49.9)
+     - +12.9
+     - 732
+   * - detailed route, own extraction
+     - -2.3 / -2 (1 endpoint)
+     - +11.2
+     - 3,758
+   * - ECO (useful skew), own extraction
+     - +13.0 / 0
+     - +11.2
+     - 2,121
+
+Global routing had no overflow (M2 44.3%, M3 40.5%, M4 12.5%, M5 3.3%,
+316,057 um), and detailed routing ended with no violation. The one
+endpoint that missed after routing was ``u_derotator.sum_i[35]_reg``
+(-2.3 ps at SS); the paths out of it had 635 ps to spare and its data
+pin 49.9 ps of hold, so the hook gave it one BUFx2 on its clock pin, and
+no scan input needed a hold buffer. The ECO routed in one round:
+
+::
+
+    [INFO FLW-0901] before the ECO: setup -2.3 ps, hold 11.2 ps, 0 slew and capacitance misses
+    [INFO FLW-0935] g_slot[0].u_slot.u_derotator.sum_i[35]_reg: setup -2.3 ps, out 635.2 ps, hold 49.9 ps: 1 skew buffers
+    [INFO FLW-0930] 1 registers on 1 clock nets take 1 skew buffers
+    [INFO FLW-0932] 0 buffers on scan inputs
+    [INFO FLW-0913] after the level's edits: setup 11.1 ps, hold 11.2 ps
+    [INFO FLW-0905] ECO routed in round 1
+    [INFO FLW-0903] after the ECO: setup 13.0 ps, hold 11.2 ps
+
+The whole sign-off run on that layout, with ``--record`` and the landings
+of ``massicot_rrs-route-8`` (the top's floorplan and grid are unchanged):
+
+::
+
+    PASS  slack        36 of 36 items passed, 407 s
+    PASS  ir           2 of 2 items passed, 1594 s
+    PASS  drc          3 of 3 items passed, 1740 s
+    SIGNOFF PASS rrs_sector: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    (report.json) setup/func/SS: 0.012028 ns (at least 0), ring_epoch to g_slot[0].u_slot.rearm_rxtime[18]_reg/D
+    (report.json) hold/func/FF: 0.011202 ns (at least 0), g_slot[0].u_slot.u_farrow_i.s1_window[16]_reg/QN to g_slot[0].u_slot.u_farrow_i.s1_square[16]_reg/D
+    (report.json) drop/VDD: 0.25343 % (at most 1), 1.77 mV at clkbuf_leaf_8_core_clk (7.506, 20.25)
+    (report.json) drop/VSS: 0.39429 % (at most 1), 2.76 mV at hold6561 (46.035, 116.1)
+    bench_latency_jump_cycles=21 bench_latency_phase_cycles=13 setup_slack_ns=0.012028 hold_slack_ns=0.011202 power_mw=29.733 wire_length_um=2.2549e+05 cell_area_um2=8287.8
+
+Setup is +12.0 ps at SS (from the ``ring_epoch`` port budget into
+``rearm_rxtime[18]``), hold +11.2 ps at FF, the drop 0.25% on VDD and
+0.39% on VSS, power 29.73 mW, and the run's bench gives the correction
+path as 21 cycles again (``bench_latency_jump_cycles``; 24 on
+``-route-6``). ``make scan-shift-rrs_sector`` passes through its 4 chains
+of 6,872 flops. The run took 1,870 s at 4 threads.
+
 Not checked here
 ----------------
 
