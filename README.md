@@ -18,43 +18,40 @@ carry only the supply mesh, hidden), and its static drop per rail from
 sign-off's `ir` voltage files (`make drop-map`; a partition is one
 terminal in the top's analysis).
 
-**Status: the RTL was repaired after release 1.1 and its last change has
-not been laid out. On the RTL of `9724757` the partition
-`rrs_sector-route-6` is signed off (`SIGNOFF PASS rrs_sector`); the top
-`massicot_rrs-route-9` was routed with no violation but stopped in its ECO
-stage, with no sign-off run. Release 1.1 (`16a0a49`) stays the last
-release signed off at both levels.** Five cases that broke a rule of the specification or the interface
-reference at the top ports were mended at their causes (stream-buffer
-reuse after a transmit restart, the power meter's window at a change of
-N, the re-arm snapshot at a map change, a commit queued across hresetn,
-and ring epoch changes while a partition is gated), each with a bench test
-that fails on release 1.1's RTL and passes on the repaired RTL
-(`runs/rtl-repair.rst`). The repaired RTL is that of commit `9724757`;
-the table below gives its layouts. With that RTL the correction path
-(`test=latency`, odd-start jump) takes 24 cycles instead of 21, because
-the re-arm snapshot is held for three cycles after every request and not
-only after an epoch change. The RTL after it holds the snapshot after
-epoch changes alone and drops the gates' eight-cycle wake after a commit
-or capture, which the epoch wake covers; the partition bench then gives
-21 cycles again, and every bench run, the probe bench and the four-state
-check pass, but neither level has been laid out on it. The figures in the rest
-of this section and in the targets table are those of release 1.1 and
-its builds of record, whose RTL has the five defects.
+**Status: the RTL was repaired after release 1.1 (last RTL change
+`906dd7d`). On it the partition `rrs_sector-route-7` is signed off
+(`SIGNOFF PASS rrs_sector`, `--record`); the top has no sign-off run on
+it yet. Release 1.1 (`16a0a49`) stays the last release signed off at
+both levels.** Five cases that broke a rule of the specification or the
+interface reference at the top ports were mended at their causes
+(stream-buffer reuse after a transmit restart, the power meter's window
+at a change of N, the re-arm snapshot at a map change, a commit queued
+across hresetn, and ring epoch changes while a partition is gated), each
+with a bench test that fails on release 1.1's RTL and passes on the
+repaired RTL (`runs/rtl-repair.rst`). The correction path is 21 cycles
+from the apply again (sign-off bench figure on `rrs_sector-route-7`); on
+the RTL of `9724757`, laid out as `rrs_sector-route-6`, it was 24, since
+the re-arm snapshot was held after every request. The partition rows of
+the targets table below are those of `rrs_sector-route-7`; the top rows
+are those of release 1.1 and its builds of record, whose RTL has the
+five defects.
 
-| repaired RTL (`9724757`) | partition `rrs_sector-route-6` |
+| last RTL (`906dd7d`) | partition `rrs_sector-route-7` |
 |---|---|
 | sign-off | `SIGNOFF PASS rrs_sector`, 26 passed, `--record` |
-| setup at SS / hold at FF | +4.4 ps (`u_loops.k1_sum_q[4]` to `ep[34]`) / +9.2 ps |
-| static IR drop | 0.32% VDD, 0.36% VSS at the top's landings |
-| power, wire, area | 29.97 mW, 228,342 um, 8,350.3 um2 |
+| setup at SS / hold at FF | +12.0 ps (`ring_epoch` port budget to `rearm_rxtime[18]`) / +11.2 ps |
+| static IR drop | 0.25% VDD, 0.39% VSS at the top's landings |
+| power, wire, area | 29.73 mW, 225,488 um, 8,287.8 um2 |
 | scan shift | 4 chains, 6,872 flops, pass |
-| correction path | 24 cycles (bench figure) |
+| correction path / phase path | 21 / 13 cycles (sign-off bench figures) |
 
-The partition's ECO stage now moves the capture edge of the derotator's
-`y_i` and `sum_q[34..35]` registers 38 ps later (two BUFx2 on their clock
-pins, BUFx2 on seven scan inputs for hold), since their input adders read
--24.9 ps after routing with 60 ps to spare behind them
-(`runs/rrs_sector-route.rst`).
+The partition's ECO stage moves the capture edge of a register whose
+input misses setup after routing, where the paths out of it and the hold
+at its input leave room: one BUFx2 in front of its clock pin for each
+19 ps missed, at most two, chosen from the routed database's own timing
+(`flow/rrs_sector/eco.tcl`). On `rrs_sector-route-7` that was one buffer
+on `u_derotator.sum_i[35]_reg` (-2.3 ps routed, +13.0 ps after the ECO;
+`runs/rrs_sector-route.rst`).
 
 Release 1.1 is commit `16a0a49`, signed off. From a clean
 checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release`
@@ -135,20 +132,20 @@ of `bce7b24` took 34 minutes (2058 s).
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained residual rate, lowest sector | >= 1000 MS/s | 1000.05 MS/s | top bench `test=workload` |
-| correction through the ring (odd-start jump) | <= 22 cycles | 21 cycles from the apply | partition bench `test=latency` |
-| phase path | stated | 13 cycles from the apply | partition bench `test=latency` |
+| correction through the ring (odd-start jump) | <= 22 cycles | 21 cycles from the apply (24 on the RTL of `9724757`) | partition bench `test=latency`, sign-off bench on `rrs_sector-route-7` |
+| phase path | stated | 13 cycles from the apply | partition bench `test=latency`, sign-off bench on `rrs_sector-route-7` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
 | mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-8` |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
-| core_clk setup at SS after placement, partition | WNS >= -47 ps | -4.6 ps | `rrs_sector-place-4` |
+| core_clk setup at SS after placement, partition | WNS >= -47 ps | -10.7 ps (-4.6 ps on `rrs_sector-place-4`) | placement stage of `rrs_sector-route-7` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
-| setup, partition routed (worst mode and corner) | >= 0 | +5.2 ps (func, SS, inside the slot); +11.4 ps on `rrs_sector-route-4` | sign-off on `rrs_sector-route-5` after the ECO stage |
-| hold, partition routed (worst mode and corner) | >= 0 | +9.8 ps (FF); +10.9 ps on `rrs_sector-route-4` | sign-off on `rrs_sector-route-5` after the ECO stage |
-| workload power, partition | stated | 29.4 mW | sign-off on `rrs_sector-route-5` (the same on `rrs_sector-route-4`) |
+| setup, partition routed (worst mode and corner) | >= 0 | +12.0 ps (func, SS, `ring_epoch` to `rearm_rxtime[18]`); +4.4 ps on `rrs_sector-route-6`, +5.2 ps on `-route-5` | sign-off on `rrs_sector-route-7` after the ECO stage |
+| hold, partition routed (worst mode and corner) | >= 0 | +11.2 ps (FF, inside the Farrow filter); +9.2 ps on `rrs_sector-route-6`, +9.8 ps on `-route-5` | sign-off on `rrs_sector-route-7` after the ECO stage |
+| workload power, partition | stated | 29.7 mW (29.4 mW on `rrs_sector-route-5`) | sign-off on `rrs_sector-route-7` |
 | workload power, top with its four partitions | stated | 157.9 mW | sign-off on `massicot_rrs-route-8` (157.8 mW on `massicot_rrs-route-7`) |
 | static IR drop, top | < 2% per rail | 1.22% VDD (8.55 mV at `u_sector2`'s terminal), 1.48% VSS (10.4 mV at the corner square's west edge; 10.0 mV at `u_sector1`'s terminal, within its 12.6 mV), fed by 20 um pads on a 50 um grid per rail; 2.23% and 2.49% with 0.12 um partition straps on `massicot_rrs-route-7` to `-route-4`, 3.30% and 3.58% with the 10.8 um mesh, 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-8` |
-| static IR drop, partition | <= 1% per rail | 0.32% VDD, 0.40% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh (0.42% and 0.61% with 0.12 um straps on `rrs_sector-route-4`) | sign-off `ir` in the whole run on `rrs_sector-route-5` with the landings of `massicot_rrs-route-8` (`SIGNOFF PASS`) |
+| static IR drop, partition | <= 1% per rail | 0.25% VDD, 0.39% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh (0.32% and 0.40% on `rrs_sector-route-5`, 0.42% and 0.61% with 0.12 um straps on `rrs_sector-route-4`) | sign-off `ir` in the whole run on `rrs_sector-route-7` with the landings of `massicot_rrs-route-8` (`SIGNOFF PASS`) |
 | DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-8` (and `-route-7` to `-route-4`) |
 | setup, top routed (worst mode and corner) | >= 0 | +61.1 ps (func, SS, `sts_addr[3]_reg` to `u_sector1/sts_addr[3]`); outputs +136.3 ps; +78.6 ps on `massicot_rrs-route-7`, +11.0 ps on `-route-6`, -8.3 ps on `-route-5` | sign-off on `massicot_rrs-route-8` |
 | hold, top routed (worst mode and corner) | >= 0 | +5.5 ps (FF, ring 2's macro `wdata_in[53]`) and +5.2 ps at the same pin on `massicot_rrs-route-7`, both estimates on the macro's typical-only model | sign-off on `massicot_rrs-route-8` |
@@ -163,7 +160,7 @@ of `bce7b24` took 34 minutes (2058 s).
 | top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top of `massicot_rrs-route-8` |
 | top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-8` |
 | scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-5`, `scan-shift-massicot_rrs` on `massicot_rrs-route-8` |
-| cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 57,069 | sign-off `size` |
+| cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 56,880 (57,069 on release 1.1) | sign-off `size` on `rrs_sector-route-7` |
 
 ## What is closed and what is open
 
