@@ -501,7 +501,7 @@ Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. The pictures ``rrs_sector_place.png`` and
 ``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-3``
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
-partition of ``rrs_sector-route-5`` and ``massicot_rrs_final.png`` that of
+partition of ``rrs_sector-route-7`` and ``massicot_rrs_final.png`` that of
 ``massicot_rrs-route-8``, both drawn with their signal routing (the top's
 M8 and M9 hidden), ``massicot_rrs_route2.png`` the routed top of
 ``massicot_rrs-route-2`` after the ECO stage. ``massicot_rrs_drop.png`` is
@@ -510,4 +510,4 @@ the top's static drop per rail from the sign-off run of
 ``release-1.0`` (``make drop-map``, ``flow/stages/drop_map.py``).
 ``massicot_rrs-ir.rst`` holds the IR analysis, the grid's DRC fix and the
 fourth grid. ``signoff.csv`` holds the figures of the recorded sign-off
-runs, now those of ``rrs_sector-route-6`` and ``massicot_rrs-route-8``.
+runs, now those of ``rrs_sector-route-7`` and ``massicot_rrs-route-8``.

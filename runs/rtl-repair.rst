@@ -74,16 +74,16 @@ passes unchanged, as do ``make probe-bench`` (``test=meter_gate``) and
 Layouts
 -------
 
-The layouts were made on the RTL of commit ``9724757``, in which the
-snapshot was held for three cycles after every request and the gates
+The first layouts were made on the RTL of commit ``9724757``, in which
+the snapshot was held for three cycles after every request and the gates
 stayed open for eight cycles after a commit or capture. Its partition
 ``rrs_sector-route-6`` passes sign-off (``rrs_sector-route.rst``), but
 the run's bench gives the correction path as 24 cycles, 3 more than
 before, because a delay change's re-arm waited out the hold too. The RTL
-after it holds the snapshot after epoch changes alone and drops the
-commit and capture wake, which the epoch wake covers. The partition bench
-then gives 21 cycles again, and the twelve runs of each bench, the probe
-bench and the four-state check pass, but neither level has been laid
-out on it. The top ``massicot_rrs-route-9`` on ``rrs_sector-route-6``'s
-views was stopped in its ECO stage, after routing with no violation, and
-has no sign-off run.
+of ``906dd7d`` holds the snapshot after epoch changes alone and drops the
+commit and capture wake, which the epoch wake covers. Its partition
+``rrs_sector-route-7`` passes sign-off with ``--record``, and that run's
+bench gives the correction path as 21 cycles and the phase path as 13
+(``rrs_sector-route.rst``, section "Last RTL"). The top
+``massicot_rrs-route-9`` on ``rrs_sector-route-6``'s views was stopped in
+its ECO stage, after routing with no violation, and has no sign-off run.

@@ -301,17 +301,17 @@ Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
   (TNS -109 against -140 ps), so the check that it be no worse there
   holds for TNS and misses by 2.3 ps at the worst endpoint; the wider
   straps' M2 to M5 stacks took 3.8% of M3's routing resource.
-- Neither level is laid out on the last RTL (`906dd7d`, the re-arm
-  snapshot held after epoch changes alone and no gate wake after a commit
-  or capture). The next layout of both levels, with sign-off at both, is
-  the open step; `rrs_sector-route-6` is signed off on the RTL before it,
-  whose correction path is 24 cycles, and `massicot_rrs-route-9` was
-  stopped in its ECO stage.
-- The partition's ECO stage moves the capture edge of the derotator's
-  `y_i` and `sum_q[34..35]` registers by name (`flow/rrs_sector/eco.tcl`).
-  It served `rrs_sector-route-6`; a new netlist may put its longest paths
-  elsewhere, and the stage then only adds skew where none is needed, which
-  the hold margin on the scan inputs bounds.
+- The top is not signed off on the last RTL (`906dd7d`); the partition
+  `rrs_sector-route-7` is. `massicot_rrs-route-9`, on the views of
+  `rrs_sector-route-6` (RTL of `9724757`), was stopped in its ECO stage.
+- The partition's ECO stage chooses its useful skew from the routed
+  timing, with a fixed estimate of 19 ps a BUFx2 at SS; a register whose
+  input misses by more than two buffers, or whose outputs or input hold
+  leave no room, is left to the resizer's setup repair, which stopped on
+  RSZ-0074 on `rrs_sector-route-6`. The hook of `rrs_sector-route-6`,
+  which named its registers, is kept outside the build as
+  `flow/retired/rrs_sector_route6_skew.tcl` and runs as
+  `flow/rrs_sector/eco.tcl` at commit `8db4b76`.
 - The partition's ECO hook of `rrs_sector-route-5`, which routed again the
   three nets of that netlist's corner-spacing marker, is kept outside the
   build as `flow/retired/rrs_sector_route5_reroute.tcl`. It runs as
