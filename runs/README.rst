@@ -496,6 +496,21 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 
      - 8,287.8 (signed off)
 
+   * - ``massicot_rrs-route-10``
+     - ``massicot_rrs``
+     - the RTL of ``906dd7d`` from synthesis on the views of
+       ``rrs_sector-route-7``, 14 threads, scripts of ``196e8c7`` (the
+       tree stage frees flops that its repair resized); routed, two ECO
+       passes, GDS; its sign-off run was started and stopped to land
+       within the session, so it has none
+     - place +101.9, tree +20.5, global route +44.0; routed +24.6 (own
+       extraction), after the ECO +24.3
+     - 
+     - routed -1.1, 6 slew and capacitance misses; after the ECO +5.2
+     - 0 at global routing (347.6 mm of wire)
+     - 0 (router)
+     - 
+     - 
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
 ``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. The pictures ``rrs_sector_place.png`` and

@@ -20,8 +20,10 @@ terminal in the top's analysis).
 
 **Status: the RTL was repaired after release 1.1 (last RTL change
 `906dd7d`). On it the partition `rrs_sector-route-7` is signed off
-(`SIGNOFF PASS rrs_sector`, `--record`); the top has no sign-off run on
-it yet. Release 1.1 (`16a0a49`) stays the last release signed off at
+(`SIGNOFF PASS rrs_sector`, `--record`); the top `massicot_rrs-route-10`
+on its views is routed with no router violation and repaired by its ECO
+stage (flow figures: setup +24.3 ps, hold +5.2 ps, no slew or capacitance
+miss), with its GDS, but has no sign-off run. Release 1.1 (`16a0a49`) stays the last release signed off at
 both levels.** Five cases that broke a rule of the specification or the
 interface reference at the top ports were mended at their causes
 (stream-buffer reuse after a transmit restart, the power meter's window
@@ -302,7 +304,14 @@ Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
   holds for TNS and misses by 2.3 ps at the worst endpoint; the wider
   straps' M2 to M5 stacks took 3.8% of M3's routing resource.
 - The top is not signed off on the last RTL (`906dd7d`); the partition
-  `rrs_sector-route-7` is. `massicot_rrs-route-9`, on the views of
+  `rrs_sector-route-7` is. The top `massicot_rrs-route-10` on its views
+  was routed and repaired to GDS (flow figures above); its sign-off run
+  was started and stopped to land within the session, so neither that
+  run nor the top's own checks (flat timing, clock tree, idle power, Vt
+  mix, floorplan figures, scan shift) have figures on the last RTL. The
+  next step is `signoff run signoff/massicot_rrs.toml --record` and the
+  own checks on that layout (`make signoff SIGNOFF_ARGS=--record` redoes
+  the partition's run as well). `massicot_rrs-route-9`, on the views of
   `rrs_sector-route-6` (RTL of `9724757`), was stopped in its ECO stage.
 - The partition's ECO stage chooses its useful skew from the routed
   timing, with a fixed estimate of 19 ps a BUFx2 at SS; a register whose
