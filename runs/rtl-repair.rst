@@ -86,4 +86,8 @@ commit and capture wake, which the epoch wake covers. Its partition
 bench gives the correction path as 21 cycles and the phase path as 13
 (``rrs_sector-route.rst``, section "Last RTL"). The top
 ``massicot_rrs-route-9`` on ``rrs_sector-route-6``'s views was stopped in
-its ECO stage, after routing with no violation, and has no sign-off run.
+its ECO stage, after routing with no violation, and has no sign-off run. The top
+``massicot_rrs-route-10`` on ``rrs_sector-route-7``'s views was routed
+with no violation and repaired to GDS (flow figures: setup +24.3 ps, hold
++5.2 ps); its sign-off run was stopped to land within the session, so it
+has none.

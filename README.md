@@ -252,7 +252,8 @@ Closed:
   runs take 9.5 s together. A clean-clone run of `.ci/run` on `c546793`,
   which has them, passed in 915 s beside the partition's detailed routing
   at 7 threads, and one on `906dd7d`, the last RTL, in 794 s with no other
-  job running.
+  job running; one on `196e8c7`, with the present flow scripts, passed in
+  1059 s beside the top's layout at 14 threads.
 - Bit-exact reference model, two self-checking testbenches that pass every
   run, mutants and coverage in CI.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS
