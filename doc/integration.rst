@@ -441,8 +441,11 @@ Resets, gives the reason and what happens to the last word before a stop.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - clears the register storage and pending flags. The running
-       configuration stays: a commit requested before it never applies, and
-       a capture not yet started is dropped (one under way completes).
+       configuration stays. The commit and capture engines see the reset
+       two or three core cycles after the ``hclk`` edge that takes it, as
+       the interface reference states under Resets: an apply or a capture
+       start before then goes ahead, a later apply is skipped and a waiting
+       request is dropped.
      - the first ``hclk`` edge after the release takes an address phase
 
 While ``core_rst_n`` is asserted, link words are dropped, ``res{n}_valid`` is

@@ -365,9 +365,12 @@ Resets
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - clears register storage and pending flags; the running
-       configuration stays: a commit requested before it never applies,
-       and a capture not yet started is dropped (one under way completes,
-       and a read of ``STS`` waits for it)
+       configuration stays. The commit and capture engines see the reset
+       two or three core cycles after the ``hclk`` edge that takes it: a
+       commit that applies before then applies the configuration it
+       copied, and a capture that starts before then completes; a later
+       apply is skipped and a waiting request is dropped (a capture under
+       way completes, and a read of ``STS`` waits for it)
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no transfer accepted
 
 After a release the first accepted cycle is:

@@ -420,9 +420,13 @@ synchronized toggle at the release of its own reset, so a reset of one side
 alone never makes an event.
 
 - ``hresetn`` alone clears the register storage and the pending flags. The
-  running configuration stays in the partitions and the top shadows. A
-  commit requested before it never applies: one still waiting is dropped and
-  one under way skips its apply. A capture still waiting is dropped, and one
+  running configuration stays in the partitions and the top shadows. The
+  commit and capture engines see the reset two or three core cycles after
+  the ``hclk`` edge that takes it, through the slave's reset flop and a
+  two-flop synchronizer. A commit that applies before then applies the
+  configuration it copied, which was copied from intact storage; a later
+  apply is skipped and a commit still waiting is dropped. A capture that
+  starts before then completes; a capture still waiting is dropped, and one
   under way completes.
 - ``core_rst_n`` alone returns the partitions and shadows to reset values
   (slots disabled, map 0, no force). A core reset synchronizer on ``hclk``

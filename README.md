@@ -340,9 +340,7 @@ Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
 - Probed weaknesses of the repaired RTL, none seen to fail: the stream
   buffer does not see ring writes made while its partition's clock is
   stopped, and relies on the resync or re-arm at the receive stream's next
-  start to flush it; an hresetn that reaches the commit engine within its
-  synchronizer's three cycles of an apply does not stop that apply (the
-  copy was made from intact storage); configuration writes after hresetn
+  start to flush it; configuration writes after hresetn
   do not wait for a dropped commit's copy, which never applies; and
   `test=meter_change` can't see the apply edge from the ports, so it
   accepts any apply point in the commit's window, and its second change
