@@ -357,12 +357,22 @@ proc branch_sinks {heads} {
 # so some leaf buffers stood up to 100 um from the sinks that they drive,
 # with 180 ps of slew there at SS. Each tree buffer moves to the centre of
 # its loads, the leaves first and then level by level toward the root.
+proc dummy_load {inst} {
+  if {![string match clkload* [$inst getName]]} {
+    return 0
+  }
+  set out [$inst findITerm Y]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  return [expr {[$out getNet] eq "NULL"}]
+}
 proc load_centre {inst} {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
       lassign [$iterm getAvgXY] found x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
@@ -386,6 +396,31 @@ foreach entry [lsort -integer -decreasing -index 0 $by_level] {
   load_centre [lindex $entry 1]
 }
 utl::info FLW 826 "[llength $by_level] tree buffers moved to the centre of their loads"
+# The tree builder's dummy loads (clkload*, which drive nothing) are not
+# moved with their drivers. Left where the builder put them, the 29 of
+# the top of massicot_rrs-route-10 stood 0.5 to 148 um from their drivers,
+# and the 27 fF of wire to one of them gave a flop on the same tree net
+# 68.8 ps of clock slew at TT, against sign-off's 60. The centres above
+# leave them out, and each dummy load now stands on its driver, for the
+# legalizer to place beside it.
+set dummies 0
+foreach inst [$block getInsts] {
+  if {![dummy_load $inst]} {
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  if {$in_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      incr dummies
+      break
+    }
+  }
+}
+utl::info FLW 827 "$dummies dummy loads moved to their drivers"
 detailed_placement {*}$detail_place_args
 
 # RING MACRO CLOCKS
