@@ -4,19 +4,19 @@ massicot_rrs,bench_rearm_behind_min_samples,4.5
 massicot_rrs,bench_residual_msps,1000.05
 massicot_rrs,bench_tracking_residual_power_s0,2142.2
 massicot_rrs,bench_tracking_residual_power_s2,3508
-massicot_rrs,cell_area_um2,2948.99
+massicot_rrs,cell_area_um2,2948.6
 massicot_rrs,core_area_um2,141256
 massicot_rrs,die_area_um2,142884
-massicot_rrs,excepted_endpoints,4132
+massicot_rrs,excepted_endpoints,4156
 massicot_rrs,exceptions,20
-massicot_rrs,hold_slack_ns,0.005503
+massicot_rrs,hold_slack_ns,0.006136
 massicot_rrs,max_delays_ns,14.9412
 massicot_rrs,period_ns,0.94118
-massicot_rrs,power_mw,157.907
-massicot_rrs,setup_slack_ns,0.061074
-massicot_rrs,synth_cells,16979
-massicot_rrs,timed_endpoints,15825
-massicot_rrs,wire_length_um,301792
+massicot_rrs,power_mw,159.087
+massicot_rrs,setup_slack_ns,0.036954
+massicot_rrs,synth_cells,17156
+massicot_rrs,timed_endpoints,15889
+massicot_rrs,wire_length_um,301601
 rrs_sector,bench_latency_jump_cycles,21
 rrs_sector,bench_latency_jump_even_cycles,21
 rrs_sector,bench_latency_phase_cycles,13
