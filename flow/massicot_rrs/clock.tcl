@@ -397,7 +397,7 @@ foreach entry [lsort -integer -decreasing -index 0 $by_level] {
 }
 utl::info FLW 826 "[llength $by_level] tree buffers moved to the centre of their loads"
 # The tree builder's dummy loads (clkload*, which drive nothing) are not
-# moved with their drivers. Left where the builder put them, the 29 of
+# moved with their drivers. Left where the builder put them, the 30 of
 # the top of massicot_rrs-route-10 stood 0.5 to 148 um from their drivers,
 # and the 27 fF of wire to one of them gave a flop on the same tree net
 # 68.8 ps of clock slew at TT, against sign-off's 60. The centres above
