@@ -501,28 +501,48 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - the RTL of ``906dd7d`` from synthesis on the views of
        ``rrs_sector-route-7``, 14 threads, scripts of ``196e8c7`` (the
        tree stage frees flops that its repair resized); routed, two ECO
-       passes, GDS; its sign-off run was started and stopped to land
-       within the session, so it has none
+       passes, GDS. Rebuilt from empty at ``57b386f`` with the same
+       figures, its whole sign-off run ended ``SIGNOFF FAIL
+       massicot_rrs`` on ``clocks`` alone: 68.8 ps of clock slew at TT on
+       ``u_gate_control.pair_enable[1]_reg/CLK`` (limit 60), behind a
+       dummy load 148 um from its driver (``massicot_rrs-route.rst``,
+       section "Last RTL")
      - place +101.9, tree +20.5, global route +44.0; routed +24.6 (own
-       extraction), after the ECO +24.3
+       extraction), after the ECO +24.3; sign-off +24.3
      - 
-     - routed -1.1, 6 slew and capacitance misses; after the ECO +5.2
+     - routed -1.1, 6 slew and capacitance misses; after the ECO +5.2;
+       sign-off +5.2
      - 0 at global routing (347.6 mm of wire)
      - 0 (router)
      - 
      - 
+   * - ``massicot_rrs-route-11``
+     - ``massicot_rrs``
+     - as ``massicot_rrs-route-10`` from the tree stage on, with the
+       scripts of ``fe04673`` (dummy loads placed on their drivers); two
+       ECO passes, GDS; whole sign-off run with ``--record``:
+       ``SIGNOFF PASS massicot_rrs`` (29 passed), every own check passes
+     - tree +26.5, global route +46.2; routed +36.2 (own extraction),
+       after the ECO +37.0; sign-off +37.0
+     - 
+     - routed +1.7, 8 slew and capacitance misses; after the ECO +6.1;
+       sign-off +6.1 (FF, at a ring macro pin, an estimate)
+     - 0 at global routing (345.7 mm of wire)
+     - 0 (router)
+     - 
+     - 2,948.6 (signed off)
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
 ``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. The pictures ``rrs_sector_place.png`` and
 ``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-3``
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
 partition of ``rrs_sector-route-7`` and ``massicot_rrs_final.png`` that of
-``massicot_rrs-route-8``, both drawn with their signal routing (the top's
+``massicot_rrs-route-11``, both drawn with their signal routing (the top's
 M8 and M9 hidden), ``massicot_rrs_route2.png`` the routed top of
 ``massicot_rrs-route-2`` after the ECO stage. ``massicot_rrs_drop.png`` is
 the top's static drop per rail from the sign-off run of
-``massicot_rrs-route-8`` and ``massicot_rrs_drop_release-1.0.png`` that of
+``massicot_rrs-route-11`` and ``massicot_rrs_drop_release-1.0.png`` that of
 ``release-1.0`` (``make drop-map``, ``flow/stages/drop_map.py``).
 ``massicot_rrs-ir.rst`` holds the IR analysis, the grid's DRC fix and the
 fourth grid. ``signoff.csv`` holds the figures of the recorded sign-off
-runs, now those of ``rrs_sector-route-7`` and ``massicot_rrs-route-8``.
+runs, now those of ``rrs_sector-route-7`` and ``massicot_rrs-route-11``.

@@ -4,7 +4,8 @@ RTL repair after release 1.1
 Five cases broke a rule of the specification or the interface reference
 with legal input at the top ports. Each was mended at its cause, each got a
 test in the top bench, and both levels were laid out and signed off again
-on the repaired RTL (``rrs_sector-route-6`` and ``massicot_rrs-route-9``).
+on the repaired RTL (``rrs_sector-route-7`` and ``massicot_rrs-route-11``,
+section "Layouts").
 
 Causes and mends
 ----------------
@@ -88,6 +89,12 @@ bench gives the correction path as 21 cycles and the phase path as 13
 ``massicot_rrs-route-9`` on ``rrs_sector-route-6``'s views was stopped in
 its ECO stage, after routing with no violation, and has no sign-off run. The top
 ``massicot_rrs-route-10`` on ``rrs_sector-route-7``'s views was routed
-with no violation and repaired to GDS (flow figures: setup +24.3 ps, hold
-+5.2 ps); its sign-off run was stopped to land within the session, so it
-has none.
+with no violation and repaired to GDS (setup +24.3 ps, hold +5.2 ps), and
+its sign-off run failed on one register's clock slew at TT (68.8 ps
+against 60), behind one of the tree builder's dummy loads, which stood
+148 um from its driver. ``massicot_rrs-route-11``, the same top from the
+tree stage on with the dummy loads placed on their drivers, passes
+sign-off with ``--record`` (``SIGNOFF PASS massicot_rrs``, 29 passed;
+setup +37.0 ps, hold +6.1 ps) and every own check
+(``massicot_rrs-route.rst``, section "Last RTL"). Both levels are signed
+off on the repaired RTL.
