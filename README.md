@@ -11,41 +11,49 @@ of 1.0625 GHz, as one partition (`rrs_sector`) hardened once and placed four
 times, and a top (`massicot_rrs`) with the crossbar, four ring SRAMs, the
 AHB-Lite register file and the regional clock gates.
 
-<img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs-route-8: placement and signal routing on M2 to M7, with M8 and M9 hidden"> <img src="runs/massicot_rrs_drop.png" width="480" alt="static drop per rail of massicot_rrs-route-8 from sign-off's voltage files">
+<img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs-route-11: placement and signal routing on M2 to M7, with M8 and M9 hidden"> <img src="runs/massicot_rrs_drop.png" width="480" alt="static drop per rail of massicot_rrs-route-11 from sign-off's voltage files">
 
-The top of `massicot_rrs-route-8` with its signal routing (M8 and M9, which
+The top of `massicot_rrs-route-11` with its signal routing (M8 and M9, which
 carry only the supply mesh, hidden), and its static drop per rail from
 sign-off's `ir` voltage files (`make drop-map`; a partition is one
 terminal in the top's analysis).
 
 **Status: the RTL was repaired after release 1.1 (last RTL change
-`906dd7d`). On it the partition `rrs_sector-route-7` is signed off
-(`SIGNOFF PASS rrs_sector`, `--record`); the top `massicot_rrs-route-10`
-on its views is routed with no router violation and repaired by its ECO
-stage (flow figures: setup +24.3 ps, hold +5.2 ps, no slew or capacitance
-miss), with its GDS, but has no sign-off run. Release 1.1 (`16a0a49`) stays the last release signed off at
-both levels.** Five cases that broke a rule of the specification or the
-interface reference at the top ports were mended at their causes
-(stream-buffer reuse after a transmit restart, the power meter's window
-at a change of N, the re-arm snapshot at a map change, a commit queued
-across hresetn, and ring epoch changes while a partition is gated), each
-with a bench test that fails on release 1.1's RTL and passes on the
-repaired RTL (`runs/rtl-repair.rst`). The correction path is 21 cycles
-from the apply again (sign-off bench figure on `rrs_sector-route-7`); on
-the RTL of `9724757`, laid out as `rrs_sector-route-6`, it was 24, since
-the re-arm snapshot was held after every request. The partition rows of
-the targets table below are those of `rrs_sector-route-7`; the top rows
-are those of release 1.1 and its builds of record, whose RTL has the
-five defects.
+`906dd7d`), and both levels are signed off on it: the partition
+`rrs_sector-route-7` (`SIGNOFF PASS rrs_sector`, 26 passed, `--record`)
+and the top `massicot_rrs-route-11` on its views (`SIGNOFF PASS
+massicot_rrs`, 29 passed, `--record`), and every own check of both levels
+passes on them. This is not a release: release 1.1 (`16a0a49`) stays the
+last release, whose clean-checkout run is recorded below.** Five cases that
+broke a rule of the specification or the interface reference at the top
+ports were mended at their causes (stream-buffer reuse after a transmit
+restart, the power meter's window at a change of N, the re-arm snapshot at
+a map change, a commit queued across hresetn, and ring epoch changes while
+a partition is gated), each with a bench test that fails on release 1.1's
+RTL and passes on the repaired RTL (`runs/rtl-repair.rst`). The correction
+path is 21 cycles from the apply (sign-off bench figure on
+`rrs_sector-route-7`); on the RTL of `9724757`, laid out as
+`rrs_sector-route-6`, it was 24, since the re-arm snapshot was held after
+every request. The targets table below gives the figures of
+`rrs_sector-route-7` and `massicot_rrs-route-11`, except where a row names
+another run.
 
-| last RTL (`906dd7d`) | partition `rrs_sector-route-7` |
-|---|---|
-| sign-off | `SIGNOFF PASS rrs_sector`, 26 passed, `--record` |
-| setup at SS / hold at FF | +12.0 ps (`ring_epoch` port budget to `rearm_rxtime[18]`) / +11.2 ps |
-| static IR drop | 0.25% VDD, 0.39% VSS at the top's landings |
-| power, wire, area | 29.73 mW, 225,488 um, 8,287.8 um2 |
-| scan shift | 4 chains, 6,872 flops, pass |
-| correction path / phase path | 21 / 13 cycles (sign-off bench figures) |
+| last RTL (`906dd7d`) | partition `rrs_sector-route-7` | top `massicot_rrs-route-11` |
+|---|---|---|
+| sign-off | `SIGNOFF PASS rrs_sector`, 26 passed, `--record` | `SIGNOFF PASS massicot_rrs`, 29 passed, `--record` |
+| setup at SS / hold at FF | +12.0 ps (`ring_epoch` port budget to `rearm_rxtime[18]`) / +11.2 ps | +37.0 ps (`sts_addr[0]` to `u_sector1`) / +6.1 ps (at a ring macro pin, an estimate on its typical-only model) |
+| static IR drop | 0.25% VDD, 0.39% VSS at the top's landings | 1.24% VDD, 1.46% VSS |
+| power, wire, area | 29.73 mW, 225,488 um, 8,287.8 um2 | 159.1 mW with the four partitions, 301,601 um, 2,948.6 um2 |
+| scan shift | 4 chains, 6,872 flops, pass | 18 chains, 30,477 flops, pass |
+| correction path / phase path | 21 / 13 cycles (sign-off bench figures) | |
+
+The top `massicot_rrs-route-10`, the same RTL and views on the earlier
+tree stage, failed its sign-off run on one register's clock slew at TT
+(68.8 ps against 60): a dummy load of the tree builder stood 148 um from
+its driver on that register's tree net. The tree stage now places each
+dummy load on its driver (`flow/massicot_rrs/clock.tcl`, from commit
+`fe04673`), and `massicot_rrs-route-11` reads 33.6 ps there
+(`runs/massicot_rrs-route.rst`, section "Last RTL").
 
 The partition's ECO stage moves the capture edge of a register whose
 input misses setup after routing, where the paths out of it and the hold
@@ -63,10 +71,11 @@ with the project's own checks (`release-1.1`, 2026-12-27 to 28, 10,419 s,
 rrs_sector` (27 passed, its figures equal to the record's, 22 of 22) and
 `SIGNOFF PASS massicot_rrs` (30 passed, 20 of 20 equal), and scan shift
 at both levels, flat timing, the clock tree, idle power, Vt mix and the
-floorplan figures pass with the figures below. The run is recorded in
-`runs/massicot_rrs-route.rst` ("Release 1.1 from a clean checkout").
+floorplan figures pass with the figures of the builds of record below.
+The run is recorded in `runs/massicot_rrs-route.rst` ("Release 1.1 from a
+clean checkout").
 
-The builds of record, on the scripts of commit `32073c7` (the fourth power
+Release 1.1's builds of record, on the scripts of commit `32073c7` (the fourth power
 grid: the partition's M5 straps at 0.216 um with three-column stacks onto
 them, and the flow's reset bounds read from the clock's port edge), are
 the partition `rrs_sector-route-5`, `SIGNOFF PASS rrs_sector` (26 passed;
@@ -79,8 +88,10 @@ drop 1.22% on VDD and 1.48% on VSS against 2%), both whole runs in both
 modes with `--record`; release 1.1 made each of those figures again. On
 the same databases the project's own checks (flat timing, the clock tree
 at every corner, scan shift through every chain at both levels, idle
-power, Vt mix, the floorplan figures and the floorplan check) give the
-figures in the table below. `signoff/pending` is empty.
+power, Vt mix, the floorplan figures and the floorplan check) passed;
+their figures stand beside the last RTL's in the targets table where it
+names `massicot_rrs-route-8`, and in `runs/massicot_rrs-route.rst`.
+`signoff/pending` is empty.
 
 Release 1.0 (commit `993ef1b`, `release-1.0`) stays buildable from its
 commit; under the release bars it ends `SIGNOFF PASS rrs_sector` and
@@ -99,7 +110,15 @@ marker on M3 that the router had not counted; the partition's ECO stage
 now routes those two nets (and the net of a pin where the router stopped
 on DRT-1231) again, and the whole run above is on that layout.
 
-Figures and commits: release 1.1's RTL is that of commit `8d3ba51`. The layout and
+Figures and commits: the last RTL's figures come from `make signoff
+SIGNOFF_ARGS=--record` at commit `57b386f` on 2026-12-29 with `build/`
+empty (the partition at 7 threads from synthesis to its views in 86
+minutes, detailed routing 1,929 s and ECO 1,278 s; its sign-off run beside
+the top's layout), and from `massicot_rrs-route-11`, the top from its tree
+stage on with the scripts of `fe04673` (58 minutes at 14 threads to GDS,
+detailed routing 1,148 s, ECO 1,780 s in two routed passes), its sign-off
+run (20.5 minutes at 12 threads) and the own checks run after it.
+Release 1.1's RTL is that of commit `8d3ba51`. The layout and
 sign-off figures of both levels come from the scripts of `32073c7`, run
 on 2026-12-27: the partition from its floorplan (the synthesis and scan
 netlists of `rrs_sector-route-4`, unchanged) and the top from synthesis.
@@ -113,6 +132,8 @@ commit `4b34c91` and the sign-off runs above.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
+`fe04673` through `.ci/run` passed in 561 s (`make ci`) with no other
+job running (load average 2.8 at its end). A clean-clone run of commit
 `72dc831` through `.ci/run`, with an empty `HOME` and an emptied
 environment, passed in 13 minutes (774 s) on the 15-core machine with no
 other job running (load average 2.4 at its end); one of `f1f7177` took 893
@@ -138,36 +159,45 @@ of `bce7b24` took 34 minutes (2058 s).
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency`, sign-off bench on `rrs_sector-route-7` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 30, 20 (one more drawn in each is equivalent) | sign-off `bench,mutants` on `massicot_rrs-route-4`; `mutants` passes on `massicot_rrs-route-8` |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30 (one survivor in `u_sector2`'s slot `pipeline_busy`, one more drawn is equivalent), 20 of 20 | sign-off `mutants` on `massicot_rrs-route-11` (30 and 20 on `massicot_rrs-route-4`) |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -10.7 ps (-4.6 ps on `rrs_sector-place-4`) | placement stage of `rrs_sector-route-7` |
-| core_clk setup at SS after placement, top | WNS >= -47 ps | +126.0 ps | `massicot_rrs-place-2` |
+| core_clk setup at SS after placement, top | WNS >= -47 ps | +101.9 ps (+126.0 ps on `massicot_rrs-place-2`) | placement stage of `massicot_rrs-route-11` |
 | setup, partition routed (worst mode and corner) | >= 0 | +12.0 ps (func, SS, `ring_epoch` to `rearm_rxtime[18]`); +4.4 ps on `rrs_sector-route-6`, +5.2 ps on `-route-5` | sign-off on `rrs_sector-route-7` after the ECO stage |
 | hold, partition routed (worst mode and corner) | >= 0 | +11.2 ps (FF, inside the Farrow filter); +9.2 ps on `rrs_sector-route-6`, +9.8 ps on `-route-5` | sign-off on `rrs_sector-route-7` after the ECO stage |
 | workload power, partition | stated | 29.7 mW (29.4 mW on `rrs_sector-route-5`) | sign-off on `rrs_sector-route-7` |
-| workload power, top with its four partitions | stated | 157.9 mW | sign-off on `massicot_rrs-route-8` (157.8 mW on `massicot_rrs-route-7`) |
-| static IR drop, top | < 2% per rail | 1.22% VDD (8.55 mV at `u_sector2`'s terminal), 1.48% VSS (10.4 mV at the corner square's west edge; 10.0 mV at `u_sector1`'s terminal, within its 12.6 mV), fed by 20 um pads on a 50 um grid per rail; 2.23% and 2.49% with 0.12 um partition straps on `massicot_rrs-route-7` to `-route-4`, 3.30% and 3.58% with the 10.8 um mesh, 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-8` |
+| workload power, top with its four partitions | stated | 159.1 mW | sign-off on `massicot_rrs-route-11` (157.9 mW on `massicot_rrs-route-8`) |
+| static IR drop, top | < 2% per rail | 1.24% VDD (8.65 mV at `u_sector2`'s terminal), 1.46% VSS (10.2 mV at the clock buffer of ring 1's macro, at the corner square's west edge), fed by 20 um pads on a 50 um grid per rail; 1.22% and 1.48% on `massicot_rrs-route-8`, 2.23% and 2.49% with 0.12 um partition straps on `massicot_rrs-route-7` to `-route-4`, 3.30% and 3.58% with the 10.8 um mesh, 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-11` |
 | static IR drop, partition | <= 1% per rail | 0.25% VDD, 0.39% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh (0.32% and 0.40% on `rrs_sector-route-5`, 0.42% and 0.61% with 0.12 um straps on `rrs_sector-route-4`) | sign-off `ir` in the whole run on `rrs_sector-route-7` with the landings of `massicot_rrs-route-8` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-8` (and `-route-7` to `-route-4`) |
-| setup, top routed (worst mode and corner) | >= 0 | +61.1 ps (func, SS, `sts_addr[3]_reg` to `u_sector1/sts_addr[3]`); outputs +136.3 ps; +78.6 ps on `massicot_rrs-route-7`, +11.0 ps on `-route-6`, -8.3 ps on `-route-5` | sign-off on `massicot_rrs-route-8` |
-| hold, top routed (worst mode and corner) | >= 0 | +5.5 ps (FF, ring 2's macro `wdata_in[53]`) and +5.2 ps at the same pin on `massicot_rrs-route-7`, both estimates on the macro's typical-only model | sign-off on `massicot_rrs-route-8` |
-| slew, top routed | <= 320 ps | no pin over, worst 246 ps at SS (`place5062/A`); 239 ps on `massicot_rrs-route-7`, 1 pin over (347.8 ps) on `-route-6`, 19 on `-route-5` | sign-off `electrical` on `massicot_rrs-route-8` |
-| flat timing across both levels | >= 0 | func setup +5.2 ps at SS, hold +5.3 ps at FF; shift +6,496.1 ps and +10.3 ps; +11.4 and +2.7 ps on `massicot_rrs-route-7`, -30.0 ps on 27 endpoints inside `u_sector3` on `-route-6` | `flat-timing` on the sign-off runs of `massicot_rrs-route-8` and `rrs_sector-route-5` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 559.8 ps at SS (top registers); partitions 495.8 to 554.0 ps, top registers 493.8 to 559.8 ps, ring macros 529.9 to 536.7 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 26.1 ps / 65.9 ps at SS, 69.8 at TT, 79.1 at FF (64.9, 73.8, 82.8 on `massicot_rrs-route-7`) | `clock-tree` on the same runs |
-| lnk_clk insertion / skew | < 350 / < 80 ps | at most 167.2 ps / 10.2 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.5% (11.274 of 324.236 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-8` and `rrs_sector-route-5` |
-| SLVT share | < 32% per level | 5.9% partition, 9.9% top | `vt-mix` on `rrs_sector-route-5` and `massicot_rrs-route-8` |
-| partition utilization | 58% start | 57.9% of the core after placement | `floorplan-figures` on the placed partition |
-| top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top of `massicot_rrs-route-8` |
-| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-8` |
-| scan shift, every chain | passes | 4 chains, 6,853 flops, on the routed partition; 18 chains, 30,385 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-5`, `scan-shift-massicot_rrs` on `massicot_rrs-route-8` |
+| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-11` (and `-route-8` to `-route-4`) |
+| setup, top routed (worst mode and corner) | >= 0 | +37.0 ps (func, SS, `sts_addr[0]_reg` to `u_sector1/sts_addr[0]`); outputs +192.2 ps; +61.1 ps on `massicot_rrs-route-8`, +78.6 ps on `-route-7`, +11.0 ps on `-route-6`, -8.3 ps on `-route-5` | sign-off on `massicot_rrs-route-11` |
+| hold, top routed (worst mode and corner) | >= 0 | +6.1 ps (FF, ring 2's macro `wdata_in[58]`), +5.5 ps on `massicot_rrs-route-8` at `wdata_in[53]`, both estimates on the macro's typical-only model | sign-off on `massicot_rrs-route-11` |
+| slew, top routed | <= 320 ps | no pin over, worst 247.7 ps at SS (`place5054/A`); 246 ps on `massicot_rrs-route-8`, 1 pin over (347.8 ps) on `-route-6`, 19 on `-route-5` | sign-off `electrical` on `massicot_rrs-route-11` |
+| flat timing across both levels | >= 0 | func setup +13.0 ps at SS, hold +2.0 ps at FF; shift +6,528.1 ps and +10.9 ps; +5.2 and +5.3 ps on `massicot_rrs-route-8`, -30.0 ps on 27 endpoints inside `u_sector3` on `-route-6` | `flat-timing` on the sign-off runs of `massicot_rrs-route-11` and `rrs_sector-route-7` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 571.3 ps at SS (top registers); partitions 480.3 to 568.7 ps, top registers 496.4 to 571.3 ps, ring macros 519.4 to 530.7 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 29.5 ps / 91.0 ps at SS, 78.0 at TT, 85.6 at FF (65.9, 69.8, 79.1 on `massicot_rrs-route-8`) | `clock-tree` on the same runs |
+| lnk_clk insertion / skew | < 350 / < 80 ps | at most 171.6 ps / 14.6 ps | `clock-tree` on the same runs |
+| idle power, standard cells | < 15% of full load | 3.4% (11.282 of 328.600 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-11` and `rrs_sector-route-7` |
+| SLVT share | < 32% per level | 6.6% partition, 9.7% top | `vt-mix` on `rrs_sector-route-7` and `massicot_rrs-route-11` |
+| partition utilization | 58% start | 58.2% of the core after placement | `floorplan-figures` on the placed partition of `rrs_sector-route-7` |
+| top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top of `massicot_rrs-route-11` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-11` |
+| scan shift, every chain | passes | 4 chains, 6,872 flops, on the routed partition; 18 chains, 30,477 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-7`, `scan-shift-massicot_rrs` on `massicot_rrs-route-11` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 56,880 (57,069 on release 1.1) | sign-off `size` on `rrs_sector-route-7` |
 
 ## What is closed and what is open
 
 Closed:
 
+- The last RTL (`906dd7d`) at both levels: `SIGNOFF PASS rrs_sector` on
+  `rrs_sector-route-7` and `SIGNOFF PASS massicot_rrs` on
+  `massicot_rrs-route-11`, both whole runs in both modes with `--record`,
+  and every own check passes on them (scan shift at both levels, flat
+  timing, the clock tree, idle power, Vt mix, the floorplan figures). The
+  tree stage of the top places the tree builder's dummy loads on their
+  drivers: on `massicot_rrs-route-10` one stood 148 um away and gave a
+  register 68.8 ps of clock slew at TT, the one item that failed its
+  sign-off run; on `massicot_rrs-route-11` that pin reads 33.6 ps.
 - Release 1.1 (`16a0a49`): `make signoff SIGNOFF_ARGS=--release` from a
   clean checkout ends `SIGNOFF PASS rrs_sector` and `SIGNOFF PASS
   massicot_rrs`, every recorded figure equal, and every own check passes.
@@ -295,8 +325,9 @@ Closed:
   the floorplan and scan check, the four-state reset check, the two
   mutant proofs and the two test-mode checks of the top bench.
 
-Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
-`16a0a49`, passes both levels from a clean checkout):
+Open (`signoff/pending` is empty: no sign-off item is open; both levels
+pass on the last RTL, and release 1.1, `16a0a49`, passes both levels from
+a clean checkout):
 
 - The partition's setup at sign-off fell from +11.4 to +5.2 ps with the
   new grid, on a path inside the slot. At global route, after that
@@ -304,16 +335,17 @@ Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
   (TNS -109 against -140 ps), so the check that it be no worse there
   holds for TNS and misses by 2.3 ps at the worst endpoint; the wider
   straps' M2 to M5 stacks took 3.8% of M3's routing resource.
-- The top is not signed off on the last RTL (`906dd7d`); the partition
-  `rrs_sector-route-7` is. The top `massicot_rrs-route-10` on its views
-  was routed and repaired to GDS (flow figures above); its sign-off run
-  was started and stopped to land within the session, so neither that
-  run nor the top's own checks (flat timing, clock tree, idle power, Vt
-  mix, floorplan figures, scan shift) have figures on the last RTL. The
-  next step is `signoff run signoff/massicot_rrs.toml --record` and the
-  own checks on that layout (`make signoff SIGNOFF_ARGS=--record` redoes
-  the partition's run as well). `massicot_rrs-route-9`, on the views of
-  `rrs_sector-route-6` (RTL of `9724757`), was stopped in its ECO stage.
+- Sign-off's full mutant draw at the top leaves one survivor on
+  `massicot_rrs-route-11` (and on `-route-10`): bit 3 of the loop index
+  inverted in `valid[s]` inside `pipeline_busy` of `u_sector2`'s slot
+  (`rtl/rrs_slot.sv`). The item passes at 29 of 30 (limit 85%), but no
+  test catches that mutant, and it is not checked whether it is the
+  `valid[1]` case for which `test=gating` was written. No test was added.
+- On `massicot_rrs-route-11` block skew at SS is 91.0 ps (65.9 ps on
+  `massicot_rrs-route-8`, limit 100) and flat hold at FF +2.0 ps (+5.3 ps
+  there). Both pass; neither change was traced to its cause.
+- `massicot_rrs-route-9`, on the views of `rrs_sector-route-6` (RTL of
+  `9724757`), was stopped in its ECO stage and has no sign-off run.
 - The partition's ECO stage chooses its useful skew from the routed
   timing, with a fixed estimate of 19 ps a BUFx2 at SS; a register whose
   input misses by more than two buffers, or whose outputs or input hold
@@ -365,7 +397,8 @@ Open (`signoff/pending` is empty: no sign-off item is open; release 1.1,
   from their read clock-to-output are to be run again on the real memory's
   corner views.
 - The locked `cells` limits (56,000 and 24,000) are twice the requirements'
-  28,000 and 12,000 per level; the partition at one slot needs 57,069.
+  28,000 and 12,000 per level; the partition at one slot needs 56,880
+  (57,069 on release 1.1's RTL).
 - Known weaknesses: the gain loop can be pulled to zero when the carrier
   phase starts near 180 degrees, so software starts it after the other two
   loops; a ring map change takes effect at the new transmitter's next start
