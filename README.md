@@ -292,15 +292,16 @@ Closed:
   stops a partition's gate as early as `cg_busy` allows and checks the
   window's result and sequence; it passes on the frozen RTL, so `cg_busy`
   is unchanged.
-- The top's mutant that drops `valid[1]` from the slot's `pipeline_busy`
-  is caught by `test=gating`. With `test_mode` low it changes no output
+- On release 1.1's RTL, the top's mutant that drops `valid[1]` from the
+  slot's `pipeline_busy` was caught by `test=gating` (on the last RTL it
+  survives; see the open list). With `test_mode` low it changes no output
   (`make proofs`). In test mode a core reset pulse and a link reset pulse
   can leave a stale fill sample alone in the slot's first stage, and if
   `test_mode` then falls, the mutant's gate misses one edge. The test builds
   this case on sector 2 and checks that a start word written meanwhile
-  leaves its residual on the 24th core edge after its link edge. The RTL
-  gives 24, and the patched slot and sign-off's own mutant of `u_sector2`
-  give 25 and fail.
+  leaves its residual on the 24th core edge after its link edge. On that
+  RTL the design gave 24, and the patched slot and sign-off's own mutant
+  of `u_sector2` gave 25 and failed.
 - The top's mutant in which ring 1's crossbar write ignores the core reset
   is caught by `test=reset_core`. With `test_mode` high a core reset pulse
   over one edge reaches the rings at that edge alone. The mutant still
@@ -338,9 +339,13 @@ a clean checkout):
 - Sign-off's full mutant draw at the top leaves one survivor on
   `massicot_rrs-route-11` (and on `-route-10`): bit 3 of the loop index
   inverted in `valid[s]` inside `pipeline_busy` of `u_sector2`'s slot
-  (`rtl/rrs_slot.sv`). The item passes at 29 of 30 (limit 85%), but no
-  test catches that mutant, and it is not checked whether it is the
-  `valid[1]` case for which `test=gating` was written. No test was added.
+  (`rtl/rrs_slot.sv`). In the run's mutated netlist the read address
+  goes from 1 to 9, so the mutant drops `valid[1]` (`valid[9]` is in the
+  sum already): the case that `test=gating` caught on release 1.1's RTL.
+  On the last RTL that test no longer catches it, which suggests that the
+  stale-sample timing that the test builds changed with the repair; this
+  was not traced. The item passes at 29 of 30 (limit 85%); the test is
+  still to be mended, and no test was added.
 - On `massicot_rrs-route-11` block skew at SS is 91.0 ps (65.9 ps on
   `massicot_rrs-route-8`, limit 100) and flat hold at FF +2.0 ps (+5.3 ps
   there). Both pass; neither change was traced to its cause.
