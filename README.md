@@ -342,9 +342,11 @@ a clean checkout):
   (`rtl/rrs_slot.sv`). In the run's mutated netlist the read address
   goes from 1 to 9, so the mutant drops `valid[1]` (`valid[9]` is in the
   sum already): the case that `test=gating` caught on release 1.1's RTL.
-  On the last RTL that test no longer catches it, which suggests that the
-  stale-sample timing that the test builds changed with the repair; this
-  was not traced. The item passes at 29 of 30 (limit 85%); the test is
+  On the last RTL that test no longer catches it: built with
+  `formal/partition_busy.patch` (the same mutant), `test=gating` with
+  seed 1 gives the start word's residual 24 core edges after its link
+  edge, as the unpatched RTL does. Why the gate no longer misses that edge
+  on the repaired RTL was not traced. The item passes at 29 of 30 (limit 85%); the test is
   still to be mended, and no test was added.
 - On `massicot_rrs-route-11` block skew at SS is 91.0 ps (65.9 ps on
   `massicot_rrs-route-8`, limit 100) and flat hold at FF +2.0 ps (+5.3 ps
