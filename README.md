@@ -133,7 +133,8 @@ commit `4b34c91` and the sign-off runs above.
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
 `fe04673` through `.ci/run` passed in 561 s (`make ci`) with no other
-job running (load average 2.8 at its end). A clean-clone run of commit
+job running (load average 2.8 at its end), and one of `1a42e09` in 611 s,
+beside two bench builds of 2 threads each for its first minutes. A clean-clone run of commit
 `72dc831` through `.ci/run`, with an empty `HOME` and an emptied
 environment, passed in 13 minutes (774 s) on the 15-core machine with no
 other job running (load average 2.4 at its end); one of `f1f7177` took 893
