@@ -557,12 +557,17 @@ at typical signal levels, so software must write these.
      - the slot re-arms once its mapped transmitter has written a sample
    * - 11
      - ``SLOT_CTRL``, then ``COMMIT``
-     - 0x9
-     - timing and carrier loops run, gain loop still frozen
+     - 0xB
+     - carrier loop runs, timing and gain loops still frozen
    * - 12
      - ``SLOT_CTRL``, then ``COMMIT``
+     - 0x9
+     - 1,000 ns after step 11, timing and carrier loops run, gain loop still
+       frozen
+   * - 13
+     - ``SLOT_CTRL``, then ``COMMIT``
      - 0x1
-     - all three loops run
+     - 1,000 ns after step 12, all three loops run
 
 The bench commits step 10 with all links idle, so that each ring counts
 from a start word, because a ring follows a newly mapped transmitter only
@@ -573,11 +578,23 @@ re-arm. The bench moves its leak to 0.3 samples (``test=workload``) or
 0.4 samples (``test=tracking``) from that position. In a chip, software
 calibrates ``SLOT_DELAY`` with the power meter after each re-arm instead.
 
-The gain loop is started last, 1,000 ns after step 11. If it starts while
-the carrier phase error is near 180 degrees, it pulls the gain to zero,
-where every loop error vanishes and the slot never recovers. The three
-lock flags are bits [4:2] of ``STS`` at 0x800 + 0x80n, read after a write to
-``CAPTURE`` (0x010).
+We start the loops one at a time, carrier first. While the carrier phase
+error is large, the residual is mostly the uncorrected carrier term, and the
+timing error picks up a share of it. From a phase error just past 180
+degrees the carrier loop can first turn the long way round, and a timing
+loop running beside it integrates that share for over a microsecond and
+walks the slot off the main lobe of the signal's autocorrelation. The timing
+loop therefore starts once the carrier has turned. The gain loop starts
+last, because at a carrier phase error near 180 degrees it pulls the gain to
+zero, where every loop error vanishes and the slot never recovers.
+
+A timing loop that still leaves the main lobe, for example when the leak
+starts further off than the fraction of a sample above, can settle on a side
+peak of the signal's autocorrelation. Every loop error averages to zero
+there and all three lock flags stay set, so only the power meter shows it.
+The residual power then stays only a few dB under the receive power. The
+three lock flags are bits [4:2] of ``STS`` at 0x800 + 0x80n, read
+after a write to ``CAPTURE`` (0x010).
 
 .. list-table:: Conditions of the tracking tests
    :header-rows: 1
@@ -642,7 +659,7 @@ Other open points:
   ``rrs_sector-route-5``), against 56,000 locked and 28,000 planned.
 
 Known behaviour that software must respect, beyond the start order of the
-gain loop and the reset values covered under Programming:
+loops and the reset values covered under Programming:
 
 - A ring map change takes effect at the new transmitter's next start word.
 - A re-arm on the first samples of a receive stream whose partition gate

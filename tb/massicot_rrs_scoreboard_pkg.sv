@@ -1022,10 +1022,10 @@ package massicot_rrs_scoreboard_pkg;
     endfunction
 
     // Runs the model's sector over the bench's own samples. The ring is written `lag_ns` behind the
-    // receive stream, the slot starts frozen, its timing and carrier loops start at `loops_at` and
-    // its gain loop at `gain_at`.
-    static function real model_power(int n, realtime loops_at, realtime gain_at, realtime from, realtime to,
-                                     output int locks);
+    // receive stream, the slot starts frozen, and its carrier, timing and gain loops start at
+    // `carrier_at`, `timing_at` and `gain_at`.
+    static function real model_power(int n, realtime carrier_at, realtime timing_at, realtime gain_at, realtime from,
+                                     realtime to, output int locks);
       rrs_ring_model rings [];
       rrs_sector_model sector;
       rrs_slot_cfg_t cfg [];
@@ -1036,7 +1036,8 @@ package massicot_rrs_scoreboard_pkg;
       real sum;
       real lag;
       bit has_residual;
-      bit loops_on;
+      bit carrier_on;
+      bit timing_on;
       bit gain_on;
       logic [31:0] residual;
       source = ring_source(running_map, n, 0);
@@ -1068,7 +1069,8 @@ package massicot_rrs_scoreboard_pkg;
         cfg[s].lock_thr = running[n][s].lock;
       end
       sector.apply(cfg, running_meter[n]);
-      loops_on = 0;
+      carrier_on = 0;
+      timing_on = 0;
       gain_on = 0;
       next = 0;
       sum = 0.0;
@@ -1080,13 +1082,19 @@ package massicot_rrs_scoreboard_pkg;
                          {1'b0, keys[next][31:1]});
           next++;
         end
-        if (!loops_on && rx_log[n][index].at >= loops_at) begin
+        if (!carrier_on && rx_log[n][index].at >= carrier_at) begin
           for (int s = 0; s < SLOTS_PER_SECTOR; s++) begin
-            cfg[s].freeze_timing = 0;
             cfg[s].freeze_carrier = 0;
           end
           sector.apply(cfg, running_meter[n]);
-          loops_on = 1;
+          carrier_on = 1;
+        end
+        if (!timing_on && rx_log[n][index].at >= timing_at) begin
+          for (int s = 0; s < SLOTS_PER_SECTOR; s++) begin
+            cfg[s].freeze_timing = 0;
+          end
+          sector.apply(cfg, running_meter[n]);
+          timing_on = 1;
         end
         if (!gain_on && rx_log[n][index].at >= gain_at) begin
           for (int s = 0; s < SLOTS_PER_SECTOR; s++) begin
@@ -1256,8 +1264,8 @@ package massicot_rrs_scoreboard_pkg;
     endtask
 
     // The map is committed with the links idle, so that every ring counts from a start word.
-    static task start_loops(bit [SECTORS-1:0] sectors, logic [15:0] gain, real offset, output realtime loops_at,
-                            output realtime gain_at);
+    static task start_loops(bit [SECTORS-1:0] sectors, logic [15:0] gain, real offset, output realtime carrier_at,
+                            output realtime timing_at, output realtime gain_at);
       valid_mode_t modes [SECTORS][2];
       for (int n = 0; n < SECTORS; n++) begin
         modes[n] = link_ctl[n].valid_mode;
@@ -1275,17 +1283,29 @@ package massicot_rrs_scoreboard_pkg;
         link_ctl[n].valid_mode = modes[n];
       end
       settle_armings(500.0);
+
+      // Carrier loop alone first. Until the carrier phase error is small, the residual is mostly the
+      // uncorrected carrier term, and the timing error would integrate a share of it.
       for (int n = 0; n < SECTORS; n++) begin
         if (sectors[n]) begin
           align_leak(n, offset);
+          reg_write(slot_reg(n, 0, SLOT_CTRL), 32'hB);
+        end
+      end
+      commit();
+      carrier_at = last_commit_done;
+
+      #1000.0;
+      for (int n = 0; n < SECTORS; n++) begin
+        if (sectors[n]) begin
           reg_write(slot_reg(n, 0, SLOT_CTRL), 32'h9);
         end
       end
       commit();
-      loops_at = last_commit_done;
+      timing_at = last_commit_done;
 
-      // The gain loop starts once the carrier has turned. At a phase error near 180 degrees it
-      // would otherwise pull the gain to zero, where every loop error vanishes for good.
+      // Gain loop last. At a carrier phase error near 180 degrees it would pull the gain to zero,
+      // where every loop error vanishes for good.
       #1000.0;
       for (int n = 0; n < SECTORS; n++) begin
         if (sectors[n]) begin

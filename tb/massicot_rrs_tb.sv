@@ -770,7 +770,8 @@ module massicot_rrs_tb;
 
   // Every link at full rate, every sector cancelling with its loops running
   task automatic test_workload();
-    realtime loops_at;
+    realtime carrier_at;
+    realtime timing_at;
     realtime gain_at;
     realtime window_from;
     realtime window_to;
@@ -782,7 +783,7 @@ module massicot_rrs_tb;
     int index;
     scoreboard::signal_setup(0.7, 24.0);
     scoreboard::all_traffic(VALID_ALL);
-    scoreboard::start_loops(4'hF, 16'h2000, 0.3, loops_at, gain_at);
+    scoreboard::start_loops(4'hF, 16'h2000, 0.3, carrier_at, timing_at, gain_at);
     // With +idle_links the links stay idle once configured, for power runs, and nothing is checked.
     if ($test$plusargs("idle_links")) begin
       scoreboard::all_traffic(VALID_NONE);
@@ -838,7 +839,8 @@ module massicot_rrs_tb;
 
   // 100 ppm between receiver and aggressor, a carrier offset and a gain error, loops running
   task automatic test_tracking();
-    realtime loops_at;
+    realtime carrier_at;
+    realtime timing_at;
     realtime gain_at;
     realtime window_from;
     realtime window_to;
@@ -856,7 +858,7 @@ module massicot_rrs_tb;
     scoreboard::traffic(1, VALID_NONE, VALID_ALL);
     scoreboard::traffic(2, VALID_ALL, VALID_NONE);
     scoreboard::traffic(3, VALID_NONE, VALID_ALL);
-    scoreboard::start_loops(4'b0101, 16'h2000, 0.4, loops_at, gain_at);
+    scoreboard::start_loops(4'b0101, 16'h2000, 0.4, carrier_at, timing_at, gain_at);
     #5000.0;
     window_from = $realtime;
     #2048.0;
@@ -867,7 +869,7 @@ module massicot_rrs_tb;
     for (int n = 0; n < SECTORS; n += 2) begin
       rx_power = scoreboard::receive_power(n, window_from, window_to);
       measured = scoreboard::residual_power(n, window_from, window_to);
-      model = scoreboard::model_power(n, loops_at, gain_at, window_from, window_to, locks);
+      model = scoreboard::model_power(n, carrier_at, timing_at, gain_at, window_from, window_to, locks);
       $display("sector %0d: receive power %0.1f, residual %0.1f, model %0.1f, rate %0d, ifreq %0d, gain %0d", n,
                rx_power, measured, model, $signed(scoreboard::sts_value(n, STS_RATE)), $signed(scoreboard::sts_value(n, STS_IFREQ)),
                sts[n][STS_GAIN]);

@@ -407,11 +407,14 @@ a clean checkout):
 - The locked `cells` limits (56,000 and 24,000) are twice the requirements'
   28,000 and 12,000 per level; the partition at one slot needs 56,880
   (57,069 on release 1.1's RTL).
-- Known weaknesses: the gain loop can be pulled to zero when the carrier
-  phase starts near 180 degrees, so software starts it after the other two
-  loops; a ring map change takes effect at the new transmitter's next start
-  (the specification states the rule); the reset defaults of the loop
-  shifts and `LOCK_THR` do not lock at typical signal levels.
+- Known weaknesses: software must start a slot's loops one at a time, the
+  carrier loop first, then the timing loop, then the gain loop. A timing loop
+  started beside the carrier loop at a carrier phase error just past 180
+  degrees integrates the carrier term and can walk off the main lobe of the
+  signal's autocorrelation, and a gain loop started near 180 degrees is
+  pulled to zero. A ring map change takes effect at the new transmitter's
+  next start (the specification states the rule). The reset defaults of the
+  loop shifts and `LOCK_THR` do not lock at typical signal levels.
 
 ## Building
 
