@@ -476,20 +476,20 @@ none ends on a synchronizer's first stage.
    * - ``scan_in[0]``, ``scan_out[0]`` and ``scan_in[1]``, ``scan_out[1]``
      - top, chains 0 and 1
      - ``core_clk`` (chain 0), ``hclk`` (chain 1)
-     - 2,973 in the two together
+     - 2,989 in the two together
    * - ``scan_in[2+4n+c]``, ``scan_out[2+4n+c]``, c = 0 to 2
      - partition n, chains 0 to 2
      - ``core_clk`` (the partition's gated clock)
-     - 1,838 each
+     - 1,844, 1,844 and 1,845
    * - ``scan_in[5+4n]``, ``scan_out[5+4n]``
      - partition n, chain 3
      - ``lnk_clk{n}``
      - 1,339
 
-A partition holds 6,853 flops in its four chains, and the top's 18 chains
-hold 30,385 with the partitions linked in. Shift simulation passes through all chains on ``rrs_sector-route-4``
-(``scan-shift-rrs_sector``) and on ``massicot_rrs-route-4``
-(``scan-shift-massicot_rrs``).
+A partition holds 6,872 flops in its four chains, and the top's 18 chains
+hold 30,477 with the partitions linked in. Shift simulation passes through
+all chains on ``rrs_sector-route-7`` (``scan-shift-rrs_sector``) and on
+``massicot_rrs-route-11`` (``scan-shift-massicot_rrs``).
 
 Programming
 -----------
@@ -624,39 +624,26 @@ on ``massicot_rrs-route-4``.
 Known limits and open items
 ---------------------------
 
-Sign-off's pending list is empty: both levels pass their whole runs on
-``massicot_rrs-route-8`` with ``rrs_sector-route-5``. The top's static IR
-drop, open on every run up to ``massicot_rrs-route-7`` (2.23% and 2.49%),
-reads 1.22% and 1.48% on ``massicot_rrs-route-8``.
-
-Sign-off ``slack`` on ``massicot_rrs-route-8`` meets setup by 61.1 ps at
-SS (``u_sector1/sts_addr[3]``; 78.6 ps on ``massicot_rrs-route-7``) and
-hold by 5.5 ps at FF (ring 2's macro ``wdata_in[53]``, an estimate on the
-macro's typical-only model); ``electrical``
-passes with no pin over 320 ps (worst 246 ps at SS; 10 pins, worst
-494 ps, on ``massicot_rrs-route-4``, and one at 347.8 ps on
-``massicot_rrs-route-6``). ``flat-timing`` on ``massicot_rrs-route-8``
-and ``rrs_sector-route-5`` passes: ``func`` setup +5.2 ps at SS and hold
-+5.3 ps at FF, ``shift`` +6,496.1 ps and +10.3 ps (on
-``massicot_rrs-route-4`` ``func`` setup failed by 14.7 ps, on ``-route-6``
-by 30.0 ps, into ``u_sector3``). ``clock-tree`` on the same runs gives
-block skew of 65.9, 69.8 and 79.1 ps at SS, TT and FF against 100 ps.
-Sign-off ``drc`` on ``massicot_rrs-route-8`` passes, with no marker class
-beyond a stock block's on 289 of the 1,444 windows. Release 1.1
-(``16a0a49``) made these runs again from a clean checkout (release 1.0,
-``993ef1b``, has the grid before).
+Sign-off's pending list is empty. Both levels pass their whole runs in
+both modes on the last RTL: the partition ``rrs_sector-route-7`` and the
+top ``massicot_rrs-route-11`` on its views. The top meets setup by 37.0 ps
+at SS and hold by 6.1 ps at FF, at ring 2's macro pin ``wdata_in[58]``,
+which is an estimate on the macro's typical-only model. No pin exceeds the
+320 ps slew limit (worst 247.7 ps at SS). The static IR drop is 1.24% on
+``VDD`` and 1.46% on ``VSS``, and DRC passes with no marker class beyond a
+stock block's on 289 of the 1,444 windows. ``flat-timing`` on the two runs
+gives ``func`` setup +13.0 ps at SS and hold +2.0 ps at FF, and
+``clock-tree`` gives block skew of 91.0, 78.0 and 85.6 ps at SS, TT and FF
+against 100 ps. The README keeps the figures of every run.
 
 Other open points:
 
-- An ECO on the partition with 15 ps more hold margin on the ring inputs
-  added 24 hold buffers, but its reroute stopped on a pin without access
-  (DRT-1231), and it was not taken into the flow. The partition's ECO
-  stage now routes again three named nets of ``rrs_sector-route-5`` (the
-  two of a corner-spacing marker and the net of a pin where the router
-  stopped), and no cell.
+- The partition's ECO stage moves the capture edge of a register that
+  misses setup after routing by one BUFx2 in front of its clock pin for
+  each 19 ps missed, at most two, and leaves larger misses to the resizer.
 - The partition's sign-off DRC drew 36 of the die's 144 windows.
-- A partition holds 57,069 cells (sign-off ``size`` on
-  ``rrs_sector-route-5``), against 56,000 locked and 28,000 planned.
+- A partition holds 56,880 cells (sign-off ``size`` on
+  ``rrs_sector-route-7``), against 56,000 locked and 28,000 planned.
 
 Known behaviour that software must respect, beyond the start order of the
 loops and the reset values covered under Programming:
