@@ -1757,10 +1757,16 @@ module massicot_rrs_tb;
     realtime write_at;
     int write_edges;
 
-    // One receive word after a link reset and 128 fill words leave the write pointer at 1.
+    // A core reset first clears every ring epoch and maps every ring to sector 0. Otherwise the
+    // test-mode core reset below can clear an epoch of one of sector 2's rings, and the epoch
+    // wake then holds the gate open over the lone fill sample.
     scoreboard::all_traffic(VALID_NONE);
     link_ctl[SECTOR].data_mode[0] = DATA_RANDOM;
     #400.0;
+    core_reset(16.0);
+    #100.0;
+
+    // One receive word after a link reset and 128 fill words leave the write pointer at 1.
     link_reset(SECTOR, 16.0);
     #100.0;
     @(posedge lnk_clk[SECTOR]);
