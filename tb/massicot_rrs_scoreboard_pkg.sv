@@ -620,26 +620,43 @@ package massicot_rrs_scoreboard_pkg;
       end
     endfunction
 
-    // Ideal alignment of a receive sample: transmit sample time of `source` taken at the same instant.
-    static function real ideal_position(int sector, sample_t sample, int source, int source_epoch);
+    // Ideal alignment of a receive sample: transmit sample time of `source` taken at the same instant,
+    // or 0 returned when the transmitter took no sample in `source_epoch`. A receive sample taken
+    // before the transmitter's first sample is placed back from that sample, as the link time counts
+    // every link cycle whether or not a word is carried.
+    static function bit ideal_position(int sector, sample_t sample, int source, int source_epoch,
+                                       output real position);
       logic [31:0] best;
       real best_at;
       bit found;
+      bit found_earlier;
+      bit closer;
       found = 0;
+      found_earlier = 0;
       best = 0;
       best_at = 0.0;
+      position = 0.0;
       foreach (tx_map[source][key]) begin
-        if (key[63:32] == 32'(source_epoch) && tx_map[source][key].at <= sample.at
-            && (!found || tx_map[source][key].at > best_at)) begin
+        if (key[63:32] != 32'(source_epoch)) begin
+          continue;
+        end
+        if (tx_map[source][key].at <= sample.at) begin
+          closer = !found_earlier || tx_map[source][key].at > best_at;
+          found_earlier = 1;
+        end else begin
+          closer = !found || (!found_earlier && tx_map[source][key].at < best_at);
+        end
+        if (closer) begin
           best = key[31:0];
           best_at = tx_map[source][key].at;
           found = 1;
         end
       end
       if (!found) begin
-        return -1.0e9;
+        return 0;
       end
-      return real'(best) + (sample.at - best_at) / (link_ctl[source].period_ns / 2.0);
+      position = real'(best) + (sample.at - best_at) / (link_ctl[source].period_ns / 2.0);
+      return 1;
     endfunction
 
     static function void store_reset();
@@ -758,6 +775,7 @@ package massicot_rrs_scoreboard_pkg;
       int source;
       bit found;
       bit fresh;
+      real ideal;
       real behind;
       bit after_start;
       for (int n = 0; n < SECTORS; n++) begin
@@ -801,9 +819,14 @@ package massicot_rrs_scoreboard_pkg;
             fail($sformatf("sector %0d slot %0d: REARM_RXTIME %0d is no receive sample of the bench", n, s, rxtime));
             continue;
           end
+          if (!ideal_position(n, sample, source, link_state[source].epoch, ideal)) begin
+            fail($sformatf("sector %0d slot %0d: re-arm with no transmit sample of sector %0d to align on", n, s,
+                           source));
+            continue;
+          end
+
           // Both sides count from their own link time, so the difference fits in an int.
-          behind = ideal_position(n, sample, source, link_state[source].epoch) - real'(running[n][s].delay)
-                   - real'($signed(pos));
+          behind = ideal - real'(running[n][s].delay) - real'($signed(pos));
           // The figure holds in running traffic. A re-arm on the first samples of a stream also
           // carries the wait for a closed gate, so it is only reported.
           if (after_start) begin
