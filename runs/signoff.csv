@@ -2,8 +2,8 @@ name,figure,value
 massicot_rrs,bench_rearm_behind_max_samples,4.5
 massicot_rrs,bench_rearm_behind_min_samples,4.5
 massicot_rrs,bench_residual_msps,1000.05
-massicot_rrs,bench_tracking_residual_power_s0,2142.2
-massicot_rrs,bench_tracking_residual_power_s2,3508
+massicot_rrs,bench_tracking_residual_power_s0,2874.8
+massicot_rrs,bench_tracking_residual_power_s2,3733.9
 massicot_rrs,cell_area_um2,2948.6
 massicot_rrs,core_area_um2,141256
 massicot_rrs,die_area_um2,142884
@@ -12,7 +12,7 @@ massicot_rrs,exceptions,20
 massicot_rrs,hold_slack_ns,0.006136
 massicot_rrs,max_delays_ns,14.9412
 massicot_rrs,period_ns,0.94118
-massicot_rrs,power_mw,159.087
+massicot_rrs,power_mw,159.275
 massicot_rrs,setup_slack_ns,0.036954
 massicot_rrs,synth_cells,17156
 massicot_rrs,timed_endpoints,15889
