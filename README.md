@@ -160,7 +160,7 @@ of `bce7b24` took 34 minutes (2058 s).
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency`, sign-off bench on `rrs_sector-route-7` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30 (one survivor in `u_sector2`'s slot `pipeline_busy`, one more drawn is equivalent), 20 of 20 | sign-off `mutants` on `massicot_rrs-route-11` (30 and 20 on `massicot_rrs-route-4`) |
+| mutants caught, top | 26 of 30, 14 of 20 | 30 of 30 (one more drawn is equivalent), 20 of 20; 29 of 30 with the bench before `559f352` | sign-off `mutants` on `massicot_rrs-route-11` with the bench of `559f352` |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -10.7 ps (-4.6 ps on `rrs_sector-place-4`) | placement stage of `rrs_sector-route-7` |
 | core_clk setup at SS after placement, top | WNS >= -47 ps | +101.9 ps (+126.0 ps on `massicot_rrs-place-2`) | placement stage of `massicot_rrs-route-11` |
@@ -293,16 +293,21 @@ Closed:
   stops a partition's gate as early as `cg_busy` allows and checks the
   window's result and sequence; it passes on the frozen RTL, so `cg_busy`
   is unchanged.
-- On release 1.1's RTL, the top's mutant that drops `valid[1]` from the
-  slot's `pipeline_busy` was caught by `test=gating` (on the last RTL it
-  survives; see the open list). With `test_mode` low it changes no output
+- The top's mutant that drops `valid[1]` from the slot's `pipeline_busy`
+  is caught by `test=gating`. With `test_mode` low it changes no output
   (`make proofs`). In test mode a core reset pulse and a link reset pulse
   can leave a stale fill sample alone in the slot's first stage, and if
   `test_mode` then falls, the mutant's gate misses one edge. The test builds
   this case on sector 2 and checks that a start word written meanwhile
-  leaves its residual on the 24th core edge after its link edge. On that
-  RTL the design gave 24, and the patched slot and sign-off's own mutant
-  of `u_sector2` gave 25 and failed.
+  leaves its residual on the 24th core edge after its link edge. On the
+  repaired RTL the test-mode core reset also cleared a ring epoch of sector
+  2 that the test had set earlier, and the gate's epoch wake then held the
+  gate open over that edge, so the mutant survived sign-off on
+  `massicot_rrs-route-10` and `-route-11`. From `559f352` the test starts
+  that case from a core reset, which clears every epoch first. The design
+  gives 24 edges, and `formal/partition_busy.patch` and sign-off's own
+  mutant give 25 and fail (sign-off on `massicot_rrs-route-11` with that
+  bench: 30 of 30 caught).
 - The top's mutant in which ring 1's crossbar write ignores the core reset
   is caught by `test=reset_core`. With `test_mode` high a core reset pulse
   over one edge reaches the rings at that edge alone. The mutant still
@@ -314,6 +319,14 @@ Closed:
   sample and fail. `make proofs` still shows that with `test_mode` low the
   mutant changes only a half-word before the ring's start, and the
   slot-side argument is no longer needed.
+- `test=reset_min +seed=2` (not one of the twelve runs) failed on a
+  scoreboard defect, not on the RTL. A slot that re-arms on a receive
+  sample taken before its ring's transmitter has taken any sample got its
+  lag from a marker value, so the scoreboard called the ring lapped and
+  expected zero estimates in a valid window. From `3eb6cd8` the scoreboard
+  aligns such a re-arm from the transmitter's first sample, and seeds 1 to
+  20 pass; the twelve runs print the same as before. A scratch RTL copy
+  that forces the window invalid in that case fails it.
 - Both checks run inside existing runs, because the top bench already has
   the twelve runs that sign-off allows. The twelve runs pass on the RTL in
   about 8 s together. Sign-off's bench and mutant checks pass with them
@@ -337,18 +350,6 @@ a clean checkout):
   (TNS -109 against -140 ps), so the check that it be no worse there
   holds for TNS and misses by 2.3 ps at the worst endpoint; the wider
   straps' M2 to M5 stacks took 3.8% of M3's routing resource.
-- Sign-off's full mutant draw at the top leaves one survivor on
-  `massicot_rrs-route-11` (and on `-route-10`): bit 3 of the loop index
-  inverted in `valid[s]` inside `pipeline_busy` of `u_sector2`'s slot
-  (`rtl/rrs_slot.sv`). In the run's mutated netlist the read address
-  goes from 1 to 9, so the mutant drops `valid[1]` (`valid[9]` is in the
-  sum already): the case that `test=gating` caught on release 1.1's RTL.
-  On the last RTL that test no longer catches it: built with
-  `formal/partition_busy.patch` (the same mutant), `test=gating` with
-  seed 1 gives the start word's residual 24 core edges after its link
-  edge, as the unpatched RTL does. Why the gate no longer misses that edge
-  on the repaired RTL was not traced. The item passes at 29 of 30 (limit 85%); the test is
-  still to be mended, and no test was added.
 - On `massicot_rrs-route-11` block skew at SS is 91.0 ps (65.9 ps on
   `massicot_rrs-route-8`, limit 100) and flat hold at FF +2.0 ps (+5.3 ps
   there). Both pass; neither change was traced to its cause.
@@ -367,16 +368,6 @@ a clean checkout):
   build as `flow/retired/rrs_sector_route5_reroute.tcl`. It runs as
   `flow/rrs_sector/eco.tcl` at commit `16a0a49` (release 1.1); the
   netlist of the repaired RTL has none of its nets.
-- `test=reset_min +seed=2` fails (not in the bench's runs; seeds 1 and 3 to
-  12 pass): `sector 1: residual 05acfce4 for the sample 043ffff3 at time
-  747 ... expected 043ffff3`. The scoreboard is wrong, not the RTL. When a
-  slot re-arms on a receive sample taken before its ring's transmitter has
-  taken any sample (0.5 ns before it in that seed), `ideal_position()`
-  returns its -1e9 marker and `take_armings()` uses it unchecked as the
-  arming's lag, so the model calls the ring lapped and expects zero
-  estimates where the window is valid. The re-arm itself follows the
-  specification (n = wtime - DELAY = 522 - 224). The miss can hit any test
-  whose receive stream starts just before its ring source's transmit stream.
 - Probed weaknesses of the repaired RTL, none seen to fail: the stream
   buffer does not see ring writes made while its partition's clock is
   stopped, and relies on the resync or re-arm at the receive stream's next
