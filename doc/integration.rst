@@ -10,80 +10,13 @@ hardened partition ``rrs_sector`` four times (``u_sector0`` to
 defined in *Massicot-RRS interface*, and the datapath, clocking and power
 plan in *Massicot-RRS specification*.
 
-Both levels are now signed off on the runs of record,
-``rrs_sector-route-5`` and ``massicot_rrs-route-8`` (the last paragraph
-before Outline), and release 1.1 (commit ``16a0a49``) holds them. The paragraphs from here to
-there tell the earlier runs in order.
-
-The top has been rebuilt with a 5.4 um supply mesh as
-``massicot_rrs-route-4``, and ``make handoff`` has been run on it: both
-abstracts pass their check, and the hand-off views that these notes index
-were first those of ``massicot_rrs-route-4`` with ``rrs_sector-route-4``;
-``make handoff`` has since been run on ``massicot_rrs-route-5``, on
-``massicot_rrs-route-6`` and then on ``massicot_rrs-route-7`` (see below),
-and the index names the run of each file. Every figure below names the
-run that made it; those that still name
-``massicot_rrs-eco-2`` were not measured again.
-
-At that point the partition was signed off: its whole sign-off run on
-``rrs_sector-route-4`` gave ``SIGNOFF PASS rrs_sector``. The top was not.
-Its database of record was ``massicot_rrs-route-4``, routed on the 5.4 um mesh and taken
-through the ECO stage in three passes, placed on the partition's views of
-``rrs_sector-route-4``. Its whole run gave ``SIGNOFF OPEN massicot_rrs``
-(27 passed; open: ir, electrical).
-
-Since then the partition's timing views carry the constraints' derates on
-their setup and hold arcs (see Timing models and parasitics), and the top
-has been built again against them as ``massicot_rrs-route-5``, which is
-what the flow now makes. Its whole run gives ``SIGNOFF FAIL massicot_rrs``
-(26 passed; failed: slack, -8.3 ps at ``res2_data[28]``, now listed as
-open; open: ir, electrical, 19 slew pins), and its own checks are in
-``runs/massicot_rrs-route.rst`` of the repository and the README. The
-figures in these notes are still those of ``massicot_rrs-route-4`` unless
-they name a later run.
-
-The top has then been built again from its floorplan on as
-``massicot_rrs-route-6``, with the east arm's pins in the channel mouths
-(see Pins), which is what the flow now makes. Its whole run meets setup
-(+11.0 ps at SS) and hold (+5.1 ps at FF at a ring macro pin, an estimate
-on the macro's typical-only model) and ends ``SIGNOFF OPEN
-massicot_rrs`` (28 passed; open: ir, 2.23% and 2.49%, and electrical, one
-pin at 347.8 ps); its figures and own
-checks are in ``runs/massicot_rrs-route.rst`` of the repository and the
-README.
-
-The top has then been built again from its floorplan on as
-``massicot_rrs-route-7``, on the same floorplan, with every global route
-reading the partition as a plain cell so that M6 over the partitions
-keeps its capacity, which is what the flow now makes. Its whole run ends
-``SIGNOFF OPEN massicot_rrs`` (28 passed; open: ir, 2.23% and 2.49%):
-setup +78.6 ps at SS, hold +5.2 ps at FF (at a ring macro pin, an
-estimate on the macro's typical-only model), no pin over the slew limit,
-and flat timing passes. The hand-off views below are those of
-``massicot_rrs-route-7``.
-
-Release 1.0 is commit ``993ef1b``. ``make signoff SIGNOFF_ARGS=--release``
-from a clean checkout of it (``release-1.0``) built both levels again with
-the same figures (the record check of each run: 22 of 22 and 20 of 20)
-and ended ``SIGNOFF PASS rrs_sector`` and ``SIGNOFF FAIL massicot_rrs``,
-the static IR drop being the top's one failed item under the release
-bars. ``make handoff`` then wrote every file of the index below from that
-build in 381 s, and both abstract checks passed (the top's 788 signal
-pins on 6 edges and its notch).
-
-Both levels have since been built again on a fourth power grid (see
-Supply): the partition as ``rrs_sector-route-5``, whose M5 straps and
-supply pins are 0.216 um wide, and the top as ``massicot_rrs-route-8`` on
-its views, with three-column stacks onto those straps. Their whole runs
-give ``SIGNOFF PASS rrs_sector`` and ``SIGNOFF PASS massicot_rrs`` (static
-IR drop 1.22% and 1.48% at the top, 0.32% and 0.40% in the partition),
-and ``make handoff`` wrote every file of the index below from that build.
-These are the runs of record. Release 1.1 is commit ``16a0a49``: ``make
-signoff SIGNOFF_ARGS=--release`` from a clean checkout of it
-(``release-1.1``) built both levels again with the same figures (record
-checks 22 of 22 and 20 of 20) and ended ``SIGNOFF PASS rrs_sector`` and
-``SIGNOFF PASS massicot_rrs``. Figures below
-that name an earlier run were not measured again.
+The runs of record are the partition ``rrs_sector-route-7`` and the top
+``massicot_rrs-route-11``, built on the partition's views, both from the
+RTL of commit ``906dd7d``. Both pass sign-off in whole runs in both modes,
+``SIGNOFF PASS rrs_sector`` with 26 items passed and ``SIGNOFF PASS
+massicot_rrs`` with 29. Every figure below names the run that made it. The
+run records in the repository's ``runs/`` folder and the README keep the
+history and the figures of every run.
 
 Outline
 -------
@@ -130,9 +63,7 @@ pins stand on the south edge in the mouth of the 10.8 um channel west of
 its partition, which that partition's pins face: two of every three on M3,
 the rest on M7, each layer's pins spread evenly between 0.54 um from either
 side of the channel, the highest partition pin westmost. No east-arm pin
-lies under a partition. Up to ``massicot_rrs-route-5`` these pins stood on
-M7 under their partition, and their nets crossed it; the run records give
-why that changed.
+lies under a partition.
 
 .. list-table:: Pin map
    :header-rows: 1
@@ -181,20 +112,18 @@ Supply
 
 The supply pins are the top's M9 straps (``VDD`` and ``VSS``). The top has a
 mesh on M8 and M9 with a pair of 1.6 um straps, one of each rail 1 um
-apart, at a 5.4 um pitch (10.8 um up to ``massicot_rrs-eco-2``). The first
-strap's centre lies 3.02 um from the core's edge. The partitions stand on
-a 10.8 um grid, with a pair centred on each, so each partition is landed
-by each rail every 5.4 um (the east arm's two lack the lowest row, on the
-core's south edge). The
-stacks from M8 down to M5 take at most seven rows of cuts at a 78 nm
-pitch, and three columns on a partition's strap (one on the top's own).
+apart, at a 5.4 um pitch. The first strap's centre lies 3.02 um from the
+core's edge. The partitions stand on a 10.8 um grid, with a pair centred
+on each, so each partition is landed by each rail every 5.4 um (the east
+arm's two lack the lowest row, on the core's south edge). The stacks from
+M8 down to M5 take at most seven rows of cuts at a 78 nm pitch, and three
+columns on a partition's strap (one on the top's own).
 
 Below the mesh, a partition has its rails on M1 and M2 and its straps on M5,
 and those straps are its supply pins: 18 of each rail, 0.216 um wide,
 running from y = 1.07 to 117.73 um in the partition's coordinates, ``VSS``
 at x = 4.212 to 4.428 um and ``VDD`` at x = 4.500 to 4.716 um, both
-repeated every 6.48 um (release 1.0 had 0.12 um straps with their centres
-at 4.32 and 4.512 um). The top lands on them where its M8 straps cross,
+repeated every 6.48 um. The top lands on them where its M8 straps cross,
 ``VSS`` at y = 4.1 um and ``VDD`` at y = 6.7 um plus multiples of 5.4 um in
 the partition's coordinates, 21 rows of each and 378 landings per rail;
 ``signoff/rrs_sector.landings.toml`` lists them (``make landing-sources``
@@ -227,33 +156,24 @@ landings within half a percent at the built 2.16 W/mm2.
      - value
      - run
    * - workload power, top with its four partitions
-     - 158.1 mW
-     - sign-off on ``massicot_rrs-route-4`` (``test=workload``, ``func``)
+     - 159.1 mW
+     - sign-off on ``massicot_rrs-route-11`` (``test=workload``, ``func``)
    * - workload power, one partition
-     - 29.4 mW
-     - sign-off on ``rrs_sector-route-4`` (``test=workload``, ``func``)
+     - 29.7 mW
+     - sign-off on ``rrs_sector-route-7`` (``test=workload``, ``func``)
    * - idle power of the standard cells
-     - 3.5% of full load (11.222 of 324.483 mW)
-     - ``idle-power`` on the final netlists with the parasitics of
-       ``massicot_rrs-route-4`` and ``rrs_sector-route-4``
+     - 3.4% of full load (11.282 of 328.600 mW)
+     - ``idle-power`` on the sign-off netlists with the parasitics of
+       ``massicot_rrs-route-11`` and ``rrs_sector-route-7``
    * - static IR drop, partition, fed at the top's 378 landings per rail
        on its M5 straps
-     - 0.32% (``VDD``) and 0.40% (``VSS``), within its 1% (0.42% and
-       0.61% with 0.12 um straps on ``rrs_sector-route-4``)
-     - sign-off on ``rrs_sector-route-5``
+     - 0.25% (``VDD``) and 0.39% (``VSS``), within its 1%
+     - sign-off on ``rrs_sector-route-7``
    * - static IR drop, top, fed by the pads above
-     - 1.22% (``VDD``, 8.55 mV at ``u_sector2``'s terminal) and 1.48%
-       (``VSS``, 10.4 mV at the corner square's west edge; 10.0 mV at
-       ``u_sector1``'s terminal), within 2% (2.23% and 2.49% on
-       ``massicot_rrs-route-7``)
-     - sign-off on ``massicot_rrs-route-8``
-   * - workload power, top with its four partitions, on the fourth grid
-     - 157.9 mW
-     - sign-off on ``massicot_rrs-route-8``
-   * - idle power of the standard cells, on the fourth grid
-     - 3.5% of full load (11.274 of 324.236 mW)
-     - ``idle-power`` on ``massicot_rrs-route-8`` and
-       ``rrs_sector-route-5``
+     - 1.24% (``VDD``, 8.65 mV at ``u_sector2``'s terminal) and 1.46%
+       (``VSS``, 10.2 mV at the clock buffer of ring 1's macro, at the
+       corner square's west edge), within 2%
+     - sign-off on ``massicot_rrs-route-11``
 
 Both levels meet their shares.
 
@@ -309,36 +229,36 @@ partition's ``core_clk`` pin. The tree and gating are described in
 Insertion
 ~~~~~~~~~
 
-The figures below come from ``make clock-tree`` on ``massicot_rrs-route-4``
-with ``rrs_sector-route-4``, both levels read flat with their extracted
+The figures below come from ``make clock-tree`` on ``massicot_rrs-route-11``
+with ``rrs_sector-route-7``, both levels read flat with their extracted
 parasitics. The full tables per corner and region are in *Massicot-RRS
 specification*, section Clock tree as built.
 
-.. list-table:: Insertion from the clock port (``massicot_rrs-route-4``)
+.. list-table:: Insertion from the clock port (``massicot_rrs-route-11``)
    :header-rows: 1
 
    * - clock
      - insertion
      - skew
    * - ``core_clk``
-     - 492.0 to 575.6 ps at SS, 371.2 to 458.4 ps at TT and 301.9 to
-       394.0 ps at FF over the block (target under 590 ps). The partitions'
-       flops reach 508.0 to 575.6 ps at SS, the latest in ``u_sector3``,
-       the ring macro clock pins 506.7 to 532.7 ps and the top registers
-       492.0 to 556.5 ps.
-     - 25.9 ps within a partition at SS (target under 80 ps), 83.7, 87.2
-       and 92.1 ps across the block at SS, TT and FF (target under
+     - 480.3 to 571.3 ps at SS, 372.5 to 450.5 ps at TT and 299.5 to
+       385.1 ps at FF over the block (target under 590 ps). The partitions'
+       flops reach 480.3 to 568.7 ps at SS, the latest in ``u_sector1``,
+       the ring macro clock pins 519.4 to 530.7 ps and the top registers
+       496.4 to 571.3 ps.
+     - 29.5 ps within a partition at SS (target under 80 ps), 91.0, 78.0
+       and 85.6 ps across the block at SS, TT and FF (target under
        100 ps)
    * - ``lnk_clk0`` to ``lnk_clk3``
-     - at most 171.9 ps at SS (target under 350 ps)
-     - 10.4 ps (target under 80 ps)
+     - at most 171.6 ps at SS (target under 350 ps)
+     - 14.6 ps (target under 80 ps)
    * - ``hclk``
-     - 131.2 to 144.3 ps at SS
-     - 13.1 ps
+     - 127.9 to 134.1 ps at SS
+     - 6.2 ps
 
-Sign-off ``clocks`` on ``massicot_rrs-route-4`` passes, with a ``core_clk``
-port-register skew of 27.2 ps at SS (limit 47 ps) and a clock slew of at
-most 25.3 ps at TT (limit 60 ps).
+Sign-off ``clocks`` on ``massicot_rrs-route-11`` passes, with a
+``core_clk`` port-register skew of 22.2 ps at SS (limit 47 ps) and a clock
+slew of at most 33.6 ps at TT (limit 60 ps).
 
 Drivers, loads and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,7 +539,7 @@ after a write to ``CAPTURE`` (0x010).
        model's
 
 Both tests pass in CI on commit ``4b34c91``, and the sign-off bench passes
-on ``massicot_rrs-route-4``.
+on ``massicot_rrs-route-11``.
 
 Known limits and open items
 ---------------------------
@@ -787,15 +707,12 @@ clock-to-output arc.
      - 68.2 ps
      - 276.6 / 235.1 ps
 
-On ``massicot_rrs-route-4``, with nominal check arcs, the same figures
-were 784.7, 118.7 and 446.3 / 346.3 ps at SS.
-
 Each of the three has 790 pins and 1,422 timing groups. Note that the top's
 clock tree path figures do not give its insertion. OpenSTA takes the
 minimum at the earliest top register and the maximum at ``u_sector3``'s
 ``core_clk`` pin, whose partition has the latest flops, but it leaves out
-the partition's own latency behind that pin (186.7 ps at SS). The maximum
-therefore reads below the minimum. The chip balances its clock to the
+the partition's own latency behind that pin (186.7 ps at SS on the views
+of ``rrs_sector-route-4``). The maximum therefore reads below the minimum. The chip balances its clock to the
 insertion given under Clocks.
 
 Abstract of the top
@@ -825,16 +742,11 @@ notch, when a supply pin leaves the outline, when the notch is open on a
 routing layer, and on a missing file or a line of a PIN or OBS that it does
 not understand. A pin moved onto the notch's west edge, a pin moved onto
 the bounding box's east edge and a notch dropped from M7 each make it fail.
-On the top's abstract of ``massicot_rrs-route-3`` it reports the pins below
-and the notch obstructed on all ten routing layers. The abstract of
-``massicot_rrs-eco-2`` has the same pins and obstructions. On those of
-``massicot_rrs-route-4`` and ``massicot_rrs-route-5``, ``make handoff``
-reports ``ABSTRACT PASS`` with 788 signal pins on 3 edges and 1 notch
-rectangle; on those of ``massicot_rrs-route-6`` and
-``massicot_rrs-route-7``, with the east arm's pins in the channel mouths,
-788 signal pins on 6 edges (the check names an edge by its span between
-the outline's corners and by layer) and 1 notch rectangle, as below. The partition's
-abstract has its 428 signal pins on M4 along its west edge.
+On the top's abstract of ``massicot_rrs-route-7``, ``make handoff``
+reports ``ABSTRACT PASS`` with 788 signal pins on 6 edges (the check names
+an edge by its span between the outline's corners and by layer) and 1
+notch rectangle, as below. The partition's abstract has its 428 signal
+pins on M4 along its west edge.
 
 .. list-table:: Signal pins of the top's abstract
    :header-rows: 1

@@ -15,7 +15,7 @@ sector sustains one complex sample per core cycle. Ports and registers are in
 from outside. This document covers the units, arithmetic, pipeline, clocks,
 floorplan and power plan.
 
-The RTL is frozen at commit ``8d3ba51``. A later RTL change needs a reason
+The RTL is frozen at commit ``906dd7d``. A later RTL change needs a reason
 from a report, a review or a failing test, and its commit names it.
 
 Levels
@@ -537,20 +537,15 @@ stimulus leaves ``cg_busy`` alone on the gate.
 Clock tree as built
 -------------------
 
-The figures below come from ``make clock-tree`` on ``massicot_rrs-route-4``,
-routed on the 5.4 um mesh and taken through the ECO stage in three passes,
-with the partition ``rrs_sector-route-4``: both levels read as one netlist with
-their extracted parasitics, in the ``func`` mode, one session per corner.
-Insertion is the late clock arrival at a sink's active edge, counted from
-the clock port, and skew is the spread of that arrival over the region's
-sinks. The sinks are flop clock pins and the ring macros' clock pins. The
-limits are 590 ps of ``core_clk`` insertion at every sink, 80 ps of skew
-within a partition and 100 ps across the block, and 350 ps of insertion
-and 80 ps of skew for each ``lnk_clk``. No figure misses. On
-``massicot_rrs-route-5``, the top built again against the partition's
-views with derated check arcs, the same check passes with a block skew of
-63.4, 69.3 and 75.6 ps at SS, TT and FF and at most 556.8 ps of insertion;
-the tables below are ``massicot_rrs-route-4``'s.
+The figures below come from ``make clock-tree`` on ``massicot_rrs-route-11``
+with the partition ``rrs_sector-route-7``: both levels read as one netlist
+with their extracted parasitics, in the ``func`` mode, one session per
+corner. Insertion is the late clock arrival at a sink's active edge, counted
+from the clock port, and skew is the spread of that arrival over the
+region's sinks. The sinks are flop clock pins and the ring macros' clock
+pins. The limits are 590 ps of ``core_clk`` insertion at every sink, 80 ps
+of skew within a partition and 100 ps across the block, and 350 ps of
+insertion and 80 ps of skew for each ``lnk_clk``. No figure misses.
 
 .. list-table:: core_clk insertion and skew (ps)
    :header-rows: 1
@@ -566,100 +561,96 @@ the tables below are ``massicot_rrs-route-4``'s.
      - FF max
      - FF skew
    * - ``u_sector0``
-     - 508.0
-     - 533.9
-     - 25.9
-     - 395.2
-     - 414.9
-     - 19.8
-     - 331.3
-     - 348.2
-     - 16.9
+     - 519.0
+     - 548.4
+     - 29.5
+     - 405.0
+     - 426.8
+     - 21.8
+     - 339.8
+     - 357.8
+     - 18.0
    * - ``u_sector1``
-     - 518.0
-     - 543.9
-     - 25.9
-     - 409.9
-     - 429.7
-     - 19.8
-     - 350.4
-     - 367.3
-     - 16.9
+     - 539.2
+     - 568.7
+     - 29.5
+     - 428.6
+     - 450.5
+     - 21.8
+     - 367.0
+     - 385.1
+     - 18.0
    * - ``u_sector2``
-     - 511.4
-     - 537.3
-     - 25.9
-     - 390.4
-     - 410.2
-     - 19.8
-     - 320.6
-     - 337.5
-     - 16.9
+     - 514.1
+     - 543.6
+     - 29.5
+     - 393.1
+     - 414.9
+     - 21.8
+     - 322.7
+     - 340.7
+     - 18.0
    * - ``u_sector3``
-     - 549.8
-     - 575.6
-     - 25.9
-     - 438.7
-     - 458.4
-     - 19.8
-     - 377.1
-     - 394.0
-     - 16.9
+     - 480.3
+     - 509.8
+     - 29.5
+     - 375.6
+     - 397.4
+     - 21.8
+     - 316.4
+     - 334.5
+     - 18.0
    * - top registers
-     - 492.0
-     - 556.5
-     - 64.6
-     - 371.2
-     - 416.5
-     - 45.3
-     - 301.9
-     - 334.7
-     - 32.8
+     - 496.4
+     - 571.3
+     - 74.9
+     - 372.5
+     - 431.7
+     - 59.2
+     - 299.5
+     - 349.6
+     - 50.1
    * - pair A ring macros
-     - 506.7
-     - 507.3
-     - 0.6
-     - 383.0
-     - 383.5
-     - 0.5
-     - 311.5
-     - 311.9
-     - 0.4
+     - 519.4
+     - 520.4
+     - 1.0
+     - 391.6
+     - 392.5
+     - 1.0
+     - 317.9
+     - 318.9
+     - 0.9
    * - pair B ring macros
-     - 532.4
-     - 532.7
-     - 0.3
-     - 400.0
-     - 400.3
-     - 0.3
-     - 322.6
-     - 322.9
-     - 0.3
+     - 529.9
+     - 530.7
+     - 0.8
+     - 398.1
+     - 398.9
+     - 0.8
+     - 321.1
+     - 321.9
+     - 0.8
    * - block
-     - 492.0
-     - 575.6
-     - 83.7
-     - 371.2
-     - 458.4
-     - 87.2
-     - 301.9
-     - 394.0
-     - 92.1
+     - 480.3
+     - 571.3
+     - 91.0
+     - 372.5
+     - 450.5
+     - 78.0
+     - 299.5
+     - 385.1
+     - 85.6
 
-Every sink meets the insertion limit, the latest being ``u_sector3``'s
-flops at 575.6 ps at SS. The block meets its skew at every corner, with
-83.7, 87.2 and 92.1 ps at SS, TT and FF (100.3 ps at FF on
-``massicot_rrs-eco-2``). The SLVT padding buffers at the head of
-``u_sector3``'s spine gain less at FF than at SS. On
-``massicot_rrs-eco-2``, against ``massicot_rrs-route-3``, they brought the
-partition's pin 22.3 ps earlier at SS, 13.4 ps at TT and 6.7 ps at FF. At
-SS ``u_sector3``'s pin is reached 29 to 39 ps after the other partitions'.
-The spread inside each partition is the partition's own, and every other
-group ends by 556.5 ps, the top registers' latest. The ring macros of a
-pair (``pair0`` for pair A and ``pair1`` for pair B in the report) sit
-within about 1 ps of each other, and pair B is
-later than pair A, the two pairs together spanning 26.0, 17.3 and 11.4 ps
-at SS, TT and FF.
+Every sink meets the insertion limit, the latest being the top registers
+at 571.3 ps at SS, and the latest partition flops are ``u_sector1``'s at
+568.7 ps. The block meets its skew at every corner, with 91.0, 78.0 and
+85.6 ps at SS, TT and FF. At SS ``u_sector3``'s pin is reached 34 to 59 ps
+before the other partitions', and its flops are the block's earliest
+sinks. The spread inside each partition is the partition's own. The ring
+macros of a pair (``pair0`` for pair A and ``pair1`` for pair B in the
+report) sit within about 1 ps of each other, and pair B is later than
+pair A, the two pairs together spanning 11.4, 7.4 and 3.9 ps at SS, TT and
+FF.
 
 .. list-table:: lnk_clk insertion and skew (ps)
    :header-rows: 1
@@ -675,58 +666,58 @@ at SS, TT and FF.
      - FF max
      - FF skew
    * - ``u_sector0`` (``lnk_clk0``)
-     - 131.2
-     - 141.5
-     - 10.4
-     - 96.1
-     - 105.6
-     - 9.5
-     - 76.4
-     - 85.4
-     - 9.1
+     - 130.8
+     - 145.4
+     - 14.6
+     - 95.9
+     - 108.7
+     - 12.8
+     - 76.1
+     - 87.8
+     - 11.7
    * - ``u_sector1`` (``lnk_clk1``)
-     - 129.2
-     - 139.6
-     - 10.4
-     - 94.8
-     - 104.4
-     - 9.5
-     - 75.5
-     - 84.5
-     - 9.1
+     - 128.0
+     - 142.6
+     - 14.6
+     - 94.0
+     - 106.9
+     - 12.8
+     - 74.8
+     - 86.5
+     - 11.7
    * - ``u_sector2`` (``lnk_clk2``)
-     - 153.0
-     - 163.3
-     - 10.4
-     - 112.0
-     - 121.5
-     - 9.5
-     - 89.2
-     - 98.2
-     - 9.1
+     - 157.0
+     - 171.6
+     - 14.6
+     - 114.9
+     - 127.8
+     - 12.8
+     - 91.8
+     - 103.5
+     - 11.7
    * - ``u_sector3`` (``lnk_clk3``)
-     - 161.5
-     - 171.9
-     - 10.4
-     - 118.4
-     - 127.9
-     - 9.5
-     - 94.7
-     - 103.7
-     - 9.1
+     - 151.1
+     - 165.7
+     - 14.6
+     - 110.8
+     - 123.6
+     - 12.8
+     - 88.1
+     - 99.8
+     - 11.7
 
 Every link clock passes with a wide margin. ``u_sector2`` and ``u_sector3``
-see 13 to 32 ps more insertion than the north arm's partitions.
+see 12 to 29 ps more insertion than the north arm's partitions.
 
 The trunk table gives the late latency from the ``core_clk`` port to the
 clock pin of each regional gate, and to each partition's ``core_clk`` pin.
 The gates' latencies differ because each branch was padded ahead of its
 gate to the common target. A hierarchical pin has no timing node in the
 flat netlist, so a partition's pin is timed at its only load, the
-partition's root buffer. The spine's last repeater drives that net 7 to 8 ps
-earlier, so the pin itself lies within that span. From the pin to the
-partition's flops the flat figures give 168 to 197 ps at SS, in line with
-the 170 to 196 ps that the partition's views state.
+partition's root buffer. The spine's last repeater drives that net 6.5 to
+7.1 ps earlier, so the pin itself lies within that span. From the pin to
+the partition's flops the flat figures give 172 to 202 ps at SS. The
+views of ``rrs_sector-route-4`` stated 170 to 196 ps for that span.
 
 .. list-table:: Trunk latency from the core_clk port (ps)
    :header-rows: 1
@@ -739,44 +730,44 @@ the 170 to 196 ps that the partition's views state.
      - pin TT
      - pin FF
    * - ``u_sector0``
-     - 154.5
-     - 118.2
-     - 96.8
-     - 340.2
-     - 268.8
-     - 229.2
+     - 152.6
+     - 116.7
+     - 95.4
+     - 346.2
+     - 274.5
+     - 234.4
    * - ``u_sector1``
-     - 76.4
-     - 60.6
-     - 51.4
-     - 350.2
-     - 283.6
-     - 248.2
+     - 76.1
+     - 60.3
+     - 51.2
+     - 366.8
+     - 298.3
+     - 261.8
    * - ``u_sector2``
-     - 234.8
-     - 177.7
-     - 143.6
-     - 343.6
-     - 264.0
-     - 218.5
+     - 231.7
+     - 175.3
+     - 141.7
+     - 341.7
+     - 262.7
+     - 217.5
    * - ``u_sector3``
-     - 160.6
-     - 125.9
-     - 106.6
-     - 378.8
-     - 310.5
-     - 273.5
+     - 159.1
+     - 124.8
+     - 105.7
+     - 307.4
+     - 244.9
+     - 211.0
    * - pair A
-     - 339.8
-     - 261.1
-     - 215.5
+     - 315.2
+     - 243.3
+     - 201.8
      - n/a
      - n/a
      - n/a
    * - pair B
-     - 366.9
-     - 279.0
-     - 227.4
+     - 366.4
+     - 278.7
+     - 227.2
      - n/a
      - n/a
      - n/a
@@ -815,9 +806,9 @@ the mouth of the channel west of each partition, which its pins face, on M3
 (two of every three) and M7. The plan put sectors 2 and 3 under their
 partitions, since a 12 um mouth seemed to hold too few pin sites; at
 ASAP7's pitches the 9.72 um between the clearances of a 10.8 um mouth hold 136 M3 sites two tracks apart and 76
-on M7, and the 165 pins of a sector fit. Under the partitions their nets
-crossed the partition on M6 or along its open edge strips, which left the
-setup and slew misses of ``massicot_rrs-route-5`` (see the run records).
+on M7, and the 165 pins of a sector fit. Pins under a partition put their
+nets across it on M6 or along its open edge strips, which left the setup
+and slew misses of ``massicot_rrs-route-5`` (see the run records).
 The partitions' open edge strips on M2 to M5 are closed by routing
 obstructions at the top.
 
@@ -839,9 +830,9 @@ Enable-path budget
   A gate's enable is captured one cycle ahead in a flop on the ungated
   branch, so the path is a flop, one AND-OR level and the ICG's setup; the
   gate samples it before the registers' edge, by the partition's own
-  latency or more. After placement the worst such path had 754 ps of slack. The arm
-  crossings (read address, read data, epochs, transmit reference) had 158
-  to 573 ps.
+  latency or more. After placement of ``massicot_rrs-place-1`` the worst
+  such path had 754 ps of slack, and the arm crossings (read address, read
+  data, epochs, transmit reference) had 158 to 573 ps.
 
 Power plan
 ----------
@@ -911,23 +902,24 @@ equal sign-off's on ``massicot_rrs-route-7``:
 
 The budget at a terminal is 1.8% (12.6 mV) per rail, with the partition's
 own run, fed at the landings, within 1%. Sign-off on the routed top
-(``massicot_rrs-route-8``) reads 1.22% on ``VDD`` (8.55 mV at
-``u_sector2``'s terminal) and 1.48% on ``VSS`` (10.4 mV at a clock buffer
-on the corner square's west edge, farthest from the ground pads; 10.0 mV,
-1.43%, at ``u_sector1``'s terminal), and the partition's own run on
-``rrs_sector-route-5``, fed at the 378 landings per rail, 0.32% and
-0.40%. Both pass.
+(``massicot_rrs-route-11``) reads 1.24% on ``VDD`` (8.65 mV at
+``u_sector2``'s terminal) and 1.46% on ``VSS`` (10.2 mV at the clock
+buffer of ring 1's macro, on the corner square's west edge, farthest from
+the ground pads), and the partition's own run on ``rrs_sector-route-7``,
+fed at the 378 landings per rail, 0.25% and 0.39%. Both pass.
 
 The terminal figure is where the analysis puts a partition's current, not
 where the partition's cells take it. In the chip each rail's 42 mA of a
 partition spreads over its 378 landings, about 0.11 mA a stack, so the
 cells see the mesh and pad segments (up to 3.4 mV), about 0.15 mV in one
-stack (0.45 mV before) and the partition's own drop (2.78 mV on ``VSS``
-on ``rrs_sector-route-5``, 4.29 mV on ``rrs_sector-route-4``). The wider
-straps and extra columns close sign-off's terminal figure, about 7.4 mV
-lower at ``u_sector1``, and lower the drop at the cells by about 1 mV
-(6.3 against 7.3 mV on ``VSS``, a sum of separate runs), most of it
-inside the partition.
+stack and the partition's own drop (2.76 mV on ``VSS`` on
+``rrs_sector-route-7``). The wide straps and three-column stacks close
+sign-off's terminal figure, about 7.4 mV lower at ``u_sector1`` than with
+the grid of release 1.0, and lower the drop at the cells by about 1 mV,
+most of it inside the partition. That comparison is a sum of separate
+runs, 6.3 mV on ``VSS`` with the partition's own 2.78 mV on
+``rrs_sector-route-5`` against 7.3 mV with one column (0.45 mV a stack)
+and its own 4.29 mV on ``rrs_sector-route-4``.
 
 The 3% static drop is shared as 2% for the top (1.8% at a partition's
 terminal) and 1% inside a partition, with 2 mW for each ring macro. The supply enters through bumps. We assume
@@ -944,7 +936,7 @@ landing-sources``), so that its 1% includes the straps between landings.
 When every link is idle the gates stop the partitions, and the standard
 cells must then draw less than 15% of their power at full load. ``make
 idle-power`` measures both at TT on the final netlists of
-``massicot_rrs-route-4`` and ``rrs_sector-route-4``, with the extracted TT
+``massicot_rrs-route-11`` and ``rrs_sector-route-7``, with the extracted TT
 parasitics of their sign-off runs:
 
 - Activity comes from the top bench's ``test=workload``, simulated on the
@@ -963,7 +955,7 @@ parasitics of their sign-off runs:
   have settled in the loaded one.
 - The ring macros are reported apart and are not part of the figure.
 
-.. list-table:: Standard-cell power at TT (massicot_rrs-route-4, rrs_sector-route-4)
+.. list-table:: Standard-cell power at TT (massicot_rrs-route-11, rrs_sector-route-7)
    :header-rows: 1
 
    * - level
@@ -971,42 +963,44 @@ parasitics of their sign-off runs:
      - idle (mW)
      - idle / load
    * - top's own cells
-     - 11.087
-     - 4.521
-     - 40.8%
+     - 10.549
+     - 4.492
+     - 42.6%
    * - ``u_sector0``
-     - 79.038
-     - 1.675
+     - 80.174
+     - 1.697
      - 2.1%
    * - ``u_sector1``
-     - 79.147
-     - 1.675
+     - 80.332
+     - 1.698
      - 2.1%
    * - ``u_sector2``
-     - 76.570
-     - 1.675
+     - 77.729
+     - 1.697
      - 2.2%
    * - ``u_sector3``
-     - 78.641
-     - 1.675
+     - 79.816
+     - 1.697
      - 2.1%
    * - all standard cells
-     - 324.483
-     - 11.222
-     - 3.5%
+     - 328.600
+     - 11.282
+     - 3.4%
    * - ring macros (not counted)
      - 23.439
      - 0.516
      - 2.2%
 
-The idle figure is 3.5% of full load and passes. All six gates stay closed
+The idle figure is 3.4% of full load and passes. All six gates stay closed
 through the idle window, so a partition keeps only its link side (the
 ``lnk_clk`` tree and the ingress write side) and its leakage. The top keeps
 its trunk up to the gates, the ungated branch and the ``hclk`` domain,
-which is why its own cells keep 41% of their power at full load.
+which is why its own cells keep 43% of their power at full load.
 
 Note that the full-load figure rests on propagated activity, and
-combinational cells give 232 mW of it. The sign-off power check simulates
-the activity of every pin and averages it over the partition bench's whole
-run, and it gives 29.4 mW per partition. Against those figures and the top's 11.1 mW the idle
-share would be about 9%, still under the limit.
+combinational cells gave 232 mW of it on ``massicot_rrs-route-4`` and
+``rrs_sector-route-4``. The sign-off power check simulates the activity of
+every pin and averages it over the partition bench's whole run, and it
+gives 29.7 mW per partition on ``rrs_sector-route-7``. Against that figure
+and the top's own 10.5 mW above, the idle share would be about 9%, still
+under the limit.
