@@ -11,7 +11,7 @@ defined in *Massicot-RRS interface*, and the datapath, clocking and power
 plan in *Massicot-RRS specification*.
 
 The runs of record are the partition ``rrs_sector-route-7`` and the top
-``massicot_rrs-route-11``, built on the partition's views, both from the
+``massicot_rrs-route-12``, built on the partition's views, both from the
 RTL of commit ``906dd7d``. Both pass sign-off in whole runs in both modes,
 ``SIGNOFF PASS rrs_sector`` with 26 items passed and ``SIGNOFF PASS
 massicot_rrs`` with 29. Every figure below names the run that made it. The
@@ -156,24 +156,24 @@ landings within half a percent at the built 2.16 W/mm2.
      - value
      - run
    * - workload power, top with its four partitions
-     - 159.1 mW
-     - sign-off on ``massicot_rrs-route-11`` (``test=workload``, ``func``)
+     - 159.3 mW
+     - sign-off on ``massicot_rrs-route-12`` (``test=workload``, ``func``)
    * - workload power, one partition
      - 29.7 mW
      - sign-off on ``rrs_sector-route-7`` (``test=workload``, ``func``)
    * - idle power of the standard cells
-     - 3.4% of full load (11.282 of 328.600 mW)
+     - 3.5% of full load (11.276 of 325.681 mW)
      - ``idle-power`` on the sign-off netlists with the parasitics of
-       ``massicot_rrs-route-11`` and ``rrs_sector-route-7``
+       ``massicot_rrs-route-12`` and ``rrs_sector-route-7``
    * - static IR drop, partition, fed at the top's 378 landings per rail
        on its M5 straps
      - 0.25% (``VDD``) and 0.39% (``VSS``), within its 1%
      - sign-off on ``rrs_sector-route-7``
    * - static IR drop, top, fed by the pads above
-     - 1.24% (``VDD``, 8.65 mV at ``u_sector2``'s terminal) and 1.46%
-       (``VSS``, 10.2 mV at the clock buffer of ring 1's macro, at the
+     - 1.24% (``VDD``, 8.65 mV at ``u_sector2``'s terminal) and 1.47%
+       (``VSS``, 10.3 mV at the clock buffer of ring 1's macro, at the
        corner square's west edge), within 2%
-     - sign-off on ``massicot_rrs-route-11``
+     - sign-off on ``massicot_rrs-route-12``
 
 Both levels meet their shares.
 
@@ -229,24 +229,24 @@ partition's ``core_clk`` pin. The tree and gating are described in
 Insertion
 ~~~~~~~~~
 
-The figures below come from ``make clock-tree`` on ``massicot_rrs-route-11``
+The figures below come from ``make clock-tree`` on ``massicot_rrs-route-12``
 with ``rrs_sector-route-7``, both levels read flat with their extracted
 parasitics. The full tables per corner and region are in *Massicot-RRS
 specification*, section Clock tree as built.
 
-.. list-table:: Insertion from the clock port (``massicot_rrs-route-11``)
+.. list-table:: Insertion from the clock port (``massicot_rrs-route-12``)
    :header-rows: 1
 
    * - clock
      - insertion
      - skew
    * - ``core_clk``
-     - 480.3 to 571.3 ps at SS, 372.5 to 450.5 ps at TT and 299.5 to
-       385.1 ps at FF over the block (target under 590 ps). The partitions'
-       flops reach 480.3 to 568.7 ps at SS, the latest in ``u_sector1``,
-       the ring macro clock pins 519.4 to 530.7 ps and the top registers
+     - 496.4 to 571.3 ps at SS, 372.5 to 450.4 ps at TT and 299.5 to
+       385.0 ps at FF over the block (target under 590 ps). The partitions'
+       flops reach 502.0 to 568.7 ps at SS, the latest in ``u_sector1``,
+       the ring macro clock pins 519.3 to 530.7 ps and the top registers
        496.4 to 571.3 ps.
-     - 29.5 ps within a partition at SS (target under 80 ps), 91.0, 78.0
+     - 29.5 ps within a partition at SS (target under 80 ps), 74.9, 78.0
        and 85.6 ps across the block at SS, TT and FF (target under
        100 ps)
    * - ``lnk_clk0`` to ``lnk_clk3``
@@ -256,7 +256,7 @@ specification*, section Clock tree as built.
      - 127.9 to 134.1 ps at SS
      - 6.2 ps
 
-Sign-off ``clocks`` on ``massicot_rrs-route-11`` passes, with a
+Sign-off ``clocks`` on ``massicot_rrs-route-12`` passes, with a
 ``core_clk`` port-register skew of 22.2 ps at SS (limit 47 ps) and a clock
 slew of at most 33.6 ps at TT (limit 60 ps).
 
@@ -409,7 +409,7 @@ none ends on a synchronizer's first stage.
 A partition holds 6,872 flops in its four chains, and the top's 18 chains
 hold 30,477 with the partitions linked in. Shift simulation passes through
 all chains on ``rrs_sector-route-7`` (``scan-shift-rrs_sector``) and on
-``massicot_rrs-route-11`` (``scan-shift-massicot_rrs``).
+``massicot_rrs-route-12`` (``scan-shift-massicot_rrs``).
 
 Programming
 -----------
@@ -538,22 +538,21 @@ after a write to ``CAPTURE`` (0x010).
      - all three locks, no ``SLIP``, residual power within twice the
        model's
 
-Both tests pass in CI on commit ``4b34c91``, and the sign-off bench passes
-on ``massicot_rrs-route-11``.
+Both tests pass in the sign-off bench on ``massicot_rrs-route-12``.
 
 Known limits and open items
 ---------------------------
 
 Sign-off's pending list is empty. Both levels pass their whole runs in
 both modes on the last RTL: the partition ``rrs_sector-route-7`` and the
-top ``massicot_rrs-route-11`` on its views. The top meets setup by 37.0 ps
+top ``massicot_rrs-route-12`` on its views. The top meets setup by 36.9 ps
 at SS and hold by 6.1 ps at FF, at ring 2's macro pin ``wdata_in[58]``,
 which is an estimate on the macro's typical-only model. No pin exceeds the
 320 ps slew limit (worst 247.7 ps at SS). The static IR drop is 1.24% on
-``VDD`` and 1.46% on ``VSS``, and DRC passes with no marker class beyond a
+``VDD`` and 1.47% on ``VSS``, and DRC passes with no marker class beyond a
 stock block's on 289 of the 1,444 windows. ``flat-timing`` on the two runs
 gives ``func`` setup +13.0 ps at SS and hold +2.0 ps at FF, and
-``clock-tree`` gives block skew of 91.0, 78.0 and 85.6 ps at SS, TT and FF
+``clock-tree`` gives block skew of 74.9, 78.0 and 85.6 ps at SS, TT and FF
 against 100 ps. The README keeps the figures of every run.
 
 Other open points:
@@ -581,8 +580,8 @@ Hand-off files
 databases, checks both abstracts against their die outlines and copies the
 files below under ``build/handoff/rrs_sector`` and
 ``build/handoff/massicot_rrs``. It runs no sign-off. The files were
-written and checked from the runs in the table, ``rrs_sector-route-5`` and
-``massicot_rrs-route-8`` on the fourth grid. The top's views alone are
+written and checked from the runs in the table, ``rrs_sector-route-7`` and
+``massicot_rrs-route-12``. The top's views alone are
 written by ``make views-massicot_rrs``.
 
 .. list-table::
@@ -596,26 +595,26 @@ written by ``make views-massicot_rrs``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed by KLayout with
        the ASAP7 standard-cell GDS
-     - ``rrs_sector-route-5``
+     - ``rrs_sector-route-7``
    * - ``rrs_sector``
      - ``final.v``
      - finish stage, written from the database after the ECO stage
        (``final.odb``)
-     - ``rrs_sector-route-5``
+     - ``rrs_sector-route-7``
    * - ``rrs_sector``
      - ``rrs_sector.lef``
      - views stage (``flow/stages/views.tcl``) at SS on ``final.odb``, with
        the occupied layers bloated
-     - ``rrs_sector-route-5``
+     - ``rrs_sector-route-7``
    * - ``rrs_sector``
      - ``rrs_sector_SS.lib``, ``rrs_sector_TT.lib``, ``rrs_sector_FF.lib``
      - views stage on ``final.odb``, one corner a session, check arcs with
        the derates
-     - ``rrs_sector-route-5``
+     - ``rrs_sector-route-7``
    * - ``rrs_sector``
      - ``rrs_sector_SS.spef``, ``rrs_sector_TT.spef``, ``rrs_sector_FF.spef``
      - views stage, extraction of ``final.odb``
-     - ``rrs_sector-route-5``
+     - ``rrs_sector-route-7``
    * - ``rrs_sector``
      - ``rrs_sector.func.sdc``, ``rrs_sector.shift.sdc``
      - ``flow/constraints`` as committed
@@ -624,29 +623,29 @@ written by ``make views-massicot_rrs``.
      - ``final.gds``
      - finish stage, ``final.def`` of ``final.odb`` streamed with the
        standard-cell GDS and the partition's ``final.gds``
-     - ``massicot_rrs-route-8``
+     - ``massicot_rrs-route-12``
    * - ``massicot_rrs``
      - ``final.v``
      - finish stage, written from the database after the ECO stage
        (``final.odb``)
-     - ``massicot_rrs-route-8``
+     - ``massicot_rrs-route-12``
    * - ``massicot_rrs``
      - ``massicot_rrs.lef``
      - top views stage (``flow/stages/top_views.tcl``) at SS on
        ``final.odb``, outline and notch drawn by
        ``flow/stages/abstract_notch.py``
-     - ``massicot_rrs-route-8``
+     - ``massicot_rrs-route-12``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.lib``, ``massicot_rrs_TT.lib``,
        ``massicot_rrs_FF.lib``
      - top views stage on ``final.odb``, one corner a session, with the
        partition's model of the same corner
-     - ``massicot_rrs-route-8`` on the views of ``rrs_sector-route-5``
+     - ``massicot_rrs-route-12`` on the views of ``rrs_sector-route-7``
    * - ``massicot_rrs``
      - ``massicot_rrs_SS.spef``, ``massicot_rrs_TT.spef``,
        ``massicot_rrs_FF.spef``
      - top views stage, extraction of ``final.odb``
-     - ``massicot_rrs-route-8``
+     - ``massicot_rrs-route-12``
    * - ``massicot_rrs``
      - ``massicot_rrs.func.sdc``, ``massicot_rrs.shift.sdc``
      - ``flow/constraints`` as committed
@@ -683,7 +682,7 @@ either, since the slave ignores it. Every other data input has a setup
 arc, all but the five resets a hold arc as well, and every output has a
 clock-to-output arc.
 
-.. list-table:: The top's models on ``massicot_rrs-route-5`` (rise, 1.44 fF load; check arcs with the derates)
+.. list-table:: The top's models on ``massicot_rrs-route-12`` (rise, 1.44 fF load; check arcs with the derates)
    :header-rows: 1
 
    * - corner
@@ -692,27 +691,25 @@ clock-to-output arc.
      - ``lnk0_rx_data[0]`` setup to ``lnk_clk0``
      - ``core_clk`` clock tree path, min / max
    * - SS
-     - 586,763 bytes
-     - 766.3 ps
-     - 134.1 ps
-     - 447.9 / 329.1 ps
+     - 586,578 bytes
+     - 788.0 ps
+     - 153.4 ps
+     - 291.9 / 536.1 ps
    * - TT
-     - 585,100 bytes
-     - 599.7 ps
-     - 92.1 ps
-     - 338.9 / 268.2 ps
+     - 584,898 bytes
+     - 586.5 ps
+     - 104.2 ps
+     - 342.7 / 273.8 ps
    * - FF
-     - 584,240 bytes
-     - 507.6 ps
-     - 68.2 ps
-     - 276.6 / 235.1 ps
+     - 583,719 bytes
+     - 472.6 ps
+     - 75.9 ps
+     - 276.4 / 240.5 ps
 
 Each of the three has 790 pins and 1,422 timing groups. Note that the top's
-clock tree path figures do not give its insertion. OpenSTA takes the
-minimum at the earliest top register and the maximum at ``u_sector3``'s
-``core_clk`` pin, whose partition has the latest flops, but it leaves out
-the partition's own latency behind that pin (186.7 ps at SS on the views
-of ``rrs_sector-route-4``). The maximum therefore reads below the minimum. The chip balances its clock to the
+clock tree path figures do not give its insertion. OpenSTA leaves out the
+partitions' own latency behind their ``core_clk`` pins, and at TT and FF the
+maximum reads below the minimum. The chip balances its clock to the
 insertion given under Clocks.
 
 Abstract of the top

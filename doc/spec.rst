@@ -537,7 +537,7 @@ stimulus leaves ``cg_busy`` alone on the gate.
 Clock tree as built
 -------------------
 
-The figures below come from ``make clock-tree`` on ``massicot_rrs-route-11``
+The figures below come from ``make clock-tree`` on ``massicot_rrs-route-12``
 with the partition ``rrs_sector-route-7``: both levels read as one netlist
 with their extracted parasitics, in the ``func`` mode, one session per
 corner. Insertion is the late clock arrival at a sink's active edge, counted
@@ -561,13 +561,13 @@ insertion and 80 ps of skew for each ``lnk_clk``. No figure misses.
      - FF max
      - FF skew
    * - ``u_sector0``
-     - 519.0
+     - 518.9
      - 548.4
      - 29.5
      - 405.0
      - 426.8
      - 21.8
-     - 339.8
+     - 339.7
      - 357.8
      - 18.0
    * - ``u_sector1``
@@ -575,30 +575,30 @@ insertion and 80 ps of skew for each ``lnk_clk``. No figure misses.
      - 568.7
      - 29.5
      - 428.6
-     - 450.5
+     - 450.4
      - 21.8
      - 367.0
-     - 385.1
+     - 385.0
      - 18.0
    * - ``u_sector2``
      - 514.1
      - 543.6
      - 29.5
-     - 393.1
+     - 393.0
      - 414.9
      - 21.8
-     - 322.7
+     - 322.6
      - 340.7
      - 18.0
    * - ``u_sector3``
-     - 480.3
-     - 509.8
+     - 502.0
+     - 531.5
      - 29.5
-     - 375.6
-     - 397.4
+     - 388.4
+     - 410.3
      - 21.8
-     - 316.4
-     - 334.5
+     - 322.8
+     - 340.8
      - 18.0
    * - top registers
      - 496.4
@@ -611,14 +611,14 @@ insertion and 80 ps of skew for each ``lnk_clk``. No figure misses.
      - 349.6
      - 50.1
    * - pair A ring macros
-     - 519.4
+     - 519.3
      - 520.4
      - 1.0
-     - 391.6
+     - 391.5
      - 392.5
      - 1.0
      - 317.9
-     - 318.9
+     - 318.8
      - 0.9
    * - pair B ring macros
      - 529.9
@@ -627,26 +627,26 @@ insertion and 80 ps of skew for each ``lnk_clk``. No figure misses.
      - 398.1
      - 398.9
      - 0.8
-     - 321.1
-     - 321.9
+     - 321.0
+     - 321.8
      - 0.8
    * - block
-     - 480.3
+     - 496.4
      - 571.3
-     - 91.0
+     - 74.9
      - 372.5
-     - 450.5
+     - 450.4
      - 78.0
      - 299.5
-     - 385.1
+     - 385.0
      - 85.6
 
 Every sink meets the insertion limit, the latest being the top registers
 at 571.3 ps at SS, and the latest partition flops are ``u_sector1``'s at
-568.7 ps. The block meets its skew at every corner, with 91.0, 78.0 and
-85.6 ps at SS, TT and FF. At SS ``u_sector3``'s pin is reached 34 to 59 ps
-before the other partitions', and its flops are the block's earliest
-sinks. The spread inside each partition is the partition's own. The ring
+568.7 ps. The block meets its skew at every corner, with 74.9, 78.0 and
+85.6 ps at SS, TT and FF. At SS the top registers are both the block's
+earliest sinks (496.4 ps) and its latest, and ``u_sector3``'s pin is reached
+13 to 38 ps before the other partitions' pins. The spread inside each partition is the partition's own. The ring
 macros of a pair (``pair0`` for pair A and ``pair1`` for pair B in the
 report) sit within about 1 ps of each other, and pair B is later than
 pair A, the two pairs together spanning 11.4, 7.4 and 3.9 ps at SS, TT and
@@ -731,7 +731,7 @@ views of ``rrs_sector-route-4`` stated 170 to 196 ps for that span.
      - pin FF
    * - ``u_sector0``
      - 152.6
-     - 116.7
+     - 116.6
      - 95.4
      - 346.2
      - 274.5
@@ -739,33 +739,33 @@ views of ``rrs_sector-route-4`` stated 170 to 196 ps for that span.
    * - ``u_sector1``
      - 76.1
      - 60.3
-     - 51.2
+     - 51.1
      - 366.8
      - 298.3
      - 261.8
    * - ``u_sector2``
-     - 231.7
+     - 231.6
      - 175.3
      - 141.7
      - 341.7
      - 262.7
-     - 217.5
+     - 217.4
    * - ``u_sector3``
-     - 159.1
-     - 124.8
-     - 105.7
-     - 307.4
-     - 244.9
-     - 211.0
+     - 180.4
+     - 137.6
+     - 112.1
+     - 329.1
+     - 257.8
+     - 217.3
    * - pair A
      - 315.2
-     - 243.3
-     - 201.8
+     - 243.2
+     - 201.7
      - n/a
      - n/a
      - n/a
    * - pair B
-     - 366.4
+     - 366.3
      - 278.7
      - 227.2
      - n/a
@@ -902,8 +902,8 @@ equal sign-off's on ``massicot_rrs-route-7``:
 
 The budget at a terminal is 1.8% (12.6 mV) per rail, with the partition's
 own run, fed at the landings, within 1%. Sign-off on the routed top
-(``massicot_rrs-route-11``) reads 1.24% on ``VDD`` (8.65 mV at
-``u_sector2``'s terminal) and 1.46% on ``VSS`` (10.2 mV at the clock
+(``massicot_rrs-route-12``) reads 1.24% on ``VDD`` (8.65 mV at
+``u_sector2``'s terminal) and 1.47% on ``VSS`` (10.3 mV at the clock
 buffer of ring 1's macro, on the corner square's west edge, farthest from
 the ground pads), and the partition's own run on ``rrs_sector-route-7``,
 fed at the 378 landings per rail, 0.25% and 0.39%. Both pass.
@@ -936,7 +936,7 @@ landing-sources``), so that its 1% includes the straps between landings.
 When every link is idle the gates stop the partitions, and the standard
 cells must then draw less than 15% of their power at full load. ``make
 idle-power`` measures both at TT on the final netlists of
-``massicot_rrs-route-11`` and ``rrs_sector-route-7``, with the extracted TT
+``massicot_rrs-route-12`` and ``rrs_sector-route-7``, with the extracted TT
 parasitics of their sign-off runs:
 
 - Activity comes from the top bench's ``test=workload``, simulated on the
@@ -950,12 +950,12 @@ parasitics of their sign-off runs:
   the link data is zero, while ``core_clk``, every ``lnk_clk`` and ``hclk``
   keep running at their rates, the resets stay released and the AHB bus is
   idle.
-- The window opens 2 us after the links go idle, 4.79 us into the run, and
+- The window opens 2 us after the links go idle, 5.90 us into the run, and
   lasts 3 us. By then every gate has closed in the idle run and the loops
   have settled in the loaded one.
 - The ring macros are reported apart and are not part of the figure.
 
-.. list-table:: Standard-cell power at TT (massicot_rrs-route-11, rrs_sector-route-7)
+.. list-table:: Standard-cell power at TT (massicot_rrs-route-12, rrs_sector-route-7)
    :header-rows: 1
 
    * - level
@@ -963,35 +963,35 @@ parasitics of their sign-off runs:
      - idle (mW)
      - idle / load
    * - top's own cells
-     - 10.549
-     - 4.492
+     - 10.545
+     - 4.488
      - 42.6%
    * - ``u_sector0``
-     - 80.174
+     - 77.495
+     - 1.697
+     - 2.2%
+   * - ``u_sector1``
+     - 79.333
      - 1.697
      - 2.1%
-   * - ``u_sector1``
-     - 80.332
-     - 1.698
-     - 2.1%
    * - ``u_sector2``
-     - 77.729
+     - 78.467
      - 1.697
      - 2.2%
    * - ``u_sector3``
-     - 79.816
+     - 79.840
      - 1.697
      - 2.1%
    * - all standard cells
-     - 328.600
-     - 11.282
-     - 3.4%
+     - 325.681
+     - 11.276
+     - 3.5%
    * - ring macros (not counted)
      - 23.439
      - 0.516
      - 2.2%
 
-The idle figure is 3.4% of full load and passes. All six gates stay closed
+The idle figure is 3.5% of full load and passes. All six gates stay closed
 through the idle window, so a partition keeps only its link side (the
 ``lnk_clk`` tree and the ingress write side) and its leakage. The top keeps
 its trunk up to the gates, the ungated branch and the ``hclk`` domain,

@@ -12,8 +12,8 @@ massicot_rrs,exceptions,20
 massicot_rrs,hold_slack_ns,0.006136
 massicot_rrs,max_delays_ns,14.9412
 massicot_rrs,period_ns,0.94118
-massicot_rrs,power_mw,159.275
-massicot_rrs,setup_slack_ns,0.036954
+massicot_rrs,power_mw,159.271
+massicot_rrs,setup_slack_ns,0.036944
 massicot_rrs,synth_cells,17156
 massicot_rrs,timed_endpoints,15889
 massicot_rrs,wire_length_um,301601
