@@ -531,18 +531,34 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 (router)
      - 
      - 2,948.6 (signed off)
+   * - ``massicot_rrs-route-12``
+     - ``massicot_rrs``
+     - as ``massicot_rrs-route-11`` from the tree stage on, with the
+       scripts of ``3eb6cd8`` (``u_sector3``'s padding buffers no longer
+       swapped to SLVT in the ECO stage); the tree stage and both routes
+       came out byte for byte as before; two ECO passes, GDS; whole
+       sign-off run with ``--record``: ``SIGNOFF PASS massicot_rrs`` (29
+       passed), every own check passes, block skew 74.9 ps at SS
+     - routed +36.2 (own extraction), after the ECO +36.9; sign-off +36.9
+     - 
+     - routed +1.7; after the ECO +6.1; sign-off +6.1 (FF, at a ring
+       macro pin, an estimate)
+     - 0 at global routing (345.7 mm of wire)
+     - 0 (router)
+     - 
+     - 2,948.6 (signed off)
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
 ``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. The pictures ``rrs_sector_place.png`` and
 ``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-3``
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
 partition of ``rrs_sector-route-7`` and ``massicot_rrs_final.png`` that of
-``massicot_rrs-route-11``, both drawn with their signal routing (the top's
+``massicot_rrs-route-12``, both drawn with their signal routing (the top's
 M8 and M9 hidden), ``massicot_rrs_route2.png`` the routed top of
 ``massicot_rrs-route-2`` after the ECO stage. ``massicot_rrs_drop.png`` is
 the top's static drop per rail from the sign-off run of
-``massicot_rrs-route-11`` and ``massicot_rrs_drop_release-1.0.png`` that of
+``massicot_rrs-route-12`` and ``massicot_rrs_drop_release-1.0.png`` that of
 ``release-1.0`` (``make drop-map``, ``flow/stages/drop_map.py``).
 ``massicot_rrs-ir.rst`` holds the IR analysis, the grid's DRC fix and the
 fourth grid. ``signoff.csv`` holds the figures of the recorded sign-off
-runs, now those of ``rrs_sector-route-7`` and ``massicot_rrs-route-11``.
+runs, now those of ``rrs_sector-route-7`` and ``massicot_rrs-route-12``.
