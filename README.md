@@ -11,9 +11,9 @@ of 1.0625 GHz, as one partition (`rrs_sector`) hardened once and placed four
 times, and a top (`massicot_rrs`) with the crossbar, four ring SRAMs, the
 AHB-Lite register file and the regional clock gates.
 
-<img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs-route-11: placement and signal routing on M2 to M7, with M8 and M9 hidden"> <img src="runs/massicot_rrs_drop.png" width="480" alt="static drop per rail of massicot_rrs-route-11 from sign-off's voltage files">
+<img src="runs/massicot_rrs_final.png" width="360" alt="massicot_rrs-route-12: placement and signal routing on M2 to M7, with M8 and M9 hidden"> <img src="runs/massicot_rrs_drop.png" width="480" alt="static drop per rail of massicot_rrs-route-12 from sign-off's voltage files">
 
-The top of `massicot_rrs-route-11` with its signal routing (M8 and M9, which
+The top of `massicot_rrs-route-12` with its signal routing (M8 and M9, which
 carry only the supply mesh, hidden), and its static drop per rail from
 sign-off's `ir` voltage files (`make drop-map`; a partition is one
 terminal in the top's analysis).
@@ -21,7 +21,7 @@ terminal in the top's analysis).
 **Status: the RTL was repaired after release 1.1 (last RTL change
 `906dd7d`), and both levels are signed off on it: the partition
 `rrs_sector-route-7` (`SIGNOFF PASS rrs_sector`, 26 passed, `--record`)
-and the top `massicot_rrs-route-11` on its views (`SIGNOFF PASS
+and the top `massicot_rrs-route-12` on its views (`SIGNOFF PASS
 massicot_rrs`, 29 passed, `--record`), and every own check of both levels
 passes on them. This is not a release: release 1.1 (`16a0a49`) stays the
 last release, whose clean-checkout run is recorded below.** Five cases that
@@ -35,15 +35,15 @@ path is 21 cycles from the apply (sign-off bench figure on
 `rrs_sector-route-7`); on the RTL of `9724757`, laid out as
 `rrs_sector-route-6`, it was 24, since the re-arm snapshot was held after
 every request. The targets table below gives the figures of
-`rrs_sector-route-7` and `massicot_rrs-route-11`, except where a row names
+`rrs_sector-route-7` and `massicot_rrs-route-12`, except where a row names
 another run.
 
-| last RTL (`906dd7d`) | partition `rrs_sector-route-7` | top `massicot_rrs-route-11` |
+| last RTL (`906dd7d`) | partition `rrs_sector-route-7` | top `massicot_rrs-route-12` |
 |---|---|---|
 | sign-off | `SIGNOFF PASS rrs_sector`, 26 passed, `--record` | `SIGNOFF PASS massicot_rrs`, 29 passed, `--record` |
-| setup at SS / hold at FF | +12.0 ps (`ring_epoch` port budget to `rearm_rxtime[18]`) / +11.2 ps | +37.0 ps (`sts_addr[0]` to `u_sector1`) / +6.1 ps (at a ring macro pin, an estimate on its typical-only model) |
-| static IR drop | 0.25% VDD, 0.39% VSS at the top's landings | 1.24% VDD, 1.46% VSS |
-| power, wire, area | 29.73 mW, 225,488 um, 8,287.8 um2 | 159.1 mW with the four partitions, 301,601 um, 2,948.6 um2 |
+| setup at SS / hold at FF | +12.0 ps (`ring_epoch` port budget to `rearm_rxtime[18]`) / +11.2 ps | +36.9 ps (`sts_addr[0]` to `u_sector1`) / +6.1 ps (at a ring macro pin, an estimate on its typical-only model) |
+| static IR drop | 0.25% VDD, 0.39% VSS at the top's landings | 1.24% VDD, 1.47% VSS |
+| power, wire, area | 29.73 mW, 225,488 um, 8,287.8 um2 | 159.3 mW with the four partitions, 301,601 um, 2,948.6 um2 |
 | scan shift | 4 chains, 6,872 flops, pass | 18 chains, 30,477 flops, pass |
 | correction path / phase path | 21 / 13 cycles (sign-off bench figures) | |
 
@@ -52,7 +52,7 @@ tree stage, failed its sign-off run on one register's clock slew at TT
 (68.8 ps against 60): a dummy load of the tree builder stood 148 um from
 its driver on that register's tree net. The tree stage now places each
 dummy load on its driver (`flow/massicot_rrs/clock.tcl`, from commit
-`fe04673`), and `massicot_rrs-route-11` reads 33.6 ps there
+`fe04673`), and `massicot_rrs-route-11` and `-route-12` read 33.6 ps there
 (`runs/massicot_rrs-route.rst`, section "Last RTL").
 
 The partition's ECO stage moves the capture edge of a register whose
@@ -114,10 +114,12 @@ Figures and commits: the last RTL's figures come from `make signoff
 SIGNOFF_ARGS=--record` at commit `57b386f` on 2026-12-29 with `build/`
 empty (the partition at 7 threads from synthesis to its views in 86
 minutes, detailed routing 1,929 s and ECO 1,278 s; its sign-off run beside
-the top's layout), and from `massicot_rrs-route-11`, the top from its tree
-stage on with the scripts of `fe04673` (58 minutes at 14 threads to GDS,
-detailed routing 1,148 s, ECO 1,780 s in two routed passes), its sign-off
-run (20.5 minutes at 12 threads) and the own checks run after it.
+the top's layout), and from `massicot_rrs-route-12`, the top from its tree
+stage on with the scripts of `3eb6cd8` (the tree stage, 330 s, gave the
+database of `massicot_rrs-route-11` again, whose routing of 1,148 s at 14
+threads it reused; ECO 1,782 s in two routed passes), its sign-off run with
+the bench of `3eb6cd8` (36 minutes at 12 threads, beside `make handoff`)
+and the own checks run after it.
 Release 1.1's RTL is that of commit `8d3ba51`. The layout and
 sign-off figures of both levels come from the scripts of `32073c7`, run
 on 2026-12-27: the partition from its floorplan (the synthesis and scan
@@ -160,30 +162,30 @@ of `bce7b24` took 34 minutes (2058 s).
 | phase path | stated | 13 cycles from the apply | partition bench `test=latency`, sign-off bench on `rrs_sector-route-7` |
 | re-arm accuracy | 2 to 8 samples behind | 4 to 4.5 | both benches |
 | mutants caught, partition | 26 of 30, 14 of 20 | 30 (one more drawn is equivalent), 20 | CI on `4b34c91` |
-| mutants caught, top | 26 of 30, 14 of 20 | 30 of 30 (one more drawn is equivalent), 20 of 20; 29 of 30 with the bench before `559f352` | sign-off `mutants` on `massicot_rrs-route-11` with the bench of `559f352` |
+| mutants caught, top | 26 of 30, 14 of 20 | 30 of 30 (one more drawn is equivalent), 20 of 20; 29 of 30 with the bench before `559f352` | sign-off `mutants` on `massicot_rrs-route-12` (and on `massicot_rrs-route-11` with the bench of `559f352`) |
 | line and branch coverage | >= 90% | passes at both levels | CI on `4b34c91` |
 | core_clk setup at SS after placement, partition | WNS >= -47 ps | -10.7 ps (-4.6 ps on `rrs_sector-place-4`) | placement stage of `rrs_sector-route-7` |
-| core_clk setup at SS after placement, top | WNS >= -47 ps | +101.9 ps (+126.0 ps on `massicot_rrs-place-2`) | placement stage of `massicot_rrs-route-11` |
+| core_clk setup at SS after placement, top | WNS >= -47 ps | +101.9 ps (+126.0 ps on `massicot_rrs-place-2`) | placement stage of `massicot_rrs-route-11`, which `-route-12` shares |
 | setup, partition routed (worst mode and corner) | >= 0 | +12.0 ps (func, SS, `ring_epoch` to `rearm_rxtime[18]`); +4.4 ps on `rrs_sector-route-6`, +5.2 ps on `-route-5` | sign-off on `rrs_sector-route-7` after the ECO stage |
 | hold, partition routed (worst mode and corner) | >= 0 | +11.2 ps (FF, inside the Farrow filter); +9.2 ps on `rrs_sector-route-6`, +9.8 ps on `-route-5` | sign-off on `rrs_sector-route-7` after the ECO stage |
 | workload power, partition | stated | 29.7 mW (29.4 mW on `rrs_sector-route-5`) | sign-off on `rrs_sector-route-7` |
-| workload power, top with its four partitions | stated | 159.1 mW | sign-off on `massicot_rrs-route-11` (157.9 mW on `massicot_rrs-route-8`) |
-| static IR drop, top | < 2% per rail | 1.24% VDD (8.65 mV at `u_sector2`'s terminal), 1.46% VSS (10.2 mV at the clock buffer of ring 1's macro, at the corner square's west edge), fed by 20 um pads on a 50 um grid per rail; 1.22% and 1.48% on `massicot_rrs-route-8`, 2.23% and 2.49% with 0.12 um partition straps on `massicot_rrs-route-7` to `-route-4`, 3.30% and 3.58% with the 10.8 um mesh, 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-11` |
+| workload power, top with its four partitions | stated | 159.3 mW | sign-off on `massicot_rrs-route-12` (157.9 mW on `massicot_rrs-route-8`) |
+| static IR drop, top | < 2% per rail | 1.24% VDD (8.65 mV at `u_sector2`'s terminal), 1.47% VSS (10.3 mV at the clock buffer of ring 1's macro, at the corner square's west edge), fed by 20 um pads on a 50 um grid per rail; 1.22% and 1.48% on `massicot_rrs-route-8`, 2.23% and 2.49% with 0.12 um partition straps on `massicot_rrs-route-7` to `-route-4`, 3.30% and 3.58% with the 10.8 um mesh, 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-12` |
 | static IR drop, partition | <= 1% per rail | 0.25% VDD, 0.39% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh (0.32% and 0.40% on `rrs_sector-route-5`, 0.42% and 0.61% with 0.12 um straps on `rrs_sector-route-4`) | sign-off `ir` in the whole run on `rrs_sector-route-7` with the landings of `massicot_rrs-route-8` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-11` (and `-route-8` to `-route-4`) |
-| setup, top routed (worst mode and corner) | >= 0 | +37.0 ps (func, SS, `sts_addr[0]_reg` to `u_sector1/sts_addr[0]`); outputs +192.2 ps; +61.1 ps on `massicot_rrs-route-8`, +78.6 ps on `-route-7`, +11.0 ps on `-route-6`, -8.3 ps on `-route-5` | sign-off on `massicot_rrs-route-11` |
-| hold, top routed (worst mode and corner) | >= 0 | +6.1 ps (FF, ring 2's macro `wdata_in[58]`), +5.5 ps on `massicot_rrs-route-8` at `wdata_in[53]`, both estimates on the macro's typical-only model | sign-off on `massicot_rrs-route-11` |
-| slew, top routed | <= 320 ps | no pin over, worst 247.7 ps at SS (`place5054/A`); 246 ps on `massicot_rrs-route-8`, 1 pin over (347.8 ps) on `-route-6`, 19 on `-route-5` | sign-off `electrical` on `massicot_rrs-route-11` |
-| flat timing across both levels | >= 0 | func setup +13.0 ps at SS, hold +2.0 ps at FF; shift +6,528.1 ps and +10.9 ps; +5.2 and +5.3 ps on `massicot_rrs-route-8`, -30.0 ps on 27 endpoints inside `u_sector3` on `-route-6` | `flat-timing` on the sign-off runs of `massicot_rrs-route-11` and `rrs_sector-route-7` |
-| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 571.3 ps at SS (top registers); partitions 480.3 to 568.7 ps, top registers 496.4 to 571.3 ps, ring macros 519.4 to 530.7 ps | `clock-tree` on the same runs |
-| core_clk skew within a partition / across the block | < 80 / < 100 ps | 29.5 ps / 91.0 ps at SS, 78.0 at TT, 85.6 at FF (65.9, 69.8, 79.1 on `massicot_rrs-route-8`) | `clock-tree` on the same runs |
+| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-12` (and `-route-11` to `-route-4`) |
+| setup, top routed (worst mode and corner) | >= 0 | +36.9 ps (func, SS, `sts_addr[0]_reg` to `u_sector1/sts_addr[0]`); outputs +192.2 ps; +37.0 ps on `massicot_rrs-route-11`, +61.1 ps on `massicot_rrs-route-8`, +78.6 ps on `-route-7`, +11.0 ps on `-route-6`, -8.3 ps on `-route-5` | sign-off on `massicot_rrs-route-12` |
+| hold, top routed (worst mode and corner) | >= 0 | +6.1 ps (FF, ring 2's macro `wdata_in[58]`), +5.5 ps on `massicot_rrs-route-8` at `wdata_in[53]`, both estimates on the macro's typical-only model | sign-off on `massicot_rrs-route-12` |
+| slew, top routed | <= 320 ps | no pin over, worst 247.7 ps at SS (`place5054/A`); 246 ps on `massicot_rrs-route-8`, 1 pin over (347.8 ps) on `-route-6`, 19 on `-route-5` | sign-off `electrical` on `massicot_rrs-route-12` |
+| flat timing across both levels | >= 0 | func setup +13.0 ps at SS, hold +2.0 ps at FF; shift +6,528.1 ps and +10.9 ps; +5.2 and +5.3 ps on `massicot_rrs-route-8`, -30.0 ps on 27 endpoints inside `u_sector3` on `-route-6` | `flat-timing` on the sign-off runs of `massicot_rrs-route-12` and `rrs_sector-route-7` |
+| core_clk insertion, every flop and SRAM pin | < 590 ps | at most 571.3 ps at SS (top registers); partitions 502.0 to 568.7 ps, top registers 496.4 to 571.3 ps, ring macros 519.3 to 530.7 ps | `clock-tree` on the same runs |
+| core_clk skew within a partition / across the block | < 80 / < 100 ps | 29.5 ps / 74.9 ps at SS, 78.0 at TT, 85.6 at FF (91.0 at SS on `massicot_rrs-route-11`; 65.9, 69.8, 79.1 on `massicot_rrs-route-8`) | `clock-tree` on the same runs |
 | lnk_clk insertion / skew | < 350 / < 80 ps | at most 171.6 ps / 14.6 ps | `clock-tree` on the same runs |
-| idle power, standard cells | < 15% of full load | 3.4% (11.282 of 328.600 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-11` and `rrs_sector-route-7` |
-| SLVT share | < 32% per level | 6.6% partition, 9.7% top | `vt-mix` on `rrs_sector-route-7` and `massicot_rrs-route-11` |
+| idle power, standard cells | < 15% of full load | 3.5% (11.276 of 325.681 mW at TT) | `idle-power` on the sign-off netlists and parasitics of `massicot_rrs-route-12` and `rrs_sector-route-7` |
+| SLVT share | < 32% per level | 6.6% partition, 9.7% top | `vt-mix` on `rrs_sector-route-7` and `massicot_rrs-route-12` |
 | partition utilization | 58% start | 58.2% of the core after placement | `floorplan-figures` on the placed partition of `rrs_sector-route-7` |
-| top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top of `massicot_rrs-route-11` |
-| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-11` |
-| scan shift, every chain | passes | 4 chains, 6,872 flops, on the routed partition; 18 chains, 30,477 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-7`, `scan-shift-massicot_rrs` on `massicot_rrs-route-11` |
+| top channel width | <= 12 um | 10.8 um (five channels) | `floorplan-figures` on the placed top of `massicot_rrs-route-12` |
+| top outline (goal) | <= 142,885 um2 bounding box | 142,884 um2 (378 um square; the L covers 78,499 um2) | sign-off `goals` on `massicot_rrs-route-12` |
+| scan shift, every chain | passes | 4 chains, 6,872 flops, on the routed partition; 18 chains, 30,477 flops, on the routed top with the partition linked in | `scan-shift-rrs_sector` on `rrs_sector-route-7`, `scan-shift-massicot_rrs` on `massicot_rrs-route-12` |
 | cells per partition (plan 28,000; limits 56,000) | <= 84,000 synthesized | 56,880 (57,069 on release 1.1) | sign-off `size` on `rrs_sector-route-7` |
 
 ## What is closed and what is open
@@ -192,13 +194,21 @@ Closed:
 
 - The last RTL (`906dd7d`) at both levels: `SIGNOFF PASS rrs_sector` on
   `rrs_sector-route-7` and `SIGNOFF PASS massicot_rrs` on
-  `massicot_rrs-route-11`, both whole runs in both modes with `--record`,
+  `massicot_rrs-route-12`, both whole runs in both modes with `--record`,
   and every own check passes on them (scan shift at both levels, flat
   timing, the clock tree, idle power, Vt mix, the floorplan figures). The
   tree stage of the top places the tree builder's dummy loads on their
   drivers: on `massicot_rrs-route-10` one stood 148 um away and gave a
   register 68.8 ps of clock slew at TT, the one item that failed its
-  sign-off run; on `massicot_rrs-route-11` that pin reads 33.6 ps.
+  sign-off run; on `massicot_rrs-route-11` and `-route-12` that pin reads
+  33.6 ps.
+- Block skew: the top's ECO stage no longer swaps `u_sector3`'s padding
+  buffers to SLVT (from `552606c`), a fix for a spine that crossed
+  `u_sector2` on `massicot_rrs-route-3` and that the present floorplan no
+  longer has. On `massicot_rrs-route-11` the swap made `u_sector3`'s flops
+  the block's earliest (480.3 ps at SS) and the block skew 91.0 ps; on
+  `massicot_rrs-route-12` they start at 502.0 ps and the skew is 74.9 ps
+  (`runs/massicot_rrs-route.rst`).
 - Release 1.1 (`16a0a49`): `make signoff SIGNOFF_ARGS=--release` from a
   clean checkout ends `SIGNOFF PASS rrs_sector` and `SIGNOFF PASS
   massicot_rrs`, every recorded figure equal, and every own check passes.
@@ -350,9 +360,13 @@ a clean checkout):
   (TNS -109 against -140 ps), so the check that it be no worse there
   holds for TNS and misses by 2.3 ps at the worst endpoint; the wider
   straps' M2 to M5 stacks took 3.8% of M3's routing resource.
-- On `massicot_rrs-route-11` block skew at SS is 91.0 ps (65.9 ps on
-  `massicot_rrs-route-8`, limit 100) and flat hold at FF +2.0 ps (+5.3 ps
-  there). Both pass; neither change was traced to its cause.
+- Flat hold at FF is +2.0 ps on `massicot_rrs-route-12` (+5.3 ps on
+  `massicot_rrs-route-8`), on `u_sector2/ring_ren_reg` to ring 2's macro
+  pin `ren_in`. Sign-off, which reads the partition from its views, gives
+  that path +15.7 ps, and the top's ECO stage repairs hold on the views
+  with a 5 ps margin, so no repair sees the flat figure. It passes, but a
+  crossing path into a ring macro has no hold margin beyond 2 ps once the
+  levels are read flat.
 - `massicot_rrs-route-9`, on the views of `rrs_sector-route-6` (RTL of
   `9724757`), was stopped in its ECO stage and has no sign-off run.
 - The partition's ECO stage chooses its useful skew from the routed
