@@ -549,7 +549,9 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 2,948.6 (signed off)
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
-``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. The pictures ``rrs_sector_place.png`` and
+``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. Bench
+studies: ``rtl-repair.rst`` (the defects mended after release 1.1) and
+``tracking-bring-up.rst`` (the loop start order). The pictures ``rrs_sector_place.png`` and
 ``massicot_rrs_place.png`` are the placed levels of ``rrs_sector-place-3``
 and ``massicot_rrs-place-1``, ``rrs_sector_final.png`` the routed
 partition of ``rrs_sector-route-7`` and ``massicot_rrs_final.png`` that of
