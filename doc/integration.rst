@@ -674,6 +674,16 @@ at the clock pin. The platform
 has a single extraction rule set, so the three SPEF files of a level differ
 only in their date line.
 
+Note that a view holds one clock-to-output arc for each output, and the
+partition's arcs read later than the early paths that hold depends on. At
+FF, ``ring_ren`` of ``rrs_sector-route-7`` has an arc of 199.0 ps (fall,
+1.44 fF) from ``core_clk``, while flat timing of ``massicot_rrs-route-12``
+gives 180.7 ps from ``u_sector2``'s pin to that output with the early
+derate. Sign-off on the views then reads hold into ring 2's macro pin
+``ren_in`` at +15.7 ps and flat timing at +2.0 ps. We therefore judge hold
+across a partition's edge by flat timing (``make flat-timing``) as well,
+and the chip should do the same.
+
 The top's constraints hold the test pins only for sign-off, so its views
 stage holds ``test_mode`` low itself. Outside sign-off the same constraints
 make ``scan_en`` a false path, so the top's model has no arc on
