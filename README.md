@@ -134,6 +134,10 @@ commit `4b34c91` and the sign-off runs above.
 
 `make ci` runs its parts side by side within about 12 threads and ends with
 a table of each part's result, time and log. A clean-clone run of commit
+`d29c8c0` (the carrier-first bring-up, the mended `test=gating` and
+scoreboard, and the ECO stage of `massicot_rrs-route-12`) through
+`.ci/run` passed in 597 s with no other job running (load average 2.6 at
+its end); the commits after it change documents only. A clean-clone run of commit
 `fe04673` through `.ci/run` passed in 561 s (`make ci`) with no other
 job running (load average 2.8 at its end), and one of `1a42e09` in 611 s,
 beside two bench builds of 2 threads each for its first minutes. A clean-clone run of commit
