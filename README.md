@@ -23,8 +23,12 @@ terminal in the top's analysis).
 `rrs_sector-route-7` (`SIGNOFF PASS rrs_sector`, 26 passed, `--record`)
 and the top `massicot_rrs-route-12` on its views (`SIGNOFF PASS
 massicot_rrs`, 29 passed, `--record`), and every own check of both levels
-passes on them. This is not a release: release 1.1 (`16a0a49`) stays the
-last release, whose clean-checkout run is recorded below.** Five cases that
+passes on them. Release 1.2 is commit `c04cccd`: from a clean checkout with
+`build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt both levels
+in 3 hours 3 minutes and ended `SIGNOFF PASS rrs_sector` (27 passed,
+record 22 of 22) and `SIGNOFF PASS massicot_rrs` (30 passed, record 20 of
+20), with every own check passing on the same figures
+(`runs/massicot_rrs-route.rst`, "Release 1.2 from a clean checkout").** Five cases that
 broke a rule of the specification or the interface reference at the top
 ports were mended at their causes (stream-buffer reuse after a transmit
 restart, the power meter's window at a change of N, the re-arm snapshot at
@@ -63,7 +67,7 @@ at its input leave room: one BUFx2 in front of its clock pin for each
 on `u_derotator.sum_i[35]_reg` (-2.3 ps routed, +13.0 ps after the ECO;
 `runs/rrs_sector-route.rst`).
 
-Release 1.1 is commit `16a0a49`, signed off. From a clean
+Release 1.1, the release before, is commit `16a0a49`, signed off. From a clean
 checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release`
 rebuilt both levels and ran both sign-off runs under the release bars
 with the project's own checks (`release-1.1`, 2026-12-27 to 28, 10,419 s,
@@ -213,6 +217,10 @@ Closed:
   the block's earliest (480.3 ps at SS) and the block skew 91.0 ps; on
   `massicot_rrs-route-12` they start at 502.0 ps and the skew is 74.9 ps
   (`runs/massicot_rrs-route.rst`).
+- Release 1.2 (`c04cccd`): `make signoff SIGNOFF_ARGS=--release` from a
+  clean checkout ends `SIGNOFF PASS rrs_sector` and `SIGNOFF PASS
+  massicot_rrs`, every recorded figure equal, both netlists byte for byte
+  those of the builds of record, and every own check passes.
 - Release 1.1 (`16a0a49`): `make signoff SIGNOFF_ARGS=--release` from a
   clean checkout ends `SIGNOFF PASS rrs_sector` and `SIGNOFF PASS
   massicot_rrs`, every recorded figure equal, and every own check passes.
@@ -355,7 +363,7 @@ Closed:
   mutant proofs and the two test-mode checks of the top bench.
 
 Open (`signoff/pending` is empty: no sign-off item is open; both levels
-pass on the last RTL, and release 1.1, `16a0a49`, passes both levels from
+pass on the last RTL, and release 1.2, `c04cccd`, passes both levels from
 a clean checkout):
 
 - The partition's setup at sign-off fell from +11.4 to +5.2 ps with the
