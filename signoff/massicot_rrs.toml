@@ -142,3 +142,8 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains; the
 [power]
 workload = "test=workload"
 mode = "func"
+
+# FAULTS
+[[fault]]
+patch = "signoff/faults/meter_reset_dropped.patch"
+fails = "bench"

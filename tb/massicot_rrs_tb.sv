@@ -1293,6 +1293,19 @@ module massicot_rrs_tb;
     #400.0;
     scoreboard::drain_and_check();
 
+    // Meter window after a core reset
+    // The last commit left N at 3, 0, 5 and 10 with seed 1. The reset takes every running N back to
+    // 0 with no commit after it, so each residual then closes a window of its own.
+    core_reset(16.0);
+    scoreboard::wait_status_clear(STATUS_CORE_RESET, 4);
+    scoreboard::all_traffic(VALID_GAPS, 5);
+    #500.0;
+    scoreboard::drain_and_check();
+    scoreboard::capture();
+    for (int n = 0; n < sector_count; n++) begin
+      scoreboard::check_meter(n);
+    end
+
     test_mode_reset();
   endtask
 

@@ -2805,6 +2805,15 @@ module rrs_sector_tb;
       rx_burst(16384);
       check_meter(15, first_res, seq[7:0], "N=15 at full scale");
     end
+
+    // A core reset takes N back to 0 with no apply after it.
+    quiet_point();
+    pulse_resets(0, 1, 16.0);
+    wait_cycles(100);
+    first_res = res_value.size();
+    data_mode[RX] = DATA_RANDOM;
+    rx_burst(24);
+    check_meter(0, first_res, 8'd0, "N=0 after a core reset");
     drain();
 
     // sticky overflow flags: hold the core clock while both links write
