@@ -12,9 +12,14 @@ plan in *Massicot-RRS specification*.
 
 The runs of record are the partition ``rrs_sector-route-7`` and the top
 ``massicot_rrs-route-12``, built on the partition's views, both from the
-RTL of commit ``906dd7d``. Both pass sign-off in whole runs in both modes,
-``SIGNOFF PASS rrs_sector`` with 26 items passed and ``SIGNOFF PASS
-massicot_rrs`` with 29. Every figure below names the run that made it. The
+RTL of commit ``906dd7d``. The partition passes sign-off in a whole run in
+both modes, ``SIGNOFF PASS rrs_sector`` with 27 items passed. The top is
+not signed off: its GDS breaks the kit's M8.L.1 at 46 edges on y =
+375.900 um, where the grid's ``VSS`` strap across the core's top edge was
+cut short and its M8-M9 vias stand 0.5 nm off its edge; its sign-off run
+passed every item, with the kit's DRC deck on a draw of windows that
+missed those edges (see Known limits and open items). Every figure below
+names the run that made it. The
 run records in the repository's ``runs/`` folder and the README keep the
 history and the figures of every run.
 
@@ -543,14 +548,18 @@ Both tests pass in the sign-off bench on ``massicot_rrs-route-12``.
 Known limits and open items
 ---------------------------
 
-Sign-off's pending list is empty. Both levels pass their whole runs in
-both modes on the last RTL: the partition ``rrs_sector-route-7`` and the
-top ``massicot_rrs-route-12`` on its views. The top meets setup by 36.9 ps
+Sign-off's pending list is empty. The partition ``rrs_sector-route-7``
+passes its whole run in both modes on the last RTL. The top
+``massicot_rrs-route-12`` on its views is not signed off: its GDS breaks
+M8.L.1 at 46 edges on y = 375.900 um, which the project's deck for M8 and
+M9 over the whole die finds and the kit's deck on sign-off's draw of
+windows missed. The layout on the mended floorplan, which leaves that
+strap out, is not finished. On ``massicot_rrs-route-12`` the top meets setup by 36.9 ps
 at SS and hold by 6.1 ps at FF, at ring 2's macro pin ``wdata_in[58]``,
 which is an estimate on the macro's typical-only model. No pin exceeds the
 320 ps slew limit (worst 247.7 ps at SS). The static IR drop is 1.24% on
-``VDD`` and 1.47% on ``VSS``, and DRC passes with no marker class beyond a
-stock block's on 289 of the 1,444 windows. ``flat-timing`` on the two runs
+``VDD`` and 1.47% on ``VSS``, and the kit's DRC deck finds no marker class
+beyond a stock block's on the 289 of 1,444 windows that it reads. ``flat-timing`` on the two runs
 gives ``func`` setup +13.0 ps at SS and hold +2.0 ps at FF, and
 ``clock-tree`` gives block skew of 74.9, 78.0 and 85.6 ps at SS, TT and FF
 against 100 ps. The README keeps the figures of every run.

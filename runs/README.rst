@@ -538,7 +538,10 @@ unless a row names sign-off. Area is standard-cell area without fill.
        swapped to SLVT in the ECO stage); the tree stage and both routes
        came out byte for byte as before; two ECO passes, GDS; whole
        sign-off run with ``--record``: ``SIGNOFF PASS massicot_rrs`` (29
-       passed), every own check passes, block skew 74.9 ps at SS
+       passed), every own check passes, block skew 74.9 ps at SS; its GDS
+       breaks M8.L.1 at 46 edges on y = 375.900 um, which the kit's deck
+       on sign-off's draw of windows missed and the project's deck for M8
+       and M9 (from ``8afcb25``) finds, so it is not signed off
      - routed +36.2 (own extraction), after the ECO +36.9; sign-off +36.9
      - 
      - routed +1.7; after the ECO +6.1; sign-off +6.1 (FF, at a ring
@@ -546,7 +549,23 @@ unless a row names sign-off. Area is standard-cell area without fill.
      - 0 at global routing (345.7 mm of wire)
      - 0 (router)
      - 
-     - 2,948.6 (signed off)
+     - 2,948.6
+   * - ``massicot_rrs-route-13``
+     - ``massicot_rrs``
+     - the RTL of ``906dd7d`` from synthesis at ``a6710ca`` (the floorplan
+       leaves out the cut ``VSS`` strap at the core's top edge whose vias
+       broke M8.L.1 on ``-route-12``) on the views of
+       ``rrs_sector-route-7`` rebuilt at the same commit, 14 threads;
+       laid out through global routing; detailed routing not ended (``massicot_rrs-route.rst``, "The top margin's M8
+       strap")
+     - global route +46.2
+     - 
+     - global route +8.5
+     - 0 at global routing (345.7 mm of wire)
+     - 
+     - 
+     - 
+
 Records: ``trial-synthesis.rst``, ``rrs_sector-place.rst``,
 ``rrs_sector-route.rst``, ``massicot_rrs-place.rst``,
 ``massicot_rrs-clock-tree.rst`` and ``massicot_rrs-route.rst``. Bench

@@ -385,6 +385,36 @@ path as 21 cycles again (``bench_latency_jump_cycles``; 24 on
 ``-route-6``). ``make scan-shift-rrs_sector`` passes through its 4 chains
 of 6,872 flops. The run took 1,870 s at 4 threads.
 
+``rrs_sector-route-7`` rebuilt at ``a6710ca``
+-------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit ``a6710ca`` with
+``build/`` empty rebuilt the partition from synthesis, on 2026-12-31 on a
+15-core machine of 2.0 GHz Xeon cores, slower than the one of the earlier
+runs: detailed routing took 4,416 s at 7 threads (1,929 s before) and the
+ECO stage 2,559 s (1,278 s). The partition's scripts and RTL are those of
+``rrs_sector-route-7``, and the landings that the top's new floorplan gives
+are equal to the committed ones, so the run keeps that name. Its ECO stage
+printed the lines above again (``FLW-0901`` setup -2.3 ps, one skew buffer
+on ``u_derotator.sum_i[35]_reg``, ``FLW-0913`` setup 11.1 ps).
+
+The whole sign-off run with ``--record``, at 4 threads beside the top's
+layout (2,341 s), with the bench of ``1dfee5f`` (the meter's N after a core
+reset, in ``test=cfg``) and its listed fault:
+
+::
+
+    PASS  faults       1 of 1 items passed, 75 s
+    SIGNOFF PASS rrs_sector: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, record
+    (report.json) faults/meter_reset_dropped: caught by bench:run/test=cfg: BENCH FAIL, after: ERROR at 40540.387 ns: N=0 after a core reset: POWER_SEQ reads 0, expected 48 after 48 windows
+    (report.json) drop/VDD: 0.25343 % (at most 1), 1.77 mV at clkbuf_leaf_8_core_clk (7.506, 20.25)
+    (report.json) drop/VSS: 0.39429 % (at most 1), 2.76 mV at hold6561 (46.035, 116.1)
+
+Every figure that it wrote to ``signoff.csv`` equals the recorded one
+(setup +12.0 ps, hold +11.2 ps, 29.733 mW, 56,880 cells, 8,287.8 um2), so
+the file is unchanged. ``make scan-shift-rrs_sector`` passes through 4
+chains of 6,872 flops (137 s).
+
 Not checked here
 ----------------
 

@@ -18,17 +18,30 @@ carry only the supply mesh, hidden), and its static drop per rail from
 sign-off's `ir` voltage files (`make drop-map`; a partition is one
 terminal in the top's analysis).
 
-**Status: the RTL was repaired after release 1.1 (last RTL change
-`906dd7d`), and both levels are signed off on it: the partition
-`rrs_sector-route-7` (`SIGNOFF PASS rrs_sector`, 26 passed, `--record`)
-and the top `massicot_rrs-route-12` on its views (`SIGNOFF PASS
-massicot_rrs`, 29 passed, `--record`), and every own check of both levels
-passes on them. Release 1.2 is commit `c04cccd`: from a clean checkout with
-`build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt both levels
-in 3 hours 3 minutes and ended `SIGNOFF PASS rrs_sector` (27 passed,
-record 22 of 22) and `SIGNOFF PASS massicot_rrs` (30 passed, record 20 of
-20), with every own check passing on the same figures
-(`runs/massicot_rrs-route.rst`, "Release 1.2 from a clean checkout").** Five cases that
+**Status: the partition is signed off and the top is not.** The partition
+`rrs_sector-route-7`, rebuilt from synthesis at commit `a6710ca`, ends
+`SIGNOFF PASS rrs_sector` (27 passed, `--record`, every figure equal to the
+record's), and its scan shift passes. The last finished top layout is
+`massicot_rrs-route-12` (release 1.2, commit `c04cccd`, the scripts of
+`3eb6cd8`), and **its GDS breaks the kit's M8.L.1 (every M8 feature at
+least 40 nm long) at 46 edges on y = 375.900 um**, among them (3.304,
+375.900), (42.696, 375.900) and (84.304, 375.900) um: pdngen cut the
+`VSS` strap that crosses the core's top edge to 1.032 um, and the 23
+M8-M9 via arrays on it came out 1.029 um tall, each a 0.5 nm step off the
+strap's edge. Its sign-off run passed, because `signoff`'s `drc` runs the
+kit's deck on a draw of 289 of the die's 1,444 windows of 10 um, and that
+draw missed those edges. So neither release 1.2 nor `massicot_rrs-route-12`
+is signed off. From commit `8afcb25` the `drc` check also runs the
+project's deck for M8 and M9 (`flow/check/upper_metal.drc`: L.1, S.2 and
+S.3 flat over the whole die), which finds the 46 edges on that GDS. From commit `a6710ca` the top's floorplan blocks M8 over the
+north arm's top margin while the grid is built, so that strap is left out.
+The top laid out on that flow, `massicot_rrs-route-13`, is not finished:
+see "What is closed and what is open". Release 1.1's top
+(`massicot_rrs-route-8`) was built with the same floorplan and grid scripts
+(those of `32073c7`), so its GDS is expected to carry the same strap; it
+was not checked with the project's deck.
+
+The last RTL is that of `906dd7d`. Five cases that
 broke a rule of the specification or the interface reference at the top
 ports were mended at their causes (stream-buffer reuse after a transmit
 restart, the power meter's window at a change of N, the re-arm snapshot at
@@ -40,11 +53,12 @@ path is 21 cycles from the apply (sign-off bench figure on
 `rrs_sector-route-6`, it was 24, since the re-arm snapshot was held after
 every request. The targets table below gives the figures of
 `rrs_sector-route-7` and `massicot_rrs-route-12`, except where a row names
-another run.
+another run; the top's figures are those of a layout that is not signed
+off.
 
 | last RTL (`906dd7d`) | partition `rrs_sector-route-7` | top `massicot_rrs-route-12` |
 |---|---|---|
-| sign-off | `SIGNOFF PASS rrs_sector`, 26 passed, `--record` | `SIGNOFF PASS massicot_rrs`, 29 passed, `--record` |
+| sign-off | `SIGNOFF PASS rrs_sector`, 27 passed, `--record` (rebuilt at `a6710ca`) | not signed off: its GDS breaks M8.L.1 at 46 edges (its run of `3eb6cd8`, on a draw of windows, ended `SIGNOFF PASS massicot_rrs`, 29 passed) |
 | setup at SS / hold at FF | +12.0 ps (`ring_epoch` port budget to `rearm_rxtime[18]`) / +11.2 ps | +36.9 ps (`sts_addr[0]` to `u_sector1`) / +6.1 ps (at a ring macro pin, an estimate on its typical-only model) |
 | static IR drop | 0.25% VDD, 0.39% VSS at the top's landings | 1.24% VDD, 1.47% VSS |
 | power, wire, area | 29.73 mW, 225,488 um, 8,287.8 um2 | 159.3 mW with the four partitions, 301,601 um, 2,948.6 um2 |
@@ -67,7 +81,9 @@ at its input leave room: one BUFx2 in front of its clock pin for each
 on `u_derotator.sum_i[35]_reg` (-2.3 ps routed, +13.0 ps after the ECO;
 `runs/rrs_sector-route.rst`).
 
-Release 1.1, the release before, is commit `16a0a49`, signed off. From a clean
+Release 1.1, the release before, is commit `16a0a49`. Its top was built on
+the grid scripts of `massicot_rrs-route-12` and is expected to carry the
+same M8.L.1 edges (not checked), so it is not counted as signed off. From a clean
 checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release`
 rebuilt both levels and ran both sign-off runs under the release bars
 with the project's own checks (`release-1.1`, 2026-12-27 to 28, 10,419 s,
@@ -87,9 +103,9 @@ setup +5.2 ps, hold +9.8 ps, its own IR drop 0.32% and 0.40% fed at the
 top's 378 landings per rail), and the top `massicot_rrs-route-8`,
 `SIGNOFF PASS massicot_rrs` (29 passed; setup +61.1 ps at SS, hold
 +5.5 ps at FF (at a ring macro pin, an estimate on the macro's
-typical-only model), no pin over the slew limit, DRC and LVS pass, static IR
-drop 1.22% on VDD and 1.48% on VSS against 2%), both whole runs in both
-modes with `--record`; release 1.1 made each of those figures again. On
+typical-only model), no pin over the slew limit, LVS and the kit's DRC
+on the draw of windows pass, static IR drop 1.22% on VDD and 1.48% on VSS
+against 2%), both whole runs in both modes with `--record`; release 1.1 made each of those figures again. On
 the same databases the project's own checks (flat timing, the clock tree
 at every corner, scan shift through every chain at both levels, idle
 power, Vt mix, the floorplan figures and the floorplan check) passed;
@@ -114,7 +130,13 @@ marker on M3 that the router had not counted; the partition's ECO stage
 now routes those two nets (and the net of a pin where the router stopped
 on DRT-1231) again, and the whole run above is on that layout.
 
-Figures and commits: the last RTL's figures come from `make signoff
+Figures and commits: the partition's sign-off figures were made again,
+equal to the record's, by `make signoff SIGNOFF_ARGS=--record` at commit
+`a6710ca` on 2026-12-31 with `build/` empty, on a 15-core machine of
+2.0 GHz Xeon cores (the partition from synthesis to its views in 3 hours
+at 7 threads, detailed routing 4,416 s and ECO 2,559 s; its sign-off run
+2,341 s at 4 threads beside the top's layout), which also laid out
+`massicot_rrs-route-13` as far as the open list says. Before that, the last RTL's figures came from `make signoff
 SIGNOFF_ARGS=--record` at commit `57b386f` on 2026-12-29 with `build/`
 empty (the partition at 7 threads from synthesis to its views in 86
 minutes, detailed routing 1,929 s and ECO 1,278 s; its sign-off run beside
@@ -180,7 +202,7 @@ of `bce7b24` took 34 minutes (2058 s).
 | workload power, top with its four partitions | stated | 159.3 mW | sign-off on `massicot_rrs-route-12` (157.9 mW on `massicot_rrs-route-8`) |
 | static IR drop, top | < 2% per rail | 1.24% VDD (8.65 mV at `u_sector2`'s terminal), 1.47% VSS (10.3 mV at the clock buffer of ring 1's macro, at the corner square's west edge), fed by 20 um pads on a 50 um grid per rail; 1.22% and 1.48% on `massicot_rrs-route-8`, 2.23% and 2.49% with 0.12 um partition straps on `massicot_rrs-route-7` to `-route-4`, 3.30% and 3.58% with the 10.8 um mesh, 10.6% and 9.1% on `massicot_rrs-route-2` | sign-off `ir` on `massicot_rrs-route-12` |
 | static IR drop, partition | <= 1% per rail | 0.25% VDD, 0.39% VSS, fed at the 378 landings per rail that every partition gets from the 5.4 um mesh (0.32% and 0.40% on `rrs_sector-route-5`, 0.42% and 0.61% with 0.12 um straps on `rrs_sector-route-4`) | sign-off `ir` in the whole run on `rrs_sector-route-7` with the landings of `massicot_rrs-route-8` (`SIGNOFF PASS`) |
-| DRC, top | no class beyond a stock block's | passes: no class beyond those that stock blocks break too (289 of 1,444 windows); route-2 missed M6.W.2 and V6.S.1-2-3 | sign-off `drc` on `massicot_rrs-route-12` (and `-route-11` to `-route-4`) |
+| DRC, top | no class beyond a stock block's | **misses: M8.L.1 at 46 edges on y = 375.900 um** (0.5 nm steps at the 23 M8-M9 via arrays on the cut `VSS` strap, found by the project's deck flat over the whole die); the kit's deck on sign-off's draw of 289 of 1,444 windows passed; route-2 missed M6.W.2 and V6.S.1-2-3 | project's deck (`flow/check/upper_metal.drc`) and sign-off `drc` on `massicot_rrs-route-12` |
 | setup, top routed (worst mode and corner) | >= 0 | +36.9 ps (func, SS, `sts_addr[0]_reg` to `u_sector1/sts_addr[0]`); outputs +192.2 ps; +37.0 ps on `massicot_rrs-route-11`, +61.1 ps on `massicot_rrs-route-8`, +78.6 ps on `-route-7`, +11.0 ps on `-route-6`, -8.3 ps on `-route-5` | sign-off on `massicot_rrs-route-12` |
 | hold, top routed (worst mode and corner) | >= 0 | +6.1 ps (FF, ring 2's macro `wdata_in[58]`), +5.5 ps on `massicot_rrs-route-8` at `wdata_in[53]`, both estimates on the macro's typical-only model | sign-off on `massicot_rrs-route-12` |
 | slew, top routed | <= 320 ps | no pin over, worst 247.7 ps at SS (`place5054/A`); 246 ps on `massicot_rrs-route-8`, 1 pin over (347.8 ps) on `-route-6`, 19 on `-route-5` | sign-off `electrical` on `massicot_rrs-route-12` |
@@ -200,11 +222,27 @@ of `bce7b24` took 34 minutes (2058 s).
 
 Closed:
 
-- The last RTL (`906dd7d`) at both levels: `SIGNOFF PASS rrs_sector` on
-  `rrs_sector-route-7` and `SIGNOFF PASS massicot_rrs` on
-  `massicot_rrs-route-12`, both whole runs in both modes with `--record`,
-  and every own check passes on them (scan shift at both levels, flat
-  timing, the clock tree, idle power, Vt mix, the floorplan figures). The
+- The partition on the last RTL (`906dd7d`): `SIGNOFF PASS rrs_sector`
+  on `rrs_sector-route-7`, rebuilt from synthesis at `a6710ca`, a whole
+  run in both modes with `--record` (27 passed, every figure equal to the
+  record's; the listed fault of the meter's dropped reset caught by
+  `test=cfg`), and its scan shift passes (`runs/rrs_sector-route.rst`).
+- The project's deck for M8 and M9 (`flow/check/upper_metal.drc`, from
+  `8afcb25`): L.1, S.2 and S.3 flat over the whole die, run by the top's
+  `drc` check beside the kit's deck. It finds the 46 M8.L.1 edges on the
+  GDS of `massicot_rrs-route-12`; on a GDS of the floorplan's mesh, each of
+  six planted faults (a jog, a corner gap and a short gap, on M8 and on
+  M9) raised only its own rule, and sign-off's `faults` check plants two of
+  them (`m8_jog`, `m8_corner_gap`).
+- The top's floorplan leaves out the cut `VSS` strap (from `a6710ca`): the
+  floorplan database of `massicot_rrs-route-13` has no M8 above 374.7 um
+  and no M8-M9 via above 375 um, and the partitions' landings and the
+  top's feed points are unchanged (`runs/massicot_rrs-route.rst`, "The
+  top margin's M8 strap").
+- On `massicot_rrs-route-12`, every own check passed (scan shift at both
+  levels, flat timing, the clock tree, idle power, Vt mix, the floorplan
+  figures), and its sign-off run (scripts of `3eb6cd8`) passed every
+  item, its `drc` on a draw of windows that missed the M8.L.1 edges. The
   tree stage of the top places the tree builder's dummy loads on their
   drivers: on `massicot_rrs-route-10` one stood 148 um away and gave a
   register 68.8 ps of clock slew at TT, the one item that failed its
@@ -217,13 +255,6 @@ Closed:
   the block's earliest (480.3 ps at SS) and the block skew 91.0 ps; on
   `massicot_rrs-route-12` they start at 502.0 ps and the skew is 74.9 ps
   (`runs/massicot_rrs-route.rst`).
-- Release 1.2 (`c04cccd`): `make signoff SIGNOFF_ARGS=--release` from a
-  clean checkout ends `SIGNOFF PASS rrs_sector` and `SIGNOFF PASS
-  massicot_rrs`, every recorded figure equal, both netlists byte for byte
-  those of the builds of record, and every own check passes.
-- Release 1.1 (`16a0a49`): `make signoff SIGNOFF_ARGS=--release` from a
-  clean checkout ends `SIGNOFF PASS rrs_sector` and `SIGNOFF PASS
-  massicot_rrs`, every recorded figure equal, and every own check passes.
 - The partition `rrs_sector` on the fourth grid (`rrs_sector-route-5`):
   routed, repaired by its ECO stage (two nets of a corner-spacing marker
   that the router had not counted, routed again), GDS, views per corner,
@@ -233,10 +264,12 @@ Closed:
 - The top `massicot_rrs` on the fourth grid (`massicot_rrs-route-8`):
   routed with no router violation, repaired on the routed database by two
   routed ECO passes, GDS, and a whole sign-off run in both modes that
-  passes (`SIGNOFF PASS massicot_rrs`, 29 passed, with `--record`): setup,
-  hold, electrical, DRC, clocks, LVS, routing, power, the bench, mutants
-  and the static IR drop (1.22% and 1.48%) among others
-  (`runs/massicot_rrs-route.rst`).
+  passed (`SIGNOFF PASS massicot_rrs`, 29 passed, with `--record`): setup,
+  hold, electrical, clocks, LVS, routing, power, the bench, mutants and the
+  static IR drop (1.22% and 1.48%) among others, and the kit's deck on the
+  draw of windows (`runs/massicot_rrs-route.rst`). Its floorplan and grid
+  scripts are those of `massicot_rrs-route-12`, so its GDS is expected to
+  break M8.L.1 in the same way; the project's deck was not run on it.
 - The top's static IR drop, after four grids (10.6%/9.1%, 3.30%/3.58%,
   2.23%/2.49%, now 1.22%/1.48%): the partition's M5 straps went from 0.12
   to 0.216 um and the stacks onto them from one cut column to three,
@@ -362,10 +395,28 @@ Closed:
   the floorplan and scan check, the four-state reset check, the two
   mutant proofs and the two test-mode checks of the top bench.
 
-Open (`signoff/pending` is empty: no sign-off item is open; both levels
-pass on the last RTL, and release 1.2, `c04cccd`, passes both levels from
-a clean checkout):
+Open (`signoff/pending` is empty; the top is not signed off):
 
+- **The top's GDS breaks M8.L.1 at 46 edges** on y = 375.900 um on
+  `massicot_rrs-route-12`, the last finished top layout (scripts of
+  `3eb6cd8`, release 1.2 at `c04cccd`), found by the project's deck; the
+  kit's deck on sign-off's draw of windows missed them. So release 1.2,
+  whose clean-checkout release run ended `SIGNOFF PASS rrs_sector` and
+  `SIGNOFF PASS massicot_rrs` with every recorded figure equal, is not
+  signed off; nor is release 1.1 (`16a0a49`, same grid scripts, not
+  checked with the project's deck).
+- `massicot_rrs-route-13`, the top on the flow of `a6710ca`, is not
+  finished: it was laid out through global routing (setup +46.2 ps, no
+  overflow) when these figures were written, and its detailed routing had
+  not ended. Its GDS, the
+  hand-off views, its whole sign-off run in both modes with `--record` and
+  the own checks (flat timing, the clock tree, scan shift, idle power, Vt
+  mix, the floorplan figures) are still to run; `make signoff
+  SIGNOFF_ARGS=--record` at `a6710ca` builds and runs them. No release
+  names that flow.
+- Outside M8 and M9's L.1, S.2 and S.3, the kit's deck reads only
+  sign-off's draw of 10 um windows (289 of 1,444 at the top, 36 of 144 at
+  the partition): a marker outside the draw is not seen.
 - The partition's setup at sign-off fell from +11.4 to +5.2 ps with the
   new grid, on a path inside the slot. At global route, after that
   stage's repair, it read -8.6 ps against -6.3 ps on `rrs_sector-route-4`
