@@ -554,7 +554,7 @@ passes its whole run in both modes on the last RTL. The top
 M8.L.1 at 46 edges on y = 375.900 um, which the project's deck for M8 and
 M9 over the whole die finds and the kit's deck on sign-off's draw of
 windows missed. The layout on the mended floorplan, which leaves that
-strap out, is not finished. On ``massicot_rrs-route-12`` the top meets setup by 36.9 ps
+strap out, has reached its final GDS and is not signed off. On ``massicot_rrs-route-12`` the top meets setup by 36.9 ps
 at SS and hold by 6.1 ps at FF, at ring 2's macro pin ``wdata_in[58]``,
 which is an estimate on the macro's typical-only model. No pin exceeds the
 320 ps slew limit (worst 247.7 ps at SS). The static IR drop is 1.24% on

@@ -556,13 +556,16 @@ unless a row names sign-off. Area is standard-cell area without fill.
        leaves out the cut ``VSS`` strap at the core's top edge whose vias
        broke M8.L.1 on ``-route-12``) on the views of
        ``rrs_sector-route-7`` rebuilt at the same commit, 14 threads;
-       laid out through global routing; detailed routing not ended (``massicot_rrs-route.rst``, "The top margin's M8
+       routed (0 violations), two ECO passes, GDS, on which the project's
+       upper-metal deck finds no item; no sign-off run ended (``massicot_rrs-route.rst``, "The top margin's M8
        strap")
-     - global route +46.2
+     - global route +46.2; routed +36.2 (own extraction), after the ECO
+       +36.9
      - 
-     - global route +8.5
+     - global route +8.5; routed +1.7, 8 slew and capacitance misses;
+       after the ECO +6.1
      - 0 at global routing (345.7 mm of wire)
-     - 
+     - 0 (router)
      - 
      - 
 

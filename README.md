@@ -35,8 +35,9 @@ is signed off. From commit `8afcb25` the `drc` check also runs the
 project's deck for M8 and M9 (`flow/check/upper_metal.drc`: L.1, S.2 and
 S.3 flat over the whole die), which finds the 46 edges on that GDS. From commit `a6710ca` the top's floorplan blocks M8 over the
 north arm's top margin while the grid is built, so that strap is left out.
-The top laid out on that flow, `massicot_rrs-route-13`, is not finished:
-see "What is closed and what is open". Release 1.1's top
+The top laid out on that flow, `massicot_rrs-route-13`, reached its final
+GDS, on which the project's deck finds no item, and has no ended sign-off
+run: see "What is closed and what is open". Release 1.1's top
 (`massicot_rrs-route-8`) was built with the same floorplan and grid scripts
 (those of `32073c7`), so its GDS is expected to carry the same strap; it
 was not checked with the project's deck.
@@ -405,15 +406,17 @@ Open (`signoff/pending` is empty; the top is not signed off):
   `SIGNOFF PASS massicot_rrs` with every recorded figure equal, is not
   signed off; nor is release 1.1 (`16a0a49`, same grid scripts, not
   checked with the project's deck).
-- `massicot_rrs-route-13`, the top on the flow of `a6710ca`, is not
-  finished: it was laid out through global routing (setup +46.2 ps, no
-  overflow) when these figures were written, and its detailed routing had
-  not ended. Its GDS, the
-  hand-off views, its whole sign-off run in both modes with `--record` and
-  the own checks (flat timing, the clock tree, scan shift, idle power, Vt
-  mix, the floorplan figures) are still to run; `make signoff
-  SIGNOFF_ARGS=--record` at `a6710ca` builds and runs them. No release
-  names that flow.
+- `massicot_rrs-route-13`, the top on the flow of `a6710ca`, is laid out
+  to its final GDS and not signed off. Detailed routing ended with no
+  violation, and its ECO stage, in two routed passes, printed setup +36.9
+  ps and hold +6.1 ps (the flow's own extraction), as on
+  `massicot_rrs-route-12`. The project's upper-metal deck finds no item on
+  its GDS, whose highest M8 shape ends at 374.7 um. Its whole sign-off run
+  in both modes with `--record`, the own checks (flat timing, the clock
+  tree, scan shift, idle power, Vt mix, the floorplan figures) and the
+  hand-off views had not run to their end when these figures were written;
+  `make signoff SIGNOFF_ARGS=--record` and `make handoff` at `a6710ca` run
+  them. No release names that flow.
 - Outside M8 and M9's L.1, S.2 and S.3, the kit's deck reads only
   sign-off's draw of 10 um windows (289 of 1,444 at the top, 36 of 144 at
   the partition): a marker outside the draw is not seen.
