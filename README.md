@@ -414,7 +414,10 @@ Open (`signoff/pending` is empty; the top is not signed off):
   its GDS, whose highest M8 shape ends at 374.7 um. Its whole sign-off run
   in both modes with `--record`, the own checks (flat timing, the clock
   tree, scan shift, idle power, Vt mix, the floorplan figures) and the
-  hand-off views had not run to their end when these figures were written;
+  hand-off views did not run to their end: the sign-off run was stopped
+  with `drc`, `levels`, `goals`, `faults` and `record` still to come, after
+  its other checks had printed PASS (`runs/massicot_rrs-route.rst`), so it
+  has no verdict;
   `make signoff SIGNOFF_ARGS=--record` and `make handoff` at `a6710ca` run
   them. No release names that flow.
 - Outside M8 and M9's L.1, S.2 and S.3, the kit's deck reads only
